@@ -1,0 +1,445 @@
+==========================
+Filigree-RXB design plan
+==========================
+
+Filigree-RXB is the receive store of a 4x100GbE NIC. Each MAC port streams 256-bit beats on its own rx clock. The
+block checks each frame's length and CRC, moves the beats into the core clock, packs them into 64-byte cells and
+writes the cells into a shared 64 KB buffer. A frame is kept as a linked chain of cells. The host side reads cells
+out cut-through, one 512-bit beat a cycle, tagged with the port, and the last beat of each frame carries the frame's
+status. Per port, frames reach the host in arrival order.
+
+The design is built on ASAP7 for a 1.125 GHz core clock (888.8 ps). It has two levels: the port partition
+``rxb_port``, hardened once and placed four times, and the top ``rxb_top``, which holds the four partitions, the
+shared buffer and all 24 SRAM macros. What is seen at the ports and registers is specified in the Filigree-RXB
+interface specification. This document explains how the block works inside and derives its sizes and margins.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+   * - port partition
+     - ``rxb_port``
+     - ``u_port0`` to ``u_port3``
+   * - top, with the SRAM macros
+     - ``rxb_top``
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``core_clk``
+     - 888.8 ps
+     - NIC PLL, west edge
+     - everything after the rx FIFOs
+   * - ``rx_clk0`` to ``rx_clk3`` (``rx_clk`` in the partition)
+     - 2,560 ps
+     - PCS of port k, south edge under partition k
+     - MAC input, checks, CRC, FIFO write side
+   * - ``pclk``
+     - 10 ns
+     - APB, west edge
+     - APB slave and register file
+
+All clocks are asynchronous to each other. The modes are ``func`` and ``shift`` (scan shift, every clock at 100 MHz).
+Scan capture is not a separate mode.
+
+Resets are ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3`` (``rx_rst_n`` in the partition) and ``presetn``, all active
+low. Each is asserted asynchronously and released through a ``reset_sync`` in its own domain. Register flops use a
+synchronous reset from the synchronized reset, because no ASAP7 scan flop has an asynchronous one. Only the
+``reset_sync`` flops have an asynchronous clear, and they are kept off the scan chains. In test mode each
+``reset_sync`` passes its raw input through, so the testers control every reset directly.
+
+Normal operation
+================
+
+A frame enters a partition as a stream of beats. ``port_rx_in`` registers the MAC pins. ``port_check`` and
+``port_crc`` share the next stage: they track the frame, count its bytes, flag a runt and compute the CRC-32 over the
+whole frame, FCS included, so that the verdict is known on the end beat. The beat and its verdict are written into
+``port_rx_fifo`` one stage later. The FIFO is 16 entries deep (derived below) and crosses into ``core_clk`` with Gray
+pointers.
+
+On the core side ``port_cell_builder`` reads the FIFO straight into its cell register, which is also the partition's
+output register. Two beats make one cell. The builder takes a pointer from ``port_fp_cache`` for each cell and
+hands the cell to the top (``cell_*``). A cell carries its pointer, 512 data bits, ``first`` and ``last`` flags, the
+number of bytes it holds and, on the last cell, the frame's status.
+
+At the top, ``top_cell_stage`` keeps two staging registers per port. ``top_bank_sched`` writes the words of each
+staged cell into the banks as they come free. Once a cell is in the banks it is retired: a first cell writes its
+frame's descriptor into the port's order queue, and every later cell appends itself to its frame's chain with one
+link write. The reader, ``top_host_read``, picks one port a cycle, reads one whole cell from the banks and sends it
+to ``top_host_out`` as one host beat. When a frame has been delivered, its whole chain is spliced onto the free list
+with one link write, and the caches refill from there.
+
+Partition units
+===============
+
+``port_rx_in``
+   Registers ``mac_valid``, ``mac_start``, ``mac_end``, ``mac_bytes``, ``mac_error`` and ``mac_data`` on ``rx_clk``.
+   The flops sit beside the south pins.
+
+``port_check``
+   Tracks whether a frame is open and counts its bytes. A frame of fewer than 64 bytes is a runt. A start inside an
+   open frame closes the open frame with the protocol status and opens the new one. A beat without a frame open
+   is dropped. The byte count and the oversize cut are applied later in the builder, because ``cfg_max_len`` is a
+   core-clock setting and the builder already counts cells.
+
+``port_crc``
+   Computes CRC-32 (IEEE 802.3, reflected, initial value all ones) over 32 bytes a beat, with a partial last beat of
+   1 to 32 bytes. The frame passes when the CRC register over all bytes, FCS included, equals the residue
+   0xDEBB20E3 (C704DD7B before the final inversion). The verdict rides on the end beat.
+
+``port_rx_fifo``
+   A flop FIFO of 16 entries of 269 bits (data 256, bytes 6, start, end, status 3, with one spare end marker bit for
+   a closing beat). The write side is on ``rx_clk`` and the read side on ``core_clk``. Pointers are Gray coded and
+   cross through ``sync_2ff``. A reset of either side flushes both sides. The MAC has no ready, so a beat that finds
+   the FIFO full sets a sticky overflow flag. The frame in progress is then closed as soon as one entry is free,
+   with a closing beat of 0 bytes and the overflow status, and beats are dropped up to the next start.
+
+``port_cell_builder``
+   Packs two beats into one cell and decides the fate of each frame. The rules are given in full in the interface
+   specification (drops, cuts and aborts). It keeps one pointer of the cache in reserve while a frame is open, so a
+   frame cut by an rx reset, an overflow or a lack of pointers can always be closed with a last cell.
+
+``port_fp_cache``
+   Eight free pointers, refilled by the top one at a time over ``fp_valid`` and ``fp_ptr``. The top counts the
+   cache's occupancy itself from the pointers it sent and the cells it received, so the cache needs no level output.
+
+The partition's outputs are all driven by flops and its inputs all land on flops, so its port budgets are one wire
+and a buffer each way.
+
+Top units
+=========
+
+``top_reset``
+   Synchronizes ``core_rst_n`` and ``presetn`` and pipelines the core reset into the partitions and the top's units.
+   The rx resets go to the partitions as they are, and each partition synchronizes its own.
+
+``top_cell_stage``
+   Two staging registers per port. A staged cell is written word by word as banks come free, and only the words
+   that hold bytes are written (a 65-byte frame's second cell is one word). Each port retires its cells strictly in
+   order, and a staging register is released, with a ``cell_stage_free`` pulse to the partition, once its cell is
+   retired.
+
+``top_bank_sched``
+   Grants, each cycle, at most one cell read (the banks of the words that the cell holds) and one word write in
+   each bank that is not read. Reads have priority, but a word that has waited ``W`` cycles blocks the read that
+   conflicts with it.
+
+``top_write_xbar``, ``top_bank``, ``top_read_xbar``
+   Distributed AND-OR buses. Each bank has one 128-bit write bus that passes the four ports' staging registers, and
+   each staging register puts word (b - s) mod N on the bus of bank b when granted. Each host lane has one 128-bit
+   read bus that passes the N banks, and bank b drives lane (b - s) mod N of the cell being read. Any vertical cut
+   then carries 1,024 write and 512 read wires.
+
+``top_link``
+   The link memory in two copies, the link write queue, the free list with its pop loop, and the chain-follow read
+   port used by the reader.
+
+``top_order_q``
+   The descriptor queue of one port, one ``rf_32x46`` each, with a bypass of the newest descriptor.
+
+``top_host_read``
+   Chooses a port each cycle, round robin over ports with a readable cell, and follows its chain.
+
+``top_host_out``
+   The host output register and two skid registers, gated by ``host_ready``.
+
+``top_apb``
+   APB3 slave and register file on ``pclk``, the event counters in the core domain, and the handshakes between them.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - wrapper
+     - macros
+     - organisation
+   * - cell buffer
+     - ``sram_256x128``
+     - 2N x fakeram_256x128 (16 at N = 8)
+     - N banks of 512 x 128 bits, one access a bank a cycle
+   * - link memory
+     - ``rf_128x64``
+     - 4 x fakeregfile_128x64
+     - two copies of 1,024 x 16 bits, each copy two macros of 512 entries, four entries a word, written by mask
+   * - order queues
+     - ``rf_32x46``
+     - 4 x fakeregfile_32x46
+     - 32 descriptors a port
+
+The kit ships no usable model of the register files, so each wrapper's macro has a behavioural model of the
+project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read-during-write behaviour:
+
+- ``fakeram_256x128`` is single-port. A write returns the old content on ``rd_out`` (read before write).
+- ``fakeregfile_128x64`` and ``fakeregfile_32x46`` have a registered read address. A read of the entry that is written
+  at the same edge returns the old content. The design never depends on it: the link memory forwards the write by
+  compare, and the order queue bypasses its newest descriptor.
+
+**Cell placement.** Pointer p (10 bits) has start bank s = p mod N and row group q = p div N. Word k (0 to 3) of the
+cell sits in bank (s + k) mod N at row 4q + k. This is a bijection, so no two cells share a bank row, and consecutive
+pointers start in consecutive banks. At N = 8 both parts are bit fields. The capacity is min(1,024, 128N) cells.
+
+**Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
+``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
+
+**Descriptor.** One order-queue entry (46 bits): head pointer (10), tail pointer (10), tail bytes (7), status (3),
+closed (1), frame length in bytes (14) and one spare bit. The first cell writes the head fields, and the last cell
+writes the rest by mask.
+
+Frame chains and the free list
+==============================
+
+A frame is a chain of cells. Its descriptor holds the first cell's pointer, written when that cell retires, and is
+written again when the last cell retires, with the tail pointer, tail bytes, length and status. A later cell joins
+the frame with one link write, link[previous] = {pointer, last, poison}, so a one-cell frame costs no link write.
+
+The reader may move past cell p only when link[p] has been written, which it knows by comparing p with the port's
+last appended register. Writing a first cell's descriptor also loads that pointer into the port's last appended
+register, so a stale link entry of a reused first cell is never followed.
+
+**In-order retirement.** A port retires its two staging registers strictly in order. A first cell retires, and loads
+the last appended register, only after the port's earlier append has been written to both link copies. Without
+this rule a new frame's first cell B0 could load last appended = B0 while the previous frame's last append A0 -> A1
+still waits in the queue. The reader at A0 would see A0 != B0 and follow A0's stale entry, and the late write would
+then move last appended back to A1.
+
+**Link writes.** All link writes (appends and splices) go through one queue in ``top_link`` that issues one write a
+cycle to both copies. The queue has one entry per port and a splice FIFO of four entries. Appends go first, round
+robin over the ports, and a splice issues in any cycle with no append. A port's last appended register moves only
+when its append has been written. The staging register stays occupied until its append is queued.
+
+**Freeing.** A cell is freed only when its whole frame has been delivered, or when the frame is dropped at the head
+of its queue as already aborted. The frame's chain, head to tail, is then spliced onto the free-list tail with one
+link write, link[free tail] = head, and the free tail moves to the chain's tail when that write issues. No pointer
+goes straight back to a cache. Every pointer therefore passes through the free list in first-in first-out order,
+which keeps the start banks of the cells in flight mixed as the counter first handed them out. A design that
+returns freed pointers straight to the caches keeps circulating one set of about 40 pointers; after a host stall
+that set can hold 30 pointers that start in banks 0 to 3, and bank 3 then needs 1.04 accesses a cycle.
+
+**Pops.** Pointers are handed out by a fresh-pointer counter (0 up to the capacity) until it is spent, and after
+that by popping the free-list head, one a cycle, round robin over the caches that are not full. A pop reads
+link[head] on copy A. A pop of the tail cell (the list holds one cell) is blocked while a splice is queued, because
+the splice will write link[tail], and that cell would by then belong to a port. With the list empty, a splice
+issuing sets head and tail to the chain and needs no link write.
+
+**Link write load.** Every cell costs one link write: a first cell costs one splice when its frame is freed, and a
+later cell one append. The load is therefore the cell rate, at most 0.926 writes a cycle (four ports of back-to-back
+65-byte frames) and 0.694 for 64-byte frames. Pops follow the same rate.
+
+**The two single-cycle loops.** Free-list pop on copy A: head register, link read, lane and half select, compare
+with the write of this cycle, 2:1 mux, head register and read address. Chain follow on copy B has the same shape.
+Both copies take every write. The compare forwards a write to the entry being read, whatever the macro returns for
+a read during a write.
+
+Bank schedule and budget
+========================
+
+A read takes all the words of one cell in one cycle, so the host gets a whole cell a beat. Writes go word by word
+into the remaining banks, so a staged cell can take several cycles. A full cell needs 8 bank accesses (4 write, 4
+read), so the sustained rate is N/8 full cells a cycle: 512 bits a cycle at N = 8 and 384 at N = 6.
+
+Back-to-back 64-byte frames on four ports give 4 x 100 Gb/s / 512 bits / 1.125 GHz = 0.694 cells a cycle, or 5.6 of
+the 8 bank accesses a cycle (69%). A 65-byte frame is 5 + 5 word accesses, so four ports of them take 4.6 of 8, and
+the host needs 0.926 of its 1.0 beats a cycle. W, the rx FIFO depth and the lossless frame sizes come from the cycle
+model of ``top_bank_sched`` (``model/bank_sched``), whose record is in ``runs/``.
+
+Latency
+=======
+
+The cut-through latency limit is three rx cycles plus twelve core cycles, 18.35 ns, first beat in to first beat out
+with no contention. The builder needs two beats for a cell, so the second beat's rx cycle counts too. Counting from
+the MAC's launch edge of the first beat, the second beat is in the FIFO 4 x 2.56 = 10.24 ns later. That leaves 8.11 ns,
+or 9.1 core cycles, for the core side, and the first core edge after the FIFO write comes up to one core cycle late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge
+     - step
+   * - 1
+     - first synchronizer flop of the write pointer (0 to 888.8 ps after the FIFO write)
+   * - 2
+     - second synchronizer flop
+   * - 3
+     - FIFO entry read straight into the builder's cell register, the partition's output flop
+   * - 4
+     - top staging register
+   * - 5
+     - bank write of all four words; in the same cycle the descriptor bypass and the reader's choice see the cell
+   * - 6
+     - bank read
+   * - 7
+     - host output register
+
+The worst case is 10.24 + 0.889 + 6 x 0.8888 = 16.46 ns, which leaves 1.9 ns, two core cycles, for contention in the
+link write queue and for the in-order retirement of a first cell. The reader's choice and the descriptor bypass must
+therefore overlap the bank write: a port whose first cell gets all its remaining words this cycle is readable in
+this cycle, so its bank read follows in the next.
+
+Timing plan
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS, 888.8 ps, 27 ps uncertainty, 5% OCV
+   * - free-list pop and chain follow
+     - macro clock-to-output 218 ps x 1.10 (typical-only view), lane and half select, forwarding mux, read-address
+       setup 50 ps x 1.10
+   * - bank read, read crossbar, host register
+     - 218 ps macro, N:1 AND-OR per lane bit, up to 350 um of wire to the north edge
+   * - ``host_ready`` at 445 ps to the output and skid registers
+     - about 400 ps for a buffer tree and the load mux
+   * - staging register, write bus, bank inputs
+     - word select and AND-OR along the bank's write bus, up to 400 um, less the macro offset
+   * - host outputs at 490 ps
+     - output flops beside the north pins
+   * - MAC inputs at 1,150 ps of 2,560
+     - input flops beside the south pins
+
+Every SRAM input needs 50 ps x 1.10 + 8 ps = 63 ps of hold. All 24 macros are clocked early by a scheduled offset,
+sized so that hold at FF is met at the macro inputs. The offset is clock-buffer delay and shrinks to about 0.55 of
+its SS value at FF, so it starts at 110 ps at SS. The bank read path gains the same amount and the write path into
+the banks keeps about 580 ps. The insertion budget for ``core_clk`` is at most 350 ps from the port to a partition's
+clock pin, at most 200 ps inside the partition and 50 ps in hand, 600 ps in all. ``rx_clk`` has 350 ps in all. The
+port registers of the top and of the partition stay at the mean arrival.
+
+Floorplan
+=========
+
+**Partition.** The core is sized as the scan netlist's cell area over 0.58 at 1.2:1 (about 91 x 76 um for an
+estimate of 4,000 um2), with routing on M1 to M5 and supply straps up to M5. The outline is set from the scan
+netlist, because area only grows after scan insertion. The MAC pins and ``rx_clk`` are on the south edge; ``cell_*``,
+``fp_*``, ``cfg_*``, ``stat_*`` and ``core_clk`` are on the north edge. Data flows south to north: input flops,
+CRC, FIFO, builder.
+
+**Top.** About 2:1, routing to M7, M8 and M9 for the supply grid only.
+
+- South band: ``u_port0`` to ``u_port3``, west to east in MAC order, at most 12 um apart, each with its ``mac*``
+  pins and rx clock under it.
+- Lower middle: staging registers and write crossbar.
+- Bank band: N bank tiles, each the bank's two macros mirrored so that their pin edges face a shared channel of at
+  most 12 um; tiles back to back, bank 0 at the west.
+- West column of the bank band: the four link macros and four order-queue macros beside ``top_link``,
+  ``top_host_read`` and ``top_apb``, near ``core_clk`` and the APB pins.
+- North band: read crossbar, host output and skid registers, ``host_*`` pins.
+
+Macro pins are on their west edge on M4, and macros block M1 to M4 only, so the crossbar buses run on M5 to M7 over
+the bank band.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - largest parts
+   * - ``rxb_port``
+     - 24,000 cells
+     - FIFO (about 4,300 flops at 16 deep), CRC, two 512-bit builder registers
+   * - ``rxb_top``
+     - 16,000 cells of its own
+     - write and read buses, staging (about 4,300 flops), host registers, repeaters on the buses
+
+``NUM_BANKS`` (6 to 10, 8 planned) is the sizing parameter. Cells are counted at the first synthesis, and
+``NUM_BANKS`` is then set to come nearest 112,000 placed cells in all, among the values that keep the workload
+lossless. If no value reaches the size, the planned size is corrected from the count.
+
+Power
+=====
+
+Static IR drop is 3% a rail in all, shared as 2% at the top and 1% in the partition. The SRAM loads are 4 mW a bank
+macro, 2 mW a link macro and 1 mW a queue macro.
+
+Bank schedule rule
+==================
+
+Each cycle the schedule sees the reader's registered read request (valid, pointer p, word count n of 0 to 4) and
+the eight staging registers, each with its pending word mask and its age in cycles since it was loaded, saturating
+at ``W``.
+
+1. The read asks for banks (s + k) mod N for k < n. It is granted unless a staging register whose age has reached
+   ``W`` has a pending word in one of those banks. A read of 0 words is always granted and touches no bank.
+2. In every bank that the granted read does not use, one pending word is written. The candidates are the staging
+   registers with a pending word in that bank. Registers whose age has reached ``W`` come first, then the others,
+   and within each class the bank takes them round robin, starting after the register it served last.
+3. A written word clears its bit of the pending mask. A staging register whose mask is empty holds a complete cell.
+
+Word k of the cell in a staging register goes to bank (s + k) mod N, row 4q + k, on that bank's write bus.
+
+Unit interfaces at the top
+==========================
+
+Buses are packed vectors, entry e of a bus in bits e x width upwards. The eight staging registers are numbered
+e = 2 x port + slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - inputs
+     - outputs
+   * - ``top_write_xbar`` (combinational)
+     - ``entry_data[8 x 512]``, ``entry_ptr[8 x 10]``, ``grant[N x 8]`` (bank b's one-hot choice in bits 8b to 8b + 7)
+     - ``wr_en[N]``, ``wr_row[N x 9]``, ``wr_data[N x 128]``
+   * - ``top_bank`` (one a bank, two ``sram_256x128``)
+     - ``clk``, ``rd_en``, ``rd_row[9]``, ``wr_en``, ``wr_row[9]``, ``wr_data[128]``; ``rd_en`` and ``wr_en`` are
+       never high together
+     - ``rd_data[128]``, valid in the cycle after ``rd_en``
+   * - ``top_read_xbar`` (combinational)
+     - ``bank_data[N x 128]``, ``start_bank[4]`` of the cell read in the previous cycle
+     - ``cell_data[512]``, lane k from bank (s + k) mod N
+   * - ``top_bank_sched``
+     - the read request, the staging registers' masks, ages and pointers
+     - ``grant[N x 8]``, ``rd_grant``, ``bank_rd_en[N]``, ``bank_rd_row[N x 9]``, each staging register's written
+       words
+   * - ``top_reset``
+     - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, ``test_mode``
+     - ``core_rst_sync_n`` (top core logic), ``port_rst_n[4]`` (pipelined to the partitions), ``prst_sync_n``
+       (``pclk`` domain), ``core_rst_pclk_n`` (core reset seen in the ``pclk`` domain)
+   * - ``top_apb``
+     - ``pclk``, ``prst_sync_n``, ``core_rst_pclk_n``, ``apb_*``, ``core_clk``, ``core_rst_sync_n``, the event
+       pulses ``event[4 x 8]`` (port k's counter c in bit 8k + c), ``free_cells[11]``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``cfg_enable[4]``, ``cfg_max_len[14]`` (core domain)
+
+The macro wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - ports
+     - macro
+   * - ``sram_256x128``
+     - ``clk``, ``ce``, ``we``, ``addr[8]``, ``wdata[128]``, ``rdata[128]``
+     - ``fakeram_256x128``
+   * - ``rf_128x64``
+     - ``clk``, ``ren``, ``raddr[7]``, ``wen``, ``waddr[7]``, ``wmask[64]``, ``wdata[64]``, ``rdata[64]``
+     - ``fakeregfile_128x64``, both clocks on ``clk``
+   * - ``rf_32x46``
+     - ``clk``, ``ren``, ``raddr[5]``, ``wen``, ``waddr[5]``, ``wmask[46]``, ``wdata[46]``, ``rdata[46]``
+     - ``fakeregfile_32x46``, both clocks on ``clk``
+   * - ``clock_gate``
+     - ``clk``, ``en``, ``test_en``, ``gclk``
+     - ICGx1 in synthesis
+   * - ``sync_2ff``
+     - ``clk``, ``d``, ``q`` (parameter ``WIDTH``)
+     - two flops a bit
+   * - ``reset_sync``
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
+     - two flops with asynchronous clear; ``test_mode`` passes ``rst_in_n`` through

@@ -1,0 +1,37 @@
+# Filigree-RXB port partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                        # twice the partition estimate of 24,000
+
+[limits]
+ir_drop_pct = 1.0                    # the partition's share of 3% a rail; the top has 2%
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# Clocks, functional mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["rx_clk"]
+modes = ["func"]
+period_ns = 2.56
+uncertainty_ns = [0.008, 0.075]
+
+# Clocks, scan shift at 100 MHz
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["rx_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
