@@ -388,8 +388,10 @@ the 1,024. A port holds at most 32 frames, counted from the storing of a frame's
 its last beat and the frame is freed.
 
 **Lossless sizes.** With ``host_ready`` held high and ``MAX_LEN`` at 1,518 or more, four ports of back-to-back
-frames of any one length from 64 bytes up lose no frame. The worst length is 65 bytes, which needs 0.926 host beats
-and 0.926 link writes a cycle. The cycle model of the bank schedule records this for 64, 65, 128 and 1,518 bytes.
+frames of any one length from 64 bytes up lose no frame at 8 to 10 banks. The worst lengths are 81 to 96 bytes,
+whose second cell holds two words: they need 0.926 host beats, 0.926 link writes and 5.56 of the 8 bank accesses a
+cycle. The cycle model of the bank schedule records 64, 65, 96, 128 and 1,518 bytes and every length from 64 to
+200 bytes.
 
 **Latency.** With no other traffic, the first beat of a frame leaves on the host stream at most 18.35 ns after the
 MAC's launch edge of its first beat (three rx cycles plus twelve core cycles).
@@ -411,7 +413,7 @@ These are the outcomes wherever two requests meet on one address or resource.
        free; each port's own cells retire in order
    * - an append beside a splice
      - the append goes first; a splice waits for a cycle with no append, in a FIFO of four; with the FIFO full the
-       reader holds the next frame's delivery
+       reader holds the read of a frame's last cell, or the drop of an aborted frame, until a place is free
    * - a pop of the free list's only cell while a splice is queued
      - the pop waits until the splice has been written
    * - a bank read against a waiting write

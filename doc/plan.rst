@@ -187,9 +187,16 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
   at the same edge returns the old content. The design never depends on it: the link memory forwards the write by
   compare, and the order queue bypasses its newest descriptor.
 
-**Cell placement.** Pointer p (10 bits) has start bank s = p mod N and row group q = p div N. Word k (0 to 3) of the
-cell sits in bank (s + k) mod N at row 4q + k. This is a bijection, so no two cells share a bank row, and consecutive
-pointers start in consecutive banks. At N = 8 both parts are bit fields. The capacity is min(1,024, 128N) cells.
+**Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + q) mod N. Word k (0
+to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, so this is a
+bijection and no two cells share a bank row. At N = 8, q = p[9:3] and s = p[2:0] + p[5:3] with the carry dropped.
+The capacity is min(1,024, 128N) cells.
+
+The start bank is hashed with the row group, not taken as p mod N alone, because the fresh counter hands out
+pointers round robin over four caches. With s = p mod N each port would get pointers k, k + 4, k + 8 and so on,
+whose cells start in only two banks, and the cycle model shows 64-pop windows in which 97% of the cells use one
+bank in the first passes through the buffer. The hashed start bank keeps the worst such window at 81% and removes
+the upper limit on W (``runs/start_bank.rst``).
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
@@ -228,6 +235,11 @@ which keeps the start banks of the cells in flight mixed as the counter first ha
 returns freed pointers straight to the caches keeps circulating one set of about 40 pointers; after a host stall
 that set can hold 30 pointers that start in banks 0 to 3, and bank 3 then needs 1.04 accesses a cycle.
 
+The free list keeps the order it is given and does not repair a skewed one. The cycle model shows that a free
+list whose first 512 entries all start in banks 0 to 3 loses 22% of 64-byte frames for as long as it runs. No
+traffic tried in the model builds such an order: over 400 runs with lock-step and random phases, mixed lengths and
+host stalls, no 256-pop window had more than 66% of its cells on one bank, against 75% for the failing case.
+
 **Pops.** Pointers are handed out by a fresh-pointer counter (0 up to the capacity) until it is spent, and after
 that by popping the free-list head, one a cycle, round robin over the caches that are not full. A pop reads
 link[head] on copy A. A pop of the tail cell (the list holds one cell) is blocked while a splice is queued, because
@@ -254,6 +266,17 @@ Back-to-back 64-byte frames on four ports give 4 x 100 Gb/s / 512 bits / 1.125 G
 the 8 bank accesses a cycle (69%). A 65-byte frame is 5 + 5 word accesses, so four ports of them take 4.6 of 8, and
 the host needs 0.926 of its 1.0 beats a cycle. W, the rx FIFO depth and the lossless frame sizes come from the cycle
 model of ``top_bank_sched`` (``model/bank_sched``), whose record is in ``runs/``.
+
+The model sets W to 6. At eight banks every frame length is lossless for W from 4 to 9. Below that window reads
+starve, because writes take banks that a waiting read needs, and the host falls behind. Above it writes starve on
+1,518-byte frames and the rx FIFO fills. The FIFO peaks at 5 entries at W = 6, of which about 4 are the round trip
+through the synchronizers, so 16 entries leave 11 in hand. Six and seven banks lose frames of 81 to 96 bytes,
+whose second cell holds two words and which need 5.56 bank accesses a cycle at the host rate of 0.926 beats, so
+``NUM_BANKS`` is 8 to 10.
+
+The host registers can sustain one beat a cycle only if the read is offered to the schedule when the held beats,
+the beat in flight and the new one number at most three, counted at the bank read grant. Counted at the reader's
+choice, one cycle earlier, the limit is 0.75 beats a cycle.
 
 Latency
 =======

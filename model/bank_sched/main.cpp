@@ -1,0 +1,410 @@
+// Run list of the bank schedule model and its CSV record
+#include <algorithm>
+#include <atomic>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <string>
+#include <thread>
+#include <vector>
+
+#include "model.h"
+
+namespace {
+
+constexpr int kChosenWait = 6;
+constexpr int kChosenDepth = 16;
+constexpr int kMeasureDepth = 64;
+constexpr int kThreads = 4;
+constexpr int kSearchTrials = 200;
+constexpr Placement kPlacements[] = {Placement::plain, Placement::hashed};
+
+std::string wait_name(int wait_limit)
+{
+    return wait_limit == kNoWaitLimit ? "none" : std::to_string(wait_limit);
+}
+
+RunConfig base(const std::string& group, int banks, int bytes, uint64_t seed)
+{
+    RunConfig config;
+    config.group = group;
+    config.banks = banks;
+    config.frame_bytes = bytes;
+    config.seed = seed;
+    config.wait_limit = kChosenWait;
+    config.fifo_depth = kChosenDepth;
+    return config;
+}
+
+void stall(RunConfig& config, int64_t period, int64_t cycles, int64_t start)
+{
+    config.stall_period = period;
+    config.stall_cycles = cycles;
+    config.stall_start = start;
+}
+
+std::string bytes_name(const RunConfig& config)
+{
+    return config.mixed() ? "mixed" : std::to_string(config.bytes_of(0));
+}
+
+std::string port_bytes_name(const RunConfig& config)
+{
+    std::string name;
+    for (int port = 0; port < kPorts; port++)
+        name += (port ? ":" : "") + std::to_string(config.bytes_of(port));
+    return name;
+}
+
+std::string stall_name(const RunConfig& config)
+{
+    if (config.stall_period == 0)
+        return "none";
+    return std::to_string(config.stall_cycles) + "/" + std::to_string(config.stall_period) + "@" +
+           std::to_string(config.stall_start);
+}
+
+std::vector<RunConfig> run_list()
+{
+    std::vector<RunConfig> runs;
+    const int waits[] = {1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16, 24, 32, kNoWaitLimit};
+
+    // W sweep with a deep FIFO, so the peak shows what a 16-entry FIFO would need
+    for (int banks = 6; banks <= 10; banks++) {
+        for (int bytes : {64, 65, 96, 128, 1518}) {
+            for (int wait_limit : waits) {
+                for (uint64_t seed = 1; seed <= 3; seed++) {
+                    RunConfig config = base("wait_sweep", banks, bytes, seed);
+                    config.wait_limit = wait_limit;
+                    config.fifo_depth = kMeasureDepth;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // the same at eight banks with the hashed start bank
+    for (int bytes : {64, 65, 96, 128, 1518}) {
+        for (int wait_limit : waits) {
+            for (uint64_t seed = 1; seed <= 3; seed++) {
+                RunConfig config = base("wait_sweep", 8, bytes, seed);
+                config.placement = Placement::hashed;
+                config.wait_limit = wait_limit;
+                config.fifo_depth = kMeasureDepth;
+                runs.push_back(config);
+            }
+        }
+    }
+
+    // every bank count at the chosen W and depth
+    for (Placement placement : kPlacements) {
+        for (int banks = 6; banks <= 10; banks++) {
+            for (int bytes : {64, 65, 96, 128, 1518}) {
+                for (uint64_t seed = 1; seed <= 4; seed++) {
+                    RunConfig config = base("main", banks, bytes, seed);
+                    config.placement = placement;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // frame size sweep
+    for (Placement placement : kPlacements) {
+        for (int banks = 7; banks <= 10; banks++) {
+            if (placement == Placement::hashed && banks != 8)
+                continue;
+            for (int bytes = 64; bytes <= 200; bytes++) {
+                for (uint64_t seed = 1; seed <= 2; seed++) {
+                    RunConfig config = base("size_sweep", banks, bytes, seed);
+                    config.placement = placement;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // rx clocks in lock step
+    for (Placement placement : kPlacements) {
+        for (RxPhase phase : {RxPhase::equal, RxPhase::quarter}) {
+            for (int bytes : {64, 65, 96, 128, 1518}) {
+                for (uint64_t seed = 1; seed <= 4; seed++) {
+                    RunConfig config = base("lock_step", 8, bytes, seed);
+                    config.placement = placement;
+                    config.rx_phase = phase;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // a fixed length a port, every assignment of the four lengths
+    for (Placement placement : kPlacements) {
+        int lengths[kPorts] = {64, 65, 128, 1518};
+        do {
+            for (uint64_t seed = 1; seed <= 2; seed++) {
+                RunConfig config = base("mixed", 8, 0, seed);
+                config.placement = placement;
+                std::copy(lengths, lengths + kPorts, config.port_bytes);
+                runs.push_back(config);
+            }
+        } while (std::next_permutation(lengths, lengths + kPorts));
+    }
+
+    // host stalls that fill the buffer, then drain it
+    for (Placement placement : kPlacements) {
+        for (int bytes : {64, 1518}) {
+            for (uint64_t seed = 1; seed <= 4; seed++) {
+                RunConfig config = base("host_stall", 8, bytes, seed);
+                config.placement = placement;
+                stall(config, 20000, 2000, 10000);
+                runs.push_back(config);
+            }
+        }
+        for (int rotation = 0; rotation < kPorts; rotation++) {
+            for (uint64_t seed = 1; seed <= 2; seed++) {
+                const int lengths[kPorts] = {64, 65, 128, 1518};
+                RunConfig config = base("host_stall", 8, 0, seed);
+                config.placement = placement;
+                for (int port = 0; port < kPorts; port++)
+                    config.port_bytes[port] = lengths[(port + rotation) % kPorts];
+                stall(config, 20000, 2000, 10000);
+                runs.push_back(config);
+            }
+        }
+    }
+
+    // random lengths, phases and stalls, each combination with both placements
+    Rng search(2024);
+    for (int trial = 0; trial < kSearchTrials; trial++) {
+        RunConfig config = base("search", 8, 0, 100 + trial);
+        for (int port = 0; port < kPorts; port++)
+            config.port_bytes[port] = 64 + static_cast<int>(search.next() % 1455);
+        int phase = static_cast<int>(search.next() % 4);
+        config.rx_phase = phase == 2 ? RxPhase::equal : phase == 3 ? RxPhase::quarter : RxPhase::random;
+        if (search.next() % 3 != 0) {
+            int64_t period = 4000 + static_cast<int64_t>(search.next() % 36001);
+            int64_t cycles = 100 + static_cast<int64_t>(search.next() % 3901);
+            stall(config, period, std::min(cycles, period / 2), static_cast<int64_t>(search.next() % period));
+        }
+        for (Placement placement : kPlacements) {
+            config.placement = placement;
+            runs.push_back(config);
+        }
+    }
+
+    // rx clocks off by up to 100 ppm
+    for (int bytes : {64, 65}) {
+        for (uint64_t seed = 1; seed <= 2; seed++) {
+            RunConfig config = base("ppm", 8, bytes, seed);
+            config.ppm_spread = 100.0;
+            runs.push_back(config);
+        }
+    }
+
+    // free list that starts with long runs of start banks 0 to 3
+    for (Placement placement : kPlacements) {
+        for (int banks = 6; banks <= 10; banks++) {
+            for (int bytes : {64, 65}) {
+                for (uint64_t seed = 1; seed <= 2; seed++) {
+                    RunConfig config = base("skewed", banks, bytes, seed);
+                    config.placement = placement;
+                    config.pointers = PointerSet::skewed;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // the plain placement's skewed order under the hashed one
+    for (int bytes : {64, 65}) {
+        for (uint64_t seed = 1; seed <= 2; seed++) {
+            RunConfig config = base("skewed", 8, bytes, seed);
+            config.placement = Placement::hashed;
+            config.pointers = PointerSet::skewed_mod;
+            runs.push_back(config);
+        }
+    }
+
+    // the same, long enough to see whether the order ever recovers
+    for (Placement placement : kPlacements) {
+        for (int bytes : {64, 65}) {
+            RunConfig config = base("skewed_long", 8, bytes, 1);
+            config.placement = placement;
+            config.pointers = PointerSet::skewed;
+            config.measure_cycles = 2000000;
+            runs.push_back(config);
+        }
+    }
+
+    // older design, freed pointers straight back to the caches
+    for (int bytes : {64, 65}) {
+        for (uint64_t seed = 1; seed <= 2; seed++) {
+            RunConfig config = base("circulating", 8, bytes, seed);
+            config.pointers = PointerSet::circulating;
+            runs.push_back(config);
+        }
+    }
+
+    // host ready at random
+    for (int bytes : {64, 1518}) {
+        for (uint64_t seed = 1; seed <= 2; seed++) {
+            RunConfig config = base("host_ready", 8, bytes, seed);
+            config.host_ready_rate = 0.8;
+            runs.push_back(config);
+        }
+    }
+
+    // one frame at a time on one port for the latency
+    for (int banks : {6, 8, 10}) {
+        for (int bytes : {64, 65, 1518}) {
+            for (uint64_t seed = 1; seed <= 4; seed++) {
+                RunConfig config = base("latency", banks, bytes, seed);
+                config.active_ports = 1;
+                config.gap_beats = 37;
+                runs.push_back(config);
+            }
+        }
+    }
+    return runs;
+}
+
+void write_header(FILE* out)
+{
+    std::fprintf(out, "# generated by model/bank_sched (make -C model/bank_sched run), do not edit\n");
+    std::fprintf(out, "group,banks,placement,wait_limit,frame_bytes,port_bytes,seed,fifo_depth,pointers,"
+                      "host_ready_rate,host_stall,ppm_spread,rx_phase,active_ports,warmup_cycles,measured_cycles,"
+                      "frames_offered,frames_delivered,lost_overflow,lost_drop_nobuf,lost_cut_nobuf,first_loss_cycle,"
+                      "last_loss_cycle,peak_fifo_0,peak_fifo_1,peak_fifo_2,peak_fifo_3,peak_fifo_cycle,"
+                      "host_beats_per_cycle,link_writes_per_cycle,longest_word_wait,longest_read_wait,latency_min_ns,"
+                      "latency_max_ns,free_list_pops,skew_max_run,skew_max_run_cycle,skew_max,skew_p999,skew_max_256,last_skewed_cycle,"
+                      "latest_loss_after_stall,check\n");
+}
+
+void write_row(FILE* out, const RunConfig& config, const RunResult& result)
+{
+    double cycles = static_cast<double>(result.measured_cycles);
+    std::fprintf(out, "%s,%d,%s,%s,%s,%s,%llu,%d,%s,%.2f,%s,%.0f,%s,%d,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,"
+                      "%d,%d,%d,%d,%lld,%.4f,%.4f,%d,%d,%.2f,%.2f,%lld,%.4f,%lld,%.4f,%.4f,%.4f,%lld,%lld,%s\n",
+                 config.group.c_str(), config.banks, placement_name(config.placement).c_str(),
+                 wait_name(config.wait_limit).c_str(), bytes_name(config).c_str(), port_bytes_name(config).c_str(),
+                 static_cast<unsigned long long>(config.seed), config.fifo_depth,
+                 pointer_set_name(config.pointers).c_str(), config.host_ready_rate, stall_name(config).c_str(),
+                 config.ppm_spread, rx_phase_name(config.rx_phase).c_str(), config.active_ports, static_cast<long long>(config.warmup_cycles),
+                 static_cast<long long>(result.measured_cycles), static_cast<long long>(result.frames_offered),
+                 static_cast<long long>(result.frames_delivered), static_cast<long long>(result.frames_overflow),
+                 static_cast<long long>(result.frames_drop_nobuf), static_cast<long long>(result.frames_cut_nobuf),
+                 static_cast<long long>(result.first_loss_cycle), static_cast<long long>(result.last_loss_cycle),
+                 result.peak_fifo[0], result.peak_fifo[1], result.peak_fifo[2], result.peak_fifo[3],
+                 static_cast<long long>(result.peak_fifo_cycle),
+                 result.host_beats / cycles, result.link_writes / cycles, result.longest_word_wait,
+                 result.longest_read_wait, result.latency_frames ? result.latency_min_ns : 0.0,
+                 result.latency_max_ns, static_cast<long long>(result.free_list_pops),
+                 result.skew_max_run / double(kSkewWindow), static_cast<long long>(result.skew_max_run_cycle),
+                 result.skew_max() / double(kSkewWindow),
+                 result.skew_percentile(0.999) / double(kSkewWindow),
+                 result.long_skew_max / double(kLongSkewWindow), static_cast<long long>(result.last_skewed_cycle),
+                 static_cast<long long>(result.latest_loss_after_stall),
+                 result.check_failure.empty() ? "pass" : result.check_failure.c_str());
+}
+
+int run_table(const char* path)
+{
+    std::vector<RunConfig> runs = run_list();
+    std::vector<RunResult> results(runs.size());
+    std::atomic<size_t> next{0};
+
+    std::vector<std::thread> workers;
+    for (int thread = 0; thread < kThreads; thread++) {
+        workers.emplace_back([&]() {
+            for (size_t index = next++; index < runs.size(); index = next++)
+                results[index] = run_model(runs[index]);
+        });
+    }
+    for (std::thread& worker : workers)
+        worker.join();
+
+    FILE* out = std::fopen(path, "w");
+    if (!out) {
+        std::perror(path);
+        return 1;
+    }
+    write_header(out);
+    int failures = 0;
+    for (size_t index = 0; index < runs.size(); index++) {
+        write_row(out, runs[index], results[index]);
+        if (!results[index].check_failure.empty())
+            failures++;
+    }
+    std::fclose(out);
+    std::printf("%zu runs written to %s, %d failed a model check\n", runs.size(), path, failures);
+    return failures ? 1 : 0;
+}
+
+// one run from the command line, for exploring
+int run_one(int argc, char** argv)
+{
+    RunConfig config = base("single", 8, 64, 1);
+    for (int arg = 1; arg + 1 < argc; arg += 2) {
+        std::string key = argv[arg];
+        const char* value = argv[arg + 1];
+        if (key == "--banks")
+            config.banks = std::atoi(value);
+        else if (key == "--wait")
+            config.wait_limit = std::strcmp(value, "none") == 0 ? kNoWaitLimit : std::atoi(value);
+        else if (key == "--bytes")
+            config.frame_bytes = std::atoi(value);
+        else if (key == "--seed")
+            config.seed = std::strtoull(value, nullptr, 10);
+        else if (key == "--depth")
+            config.fifo_depth = std::atoi(value);
+        else if (key == "--pointers")
+            config.pointers = std::strcmp(value, "skewed") == 0        ? PointerSet::skewed
+                              : std::strcmp(value, "skewed_mod") == 0  ? PointerSet::skewed_mod
+                              : std::strcmp(value, "circulating") == 0 ? PointerSet::circulating
+                                                                       : PointerSet::counter;
+        else if (key == "--placement")
+            config.placement = std::strcmp(value, "hashed") == 0 ? Placement::hashed : Placement::plain;
+        else if (key == "--phase")
+            config.rx_phase = std::strcmp(value, "equal") == 0     ? RxPhase::equal
+                              : std::strcmp(value, "quarter") == 0 ? RxPhase::quarter
+                                                                   : RxPhase::random;
+        else if (key == "--port-bytes")
+            std::sscanf(value, "%d:%d:%d:%d", &config.port_bytes[0], &config.port_bytes[1], &config.port_bytes[2],
+                        &config.port_bytes[3]);
+        else if (key == "--stall") {
+            long long cycles = 0;
+            long long period = 0;
+            long long start = 0;
+            std::sscanf(value, "%lld/%lld@%lld", &cycles, &period, &start);
+            stall(config, period, cycles, start);
+        }
+        else if (key == "--ready")
+            config.host_ready_rate = std::atof(value);
+        else if (key == "--ppm")
+            config.ppm_spread = std::atof(value);
+        else if (key == "--ports")
+            config.active_ports = std::atoi(value);
+        else if (key == "--gap")
+            config.gap_beats = std::atoi(value);
+        else if (key == "--cycles")
+            config.measure_cycles = std::atoll(value);
+        else {
+            std::fprintf(stderr, "unknown option %s\n", key.c_str());
+            return 2;
+        }
+    }
+    RunResult result = run_model(config);
+    write_header(stdout);
+    write_row(stdout, config, result);
+    return result.check_failure.empty() ? 0 : 1;
+}
+
+}  // namespace
+
+int main(int argc, char** argv)
+{
+    if (argc == 3 && std::strcmp(argv[1], "--table") == 0)
+        return run_table(argv[2]);
+    return run_one(argc, argv);
+}
