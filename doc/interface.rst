@@ -304,8 +304,12 @@ full. With every frame delivered and the block idle it reads 992 again, so every
      - ``OVERSIZE``
      - frames cut at ``MAX_LEN``
 
-A frame counts once in ``STORED`` or in one of ``DROP_SHORT`` and ``DROP_NOBUF``, except a frame that starts while
-the core side is in reset or in the three ``rx_clk`` cycles after an rx reset, which counts nowhere.
+A frame counts once in ``STORED`` or in one of ``DROP_SHORT`` and ``DROP_NOBUF``, with three exceptions that count
+nowhere: a frame that starts while the core side is in reset or in the three ``rx_clk`` cycles after an rx reset; a
+frame none of whose beats had been read on the core side when an rx reset flushed the FIFO; and a frame whose start
+beat found the FIFO full while an earlier frame's overflow close was still waiting to be written. ``CRC_ERR`` and
+``OVERFLOW`` count a frame only when that is its final status or the cause of its drop by rule 2. A frame dropped at
+its start, or already cut, adds no count when it later overflows or ends.
 
 Settings take effect in the core domain within 100 ns of the write's completion. ``MAX_LEN`` and ``enable`` are
 sampled by each port when a frame's start beat is read on the core side, so a change never splits a frame.
@@ -346,8 +350,9 @@ Frame status
 
 When several causes meet, the first event in the frame wins: a cut (OVERSIZE, NOBUF), an overflow, a reset or a
 protocol close ends the frame at once, and later beats of it are dropped. At the end beat MAC wins over CRC. The
-CRC is IEEE 802.3's CRC-32 over every byte of the frame, FCS included, and the frame passes when the residue is
-right (0xC704DD7B, or 0xDEBB20E3 after the final inversion).
+CRC is IEEE 802.3's CRC-32 (reflected, initial value all ones) over every byte of the frame, FCS included, and the
+frame passes when the CRC register, before any final inversion, holds the residue 0xDEBB20E3 (0xC704DD7B in the
+unreflected form).
 
 Drops, cuts and aborts
 ======================
@@ -362,13 +367,15 @@ Each port decides a frame's fate on the core side, when the frame's beats are re
    cause. Every runt (fewer than 64 bytes) is such a frame: it counts with the status it would have had, and the
    CRC of a runt counts only through ``DROP_SHORT``. Nothing of a dropped frame reaches the buffer or the host.
 3. **Cut at MAX_LEN.** A frame longer than ``MAX_LEN`` is stored to exactly ``MAX_LEN`` bytes and closed with status
-   OVERSIZE. The rest of its beats are dropped.
+   OVERSIZE. The rest of its beats are dropped. When ``MAX_LEN`` is a multiple of 64, the cell that ends at
+   ``MAX_LEN`` has already gone out as not last, so the frame closes with a last cell of 0 bytes.
 4. **Cut for lack of pointers.** A cell is sent as not last only if the cache still holds a pointer for the next
    cell once it is taken. Otherwise it is sent as the last cell with status NOBUF, and the rest of the frame is
    dropped.
 5. **Overflow.** A beat that finds the rx FIFO full is lost, the port's overflow flag is set, and beats are dropped
    up to the next start. As soon as an entry is free the open frame is closed with a beat of 0 bytes and status
-   OVERFLOW. The frame is stored if its first cell had been sent, else dropped by rule 2.
+   OVERFLOW. The frame is stored if its first cell had been sent, else dropped by rule 2. Frames that start while
+   the FIFO is still full are lost whole and counted nowhere (see Event counters).
 6. **rx reset.** An rx reset of port k closes port k's open frame with status RESET. If the frame's first cell had
    been sent, the bytes already read from the FIFO are stored as its last cell, which may hold 0 bytes; else it is
    dropped by rule 2. Beats of the frame still in the FIFO are lost.

@@ -94,15 +94,30 @@ Partition units
 
 ``port_crc``
    Computes CRC-32 (IEEE 802.3, reflected, initial value all ones) over 32 bytes a beat, with a partial last beat of
-   1 to 32 bytes. The frame passes when the CRC register over all bytes, FCS included, equals the residue
-   0xDEBB20E3 (C704DD7B before the final inversion). The verdict rides on the end beat.
+   1 to 32 bytes. The old CRC is advanced over the missing zero bytes in three steps (1 to 4 bytes, then 0, 4, 8 or
+   12, then 0 or 16) by fixed matrices, and the beat's bytes, shifted to the top of the word, go through one 256 x
+   32 XOR matrix. The frame passes when the CRC register over all bytes, FCS included, equals the residue
+   0xDEBB20E3. The verdict rides on the end beat.
 
 ``port_rx_fifo``
-   A flop FIFO of 16 entries of 269 bits (data 256, bytes 6, start, end, status 3, with one spare end marker bit for
-   a closing beat). The write side is on ``rx_clk`` and the read side on ``core_clk``. Pointers are Gray coded and
-   cross through ``sync_2ff``. A reset of either side flushes both sides. The MAC has no ready, so a beat that finds
+   A flop FIFO of 16 entries of 269 bits (data 256, bytes 6, start, end, status 3, runt, close). The write side is
+   on ``rx_clk`` and the read side on ``core_clk``. Each entry's storage has its own clock gate, opened by that
+   entry's write. Pointers are Gray coded and cross through ``sync_2ff``. The MAC has no ready, so a beat that finds
    the FIFO full sets a sticky overflow flag. The frame in progress is then closed as soon as one entry is free,
-   with a closing beat of 0 bytes and the overflow status, and beats are dropped up to the next start.
+   with a closing beat (end and close set, 0 bytes, the overflow status), and beats are dropped up to the next
+   start. A start beat that arrives just as the FIFO frees carries the close of the old frame with it (start and
+   close set).
+
+   A reset of either side flushes both sides, and each side holds its pointer at zero while it is flushed. The rx
+   side is flushed while its own reset is active (``reset_sync`` and one more flop, so beats in the first three rx
+   cycles after release are ignored) or while it sees the core reset through a ``sync_2ff`` on ``rx_clk``. The core
+   side is flushed while the core reset is active, while it sees the rx reset through a ``sync_2ff`` on
+   ``core_clk``, and for eight more core cycles after both are gone. Counting one extra edge of metastability in
+   every synchronizer, a 12 ns core reset has the write pointer at zero by 11.1 ns and across to the core side by
+   13.8 ns, while the core side stays flushed until at least 20.0 ns. A 12 ns rx reset has the write pointer at zero
+   by 5.1 ns, the read pointer at zero by 6.1 ns and back on the rx side by 13.8 ns, and the rx side leaves reset
+   no earlier than 17.1 ns. With both resets, each side stays flushed while either is seen, so the later release
+   decides.
 
 ``port_cell_builder``
    Packs two beats into one cell and decides the fate of each frame. The rules are given in full in the interface
@@ -374,7 +389,7 @@ Size
      - largest parts
    * - ``rxb_port``
      - 24,000 cells
-     - FIFO (about 4,300 flops at 16 deep), CRC, two 512-bit builder registers
+     - FIFO (about 4,300 flops at 16 deep), CRC, the 512-bit builder register
    * - ``rxb_top``
      - 16,000 cells of its own
      - write and read buses, staging (about 4,300 flops), host registers, repeaters on the buses

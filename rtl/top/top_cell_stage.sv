@@ -1,0 +1,193 @@
+// Staging registers of the four ports, two each, numbered 2 x port + slot. A cell from a partition lands in the
+// port's next slot with a bank mask of the words that hold bytes, and the bank schedule clears the mask word by
+// word. Each port retires its slots strictly in order once the cell is in the banks and the port's link queue
+// entry is empty: a first cell writes its descriptor head, a later cell queues its append, and a last cell closes
+// the descriptor. The slot is then free and its credit goes back to the partition one cycle later.
+
+module top_cell_stage #(
+    parameter int NUM_BANKS = 8,
+    parameter int WAIT_LIMIT = 6
+) (
+    input  logic                   clk,
+    input  logic                   rst_n,
+    input  logic                   test_mode,
+
+    // cells from the partitions
+    input  logic [3:0]             cell_valid,
+    input  logic [4*10-1:0]        cell_ptr,
+    input  logic [4*512-1:0]       cell_data,
+    input  logic [3:0]             cell_first,
+    input  logic [3:0]             cell_last,
+    input  logic [4*7-1:0]         cell_bytes,
+    input  logic [4*3-1:0]         cell_status,
+    output logic [3:0]             cell_stage_free,
+
+    // staging registers to the write buses and the schedule
+    output logic [8*512-1:0]       entry_data,
+    output logic [8*10-1:0]        entry_ptr,
+    output logic [8*NUM_BANKS-1:0] entry_pending,
+    output logic [7:0]             entry_aged,
+    input  logic [8*NUM_BANKS-1:0] entry_written,
+
+    // retirement
+    input  logic [3:0]             link_ready,
+    output logic [3:0]             append_valid,
+    output logic [4*10-1:0]        append_entry,
+    output logic [4*16-1:0]        append_value,
+    output logic [3:0]             head_we,
+    output logic [4*10-1:0]        head_ptr,
+    output logic [3:0]             close_we,
+    output logic [4*10-1:0]        close_tail,
+    output logic [4*7-1:0]         close_bytes,
+    output logic [4*3-1:0]         close_status,
+    output logic [4*14-1:0]        close_length
+);
+
+    localparam int ENTRIES = 8;
+    localparam logic [9:0] BANKS = 10'(NUM_BANKS);
+
+    logic [ENTRIES-1:0] occupied;
+    logic [ENTRIES-1:0] first;
+    logic [ENTRIES-1:0] last;
+    logic [6:0]         bytes [ENTRIES];
+    logic [2:0]         status [ENTRIES];
+    logic [3:0]         age [ENTRIES];
+    logic [ENTRIES-1:0] load;
+    logic [ENTRIES-1:0] retire;
+
+    // Staging registers
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        localparam int PORT = e / 2;
+
+        logic [9:0]           ptr;
+        logic [NUM_BANKS-1:0] pending;
+        logic [NUM_BANKS-1:0] load_pending;
+        logic [3:0]           words;
+        logic [3:0]           start;
+        logic                 data_clk;
+        logic [511:0]         data;
+
+        // Banks of the words that hold bytes
+        assign words = 4'((cell_bytes[PORT*7 +: 7] + 7'd15) >> 4);
+        assign start = 4'(cell_ptr[PORT*10 +: 10] % BANKS);
+
+        always_comb begin
+            for (int b = 0; b < NUM_BANKS; b++) begin
+                logic [4:0] offset;
+                logic [3:0] word;
+                offset = 5'(b + NUM_BANKS) - 5'(start);
+                word = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
+                load_pending[b] = word < words;
+            end
+        end
+
+        // Cell data on a gated clock
+        clock_gate u_data_gate (
+            .clk     (clk),
+            .en      (load[e]),
+            .test_en (test_mode),
+            .gclk    (data_clk)
+        );
+
+        always_ff @(posedge data_clk) begin
+            data <= cell_data[PORT*512 +: 512];
+        end
+
+        // Cell fields
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                occupied[e] <= 1'b0;
+                ptr <= '0;
+                first[e] <= 1'b0;
+                last[e] <= 1'b0;
+                bytes[e] <= '0;
+                status[e] <= '0;
+                pending <= '0;
+                age[e] <= '0;
+            end else if (load[e]) begin
+                occupied[e] <= 1'b1;
+                ptr <= cell_ptr[PORT*10 +: 10];
+                first[e] <= cell_first[PORT];
+                last[e] <= cell_last[PORT];
+                bytes[e] <= cell_bytes[PORT*7 +: 7];
+                status[e] <= cell_status[PORT*3 +: 3];
+                pending <= load_pending;
+                age[e] <= '0;
+            end else begin
+                if (retire[e]) begin
+                    occupied[e] <= 1'b0;
+                end
+                pending <= pending & ~entry_written[e*NUM_BANKS +: NUM_BANKS];
+                if (occupied[e] & (age[e] != 4'(WAIT_LIMIT))) begin
+                    age[e] <= age[e] + 4'd1;
+                end
+            end
+        end
+
+        assign entry_data[e*512 +: 512] = data;
+        assign entry_ptr[e*10 +: 10] = ptr;
+        assign entry_pending[e*NUM_BANKS +: NUM_BANKS] = pending;
+        assign entry_aged[e] = occupied[e] & (age[e] == 4'(WAIT_LIMIT));
+    end
+
+    // Load and retire order of each port
+    for (genvar p = 0; p < 4; p++) begin : g_port
+        logic       load_slot;
+        logic       retire_slot;
+        logic       done;
+        logic       retiring;
+        logic [2:0] oldest;
+        logic [9:0] previous;
+        logic [13:0] length;
+        logic [13:0] total;
+        logic [9:0] ptr;
+
+        assign load[2*p] = cell_valid[p] & ~load_slot;
+        assign load[2*p + 1] = cell_valid[p] & load_slot;
+
+        // The oldest slot retires once its last words are written at this edge
+        assign oldest = 3'(2*p) + {2'd0, retire_slot};
+        assign ptr = entry_ptr[oldest*10 +: 10];
+        assign done = occupied[oldest]
+                    & ~(|(entry_pending[oldest*NUM_BANKS +: NUM_BANKS] & ~entry_written[oldest*NUM_BANKS +: NUM_BANKS]));
+        assign retiring = done & link_ready[p];
+        assign retire[2*p] = retiring & ~retire_slot;
+        assign retire[2*p + 1] = retiring & retire_slot;
+        assign total = first[oldest] ? 14'(bytes[oldest]) : length + 14'(bytes[oldest]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                load_slot <= 1'b0;
+                retire_slot <= 1'b0;
+                previous <= '0;
+                length <= '0;
+                cell_stage_free[p] <= 1'b0;
+            end else begin
+                if (cell_valid[p]) begin
+                    load_slot <= ~load_slot;
+                end
+                if (retiring) begin
+                    retire_slot <= ~retire_slot;
+                    previous <= ptr;
+                    length <= total;
+                end
+                cell_stage_free[p] <= retiring;
+            end
+        end
+
+        // Link append of a later cell, link[previous] = {poison, last, pointer}
+        assign append_valid[p] = retiring & ~first[oldest];
+        assign append_entry[p*10 +: 10] = previous;
+        assign append_value[p*16 +: 16] = {4'd0, last[oldest] & (status[oldest] != 3'd0), last[oldest], ptr};
+
+        // Descriptor writes
+        assign head_we[p] = retiring & first[oldest];
+        assign head_ptr[p*10 +: 10] = ptr;
+        assign close_we[p] = retiring & last[oldest];
+        assign close_tail[p*10 +: 10] = ptr;
+        assign close_bytes[p*7 +: 7] = bytes[oldest];
+        assign close_status[p*3 +: 3] = status[oldest];
+        assign close_length[p*14 +: 14] = total;
+    end
+
+endmodule

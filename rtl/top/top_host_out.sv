@@ -1,0 +1,116 @@
+// Host output register and two skid registers. A beat from the bank read goes straight to the output register when
+// that register is free at this edge and the skids are empty, and into the next skid otherwise. Because the reader
+// is let through only when held, in-flight and new beats number at most three, the skids never overflow, and
+// host_ready acts only as a load enable here.
+
+module top_host_out (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // beat from the read buses
+    input  logic         in_valid,
+    input  logic [511:0] in_data,
+    input  logic [1:0]   in_port,
+    input  logic         in_first,
+    input  logic         in_last,
+    input  logic [6:0]   in_bytes,
+    input  logic [2:0]   in_status,
+    output logic         host_space,
+
+    // host stream
+    output logic         host_valid,
+    input  logic         host_ready,
+    output logic [511:0] host_data,
+    output logic [1:0]   host_port,
+    output logic         host_first,
+    output logic         host_last,
+    output logic [6:0]   host_bytes,
+    output logic [2:0]   host_status,
+    output logic [3:0]   last_taken
+);
+
+    localparam int TAG = 2 + 1 + 1 + 7 + 3;
+
+    logic [TAG-1:0] in_tag;
+    logic [511:0]   skid_data [2];
+    logic [TAG-1:0] skid_tag [2];
+    logic [1:0]     skid_count;
+    logic           skid_read;
+    logic           skid_write;
+    logic           skid_empty;
+    logic           out_free;
+    logic           out_load;
+    logic           skid_pop;
+    logic           skid_push;
+    logic [2:0]     held;
+
+    assign in_tag = {in_port, in_first, in_last, in_bytes, in_status};
+
+    // Space check from registered state only
+    assign held = {2'd0, host_valid} + {1'b0, skid_count};
+    assign host_space = (held + {2'd0, in_valid}) <= 3'd2;
+
+    // Load enables
+    assign skid_empty = skid_count == 2'd0;
+    assign out_free = ~host_valid | host_ready;
+    assign out_load = out_free & (~skid_empty | in_valid);
+    assign skid_pop = out_free & ~skid_empty;
+    assign skid_push = in_valid & ~(out_free & skid_empty);
+
+    // Output register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            host_valid <= 1'b0;
+            host_port <= '0;
+            host_first <= 1'b0;
+            host_last <= 1'b0;
+            host_bytes <= '0;
+            host_status <= '0;
+        end else begin
+            if (out_free) begin
+                host_valid <= ~skid_empty | in_valid;
+            end
+            if (out_load) begin
+                {host_port, host_first, host_last, host_bytes, host_status} <= skid_empty ? in_tag : skid_tag[skid_read];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_load) begin
+            host_data <= skid_empty ? in_data : skid_data[skid_read];
+        end
+    end
+
+    // Skid registers
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_count <= '0;
+            skid_read <= 1'b0;
+            skid_write <= 1'b0;
+        end else begin
+            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            if (skid_pop) begin
+                skid_read <= ~skid_read;
+            end
+            if (skid_push) begin
+                skid_write <= ~skid_write;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (skid_push) begin
+            skid_data[skid_write] <= in_data;
+            skid_tag[skid_write] <= in_tag;
+        end
+    end
+
+    // Frame taken by the host
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            last_taken[p] = host_valid & host_ready & host_last & (host_port == 2'(p));
+        end
+    end
+
+endmodule
