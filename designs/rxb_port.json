@@ -62,11 +62,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=exhaust",
+      "+test=queue_full",
+      "+test=ready",
+      "+test=apb",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=overflow",
+      "+test=collide"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,35 +29,117 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "rx_clk0", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "rx_clk1", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "rx_clk2", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "rx_clk3", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rxb_tb",
-    "files": ["model/ref/rxb_ref_pkg.sv", "tb/rxb_tb.sv"],
+    "files": [
+      "model/ref/rxb_ref_pkg.sv",
+      "tb/rxb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=mixed",
+      "+test=exhaust",
+      "+test=queue_full",
+      "+test=ready",
+      "+test=apb",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=overflow",
+      "+test=collide"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ref/rxb_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46", "rxb_port"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "rxb_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rxb_top.func.sdc"]},
-  "goal": {"figure": "bench_workload_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_workload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

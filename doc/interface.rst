@@ -254,8 +254,8 @@ Addresses are byte addresses. An address with ``paddr[1:0]`` other than 0, or on
      - ``MAX_LEN``
      - RW
      - 1,518
-     - bits 13:0, the longest frame in bytes, 64 to 9,600; a write outside that range completes with ``pslverr``
-       and changes nothing
+     - bits 13:0, the longest frame in bytes, 64 to 9,600; a write whose 32-bit value is outside that range
+       completes with ``pslverr`` and changes nothing
    * - 0x00C
      - ``FREE_CELLS``
      - RO
@@ -380,7 +380,9 @@ Each port decides a frame's fate on the core side, when the frame's beats are re
    been sent, the bytes already read from the FIFO are stored as its last cell, which may hold 0 bytes; else it is
    dropped by rule 2. Beats of the frame still in the FIFO are lost.
 7. **Protocol.** A start beat inside an open frame closes the open frame with status PROTOCOL, as if it had ended
-   with the previous beat, and opens the new frame. A beat with neither a start nor an open frame is dropped and
+   with the previous beat, and opens the new frame. If the open frame held a whole number of cells, its last cell
+   had already gone out as not last, so it closes with a last cell of 0 bytes; an open frame of exactly 64 bytes is
+   therefore stored, not dropped by rule 2. A beat with neither a start nor an open frame is dropped and
    counts nowhere.
 
 A stored frame reaches the host in one of two forms. A frame with status OK is delivered whole. A frame with any
@@ -388,7 +390,7 @@ other status is delivered either whole up to its last stored cell, with its stat
 ``host_bytes`` on the last beat, or, when the reader finds it already closed as aborted at the head of its queue,
 as a single beat with ``host_first`` and ``host_last`` both high, the first 64 bytes of the frame, ``host_bytes`` = 64
 and its status. Which form an aborted frame takes depends on timing, and both are correct. The last beat of a frame
-closed by rule 5 or 6 in its delivered-whole form can hold 0 bytes.
+closed by rule 3, 5, 6 or 7 in its delivered-whole form can hold 0 bytes.
 
 **Usable buffer.** One busy port can hold 1,000 cells, because the three idle ports' caches keep 24 pointers out of
 the 1,024. A port holds at most 32 frames, counted from the storing of a frame's first cell until the host takes
@@ -468,7 +470,8 @@ the handshake to the other side of each crossing it flushes. Shorter pulses are 
 
 After a reset ends, its domain needs three cycles of its own clock before it acts: a start beat sampled in the first
 three ``rx_clk`` cycles after ``rx_rst_nK`` rises is ignored, and the frame it starts is dropped without a count;
-``host_valid`` stays low for at least three core cycles after ``core_rst_n`` rises; an APB access that starts in the
+``host_valid`` is low from the sixth core cycle after ``core_rst_n`` falls and stays low for at least three core
+cycles after it rises; every port takes a frame whose start beat comes 40 ns or more after ``core_rst_n`` rises; an APB access that starts in the
 first three ``pclk`` cycles after ``presetn`` rises is held with ``pready`` low until the slave is out of reset, and
 then completes normally. Resets may be asserted together in any order; each domain then behaves as if it alone had
 been reset, and the later release decides when traffic resumes.

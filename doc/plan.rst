@@ -481,3 +481,19 @@ The macro wrappers:
    * - ``reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_out_n``
      - two flops with asynchronous clear; ``test_mode`` passes ``rst_in_n`` through
+
+Partition port budgets
+======================
+
+Every ``core_clk`` port of ``rxb_port`` runs flop to flop through the top over one wire and one buffer, so its
+budget is the period less the top's side. At SS a DFFHQNx1 clock-to-output is about 60 ps, a BUFx4 about 25 ps, 150
+um of M4 to M5 wire about 60 ps with its driver, a staging load mux about 30 ps and a setup about 25 ps. The top's
+side therefore needs about 180 ps with 5% OCV, and we allow 300 ps, which also covers a second repeater. Every
+``core_clk`` input and output of the partition gets 300 ps of outside delay (minimum 0), and the partition keeps
+888.8 - 27 - 300 = 561.8 ps for its own flop, buffer and wire, which need about 110 ps.
+
+The MAC inputs come straight from the top's pins at 1,150 ps, and the partition sits on the south edge over them,
+so the top adds one input buffer and a few microns of wire. We allow 100 ps, giving 1,250 ps and leaving 2,560 - 75
+- 1,250 = 1,235 ps inside. In shift mode every port gets 4,000 ps, as at the top. ``rx_rst_n`` has no budget; it is
+bounded by a maximum delay of one rx period from the pin, with no hold check. These budgets stand in the partition's
+sign-off configuration.

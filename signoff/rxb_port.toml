@@ -26,3 +26,33 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/macro/fakeregfile_32x46.sv"]
+
+# Port budgets of the partition, derived from the top's in the design plan (Partition port budgets)
+[[timing.port]]
+name = ["mac_*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["core_rst_n", "cell_stage_free", "cell_desc_free", "fp_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["cell_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,168 @@
+# Floorplan: outline, macros, pins and taps
+
+source flow/load.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design $design
+read_constraints constraints/$design.func.sdc
+
+# Queries and placement helpers
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+
+proc snap {value} {
+    set grid [expr {0.054 * 5}]
+    return [expr {$grid * round($value / $grid)}]
+}
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list [snap $x] [snap $y]] -orientation $orientation
+}
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+set site_width 0.054
+
+# Scan netlist estimate
+# Scan insertion comes later, so we add what the swap of every DFFHQN for SDFH will cost to the synthesized area.
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match DFFHQN* [$master getName]]} { incr flops }
+}
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_step [expr {([$scan_flop getWidth] - [$plain_flop getWidth]) * [$scan_flop getHeight] / double($dbu * $dbu)}]
+set scan_area [expr {$cell_area + $flops * $scan_step}]
+
+# Outline
+if {$level eq "rxb_port"} {
+    set core_area [expr {$scan_area / $target_utilisation}]
+    set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
+    set core_width [expr {$site_width * ceil($core_height * $aspect_ratio / $site_width)}]
+} else {
+    # The partitions sit in a row on the south edge, and the bank band above holds the register file column and
+    # the bank tiles side by side. The wider of the two sets the width, and the height follows at 2:1.
+    set partition [[ord::get_db] findMaster rxb_port]
+    set partition_width [expr {[$partition getWidth] / double($dbu)}]
+    set partition_height [expr {[$partition getHeight] / double($dbu)}]
+    set bank_macro [[ord::get_db] findMaster fakeram_256x128]
+    set bank_width [expr {[$bank_macro getWidth] / double($dbu)}]
+    set bank_height [expr {[$bank_macro getHeight] / double($dbu)}]
+    set link_width [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double($dbu)}]
+    set queue_width [expr {[[[ord::get_db] findMaster fakeregfile_32x46] getWidth] / double($dbu)}]
+    set banks [expr {[llength [macros_of fakeram_256x128]] / 2}]
+    set tile_width [expr {2 * $bank_width + $bank_channel}]
+    set column_width [expr {3 * $bank_channel + 2 * $link_width + $queue_width}]
+    set band_width [expr {$column_width + $bank_channel + $banks * $tile_width}]
+    set row_width [expr {4 * $partition_width + 3 * $partition_gap}]
+    set core_width [expr {$site_width * ceil(max($band_width, $row_width) / $site_width)}]
+    set core_height [expr {$row_height * ceil($core_width / $aspect_ratio / $row_height)}]
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Macros
+# Bank b is two fakeram_256x128 facing each other across a channel, the lower half mirrored so that both pin edges
+# face the channel. The register files stand in a west column, each with its pin edge to a channel on its west.
+if {$level eq "rxb_top"} {
+    set core_x $core_margin
+    set core_y $core_margin
+    set row_x [expr {$core_x + ($core_width - $row_width) / 2}]
+    foreach inst [macros_of rxb_port] {
+        regexp {u_port(\d)} [$inst getName] -> k
+        set x($k) [snap [expr {$row_x + $k * ($partition_width + $partition_gap)}]]
+        place_fixed $inst $x($k) $core_y R0
+    }
+
+    # The bank band leaves a little more room below it than above, for the staging registers and write buses.
+    set spare [expr {$core_height - $partition_height - $bank_height}]
+    set band_y [expr {$core_y + $partition_height + 0.55 * $spare}]
+    set band_x [expr {$core_x + $column_width + $bank_channel}]
+    foreach inst [macros_of fakeram_256x128] {
+        if {![regexp {g_bank\\?\[(\d+)\\?\].*u_ram_(low|high)} [$inst getName] -> bank half]} {
+            error "cannot tell the bank of [$inst getName]"
+        }
+        set tile_x [expr {$band_x + $bank * $tile_width}]
+        if {$half eq "low"} {
+            place_fixed $inst $tile_x $band_y MY
+        } else {
+            place_fixed $inst [expr {$tile_x + $bank_width + $bank_channel}] $band_y R0
+        }
+    }
+    foreach inst [macros_of fakeregfile_128x64] {
+        if {![regexp {u_copy_(a|b)_(low|high)} [$inst getName] -> copy half]} {
+            error "cannot tell the link copy of [$inst getName]"
+        }
+        set column_x [expr {$core_x + $bank_channel + ($copy eq "b" ? $link_width + $bank_channel : 0)}]
+        set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        set y [expr {$band_y + ($half eq "high" ? $macro_height + $bank_channel : 0)}]
+        place_fixed $inst $column_x $y R0
+    }
+    foreach inst [macros_of fakeregfile_32x46] {
+        if {![regexp {g_order\\?\[(\d)\\?\]} [$inst getName] -> k]} {
+            error "cannot tell the order queue of [$inst getName]"
+        }
+        set column_x [expr {$core_x + 3 * $bank_channel + 2 * $link_width}]
+        set macro_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+        place_fixed $inst $column_x [expr {$band_y + $k * ($macro_height + 4.32)}] R0
+    }
+
+    # Each port's MAC pins and rx clock sit under its partition.
+    foreach k {0 1 2 3} {
+        set names [ports_matching [string map [list %k $k] $partition_pins]]
+        set_io_pin_constraint -pin_names $names -region bottom:$x($k)-[expr {$x($k) + $partition_width}]
+    }
+}
+
+# Pins
+# Data enters at the south edge and leaves at the north edge, so each port goes to the side its data flows through.
+foreach side {south north west east} region {bottom top left right} {
+    set names [ports_matching [set ${side}_pins]]
+    if {[llength $names]} {
+        set_io_pin_constraint -pin_names $names -region $region:*
+    }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+
+# Record
+set report [open $reports/floorplan.txt w]
+puts $report [format "synthesized cell area %.1f um2, %d flops" $cell_area $flops]
+puts $report [format "scan netlist estimate %.1f um2 (%.4f um2 a flop)" $scan_area $scan_step]
+puts $report [format "core %.3f x %.3f um, %.1f um2, aspect %.3f" $core_width $core_height \
+    [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
+puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+close $report
+puts [exec cat $reports/floorplan.txt]
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,70 @@
+# Global placement and the flow checks
+
+source flow/load.tcl
+read_db $build/3_pdn.odb
+read_constraints constraints/$design.func.sdc
+
+source $platform/setRC.tcl
+# The platform's clock wire estimate is 51 ohm/um, and the tree will be routed on M5 at 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# Global placement
+global_placement -density $place_density -timing_driven
+# Timing-driven placement leaves buffers of its own, which need their supplies.
+global_connect
+
+# Flow checks
+# Any of these fails the stage, so a broken constraint or supply cannot reach a later stage unseen.
+set faults {}
+set allowed {}
+foreach finding [sta::check_timing_cmd 0 0 1 1 1 1 1] {
+    set objects {}
+    foreach object [lrange $finding 1 end] {
+        set listed 0
+        foreach pattern $allowed_unconstrained {
+            if {[string match $pattern $object]} { set listed 1 }
+        }
+        if {$listed} { lappend allowed $object } else { lappend objects $object }
+    }
+    if {[llength $objects]} { lappend faults "[lindex $finding 0] [lrange $objects 0 9]" }
+}
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set hard_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend hard_macros $inst }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach inst $hard_macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} { lappend faults "macro $name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend faults "macro $name is off the manufacturing grid" }
+    foreach other $hard_macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend faults "macro $name overlaps [$other getName]"
+        }
+    }
+}
+set report [open $reports/flow_checks.txt w]
+foreach object $allowed { puts $report "allowed, no arrival: $object" }
+foreach fault $faults { puts $report "FAIL $fault" }
+if {![llength $faults]} { puts $report "PASS" }
+close $report
+if {[llength $faults]} {
+    error "[llength $faults] flow checks failed, see $reports/flow_checks.txt:\n[join [lrange $faults 0 9] \n]"
+}
+write_db $build/4_1_gplace.odb

@@ -1,0 +1,34 @@
+# rxb_top flow settings
+
+# Synthesis
+set design rxb_top
+set clock_period 888.8
+# DFFHQx4 has no scan twin, so every flop maps to DFFHQN, which the scan stage swaps for SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set blackboxes {rxb_port}
+set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
+
+# Floorplan
+set aspect_ratio 2.0
+set core_margin 2.16
+set partition_gap 10.8
+set bank_channel 10.8
+set macro_halo 2.0
+set south_pins {}
+set partition_pins {mac%k_* rx_clk%k rx_rst_n%k}
+set north_pins {host_*}
+set west_pins {core_clk core_rst_n pclk presetn apb_* scan_* test_mode}
+set east_pins {}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set supply_top_layer M9
+
+# Placement
+# The partition views give scan_out no arc in functional mode and rx_rst_n only a bound from the pin, so these
+# endpoints have no clocked arrival at the top. The shift mode and set_max_delay time them.
+set allowed_unconstrained {scan_out* u_port*/rx_rst_n}
+set place_density 0.65
+set min_routing_layer M2
+set max_routing_layer M7
