@@ -27,7 +27,7 @@ module top_apb (
     localparam logic [3:0]  ENABLE_RESET = 4'hF;
     localparam logic [13:0] MAX_LEN_RESET = 14'd1518;
 
-    logic        access;
+    logic        access_phase;
     logic        aligned;
     logic        hit_id;
     logic        hit_ctrl;
@@ -51,28 +51,28 @@ module top_apb (
     logic [3:0]  hold_enable;
     logic [13:0] hold_max_len;
 
-    logic        acc_req;
-    logic        acc_ack_sync;
-    logic        acc_idle;
-    logic        acc_launch;
-    logic        acc_pending;
-    logic        acc_done;
+    logic        counter_req;
+    logic        counter_ack_sync;
+    logic        counter_idle;
+    logic        counter_launch;
+    logic        counter_pending;
+    logic        counter_done;
     logic [4:0]  hold_index;
     logic        hold_clear;
     logic        hold_free;
-    logic [31:0] acc_data;
+    logic [31:0] counter_data;
 
     logic        cfg_req_core;
     logic        cfg_seen;
     logic        cfg_take;
-    logic        acc_req_core;
-    logic        acc_seen;
+    logic        counter_req_core;
+    logic        counter_seen;
     logic        serve;
-    logic [31:0] resp_data;
-    logic [1023:0] count_all;
+    logic [31:0] response;
+    logic [1023:0] counts;
 
     // Address decode
-    assign access = apb_psel & apb_penable;
+    assign access_phase = apb_psel & apb_penable;
     assign aligned = apb_paddr[1:0] == 2'b00;
     assign hit_id = aligned & (apb_paddr[11:2] == 10'h000);
     assign hit_ctrl = aligned & (apb_paddr[11:2] == 10'h001);
@@ -103,17 +103,17 @@ module top_apb (
             read_value = {18'd0, max_len};
         end
         if (core_access) begin
-            read_value = acc_data & {32{acc_done}};
+            read_value = counter_data & {32{counter_done}};
         end
     end
 
-    assign apb_pready = prst_sync_n & access & (~core_access | ~core_up | acc_done);
-    assign apb_pslverr = prst_sync_n & access & error;
+    assign apb_pready = prst_sync_n & access_phase & (~core_access | ~core_up | counter_done);
+    assign apb_pslverr = prst_sync_n & access_phase & error;
     assign apb_prdata = read_value & {32{apb_pready & ~apb_pwrite & ~error}};
 
     // Settings on pclk
-    assign ctrl_write = access & apb_pwrite & hit_ctrl;
-    assign max_len_write = access & apb_pwrite & hit_max_len & length_ok;
+    assign ctrl_write = access_phase & apb_pwrite & hit_ctrl;
+    assign max_len_write = access_phase & apb_pwrite & hit_max_len & length_ok;
     assign cfg_launch = cfg_dirty & (cfg_req == cfg_ack_sync) & core_up;
 
     always_ff @(posedge pclk) begin
@@ -176,48 +176,48 @@ module top_apb (
     );
 
     // Counter and FREE_CELLS requests on pclk
-    assign acc_idle = acc_req == acc_ack_sync;
-    assign acc_launch = access & core_access & core_up & ~acc_pending & ~acc_done & acc_idle;
+    assign counter_idle = counter_req == counter_ack_sync;
+    assign counter_launch = access_phase & core_access & core_up & ~counter_pending & ~counter_done & counter_idle;
 
     always_ff @(posedge pclk) begin
         if (!prst_sync_n) begin
-            acc_req <= 1'b0;
-            acc_pending <= 1'b0;
-            acc_done <= 1'b0;
+            counter_req <= 1'b0;
+            counter_pending <= 1'b0;
+            counter_done <= 1'b0;
             hold_index <= '0;
             hold_clear <= 1'b0;
             hold_free <= 1'b0;
         end else begin
-            if (acc_launch) begin
-                acc_req <= ~acc_req;
+            if (counter_launch) begin
+                counter_req <= ~counter_req;
                 hold_index <= apb_paddr[6:2];
                 hold_clear <= apb_pwrite;
                 hold_free <= hit_free;
             end
-            acc_pending <= acc_launch | (acc_pending & ~acc_idle & core_up);
-            acc_done <= acc_pending & acc_idle & core_up;
+            counter_pending <= counter_launch | (counter_pending & ~counter_idle & core_up);
+            counter_done <= counter_pending & counter_idle & core_up;
         end
     end
 
     always_ff @(posedge pclk) begin
-        if (acc_pending & acc_idle) begin
-            acc_data <= resp_data;
+        if (counter_pending & counter_idle) begin
+            counter_data <= response;
         end
     end
 
     // Requests into the core domain
-    sync_2ff #(.WIDTH(1)) u_acc_req_sync (
+    sync_2ff #(.WIDTH(1)) u_counter_req_sync (
         .clk (core_clk),
-        .d   (acc_req),
-        .q   (acc_req_core)
+        .d   (counter_req),
+        .q   (counter_req_core)
     );
 
     // The seen copy follows the request in reset too, so a request that meets a core reset is dropped
     always_ff @(posedge core_clk) begin
-        acc_seen <= acc_req_core;
+        counter_seen <= counter_req_core;
     end
 
-    assign serve = core_rst_sync_n & (acc_req_core != acc_seen);
+    assign serve = counter_req_core != counter_seen;
 
     // Event counters, a clear in the same cycle as an event leaves 1
     for (genvar i = 0; i < 32; i++) begin : g_count
@@ -236,22 +236,22 @@ module top_apb (
             end
         end
 
-        assign count_all[i*32 +: 32] = value;
+        assign counts[i*32 +: 32] = value;
     end
 
     // Response on core_clk, held until the next request
     always_ff @(posedge core_clk) begin
         if (!core_rst_sync_n) begin
-            resp_data <= '0;
+            response <= '0;
         end else if (serve) begin
-            resp_data <= hold_free ? {21'd0, free_cells} : count_all[hold_index*32 +: 32];
+            response <= hold_free ? {21'd0, free_cells} : counts[hold_index*32 +: 32];
         end
     end
 
-    sync_2ff #(.WIDTH(1)) u_acc_ack_sync (
+    sync_2ff #(.WIDTH(1)) u_counter_ack_sync (
         .clk (pclk),
-        .d   (acc_seen),
-        .q   (acc_ack_sync)
+        .d   (counter_seen),
+        .q   (counter_ack_sync)
     );
 
 endmodule
