@@ -133,3 +133,17 @@ check-floorplan-selftest:
 
 clean-flow:
 	rm -rf $(PORT) $(TOP)
+
+# ---------------------------------------------------------------------------
+# Models and continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: model ci
+# Both Murphi models and their negative variants, then the cycle model of the bank schedule (outside CI).
+model:
+	$(MAKE) -C model/murphi all negative
+	$(MAKE) -C model/bank_sched run
+
+# The test command of the README.
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -81,12 +81,9 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
     set_output_delay {*}$rx -max 4000 [get_ports {scan_out[1]}]
     set_output_delay {*}$rx -min 0 [get_ports {scan_out[1]}]
-} else {
-    # Scan data moves only while scan_en is high, and the shift mode times these ports.
-    set_false_path -from [get_ports scan_in*]
-    # The last flop of each chain drives scan_out, which no functional path uses.
-    set_false_path -to [get_ports scan_out*]
 }
+# The scan ports drive and are driven by nothing until the chains are stitched, so the functional mode has no
+# exception for them yet.
 
 # Clock crossings
 # The rx FIFO crosses on Gray pointers and the rx reset state through sync_2ff, and an entry is read only after the

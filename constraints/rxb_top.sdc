@@ -115,12 +115,9 @@ if {$sdc_mode eq "shift"} {
         set_output_delay {*}$reference -max 4000 [get_ports "scan_out\[$chain\]"]
         set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
     }
-} else {
-    # Scan data moves only while scan_en is high, and the shift mode times these ports.
-    set_false_path -from [get_ports scan_in*]
-    # The last flop of each chain drives scan_out, which no functional path uses.
-    set_false_path -to [get_ports scan_out*]
 }
+# The scan ports drive and are driven by nothing until the chains are stitched, so the functional mode has no
+# exception for them yet.
 
 # Clock crossings
 # The APB registers cross to core_clk by request and acknowledge through sync_2ff, with the data held steady meanwhile.

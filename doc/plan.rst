@@ -378,6 +378,32 @@ CRC, FIFO, builder.
 Macro pins are on their west edge on M4, and macros block M1 to M4 only, so the crossbar buses run on M5 to M7 over
 the bank band.
 
+At the first placement the core is 420.0 x 210.1 um. The partitions take the south 71.6 um, the bank band 84.0 um,
+and the 50.4 um left is split 55:45 between the staging band below the bank band (27.7 um) and the host band above
+it (22.7 um). The horizontal track budget of each band, at the layers' pitches (M2 0.036 um, M4 0.048 um, M6 0.064
+um), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - horizontal wires that cross it
+     - tracks on M4 and M6
+     - tracks on M6 over the macros
+   * - staging band, 27.7 um
+     - 1,024 write-bus wires (8 banks x 128) and about 200 of control
+     - 577 + 433 = 1,010
+     - 1,312 over the bank band
+   * - host band, 22.7 um
+     - 512 read-bus wires (4 lanes x 128) and about 100 of control
+     - 473 + 355 = 828
+     -
+
+M2 adds 770 and 630 tracks, which the cells' own wiring mostly takes. The write buses therefore need the M6 tracks
+over the bank band as well as their own band: 1,224 wires against 1,010 + 1,312 tracks, or 53% if every track
+could be used. The read buses fit their band at 74%. Global route of the top shows whether these hold; if a band
+does not fit, the top grows at 2:1.
+
 Size
 ====
 
@@ -397,6 +423,13 @@ Size
 ``NUM_BANKS`` (6 to 10, 8 planned) is the sizing parameter. Cells are counted at the first synthesis, and
 ``NUM_BANKS`` is then set to come nearest 112,000 placed cells in all, among the values that keep the workload
 lossless. If no value reaches the size, the planned size is corrected from the count.
+
+The first synthesis (``runs/synthesis.rst``) gave 18,556 cells for the partition and 54,890 for the top's own
+logic, 129,114 in all. Only 8 to 10 banks are lossless, and the count grows with N, so ``NUM_BANKS`` is 8 and the
+planned size is corrected to the counted one: about 18,600 cells a partition and 55,000 at the top at synthesis.
+The top's excess over its estimate is the write bus, whose every bit was an AND-OR of 32 terms; storing each staged
+cell rotated by its start bank (below) cuts that to 8 terms, and the size after that change is recorded in the same
+run record.
 
 Power
 =====
