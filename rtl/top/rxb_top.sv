@@ -263,9 +263,10 @@ module rxb_top #(
     // Staging registers
     logic [8*512-1:0]       entry_data;
     logic [8*10-1:0]        entry_ptr;
-    logic [8*NUM_BANKS-1:0] entry_pending;
+    logic [8*4-1:0]         entry_pending;
     logic [7:0]             entry_aged;
-    logic [8*NUM_BANKS-1:0] entry_written;
+    logic [8*4-1:0]         entry_written;
+    logic [7:0]             entry_done;
     logic [3:0]             link_ready;
     logic [3:0]             append_valid;
     logic [4*10-1:0]        append_entry;
@@ -297,6 +298,7 @@ module rxb_top #(
         .entry_pending   (entry_pending),
         .entry_aged      (entry_aged),
         .entry_written   (entry_written),
+        .entry_done      (entry_done),
         .link_ready      (link_ready),
         .append_valid    (append_valid),
         .append_entry    (append_entry),
@@ -310,18 +312,23 @@ module rxb_top #(
         .close_length    (close_length)
     );
 
-    // Bank schedule
-    logic                   rd_valid;
-    logic [NUM_BANKS-1:0]   rd_banks;
-    logic [3:0]             rd_start;
-    logic [6:0]             rd_group;
-    logic                   rd_grant;
-    logic [NUM_BANKS*8-1:0] grant;
-    logic [NUM_BANKS-1:0]   bank_rd_en;
-    logic [NUM_BANKS*9-1:0] bank_rd_row;
+    // Bank schedule, writes granted a cycle ahead
+    localparam int SOURCES = (NUM_BANKS % 4 == 0) ? 8 : 32;
+
+    logic                         rd_valid;
+    logic [NUM_BANKS-1:0]         rd_banks;
+    logic [3:0]                   rd_start;
+    logic [6:0]                   rd_group;
+    logic                         rd_grant;
+    logic [NUM_BANKS-1:0]         bank_rd_en;
+    logic [NUM_BANKS*9-1:0]       bank_rd_row;
+    logic [NUM_BANKS-1:0]         bank_wr_en;
+    logic [NUM_BANKS*9-1:0]       bank_wr_row;
+    logic [NUM_BANKS*SOURCES-1:0] write_pick;
 
     top_bank_sched #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .SOURCES   (SOURCES)
     ) u_bank_sched (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
@@ -329,31 +336,31 @@ module rxb_top #(
         .rd_banks      (rd_banks),
         .rd_start      (rd_start),
         .rd_group      (rd_group),
+        .rd_grant      (rd_grant),
         .entry_pending (entry_pending),
         .entry_aged    (entry_aged),
-        .grant         (grant),
-        .rd_grant      (rd_grant),
+        .entry_ptr     (entry_ptr),
+        .entry_written (entry_written),
+        .entry_done    (entry_done),
         .bank_rd_en    (bank_rd_en),
         .bank_rd_row   (bank_rd_row),
-        .entry_written (entry_written)
+        .bank_wr_en    (bank_wr_en),
+        .bank_wr_row   (bank_wr_row),
+        .write_pick    (write_pick)
     );
 
     // Cell buffer
-    logic [NUM_BANKS-1:0]     wr_en;
-    logic [NUM_BANKS*9-1:0]   wr_row;
     logic [NUM_BANKS*128-1:0] wr_data;
     logic [NUM_BANKS*128-1:0] bank_data;
     logic [3:0]               beat_start;
     logic [511:0]             beat_data;
 
     top_write_xbar #(
-        .NUM_BANKS (NUM_BANKS)
+        .NUM_BANKS (NUM_BANKS),
+        .SOURCES   (SOURCES)
     ) u_write_xbar (
         .entry_data (entry_data),
-        .entry_ptr  (entry_ptr),
-        .grant      (grant),
-        .wr_en      (wr_en),
-        .wr_row     (wr_row),
+        .write_pick (write_pick),
         .wr_data    (wr_data)
     );
 
@@ -362,8 +369,8 @@ module rxb_top #(
             .clk     (core_clk),
             .rd_en   (bank_rd_en[b]),
             .rd_row  (bank_rd_row[b*9 +: 9]),
-            .wr_en   (wr_en[b]),
-            .wr_row  (wr_row[b*9 +: 9]),
+            .wr_en   (bank_wr_en[b]),
+            .wr_row  (bank_wr_row[b*9 +: 9]),
             .wr_data (wr_data[b*128 +: 128]),
             .rd_data (bank_data[b*128 +: 128])
         );

@@ -1,6 +1,6 @@
 // Staging registers of the four ports, two each, numbered 2 x port + slot. A cell from a partition lands in the
-// port's next slot with a bank mask of the words that hold bytes, and the bank schedule clears the mask word by
-// word. Each port retires its slots strictly in order once the cell is in the banks and the port's link queue
+// port's next slot with a mask of the words that hold bytes, and the bank schedule clears the mask word by word. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so that each
+// bank's write bus reads one fixed slot. Each port retires its slots strictly in order once the cell is in the banks and the port's link queue
 // entry is empty: a first cell writes its descriptor head, a later cell queues its append, and a last cell closes
 // the descriptor. The slot is then free and its credit goes back to the partition one cycle later.
 
@@ -25,9 +25,10 @@ module top_cell_stage #(
     // staging registers to the write buses and the schedule
     output logic [8*512-1:0]       entry_data,
     output logic [8*10-1:0]        entry_ptr,
-    output logic [8*NUM_BANKS-1:0] entry_pending,
+    output logic [8*4-1:0]         entry_pending,
     output logic [7:0]             entry_aged,
-    input  logic [8*NUM_BANKS-1:0] entry_written,
+    input  logic [8*4-1:0]         entry_written,
+    input  logic [7:0]             entry_done,
 
     // retirement
     input  logic [3:0]             link_ready,
@@ -44,7 +45,16 @@ module top_cell_stage #(
 );
 
     localparam int ENTRIES = 8;
-    localparam logic [9:0] BANKS = 10'(NUM_BANKS);
+
+    // Start bank s = (p mod N + p div N) mod N
+    function automatic logic [3:0] start_bank(input logic [9:0] ptr);
+        logic [10:0] sum;
+        if (NUM_BANKS == 8) begin
+            return {1'b0, ptr[2:0] + ptr[5:3]};
+        end
+        sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
+        return 4'(sum % 11'(NUM_BANKS));
+    endfunction
 
     logic [ENTRIES-1:0] occupied;
     logic [ENTRIES-1:0] first;
@@ -54,30 +64,40 @@ module top_cell_stage #(
     logic [3:0]         age [ENTRIES];
     logic [ENTRIES-1:0] load;
     logic [ENTRIES-1:0] retire;
+    logic [511:0]       load_data [4];
+
+    // Word rotation on the load path, by one and then by two words
+    for (genvar p = 0; p < 4; p++) begin : g_load
+        if (NUM_BANKS % 4 == 0) begin : g_rotate
+            logic [1:0]   turn;
+            logic [511:0] half_turned;
+
+            assign turn = 2'(start_bank(cell_ptr[p*10 +: 10]));
+            assign half_turned = turn[0] ? {cell_data[p*512 +: 384], cell_data[p*512 + 384 +: 128]}
+                                         : cell_data[p*512 +: 512];
+            assign load_data[p] = turn[1] ? {half_turned[255:0], half_turned[511:256]} : half_turned;
+        end else begin : g_straight
+            assign load_data[p] = cell_data[p*512 +: 512];
+        end
+    end
 
     // Staging registers
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         localparam int PORT = e / 2;
 
-        logic [9:0]           ptr;
-        logic [NUM_BANKS-1:0] pending;
-        logic [NUM_BANKS-1:0] load_pending;
-        logic [3:0]           words;
-        logic [3:0]           start;
-        logic                 data_clk;
-        logic [511:0]         data;
+        logic [9:0]   ptr;
+        logic [3:0]   pending;
+        logic [3:0]   load_pending;
+        logic [3:0]   words;
+        logic         data_clk;
+        logic [511:0] data;
 
-        // Banks of the words that hold bytes
+        // Words that hold bytes; the schedule maps them to banks, which keeps the start bank off the load path
         assign words = 4'((cell_bytes[PORT*7 +: 7] + 7'd15) >> 4);
-        assign start = 4'(cell_ptr[PORT*10 +: 10] % BANKS);
 
         always_comb begin
-            for (int b = 0; b < NUM_BANKS; b++) begin
-                logic [4:0] offset;
-                logic [3:0] word;
-                offset = 5'(b + NUM_BANKS) - 5'(start);
-                word = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
-                load_pending[b] = word < words;
+            for (int k = 0; k < 4; k++) begin
+                load_pending[k] = 4'(k) < words;
             end
         end
 
@@ -90,7 +110,7 @@ module top_cell_stage #(
         );
 
         always_ff @(posedge data_clk) begin
-            data <= cell_data[PORT*512 +: 512];
+            data <= load_data[PORT];
         end
 
         // Cell fields
@@ -117,7 +137,7 @@ module top_cell_stage #(
                 if (retire[e]) begin
                     occupied[e] <= 1'b0;
                 end
-                pending <= pending & ~entry_written[e*NUM_BANKS +: NUM_BANKS];
+                pending <= pending & ~entry_written[e*4 +: 4];
                 if (occupied[e] & (age[e] != 4'(WAIT_LIMIT))) begin
                     age[e] <= age[e] + 4'd1;
                 end
@@ -126,7 +146,7 @@ module top_cell_stage #(
 
         assign entry_data[e*512 +: 512] = data;
         assign entry_ptr[e*10 +: 10] = ptr;
-        assign entry_pending[e*NUM_BANKS +: NUM_BANKS] = pending;
+        assign entry_pending[e*4 +: 4] = pending;
         assign entry_aged[e] = occupied[e] & (age[e] == 4'(WAIT_LIMIT));
     end
 
@@ -145,11 +165,10 @@ module top_cell_stage #(
         assign load[2*p] = cell_valid[p] & ~load_slot;
         assign load[2*p + 1] = cell_valid[p] & load_slot;
 
-        // The oldest slot retires once its last words are written at this edge
+        // The oldest slot retires once its last words are written at this edge, as the schedule reports it
         assign oldest = 3'(2*p) + {2'd0, retire_slot};
         assign ptr = entry_ptr[oldest*10 +: 10];
-        assign done = occupied[oldest]
-                    & ~(|(entry_pending[oldest*NUM_BANKS +: NUM_BANKS] & ~entry_written[oldest*NUM_BANKS +: NUM_BANKS]));
+        assign done = occupied[oldest] & entry_done[oldest];
         assign retiring = done & link_ready[p];
         assign retire[2*p] = retiring & ~retire_slot;
         assign retire[2*p + 1] = retiring & retire_slot;

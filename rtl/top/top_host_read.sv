@@ -59,7 +59,15 @@ module top_host_read #(
     output logic [3:0]           beat_start
 );
 
-    localparam logic [9:0] BANKS = 10'(NUM_BANKS);
+    // Start bank s = (p mod N + p div N) mod N
+    function automatic logic [3:0] start_bank(input logic [9:0] ptr);
+        logic [10:0] sum;
+        if (NUM_BANKS == 8) begin
+            return {1'b0, ptr[2:0] + ptr[5:3]};
+        end
+        sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
+        return 4'(sum % 11'(NUM_BANKS));
+    endfunction
 
     function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
         logic [3:0] above;
@@ -245,8 +253,8 @@ module top_host_read #(
     logic [6:0]           cell_group;
     logic [NUM_BANKS-1:0] cell_banks;
 
-    assign cell_start = 4'(cell_ptr % BANKS);
-    assign cell_group = 7'(cell_ptr / BANKS);
+    assign cell_start = start_bank(cell_ptr);
+    assign cell_group = 7'(cell_ptr / 10'(NUM_BANKS));
 
     always_comb begin
         for (int b = 0; b < NUM_BANKS; b++) begin

@@ -1,53 +1,37 @@
-// Write buses of the cell buffer, one AND-OR bus a bank past the eight staging registers
+// Write buses of the cell buffer, one AND-OR bus a bank past the eight staging registers. With N a multiple of four
+// the staging registers hold word k of a cell in slot (s + k) mod 4, so bank b only ever takes slot b mod 4 and its
+// bus has eight sources. Otherwise the bus takes any of the 32 words of the staging registers.
 
 module top_write_xbar #(
-    parameter int NUM_BANKS = 8
+    parameter int NUM_BANKS = 8,
+    parameter int SOURCES = (NUM_BANKS % 4 == 0) ? 8 : 32
 ) (
-    input  logic [8*512-1:0]         entry_data,
-    input  logic [8*10-1:0]          entry_ptr,
-    input  logic [NUM_BANKS*8-1:0]   grant,
-    output logic [NUM_BANKS-1:0]     wr_en,
-    output logic [NUM_BANKS*9-1:0]   wr_row,
-    output logic [NUM_BANKS*128-1:0] wr_data
+    input  logic [8*512-1:0]             entry_data,
+    input  logic [NUM_BANKS*SOURCES-1:0] write_pick,
+    output logic [NUM_BANKS*128-1:0]     wr_data
 );
 
     localparam int ENTRIES = 8;
-    localparam logic [9:0] BANKS = 10'(NUM_BANKS);
 
-    logic [NUM_BANKS-1:0] start_bank [ENTRIES];
-    logic [6:0]           row_group [ENTRIES];
-
-    // Start bank and row group of each staged cell
-    always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            for (int b = 0; b < NUM_BANKS; b++) begin
-                start_bank[e][b] = (entry_ptr[e*10 +: 10] % BANKS) == 10'(b);
-            end
-            row_group[e] = 7'(entry_ptr[e*10 +: 10] / BANKS);
-        end
-    end
-
-    // Bank b takes word k of a granted cell that starts in bank (b - k) mod N
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
         logic [127:0] bus_data;
-        logic [8:0]   bus_row;
-        logic         take;
 
-        always_comb begin
-            bus_data = '0;
-            bus_row = '0;
-            take = 1'b0;
-            for (int e = 0; e < ENTRIES; e++) begin
-                for (int k = 0; k < 4; k++) begin
-                    take = grant[b*8 + e] & start_bank[e][(b - k + NUM_BANKS) % NUM_BANKS];
-                    bus_data = bus_data | ({128{take}} & entry_data[e*512 + k*128 +: 128]);
-                    bus_row = bus_row | ({9{take}} & {row_group[e], 2'(k)});
+        if (SOURCES == 8) begin : g_slot
+            always_comb begin
+                bus_data = '0;
+                for (int e = 0; e < ENTRIES; e++) begin
+                    bus_data = bus_data | ({128{write_pick[b*SOURCES + e]}} & entry_data[e*512 + (b % 4)*128 +: 128]);
+                end
+            end
+        end else begin : g_any
+            always_comb begin
+                bus_data = '0;
+                for (int source = 0; source < SOURCES; source++) begin
+                    bus_data = bus_data | ({128{write_pick[b*SOURCES + source]}} & entry_data[source*128 +: 128]);
                 end
             end
         end
 
-        assign wr_en[b] = |grant[b*8 +: 8];
-        assign wr_row[b*9 +: 9] = bus_row;
         assign wr_data[b*128 +: 128] = bus_data;
     end
 
