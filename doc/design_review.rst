@@ -127,7 +127,8 @@ the testbench (``+test=NAME``).
        needs 19.13 ns against 18.35 ns.
      - serious
      - The budget counts the second beat; the FIFO entry is read straight into the builder's output register, and
-       the reader's choice and the descriptor bypass overlap the bank write, so the worst case is 16.46 ns.
+       the reader's choice and the descriptor bypass overlap the bank write. With the write grant registered for
+       timing the worst case is 17.35 ns to the output register.
      - bench ``latency``
    * - F1
      - Freeing through the free list raises the link write load from appends alone to the cell rate, 0.926 writes
@@ -135,6 +136,13 @@ the testbench (``+test=NAME``).
      - minor
      - None needed below one write a cycle; splices wait in a FIFO of four, and the cycle model measures the queue.
      - cycle model record; bench ``mixed``
+   * - F3
+     - The write path from the staging state through the grant logic and the write bus to the SRAM pins is 1,189 ps
+       at placement against 807 ps, before the macros' early clock takes 110 ps more.
+     - serious
+     - Writes are granted a cycle ahead and registered, a read cancels them in its banks, and staged cells are held
+       rotated so each write-bus bit has 8 sources; this costs one cycle of latency.
+     - top placement run (``runs/place_1.rst``); bench ``latency`` (18.24 ns against 18.35 ns)
    * - F2
      - ``MAX_LEN`` is a core-clock setting, but the plan's length check runs on ``rx_clk``, which would need a
        second crossing of the setting for each port.

@@ -313,18 +313,26 @@ or 9.1 core cycles, for the core side, and the first core edge after the FIFO wr
    * - 3
      - FIFO entry read straight into the builder's cell register, the partition's output flop
    * - 4
-     - top staging register
+     - top staging register, loaded rotated by the cell's start bank
    * - 5
-     - bank write of all four words; in the same cycle the descriptor bypass and the reader's choice see the cell
+     - bank writes granted from the staging register are registered
    * - 6
-     - bank read
+     - bank write of all four words; in the same cycle the descriptor bypass and the reader's choice see the cell
    * - 7
+     - bank read
+   * - 8
      - host output register
 
-The worst case is 10.24 + 0.889 + 6 x 0.8888 = 16.46 ns, which leaves 1.9 ns, two core cycles, for contention in the
-link write queue and for the in-order retirement of a first cell. The reader's choice and the descriptor bypass must
-therefore overlap the bank write: a port whose first cell gets all its remaining words this cycle is readable in
-this cycle, so its bank read follows in the next.
+The worst case is 10.24 + 0.889 + 7 x 0.8888 = 17.35 ns to the host output register, which leaves 1.0 ns, one core
+cycle, for contention. The reader's choice and the descriptor bypass must overlap the bank write: a first cell
+counts as stored in a cycle in which every remaining word is granted for it and no read request is on those banks,
+so its bank read follows in the next cycle. The bench measures to the core edge at which the host takes the beat,
+one edge after the output register loads, and from the MAC's launch edge, so its figure is the plan's plus one
+cycle at most.
+
+The write grant costs one cycle of latency (edge 5). Without it the placed top missed by 382 ps on the path from
+the staging state through the grant logic, a broadcast of the selects and a 32-term write bus to the SRAM data pins
+(``runs/place_1.rst``).
 
 Timing plan
 ===========
@@ -440,18 +448,26 @@ macro, 2 mW a link macro and 1 mW a queue macro.
 Bank schedule rule
 ==================
 
-Each cycle the schedule sees the reader's registered read request (valid, pointer p, word count n of 0 to 4) and
-the eight staging registers, each with its pending word mask and its age in cycles since it was loaded, saturating
-at ``W``.
+Writes are granted one cycle ahead, so that only flops and AND-OR gates drive the SRAM pins. Each staging register
+holds a pending word mask and its age in cycles since it was loaded, saturating at ``W``.
 
-1. The read asks for banks (s + k) mod N for k < n. It is granted unless a staging register whose age has reached
-   ``W`` has a pending word in one of those banks. A read of 0 words is always granted and touches no bank.
-2. In every bank that the granted read does not use, one pending word is written. The candidates are the staging
-   registers with a pending word in that bank. Registers whose age has reached ``W`` come first, then the others,
-   and within each class the bank takes them round robin, starting after the register it served last.
-3. A written word clears its bit of the pending mask. A staging register whose mask is empty holds a complete cell.
+1. In cycle c the schedule sees the registered state: every staging register's pending words and age, and the
+   writes already granted for cycle c. Taking this cycle's writes that actually happen as done, it picks for every
+   bank one pending word for cycle c + 1. Registers whose age has reached ``W`` come first, then the others, and
+   within each class the bank takes them round robin, starting after the register it served last. The choice is
+   registered as a write-valid bit, an aged bit, the row and a one-hot source select.
+2. In cycle c + 1 the reader's registered read request (pointer p, word count n of 0 to 4, banks (s + k) mod N for
+   k < n) is granted unless an aged write granted for that cycle sits in one of its banks. A read of 0 words is
+   always granted and touches no bank.
+3. A granted read cancels the granted writes in its banks. Their words stay pending and can be granted again for the
+   next cycle. A word's pending bit clears only when its write happens, and a staging register whose mask is empty
+   holds a complete cell. A staging register is never released or reloaded while a write of it is granted.
 
-Word k of the cell in a staging register goes to bank (s + k) mod N, row 4q + k, on that bank's write bus.
+Word k of the cell in a staging register goes to bank (s + k) mod N, row 4q + k. With N a multiple of four, word k
+is held in slot (s + k) mod 4 of the staging register, so bank b always reads slot b mod 4 and each bit of its write
+bus has 8 sources instead of 32. At N = 8 this cut the top from 55,501 to 48,054 cells at synthesis. In the
+workload run about 31% of the granted writes are cancelled by a read, because the grant cannot see the next cycle's
+read; the cycle model's margins (W from 4 upwards lossless at eight banks with the hashed start bank) absorb this.
 
 Unit interfaces at the top
 ==========================
@@ -466,8 +482,9 @@ e = 2 x port + slot.
      - inputs
      - outputs
    * - ``top_write_xbar`` (combinational)
-     - ``entry_data[8 x 512]``, ``entry_ptr[8 x 10]``, ``grant[N x 8]`` (bank b's one-hot choice in bits 8b to 8b + 7)
-     - ``wr_en[N]``, ``wr_row[N x 9]``, ``wr_data[N x 128]``
+     - ``entry_data[8 x 512]``, ``write_pick[N x S]`` (bank b's registered one-hot source; S = 8 slots when N is a
+       multiple of four, else 32 as 4e + k)
+     - ``wr_data[N x 128]``
    * - ``top_bank`` (one a bank, two ``sram_256x128``)
      - ``clk``, ``rd_en``, ``rd_row[9]``, ``wr_en``, ``wr_row[9]``, ``wr_data[128]``; ``rd_en`` and ``wr_en`` are
        never high together
@@ -476,9 +493,9 @@ e = 2 x port + slot.
      - ``bank_data[N x 128]``, ``start_bank[4]`` of the cell read in the previous cycle
      - ``cell_data[512]``, lane k from bank (s + k) mod N
    * - ``top_bank_sched``
-     - the read request, the staging registers' masks, ages and pointers
-     - ``grant[N x 8]``, ``rd_grant``, ``bank_rd_en[N]``, ``bank_rd_row[N x 9]``, each staging register's written
-       words
+     - the read request, the staging registers' word masks, ages and pointers
+     - ``bank_wr_en[N]``, ``bank_wr_row[N x 9]``, ``write_pick``, ``rd_grant``, ``bank_rd_en[N]``,
+       ``bank_rd_row[N x 9]``, ``entry_written[8 x 4]`` (words written this cycle) and ``entry_done[8]``
    * - ``top_reset``
      - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, ``test_mode``
      - ``core_rst_sync_n`` (top core logic), ``port_rst_n[4]`` (pipelined to the partitions), ``prst_sync_n``

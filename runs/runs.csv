@@ -1,3 +1,5 @@
 run,date,rtl_commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,record
 port_place_1,2026-12-24,d14ef6d,rxb_port,placement,-0.1,-0.1,-4.5,,,3205.2,19826,place_1.rst
 top_place_1,2026-12-24,d14ef6d,rxb_top,placement,-381.9,-848068.7,-14.1,,,9898.4,83472,place_1.rst
+port_place_2,2026-12-24,daa7bdf,rxb_port,placement,-0.1,-0.1,-4.5,,,3205.2,19826,place_1.rst
+top_place_2,2026-12-24,daa7bdf,rxb_top,placement,-797.7,-311726.9,-15.8,,,7739.9,69808,place_1.rst

@@ -21,6 +21,12 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_routing = False
 options.lefdef_config.produce_obstructions = False
+options.lefdef_config.produce_pins = False
+options.lefdef_config.produce_lef_pins = False
+options.lefdef_config.produce_via_geometry = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_regions = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
