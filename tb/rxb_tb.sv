@@ -317,10 +317,14 @@ module rxb_tb;
         return;
       end
       frame = tx_q[k][0];
-      if (idle_count[k] < frame.gap_before || !start_allowed(k, frame)) begin
+      if (idle_count[k] < frame.gap_before || !start_allowed(k, frame) || rx_cycle[k] < frame.start_cycle) begin
         idle_count[k]++;
         drive_idle(k);
         return;
+      end
+      if (frame.start_cycle >= 0 && rx_cycle[k] != frame.start_cycle) begin
+        fail($sformatf("port %0d: start beat due after rx cycle %0d, driven after %0d", k, frame.start_cycle,
+                       rx_cycle[k]));
       end
       void'(tx_q[k].pop_front());
       current[k] = frame;
@@ -1241,25 +1245,36 @@ module rxb_tb;
     int free_cells;
     set_config(4'hF, 9600);
 
-    // One busy port fills exactly 1,000 cells and the next frame is dropped
-    ready_mode = READY_OFF;
-    for (int i = 0; i < 6; i++) begin
-      void'(send_new(0, 9600));
-    end
-    void'(send_new(0, 6400));
-    frame = send_new(0, 128);
-    frame.predicted = 1'b1;
-    frame.fate = FATE_DROP_NOBUF;
-    wait_tx_idle();
-    #200;
-    read_free_cells(free_cells);
-    if (free_cells != 0) begin
-      fail($sformatf("FREE_CELLS reads %0d with one port holding 1,000 cells", free_cells));
-    end
-    ready_mode = READY_ON;
-    drain_and_check(4'b0001);
+    // Core reset in mid-traffic
+    random_traffic(4'hF, 6, 2);
+    #400;
+    core_reset(20.0);
+    core_reset_recover();
+    drain();
 
-    // The same port with a frame that does not fit is cut with NOBUF
+    // Each port in turn fills exactly 1,000 cells and its next frame is dropped. The last cell takes
+    // the last pointer of the cache, and the frame holding it is delivered whole, so a pointer handed
+    // out twice shows as wrong data.
+    for (int k = 0; k < 4; k++) begin
+      ready_mode = READY_OFF;
+      for (int i = 0; i < 6; i++) begin
+        void'(send_new(k, 9600));
+      end
+      void'(send_new(k, 6400));
+      frame = send_new(k, 128);
+      frame.predicted = 1'b1;
+      frame.fate = FATE_DROP_NOBUF;
+      wait_tx_idle();
+      #200;
+      read_free_cells(free_cells);
+      if (free_cells != 0) begin
+        fail($sformatf("FREE_CELLS reads %0d with port %0d holding 1,000 cells", free_cells, k));
+      end
+      ready_mode = READY_ON;
+      drain_and_check(4'b1 << k);
+    end
+
+    // Port 0 with a frame that does not fit is cut with NOBUF
     ready_mode = READY_OFF;
     for (int i = 0; i < 6; i++) begin
       void'(send_new(0, 9600));
@@ -1537,6 +1552,34 @@ module rxb_tb;
       void'(send_new(k, 200));
       drain();
     end
+
+    // A start beat in each of the first four rx cycles after an rx reset. The release falls early in
+    // an rx cycle, so a beat driven on the falling edge n - 1 cycles later is sampled by the n-th
+    // rising edge after it. Starts sampled by edges 1 to 3 are ignored and their frames lost without
+    // a count, and the start sampled by edge 4 is taken.
+    for (int k = 0; k < 4; k++) begin
+      for (int n = 1; n <= 4; n++) begin
+        realtime rise_time;
+        longint released;
+        random_traffic(4'hF & ~(4'b1 << k), 2, 4);
+        rise_time = last_rx_rise[k] + $ceil(($realtime + 12.0 - last_rx_rise[k]) / rx_period[k]) * rx_period[k];
+        rx_reset(k, rise_time + rx_period[k] * random_range(10, 35) / 100.0 - $realtime);
+        released = rx_cycle[k];
+        frame = make_frame(k, 160 + n);
+        frame.bypass_block = 1'b1;
+        frame.start_cycle = released + n - 1;
+        if (n < 4) begin
+          frame.ghost = 1'b1;
+          tx_q[k].push_back(frame);
+          exp_q[k].push_back(frame);
+        end else begin
+          send(frame);
+        end
+        rx_reset_recover(k);
+        void'(send_new(k, 200));
+        drain();
+      end
+    end
     check_counters(4'hF);
     expect_free_cells(IDLE_FREE_CELLS);
 
@@ -1737,25 +1780,44 @@ module rxb_tb;
     check_alive();
     drain_and_check();
 
-    // Ports 0 and 1 are clocked at 0.5 and 0.6 ns, faster than one beat a core cycle, so their
-    // FIFOs must overflow.
-    rx_period[0] = 0.5;
-    rx_period[1] = 0.6;
-    for (int k = 0; k < 2; k++) begin
+    // The rx clocks run at 0.5 to 0.65 ns, faster than one beat a core cycle, so every FIFO must
+    // overflow.
+    for (int k = 0; k < 4; k++) begin
+      rx_period[k] = 0.5 + 0.05 * k;
       for (int i = 0; i < 30; i++) begin
         frame = send_new(k, random_range(64, 700));
         mark_stress(frame, 1'b1, 1'b1);
       end
     end
     wait_tx_idle();
-    rx_period[0] = RX_PERIOD;
-    rx_period[1] = RX_PERIOD;
+    drain();
+    check_counters(4'hF);
+    for (int k = 0; k < 4; k++) begin
+      read_counter(k, C_OVERFLOW, overflows);
+      if (overflows == 0) begin
+        fail($sformatf("no rx FIFO overflow on port %0d", k));
+      end
+    end
+
+    // Still on the fast clocks, short frames each followed by 100 stray beats. Stray beats are
+    // dropped and count nowhere, so the counters must show only the frames. A stray beat that took
+    // room in the FIFO would overflow it at this rate.
+    clear_counters(4'hF);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(send_new(k, (i % 2 == 0) ? random_range(1, 32) : random_range(64, 256)));
+        void'(send_new(k, 3200, K_STRAY));
+      end
+      void'(send_new(k, 128));
+    end
+    wait_tx_idle();
+    for (int k = 0; k < 4; k++) begin
+      rx_period[k] = RX_PERIOD;
+    end
+    drain();
+    check_counters(4'hF);
     check_alive();
     check_counters(4'hF);
-    read_counter(0, C_OVERFLOW, overflows);
-    if (overflows == 0) begin
-      fail("no rx FIFO overflow on port 0");
-    end
     expect_free_cells(IDLE_FREE_CELLS);
 
     // Back-to-back runts on four ports are counted and none reaches the host

@@ -123,6 +123,7 @@ package rxb_ref_pkg;
     bit ghost;
     bit bypass_block;
     int gap_before;
+    longint start_cycle;
     int mid_gap_at;
     int mid_gap;
     bit junk_fields;
@@ -150,6 +151,7 @@ package rxb_ref_pkg;
       id = id_value;
       port = port_value;
       end_code = -1;
+      start_cycle = -1;
       mid_gap_at = -1;
     endfunction
 
