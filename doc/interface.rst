@@ -382,8 +382,8 @@ Each port decides a frame's fate on the core side, when the frame's beats are re
 7. **Protocol.** A start beat inside an open frame closes the open frame with status PROTOCOL, as if it had ended
    with the previous beat, and opens the new frame. If the open frame held a whole number of cells, its last cell
    had already gone out as not last, so it closes with a last cell of 0 bytes; an open frame of exactly 64 bytes is
-   therefore stored, not dropped by rule 2. A beat with neither a start nor an open frame is dropped and
-   counts nowhere.
+   therefore stored, not dropped by rule 2. A stray beat, one with neither a start nor an open frame, takes no
+   place in the rx FIFO, never sets the overflow flag and counts nowhere.
 
 A stored frame reaches the host in one of two forms. A frame with status OK is delivered whole. A frame with any
 other status is delivered either whole up to its last stored cell, with its status and the last cell's
@@ -468,8 +468,8 @@ Resets
 Each minimum covers at least four cycles of every clock the reset must clear, its synchronizer's two stages, and
 the handshake to the other side of each crossing it flushes. Shorter pulses are outside this specification.
 
-After a reset ends, its domain needs three cycles of its own clock before it acts: a start beat sampled in the first
-three ``rx_clk`` cycles after ``rx_rst_nK`` rises is ignored, and the frame it starts is dropped without a count;
+After a reset ends, its domain needs three cycles of its own clock before it acts: a start beat sampled by one of
+the first three rising edges of ``rx_clkK`` after ``rx_rst_nK`` rises is ignored, one sampled by the fourth is taken, and the frame it starts is dropped without a count;
 ``host_valid`` is low from the sixth core cycle after ``core_rst_n`` falls and stays low for at least three core
 cycles after it rises; every port takes a frame whose start beat comes 40 ns or more after ``core_rst_n`` rises; an APB access that starts in the
 first three ``pclk`` cycles after ``presetn`` rises is held with ``pready`` low until the slave is out of reset, and
