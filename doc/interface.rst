@@ -468,11 +468,12 @@ Resets
 Each minimum covers at least four cycles of every clock the reset must clear, its synchronizer's two stages, and
 the handshake to the other side of each crossing it flushes. Shorter pulses are outside this specification.
 
-After a reset ends, its domain needs three cycles of its own clock before it acts: a start beat sampled by one of
-the first three rising edges of ``rx_clkK`` after ``rx_rst_nK`` rises is ignored, one sampled by the fourth is taken, and the frame it starts is dropped without a count;
-``host_valid`` is low from the sixth core cycle after ``core_rst_n`` falls and stays low for at least three core
-cycles after it rises; every port takes a frame whose start beat comes 40 ns or more after ``core_rst_n`` rises; an APB access that starts in the
-first three ``pclk`` cycles after ``presetn`` rises is held with ``pready`` low until the slave is out of reset, and
+After a reset ends, its domain needs three cycles of its own clock before it acts. A start beat sampled by one of
+the first three rising edges of ``rx_clkK`` after ``rx_rst_nK`` rises is ignored, and the frame it starts is
+dropped without a count; one sampled by the fourth edge is taken. ``host_valid`` is low from the sixth core cycle
+after ``core_rst_n`` falls and stays low for at least three core cycles after it rises, and every port takes a frame
+whose start beat comes 40 ns or more after ``core_rst_n`` rises. An APB access that starts in the first three
+``pclk`` cycles after ``presetn`` rises is held with ``pready`` low until the slave is out of reset, and
 then completes normally. Resets may be asserted together in any order; each domain then behaves as if it alone had
 been reset, and the later release decides when traffic resumes.
 
