@@ -72,18 +72,18 @@ set_output_delay {*}$core -max $core_output $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 
 # Scan ports, chain 0 on core_clk and chain 1 on rx_clk
-if {$sdc_mode eq "shift"} {
-    set_input_delay {*}$core -max 4000 [get_ports {scan_in[0]}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
-    set_input_delay {*}$rx -max 4000 [get_ports {scan_in[1]}]
-    set_input_delay {*}$rx -min 0 [get_ports {scan_in[1]}]
-    set_output_delay {*}$core -max 4000 [get_ports {scan_out[0]}]
-    set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
-    set_output_delay {*}$rx -max 4000 [get_ports {scan_out[1]}]
-    set_output_delay {*}$rx -min 0 [get_ports {scan_out[1]}]
-}
-# The scan ports drive and are driven by nothing until the chains are stitched, so the functional mode has no
-# exception for them yet.
+# In functional mode the scan inputs reach only the scan multiplexers, which scan_en holds off, so half of the
+# chain clock's period is budget enough and keeps every scan port timed without an exception.
+set core_scan [expr {$sdc_mode eq "shift" ? 4000 : $core_period / 2}]
+set rx_scan [expr {$sdc_mode eq "shift" ? 4000 : $rx_period / 2}]
+set_input_delay {*}$core -max $core_scan [get_ports {scan_in[0]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx -max $rx_scan [get_ports {scan_in[1]}]
+set_input_delay {*}$rx -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$core -max $core_scan [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx -max $rx_scan [get_ports {scan_out[1]}]
+set_output_delay {*}$rx -min 0 [get_ports {scan_out[1]}]
 
 # Clock crossings
 # The rx FIFO crosses on Gray pointers and the rx reset state through sync_2ff, and an entry is read only after the

@@ -103,21 +103,20 @@ foreach k $ports {
     dict set scan_clock [expr {2 * $k}] core
     dict set scan_clock [expr {2 * $k + 1}] rx$k
 }
-if {$sdc_mode eq "shift"} {
-    dict for {chain clock} $scan_clock {
-        switch -glob $clock {
-            core { set reference $core }
-            apb { set reference $apb }
-            rx* { set reference $rx([string range $clock 2 end]) }
-        }
-        set_input_delay {*}$reference -max 4000 [get_ports "scan_in\[$chain\]"]
-        set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay {*}$reference -max 4000 [get_ports "scan_out\[$chain\]"]
-        set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
+# In functional mode the scan inputs reach only the scan multiplexers, which scan_en holds off, so half of the
+# chain clock's period is budget enough and keeps every scan port timed without an exception.
+dict for {chain clock} $scan_clock {
+    switch -glob $clock {
+        core { set reference $core; set period $core_period }
+        apb { set reference $apb; set period $apb_period }
+        rx* { set reference $rx([string range $clock 2 end]); set period $rx_period }
     }
+    set scan_budget [expr {$sdc_mode eq "shift" ? 4000 : $period / 2}]
+    set_input_delay {*}$reference -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$reference -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$chain\]"]
 }
-# The scan ports drive and are driven by nothing until the chains are stitched, so the functional mode has no
-# exception for them yet.
 
 # Clock crossings
 # The APB registers cross to core_clk by request and acknowledge through sync_2ff, with the data held steady meanwhile.

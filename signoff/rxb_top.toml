@@ -33,3 +33,14 @@ lef = "build/rxb_port/rxb_port.lef"
 gds = "build/rxb_port/6_final.gds"
 lib = { slow = "build/rxb_port/rxb_port_ss.lib", fast = "build/rxb_port/rxb_port_ff.lib", typical = "build/rxb_port/rxb_port_tt.lib" }
 report = "build/signoff/rxb_port/report.json"
+
+# Scan ports in functional mode: half of the core period, the shortest chain clock's half, as the SDC gives them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4444]
