@@ -1,0 +1,86 @@
+# Filigree-RXB
+
+Filigree-RXB is the cut-through receive store of a 4x100GbE NIC, built on ASAP7 for a 1.125 GHz core clock. Four
+MAC ports each stream 256-bit beats on their own 390.625 MHz rx clock. The block checks each frame's length and
+CRC, moves the beats into the core clock, packs them into 64-byte cells in a shared 64 KB buffer of 16 SRAM
+macros, keeps each frame as a linked chain of cells, and delivers the frames to the host as a 512-bit stream, one
+cell a beat, tagged with the port and closed by the frame's status. It has two levels: the port partition
+`rxb_port`, hardened once and placed four times, and the top `rxb_top` with 24 SRAM macros.
+
+![rxb_top after placement](runs/rxb_top_place.png)
+
+*`rxb_top` after placement (run `top_place_2`): the four partitions along the south edge, the link and
+order-queue register files in the west column, eight bank tiles across the middle, staging logic below them and
+the host registers above.*
+
+## Status
+
+This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
+size. Nothing is signed off. The figures below come from the runs named in each row, on the RTL of commit
+`daa7bdf` unless the row says otherwise; `runs/runs.csv` lists every run.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` (sign-off bench, commit `cc9e0fc`) |
+| frames lost in that workload | 0 | 0 | bench `workload` |
+| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` (sign-off bench, commit `cc9e0fc`) |
+| lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
+| bench runs | all pass | 12 of 12 | `signoff run --only bench` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| partition placed setup WNS at SS, `core_clk` | no worse than -44 ps | -0.1 ps | `port_place_2` |
+| partition `rx_clk` setup | met | +947 ps | `port_place_2` |
+| partition utilisation (scan netlist estimate) | 58% | 57.4% | `port_place_2`, floorplan check |
+| partition aspect | about 1.2:1 | 1.201 | floorplan check |
+| top placed setup WNS at SS, `core_clk` | no worse than -44 ps | -797.7 ps (open) | `top_place_2` |
+| top `rx_clk0..3` and `pclk` setup | met | +1,106 ps or more | `top_place_2` |
+| top aspect | about 2:1 | 1.999 | floorplan check |
+| partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
+| cells in all at synthesis | about 112,000 (planned) | 4 x 18,556 + 48,054 = 122,278 | `runs/synthesis.rst` |
+| SLVT share | at most 28% | 16.1% partition, 6.0% top | `port_place_2`, `top_place_2` |
+| link protocol models | pass, and fail without either hazard rule | pass; both negative variants fail | `make model`, `doc/protocol.rst` |
+
+The top's figures rest on the partition's placement abstract and are estimates. Clock trees, routing, extraction,
+scan and the sign-off timing are the next stage's work and have not been run.
+
+What is open:
+
+- The top misses its placement timing target. Its bank schedule decides the read grant, the cancellation of
+  granted writes and the next cycle's write choice in one cycle (about 50 logic levels). The rework, which decides
+  the read a cycle earlier from registered state, is described in `runs/place_1.rst`.
+- Scan chains are not stitched yet, so the floorplan check's chain item fails at both levels (listed in
+  `signoff/pending`).
+- A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
+  64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
+- Two mutants survive because nothing at the pins shows them (`tb/README.rst`).
+
+## Layout of the repository
+
+| folder | holds |
+| --- | --- |
+| `doc/` | the design plan, the interface specification, the review table, the link protocol models' findings, integration notes |
+| `rtl/` | SystemVerilog: `lib/` (synchronizers, reset synchronizer, clock gate), `macro/` (our models of the kit macros), `port/` (the partition), `top/` (the top and the macro wrappers) |
+| `tb/`, `model/ref/` | the self-checking testbench and its frame-level reference model |
+| `model/murphi/`, `model/bank_sched/` | the Murphi models of the link protocol and the cycle model of the bank schedule |
+| `constraints/` | SDC of each level, `func` and `shift` |
+| `flow/` | the Yosys and OpenROAD scripts, one a stage, with a settings file a level |
+| `scripts/` | the floorplan check, CI and the layout picture |
+| `signoff/`, `designs/` | sign-off configuration, the locked limits and the open items |
+| `runs/` | the run table, run records and the committed picture |
+| `tests/cases/` | inputs the project wrote for its tests |
+
+## Building
+
+Tools: the `signoff` command (required: it is the project's sign-off), Yosys with read_slang, OpenROAD and
+OpenSTA, Verilator, Icarus, KLayout's Python module, the ASAP7 platform under `$FLOW_HOME`, and for `make model`
+the Debian package rumur.
+
+    make port-place THREADS=4      # partition: synthesis, floorplan, power grid, placement
+    make port-abstract             # its LEF and one Liberty view a corner
+    make top-place THREADS=8       # top, from the partition's abstract
+    make model                     # Murphi models and the cycle model (outside CI)
+    make ci                        # the test command: what CI runs
+
+`make ci` checks the documents, runs `signoff run --only lock,design,bench,mutants` on the top, takes the
+partition through global placement with its flow checks, runs `signoff --early` on both levels and the floorplan
+check with its self-test, and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+`build/` holds every result and is never committed.
