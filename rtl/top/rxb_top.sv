@@ -265,8 +265,10 @@ module rxb_top #(
     logic [8*10-1:0]        entry_ptr;
     logic [8*4-1:0]         entry_pending;
     logic [7:0]             entry_aged;
-    logic [8*4-1:0]         entry_written;
-    logic [7:0]             entry_done;
+    logic [8*NUM_BANKS-1:0] entry_start;
+    logic [8*4-1:0]         entry_granted;
+    logic [3:0]             oldest_first;
+    logic [3:0]             oldest_last;
     logic [3:0]             link_ready;
     logic [3:0]             append_valid;
     logic [4*10-1:0]        append_entry;
@@ -297,8 +299,10 @@ module rxb_top #(
         .entry_ptr       (entry_ptr),
         .entry_pending   (entry_pending),
         .entry_aged      (entry_aged),
-        .entry_written   (entry_written),
-        .entry_done      (entry_done),
+        .entry_start     (entry_start),
+        .entry_granted   (entry_granted),
+        .oldest_first    (oldest_first),
+        .oldest_last     (oldest_last),
         .link_ready      (link_ready),
         .append_valid    (append_valid),
         .append_entry    (append_entry),
@@ -312,7 +316,7 @@ module rxb_top #(
         .close_length    (close_length)
     );
 
-    // Bank schedule, writes granted a cycle ahead
+    // Bank schedule, reads and writes granted a cycle ahead
     localparam int SOURCES = (NUM_BANKS % 4 == 0) ? 8 : 32;
 
     logic                         rd_valid;
@@ -320,6 +324,7 @@ module rxb_top #(
     logic [3:0]                   rd_start;
     logic [6:0]                   rd_group;
     logic                         rd_grant;
+    logic [2:0]                   host_count;
     logic [NUM_BANKS-1:0]         bank_rd_en;
     logic [NUM_BANKS*9-1:0]       bank_rd_row;
     logic [NUM_BANKS-1:0]         bank_wr_en;
@@ -337,11 +342,12 @@ module rxb_top #(
         .rd_start      (rd_start),
         .rd_group      (rd_group),
         .rd_grant      (rd_grant),
+        .host_count    (host_count),
         .entry_pending (entry_pending),
         .entry_aged    (entry_aged),
+        .entry_start   (entry_start),
         .entry_ptr     (entry_ptr),
-        .entry_written (entry_written),
-        .entry_done    (entry_done),
+        .entry_granted (entry_granted),
         .bank_rd_en    (bank_rd_en),
         .bank_rd_row   (bank_rd_row),
         .bank_wr_en    (bank_wr_en),
@@ -427,6 +433,7 @@ module rxb_top #(
 
     // Order queues
     logic [3:0]             desc_valid;
+    logic [3:0]             desc_empty;
     logic [4*10-1:0]        desc_head;
     logic [4*10-1:0]        desc_tail;
     logic [4*7-1:0]         desc_bytes;
@@ -449,6 +456,7 @@ module rxb_top #(
             .close_length   (close_length[k*14 +: 14]),
             .advance        (desc_advance[k]),
             .desc_valid     (desc_valid[k]),
+            .desc_empty     (desc_empty[k]),
             .desc_head      (desc_head[k*10 +: 10]),
             .desc_tail      (desc_tail[k*10 +: 10]),
             .desc_bytes     (desc_bytes[k*7 +: 7]),
@@ -461,7 +469,6 @@ module rxb_top #(
     end
 
     // Host reader and output
-    logic                   host_space;
     logic                   beat_valid;
     logic [1:0]             beat_port;
     logic                   beat_first;
@@ -482,11 +489,13 @@ module rxb_top #(
         .desc_closed   (desc_closed),
         .desc_length   (desc_length),
         .desc_advance  (desc_advance),
+        .desc_empty    (desc_empty),
+        .oldest_first  (oldest_first),
+        .oldest_last   (oldest_last),
+        .oldest_ptr    (head_ptr),
+        .oldest_bytes  (close_bytes),
+        .oldest_status (close_status),
         .head_we       (head_we),
-        .head_ptr      (head_ptr),
-        .close_we      (close_we),
-        .close_bytes   (close_bytes),
-        .close_status  (close_status),
         .last_appended (last_appended),
         .follow_entry  (follow_entry),
         .follow_addr   (follow_addr),
@@ -503,7 +512,6 @@ module rxb_top #(
         .rd_start      (rd_start),
         .rd_group      (rd_group),
         .rd_grant      (rd_grant),
-        .host_space    (host_space),
         .beat_valid    (beat_valid),
         .beat_port     (beat_port),
         .beat_first    (beat_first),
@@ -523,7 +531,7 @@ module rxb_top #(
         .in_last     (beat_last),
         .in_bytes    (beat_bytes),
         .in_status   (beat_status),
-        .host_space  (host_space),
+        .held_next   (host_count),
         .host_valid  (host_valid),
         .host_ready  (host_ready),
         .host_data   (host_data),

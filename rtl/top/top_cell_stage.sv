@@ -1,8 +1,9 @@
 // Staging registers of the four ports, two each, numbered 2 x port + slot. A cell from a partition lands in the
-// port's next slot with a mask of the words that hold bytes, and the bank schedule clears the mask word by word. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so that each
-// bank's write bus reads one fixed slot. Each port retires its slots strictly in order once the cell is in the banks and the port's link queue
-// entry is empty: a first cell writes its descriptor head, a later cell queues its append, and a last cell closes
-// the descriptor. The slot is then free and its credit goes back to the partition one cycle later.
+// port's next slot with a mask of the words that hold bytes, and the bank schedule clears the mask word by word as it
+// grants the writes. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so
+// that each bank's write bus reads one fixed slot. Each port retires its slots strictly in order once every word is
+// granted and the port's link queue entry is empty: a first cell writes its descriptor head, a later cell queues its
+// append, and a last cell closes the descriptor. The slot is then free and its credit goes back one cycle later.
 
 module top_cell_stage #(
     parameter int NUM_BANKS = 8,
@@ -27,8 +28,12 @@ module top_cell_stage #(
     output logic [8*10-1:0]        entry_ptr,
     output logic [8*4-1:0]         entry_pending,
     output logic [7:0]             entry_aged,
-    input  logic [8*4-1:0]         entry_written,
-    input  logic [7:0]             entry_done,
+    output logic [8*NUM_BANKS-1:0] entry_start,
+    input  logic [8*4-1:0]         entry_granted,
+
+    // oldest slot of each port to the reader
+    output logic [3:0]             oldest_first,
+    output logic [3:0]             oldest_last,
 
     // retirement
     input  logic [3:0]             link_ready,
@@ -64,6 +69,7 @@ module top_cell_stage #(
     logic [3:0]         age [ENTRIES];
     logic [ENTRIES-1:0] load;
     logic [ENTRIES-1:0] retire;
+    logic [ENTRIES-1:0] complete;
     logic [511:0]       load_data [4];
 
     // Word rotation on the load path, by one and then by two words
@@ -89,6 +95,8 @@ module top_cell_stage #(
         logic [3:0]   pending;
         logic [3:0]   load_pending;
         logic [3:0]   words;
+        logic [NUM_BANKS-1:0] start;
+        logic [NUM_BANKS-1:0] load_start;
         logic         data_clk;
         logic [511:0] data;
 
@@ -98,6 +106,13 @@ module top_cell_stage #(
         always_comb begin
             for (int k = 0; k < 4; k++) begin
                 load_pending[k] = 4'(k) < words;
+            end
+        end
+
+        // Start bank, one-hot for the schedule
+        always_comb begin
+            for (int b = 0; b < NUM_BANKS; b++) begin
+                load_start[b] = start_bank(cell_ptr[PORT*10 +: 10]) == 4'(b);
             end
         end
 
@@ -123,6 +138,7 @@ module top_cell_stage #(
                 bytes[e] <= '0;
                 status[e] <= '0;
                 pending <= '0;
+                start <= '0;
                 age[e] <= '0;
             end else if (load[e]) begin
                 occupied[e] <= 1'b1;
@@ -132,12 +148,13 @@ module top_cell_stage #(
                 bytes[e] <= cell_bytes[PORT*7 +: 7];
                 status[e] <= cell_status[PORT*3 +: 3];
                 pending <= load_pending;
+                start <= load_start;
                 age[e] <= '0;
             end else begin
                 if (retire[e]) begin
                     occupied[e] <= 1'b0;
                 end
-                pending <= pending & ~entry_written[e*4 +: 4];
+                pending <= pending & ~entry_granted[e*4 +: 4];
                 if (occupied[e] & (age[e] != 4'(WAIT_LIMIT))) begin
                     age[e] <= age[e] + 4'd1;
                 end
@@ -147,6 +164,8 @@ module top_cell_stage #(
         assign entry_data[e*512 +: 512] = data;
         assign entry_ptr[e*10 +: 10] = ptr;
         assign entry_pending[e*4 +: 4] = pending;
+        assign entry_start[e*NUM_BANKS +: NUM_BANKS] = start;
+        assign complete[e] = pending == 4'd0;
         assign entry_aged[e] = occupied[e] & (age[e] == 4'(WAIT_LIMIT));
     end
 
@@ -165,10 +184,10 @@ module top_cell_stage #(
         assign load[2*p] = cell_valid[p] & ~load_slot;
         assign load[2*p + 1] = cell_valid[p] & load_slot;
 
-        // The oldest slot retires once its last words are written at this edge, as the schedule reports it
+        // The oldest slot retires at the edge that writes its last granted words
         assign oldest = 3'(2*p) + {2'd0, retire_slot};
         assign ptr = entry_ptr[oldest*10 +: 10];
-        assign done = occupied[oldest] & entry_done[oldest];
+        assign done = occupied[oldest] & complete[oldest];
         assign retiring = done & link_ready[p];
         assign retire[2*p] = retiring & ~retire_slot;
         assign retire[2*p + 1] = retiring & retire_slot;
@@ -193,6 +212,9 @@ module top_cell_stage #(
                 cell_stage_free[p] <= retiring;
             end
         end
+
+        assign oldest_first[p] = occupied[oldest] & first[oldest];
+        assign oldest_last[p] = last[oldest];
 
         // Link append of a later cell, link[previous] = {poison, last, pointer}
         assign append_valid[p] = retiring & ~first[oldest];

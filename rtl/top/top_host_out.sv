@@ -1,7 +1,7 @@
-// Host output register and two skid registers. A beat from the bank read goes straight to the output register when
-// that register is free at this edge and the skids are empty, and into the next skid otherwise. Because the reader
-// is let through only when held, in-flight and new beats number at most three, the skids never overflow, and
-// host_ready acts only as a load enable here.
+// Host output register and three skid registers. A beat from the bank read goes straight to the output register
+// when that register is free at this edge and the skids are empty, and into the next skid otherwise. The schedule
+// grants a read only when the held beats, the two beats in flight and the new one number at most four, so the skids
+// never overflow, and host_ready acts only as a load enable here. The schedule keeps its own copy of the held count.
 
 module top_host_out (
     input  logic         clk,
@@ -15,7 +15,7 @@ module top_host_out (
     input  logic         in_last,
     input  logic [6:0]   in_bytes,
     input  logic [2:0]   in_status,
-    output logic         host_space,
+    output logic [2:0]   held_next,
 
     // host stream
     output logic         host_valid,
@@ -32,23 +32,20 @@ module top_host_out (
     localparam int TAG = 2 + 1 + 1 + 7 + 3;
 
     logic [TAG-1:0] in_tag;
-    logic [511:0]   skid_data [2];
-    logic [TAG-1:0] skid_tag [2];
+    logic [511:0]   skid_data [3];
+    logic [TAG-1:0] skid_tag [3];
     logic [1:0]     skid_count;
-    logic           skid_read;
-    logic           skid_write;
+    logic [1:0]     skid_read;
+    logic [1:0]     skid_write;
+    logic [1:0]     count_next;
+    logic           valid_next;
     logic           skid_empty;
     logic           out_free;
     logic           out_load;
     logic           skid_pop;
     logic           skid_push;
-    logic [2:0]     held;
 
     assign in_tag = {in_port, in_first, in_last, in_bytes, in_status};
-
-    // Space check from registered state only
-    assign held = {2'd0, host_valid} + {1'b0, skid_count};
-    assign host_space = (held + {2'd0, in_valid}) <= 3'd2;
 
     // Load enables
     assign skid_empty = skid_count == 2'd0;
@@ -56,6 +53,11 @@ module top_host_out (
     assign out_load = out_free & (~skid_empty | in_valid);
     assign skid_pop = out_free & ~skid_empty;
     assign skid_push = in_valid & ~(out_free & skid_empty);
+
+    // Beats held at the next edge
+    assign valid_next = out_free ? (~skid_empty | in_valid) : host_valid;
+    assign count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    assign held_next = {2'd0, valid_next} + {1'b0, count_next};
 
     // Output register
     always_ff @(posedge clk) begin
@@ -67,9 +69,7 @@ module top_host_out (
             host_bytes <= '0;
             host_status <= '0;
         end else begin
-            if (out_free) begin
-                host_valid <= ~skid_empty | in_valid;
-            end
+            host_valid <= valid_next;
             if (out_load) begin
                 {host_port, host_first, host_last, host_bytes, host_status} <= skid_empty ? in_tag : skid_tag[skid_read];
             end
@@ -86,21 +86,23 @@ module top_host_out (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             skid_count <= '0;
-            skid_read <= 1'b0;
-            skid_write <= 1'b0;
+            skid_read <= '0;
+            skid_write <= '0;
         end else begin
-            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            skid_count <= count_next;
             if (skid_pop) begin
-                skid_read <= ~skid_read;
+                skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
             end
             if (skid_push) begin
-                skid_write <= ~skid_write;
+                skid_write <= (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
             end
         end
     end
 
+    // Every arriving beat is written into the free skid at the write pointer, and only the pointer waits for
+    // host_ready, which keeps host_ready off the 1,500 skid load enables
     always_ff @(posedge clk) begin
-        if (skid_push) begin
+        if (in_valid) begin
             skid_data[skid_write] <= in_data;
             skid_tag[skid_write] <= in_tag;
         end

@@ -1,9 +1,12 @@
-// Host reader. Each cycle we choose one port, round robin over the ports with a readable cell, and load that
-// cell's bank read into the request register: the head of the port's next frame, or the cell after the one last
-// sent once that one is no longer the port's last appended. Copy B is read at the pointer just sent, so a port
-// chosen again takes its next link straight from the macro, and every other port keeps its link in a register that
-// watches the link writes. A first cell that gets its last words this cycle starts its frame at once, but only when
-// no other port is readable, so the select of the copy B address never waits for the bank schedule.
+// Host reader. Each cycle we choose one port, round robin over the ports with a readable cell, and queue that cell's
+// bank read for the schedule, which sees the head of a two-entry queue and pops it when it grants the read. A port
+// is readable at the head of its next frame, or at the cell after the one last sent once that one is no longer the
+// port's last appended. Copy B is read at the pointer just sent, so a port chosen again takes its next link straight
+// from the macro, and every other port keeps its link in a register that watches the link writes.
+//
+// When no other port is readable, an idle port whose oldest staging register holds a first cell is started from that
+// register before the cell is stored. Its read is marked early and is granted only in or after the cycle in which the
+// cell retires, and the port follows no link and owes its descriptor advance until then.
 
 module top_host_read #(
     parameter int NUM_BANKS = 8
@@ -21,12 +24,15 @@ module top_host_read #(
     input  logic [4*14-1:0]      desc_length,
     output logic [3:0]           desc_advance,
 
-    // first cells retiring at this edge
+    input  logic [3:0]           desc_empty,
+
+    // oldest staging register of each port, and first cells retiring at this edge
+    input  logic [3:0]           oldest_first,
+    input  logic [3:0]           oldest_last,
+    input  logic [4*10-1:0]      oldest_ptr,
+    input  logic [4*7-1:0]       oldest_bytes,
+    input  logic [4*3-1:0]       oldest_status,
     input  logic [3:0]           head_we,
-    input  logic [4*10-1:0]      head_ptr,
-    input  logic [3:0]           close_we,
-    input  logic [4*7-1:0]       close_bytes,
-    input  logic [4*3-1:0]       close_status,
 
     // link memory
     input  logic [4*10-1:0]      last_appended,
@@ -41,7 +47,7 @@ module top_host_read #(
     output logic [9:0]           splice_tail,
     output logic [10:0]          splice_cells,
 
-    // bank read request
+    // bank read request at the head of the queue
     output logic                 rd_valid,
     output logic [NUM_BANKS-1:0] rd_banks,
     output logic [3:0]           rd_start,
@@ -49,7 +55,6 @@ module top_host_read #(
     input  logic                 rd_grant,
 
     // beat in flight to the host registers
-    input  logic                 host_space,
     output logic                 beat_valid,
     output logic [1:0]           beat_port,
     output logic                 beat_first,
@@ -99,30 +104,21 @@ module top_host_read #(
 
     // Port state
     logic [3:0]  active;
+    logic [3:0]  unretired;
+    logic [3:0]  owed;
     logic [9:0]  current [4];
     logic [10:0] held [4];
     logic        fetch_valid;
     logic [1:0]  fetch_port;
     logic [1:0]  last_port;
 
-    // Request register
-    logic        req_valid;
-    logic [1:0]  req_port;
-    logic        req_first;
-    logic        req_last;
-    logic [6:0]  req_bytes;
-    logic [2:0]  req_status;
-    logic [9:0]  req_tail;
-    logic [9:0]  req_head;
-    logic [10:0] req_cells;
-
     // Readable ports
     logic [3:0]  follow_ready;
     logic [3:0]  queue_ready;
     logic [3:0]  early;
-    logic [3:0]  bypass_ready;
+    logic [3:0]  staged_ready;
     logic [3:0]  early_pick;
-    logic [3:0]  bypass_pick;
+    logic [3:0]  staged_pick;
     logic [1:0]  early_port;
     logic [1:0]  chosen;
     logic        any_early;
@@ -134,19 +130,19 @@ module top_host_read #(
         for (int p = 0; p < 4; p++) begin
             seen[p] = write_valid & (write_entry == current[p]);
             held_now[p] = seen[p] ? write_value : held[p];
-            follow_ready[p] = active[p] & (current[p] != last_appended[p*10 +: 10]);
+            follow_ready[p] = active[p] & ~unretired[p] & (current[p] != last_appended[p*10 +: 10]);
             queue_ready[p] = ~active[p] & desc_valid[p];
-            bypass_ready[p] = ~active[p] & ~desc_valid[p] & head_we[p];
+            staged_ready[p] = ~active[p] & ~unretired[p] & desc_empty[p] & oldest_first[p];
         end
     end
 
     assign early = follow_ready | queue_ready;
     assign any_early = |early;
     assign early_pick = round_robin(early, last_port);
-    assign bypass_pick = round_robin(bypass_ready, last_port);
+    assign staged_pick = round_robin(staged_ready, last_port);
     assign early_port = encode(early_pick);
-    assign chosen = any_early ? early_port : encode(bypass_pick);
-    assign any = any_early | (|bypass_ready);
+    assign chosen = any_early ? early_port : encode(staged_pick);
+    assign any = any_early | (|staged_ready);
 
     // Copy B address, the single-cycle loop: macro, lane select, forward, this mux
     logic        from_macro;
@@ -190,11 +186,11 @@ module top_host_read #(
             start_bytes = desc_bytes[chosen*7 +: 7];
             start_cells = frame_cells(desc_length[chosen*14 +: 14], desc_bytes[chosen*7 +: 7]);
         end else begin
-            start_ptr = head_ptr[chosen*10 +: 10];
-            start_tail = head_ptr[chosen*10 +: 10];
-            start_closed = close_we[chosen];
-            start_status = close_status[chosen*3 +: 3];
-            start_bytes = close_bytes[chosen*7 +: 7];
+            start_ptr = oldest_ptr[chosen*10 +: 10];
+            start_tail = oldest_ptr[chosen*10 +: 10];
+            start_closed = oldest_last[chosen];
+            start_status = oldest_status[chosen*3 +: 3];
+            start_bytes = oldest_bytes[chosen*7 +: 7];
             start_cells = 11'd1;
         end
     end
@@ -235,16 +231,21 @@ module top_host_read #(
         end
     end
 
-    // Send when the request register is free at this edge
-    logic request_free;
-    logic send;
+    // Send when the queue had room at the start of the cycle
+    logic [1:0] queued;
+    logic       send;
+    logic       staged;
+    logic       staged_stored;
 
-    assign request_free = ~req_valid | rd_grant;
-    assign send = any & request_free;
+    assign send = any & (queued != 2'd2);
+    assign staged = ~any_early;
+    assign staged_stored = head_we[chosen];
 
+    // A one-cell frame started from its staging register advances the order queue when that cell retires
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            desc_advance[p] = send & cell_last & (chosen == 2'(p));
+            desc_advance[p] = (send & cell_last & (chosen == 2'(p)) & (any_early | staged_stored))
+                            | (owed[p] & head_we[p]);
         end
     end
 
@@ -275,12 +276,21 @@ module top_host_read #(
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 active[p] <= 1'b0;
+                unretired[p] <= 1'b0;
+                owed[p] <= 1'b0;
                 current[p] <= '0;
                 held[p] <= '0;
             end else begin
                 if (sent) begin
                     active[p] <= ~cell_last;
                     current[p] <= cell_ptr;
+                end
+                if (sent & staged & ~head_we[p]) begin
+                    unretired[p] <= 1'b1;
+                    owed[p] <= cell_last;
+                end else if (head_we[p]) begin
+                    unretired[p] <= 1'b0;
+                    owed[p] <= 1'b0;
                 end
                 if (fetch_valid & (fetch_port == 2'(p))) begin
                     held[p] <= follow_entry;
@@ -291,7 +301,8 @@ module top_host_read #(
         end
     end
 
-    // A bypass start reads no link: its first cell is the last appended, so the append that follows is seen
+    // A start from a staging register reads no link: its first cell is the last appended, so the append that follows
+    // is seen
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
@@ -306,48 +317,116 @@ module top_host_read #(
         end
     end
 
-    // Read request
+    // Request queue, entry 0 at the head
+    localparam int FIELDS = 2 + 1 + 1 + 7 + 3 + 10 + 10 + 11 + 4 + 7 + NUM_BANKS;
+
+    logic [FIELDS-1:0] new_fields;
+    logic [FIELDS-1:0] fields [2];
+    logic [1:0]        early_mark;
+    logic              new_mark;
+    logic              head_first;
+    logic              head_last;
+    logic [1:0]        head_port;
+    logic [6:0]        head_bytes;
+    logic [2:0]        head_status;
+    logic [9:0]        head_head;
+    logic [9:0]        head_tail;
+    logic [10:0]       head_cells;
+    logic [3:0]        head_start;
+    logic [6:0]        head_group;
+    logic [NUM_BANKS-1:0] head_banks;
+    logic              load_head;
+    logic              shift;
+    logic              load_next;
+
+    assign new_fields = {chosen, ~continuing, cell_last, cell_bytes, cell_status, frame_head, frame_tail, frame_count,
+                         cell_start, cell_group, cell_banks};
+    assign new_mark = staged & ~staged_stored;
+    assign {head_port, head_first, head_last, head_bytes, head_status, head_head, head_tail, head_cells, head_start,
+            head_group, head_banks} = fields[0];
+
+    assign load_head = send & ((queued == 2'd0) | ((queued == 2'd1) & rd_grant));
+    assign shift = rd_grant & (queued == 2'd2);
+    assign load_next = send & (queued == 2'd1) & ~rd_grant;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            req_valid <= 1'b0;
-            req_port <= '0;
-            req_first <= 1'b0;
-            req_last <= 1'b0;
-            req_bytes <= '0;
-            req_status <= '0;
-            rd_banks <= '0;
-            rd_start <= '0;
-            rd_group <= '0;
-            req_head <= '0;
-            req_tail <= '0;
-            req_cells <= '0;
-        end else if (send) begin
-            req_valid <= 1'b1;
-            req_port <= chosen;
-            req_first <= ~continuing;
-            req_last <= cell_last;
-            req_bytes <= cell_bytes;
-            req_status <= cell_status;
-            rd_banks <= cell_banks;
-            rd_start <= cell_start;
-            rd_group <= cell_group;
-            req_head <= frame_head;
-            req_tail <= frame_tail;
-            req_cells <= frame_count;
-        end else if (rd_grant) begin
-            req_valid <= 1'b0;
+            queued <= '0;
+            early_mark <= '0;
+        end else begin
+            queued <= queued + {1'b0, send} - {1'b0, rd_grant};
+            if (load_head) begin
+                early_mark[0] <= new_mark;
+            end else if (shift) begin
+                early_mark[0] <= early_mark[1] & ~head_we[fields[1][FIELDS-1 -: 2]];
+            end else begin
+                early_mark[0] <= early_mark[0] & ~head_we[head_port];
+            end
+            if (load_next) begin
+                early_mark[1] <= new_mark;
+            end else begin
+                early_mark[1] <= early_mark[1] & ~head_we[fields[1][FIELDS-1 -: 2]];
+            end
         end
     end
 
-    // A last cell's read waits for room in the splice FIFO, because it queues its splice when granted
-    assign rd_valid = req_valid & host_space & (~req_last | (splice_level != 3'd4));
+    always_ff @(posedge clk) begin
+        if (load_head) begin
+            fields[0] <= new_fields;
+        end else if (shift) begin
+            fields[0] <= fields[1];
+        end
+        if (load_next) begin
+            fields[1] <= new_fields;
+        end
+    end
 
-    // Granted read: the beat follows the bank data, and a last cell frees its frame
-    assign splice_valid = rd_grant & req_last;
-    assign splice_head = req_head;
-    assign splice_tail = req_tail;
-    assign splice_cells = req_cells;
+    // The head is offered once its cell is stored, and a last cell only with room for its splice
+    logic granted;
+    logic granted_last;
+    logic splice_room;
 
+    assign splice_room = (granted & granted_last) ? (splice_level <= 3'd2) : (splice_level <= 3'd3);
+    assign rd_valid = (queued != 2'd0) & (~early_mark[0] | head_we[head_port]) & (~head_last | splice_room);
+    assign rd_banks = head_banks;
+    assign rd_start = head_start;
+    assign rd_group = head_group;
+
+    // Granted read: the banks are read in the next cycle, and a last cell frees its frame then
+    logic [1:0]  granted_port;
+    logic        granted_first;
+    logic [6:0]  granted_bytes;
+    logic [2:0]  granted_status;
+    logic [3:0]  granted_start;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            granted <= 1'b0;
+            granted_last <= 1'b0;
+        end else begin
+            granted <= rd_grant;
+            if (rd_grant) begin
+                granted_last <= head_last;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rd_grant) begin
+            granted_port <= head_port;
+            granted_first <= head_first;
+            granted_bytes <= head_bytes;
+            granted_status <= head_status;
+            granted_start <= head_start;
+            splice_head <= head_head;
+            splice_tail <= head_tail;
+            splice_cells <= head_cells;
+        end
+    end
+
+    assign splice_valid = granted & granted_last;
+
+    // Beat to the host registers, with the bank data
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
@@ -358,14 +437,14 @@ module top_host_read #(
             beat_status <= '0;
             beat_start <= '0;
         end else begin
-            beat_valid <= rd_grant;
-            if (rd_grant) begin
-                beat_port <= req_port;
-                beat_first <= req_first;
-                beat_last <= req_last;
-                beat_bytes <= req_bytes;
-                beat_status <= req_status;
-                beat_start <= rd_start;
+            beat_valid <= granted;
+            if (granted) begin
+                beat_port <= granted_port;
+                beat_first <= granted_first;
+                beat_last <= granted_last;
+                beat_bytes <= granted_bytes;
+                beat_status <= granted_status;
+                beat_start <= granted_start;
             end
         end
     end

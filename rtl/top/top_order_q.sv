@@ -19,6 +19,7 @@ module top_order_q (
     // head of the queue to the reader
     input  logic        advance,
     output logic        desc_valid,
+    output logic        desc_empty,
     output logic [9:0]  desc_head,
     output logic [9:0]  desc_tail,
     output logic [6:0]  desc_bytes,
@@ -101,6 +102,7 @@ module top_order_q (
     // it for that cycle, because reading at the next index would put the late advance on the macro's address.
     assign head_entry = (read_index == newest) ? bypass : stored[44:0];
     assign desc_valid = (head_count != read_count) & (~advanced | (read_index == newest));
+    assign desc_empty = head_count == read_count;
     assign desc_head = head_entry[9:0];
     assign desc_tail = head_entry[19:10];
     assign desc_bytes = head_entry[26:20];
