@@ -72,10 +72,10 @@ $(PORT)/2_floorplan.odb: $(PORT)/1_synth.v flow/floorplan.tcl flow/load.tcl flow
 $(PORT)/3_pdn.odb: $(PORT)/2_floorplan.odb flow/pdn.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/3_pdn.log flow/pdn.tcl
 
-$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl
+$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_1_gplace.log flow/global_place.tcl
 
-$(PORT)/4_place.odb: $(PORT)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_port.settings.tcl
+$(PORT)/4_place.odb: $(PORT)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_place.log flow/place.tcl
 
 # One session a corner, because with both corners loaded the fast view gets the slow clock-to-output.
@@ -101,10 +101,10 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PORT)/rxb_port.lef $(PORT)/rxb_port_s
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn.tcl
 
-$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl
+$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_1_gplace.log flow/global_place.tcl
 
-$(TOP)/4_place.odb: $(TOP)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_top.settings.tcl
+$(TOP)/4_place.odb: $(TOP)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
 
 # ---------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 source flow/load.tcl
 read_db $build/3_pdn.odb
 read_constraints constraints/$design.func.sdc
+source flow/clock_schedule.tcl
 
 source $platform/setRC.tcl
 # The platform's clock wire estimate is 51 ohm/um, and the tree will be routed on M5 at 19.

@@ -3,6 +3,7 @@
 source flow/load.tcl
 read_db $build/4_1_gplace.odb
 read_constraints constraints/$design.func.sdc
+source flow/clock_schedule.tcl
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

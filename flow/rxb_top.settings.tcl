@@ -32,3 +32,8 @@ set allowed_unconstrained {scan_out* u_port*/rx_rst_n}
 set place_density 0.65
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Clock schedule
+# Every SRAM macro is clocked early by this much at SS (design plan, Timing plan); before the tree exists the
+# placement stages apply it as ideal latency on the macros' clock pins.
+set macro_clock_offset 110
