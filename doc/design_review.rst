@@ -49,8 +49,8 @@ the testbench (``+test=NAME``).
      - With one skid register a grant checked against an empty skid loses a beat when ``host_ready`` drops, and a
        grant counted from registered state sustains only 0.667 beats a cycle.
      - serious
-     - Output register and two skid registers; a read is granted when held, in-flight and new beats number at most
-       three.
+     - Output register and skid registers; a read is granted when held, in-flight and new beats fit them. With reads
+       granted a cycle ahead for timing, there are three skid registers and the count is four.
      - bench ``ready`` (random ``host_ready`` with one-cycle drops) and ``workload``
    * - R6
      - A 60 ps macro clock offset at SS is about 33 ps at FF, short of the 63 ps of hold that every SRAM input

@@ -166,7 +166,7 @@ Top units
    Chooses a port each cycle, round robin over ports with a readable cell, and follows its chain.
 
 ``top_host_out``
-   The host output register and two skid registers, gated by ``host_ready``.
+   The host output register and three skid registers, gated by ``host_ready``.
 
 ``top_apb``
    APB3 slave and register file on ``pclk``, the event counters in the core domain, and the handshakes between them.
@@ -289,9 +289,9 @@ through the synchronizers, so 16 entries leave 11 in hand. Six and seven banks l
 whose second cell holds two words and which need 5.56 bank accesses a cycle at the host rate of 0.926 beats, so
 ``NUM_BANKS`` is 8 to 10.
 
-The host registers can sustain one beat a cycle only if the read is offered to the schedule when the held beats,
-the beat in flight and the new one number at most three, counted at the bank read grant. Counted at the reader's
-choice, one cycle earlier, the limit is 0.75 beats a cycle.
+The cycle model counts the host registers' space at the bank read grant with an output register and two skid
+registers; the RTL grants reads a cycle ahead and so counts one beat more in flight, with three skid registers (see
+Bank schedule rule).
 
 Latency
 =======
@@ -324,11 +324,13 @@ or 9.1 core cycles, for the core side, and the first core edge after the FIFO wr
      - host output register
 
 The worst case is 10.24 + 0.889 + 7 x 0.8888 = 17.35 ns to the host output register, which leaves 1.0 ns, one core
-cycle, for contention. The reader's choice and the descriptor bypass must overlap the bank write: a first cell
-counts as stored in a cycle in which every remaining word is granted for it and no read request is on those banks,
-so its bank read follows in the next cycle. The bench measures to the core edge at which the host takes the beat,
-one edge after the output register loads, and from the MAC's launch edge, so its figure is the plan's plus one
-cycle at most.
+cycle, for contention. The reader's choice overlaps the write grant. When no other port is readable, an idle port
+whose oldest staging register holds a first cell is started from that register between edges 4 and 5, and its
+request is marked early. The schedule grants it in the cycle in which the cell retires, which is the cycle of the
+bank write, so the read grant is registered at edge 6 and the bank read follows at edge 7. A frame taken from the
+order queue needs one more cycle from choice to bank read, which matters only under contention. The bench measures
+to the core edge at which the host takes the beat, one edge after the output register loads, and from the MAC's
+launch edge, so its figure is the plan's plus one cycle at most.
 
 The write grant costs one cycle of latency (edge 5). Without it the placed top missed by 382 ps on the path from
 the staging state through the grant logic, a broadcast of the selects and a 32-term write bus to the SRAM data pins
@@ -448,26 +450,34 @@ macro, 2 mW a link macro and 1 mW a queue macro.
 Bank schedule rule
 ==================
 
-Writes are granted one cycle ahead, so that only flops and AND-OR gates drive the SRAM pins. Each staging register
-holds a pending word mask and its age in cycles since it was loaded, saturating at ``W``.
+Reads and writes are granted one cycle ahead, from registered state only, so that only flops and AND-OR gates drive
+the SRAM pins. Each staging register holds a mask of the words not yet granted, its age since loading (saturating at
+``W``) and its start bank. The reader puts its choices into a queue of two requests, one cycle ahead of the
+schedule.
 
-1. In cycle c the schedule sees the registered state: every staging register's pending words and age, and the
-   writes already granted for cycle c. Taking this cycle's writes that actually happen as done, it picks for every
-   bank one pending word for cycle c + 1. Registers whose age has reached ``W`` come first, then the others, and
-   within each class the bank takes them round robin, starting after the register it served last. The choice is
-   registered as a write-valid bit, an aged bit, the row and a one-hot source select.
-2. In cycle c + 1 the reader's registered read request (pointer p, word count n of 0 to 4, banks (s + k) mod N for
-   k < n) is granted unless an aged write granted for that cycle sits in one of its banks. A read of 0 words is
-   always granted and touches no bank.
-3. A granted read cancels the granted writes in its banks. Their words stay pending and can be granted again for the
-   next cycle. A word's pending bit clears only when its write happens, and a staging register whose mask is empty
-   holds a complete cell. A staging register is never released or reloaded while a write of it is granted.
+1. In cycle c the schedule sees the request at the head of the reader's queue (start bank, row group, banks
+   (s + k) mod N for k < n), every staging register's mask, age and start bank, its own copy of the beats held in the
+   host registers, and the reads granted for c and c - 1.
+2. The read is granted for c + 1 unless a staging register whose age has reached ``W`` has a pending word in one of
+   its banks, or the held beats, the beat arriving, the read of cycle c and the new read would exceed four. A
+   request marked early is granted only in or after the cycle in which its cell retires. A read of 0 words touches
+   no bank.
+3. Every bank that the read leaves free takes one pending word for c + 1: registers of age ``W`` first, then the
+   others, round robin after the register it served last. The read enable and row, and the write enable, row and
+   one-hot source, are registered together, so no granted write is ever cancelled.
+4. A word's pending bit clears at the edge at which its write is granted, and the write happens in the next cycle.
+   A staging register whose mask is empty retires in that cycle, so its last words are written at the edge that
+   releases it.
 
 Word k of the cell in a staging register goes to bank (s + k) mod N, row 4q + k. With N a multiple of four, word k
 is held in slot (s + k) mod 4 of the staging register, so bank b always reads slot b mod 4 and each bit of its write
-bus has 8 sources instead of 32. At N = 8 this cut the top from 55,501 to 48,054 cells at synthesis. In the
-workload run about 31% of the granted writes are cancelled by a read, because the grant cannot see the next cycle's
-read; the cycle model's margins (W from 4 upwards lossless at eight banks with the hashed start bank) absorb this.
+bus has 8 sources instead of 32. At N = 8 this cut the top from 55,501 to 48,054 cells at synthesis.
+
+The host registers sustain one beat a cycle when a read is granted with the held beats, the beat arriving, the read
+on the banks and the new one at most four. The schedule keeps a registered copy of the held count, loaded from the
+host registers' next state, so the output register and three skid registers carry one beat a cycle. An arriving
+beat is always written into a free skid register and only the read pointer waits for ``host_ready``, so
+``host_ready`` drives the output register's load and the skid pointer alone.
 
 Unit interfaces at the top
 ==========================
@@ -493,9 +503,12 @@ e = 2 x port + slot.
      - ``bank_data[N x 128]``, ``start_bank[4]`` of the cell read in the previous cycle
      - ``cell_data[512]``, lane k from bank (s + k) mod N
    * - ``top_bank_sched``
-     - the read request, the staging registers' word masks, ages and pointers
-     - ``bank_wr_en[N]``, ``bank_wr_row[N x 9]``, ``write_pick``, ``rd_grant``, ``bank_rd_en[N]``,
-       ``bank_rd_row[N x 9]``, ``entry_written[8 x 4]`` (words written this cycle) and ``entry_done[8]``
+     - the head of the reader's queue (``rd_valid``, ``rd_banks[N]``, ``rd_start[4]``, ``rd_group[7]``),
+       ``host_count[3]`` (beats held at the next edge), ``entry_pending[8 x 4]`` (words not yet granted),
+       ``entry_aged[8]``, ``entry_start[8 x N]`` (one-hot start bank), ``entry_ptr[8 x 10]``
+     - ``rd_grant`` (pops the queue; the read happens in the next cycle), ``entry_granted[8 x 4]``, and the
+       registers ``bank_rd_en[N]``, ``bank_rd_row[N x 9]``, ``bank_wr_en[N]``, ``bank_wr_row[N x 9]``,
+       ``write_pick``
    * - ``top_reset``
      - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, ``test_mode``
      - ``core_rst_sync_n`` (top core logic), ``port_rst_n[4]`` (pipelined to the partitions), ``prst_sync_n``
