@@ -263,10 +263,10 @@ module rxb_top #(
     // Staging registers
     logic [8*512-1:0]       entry_data;
     logic [8*10-1:0]        entry_ptr;
-    logic [8*4-1:0]         entry_pending;
+    logic [8*NUM_BANKS-1:0] entry_pending;
     logic [7:0]             entry_aged;
-    logic [8*NUM_BANKS-1:0] entry_start;
-    logic [8*4-1:0]         entry_granted;
+    logic [16*NUM_BANKS-1:0] entry_word;
+    logic [8*NUM_BANKS-1:0] entry_granted;
     logic [3:0]             oldest_first;
     logic [3:0]             oldest_last;
     logic [3:0]             link_ready;
@@ -299,7 +299,7 @@ module rxb_top #(
         .entry_ptr       (entry_ptr),
         .entry_pending   (entry_pending),
         .entry_aged      (entry_aged),
-        .entry_start     (entry_start),
+        .entry_word      (entry_word),
         .entry_granted   (entry_granted),
         .oldest_first    (oldest_first),
         .oldest_last     (oldest_last),
@@ -345,7 +345,7 @@ module rxb_top #(
         .host_count    (host_count),
         .entry_pending (entry_pending),
         .entry_aged    (entry_aged),
-        .entry_start   (entry_start),
+        .entry_word    (entry_word),
         .entry_ptr     (entry_ptr),
         .entry_granted (entry_granted),
         .bank_rd_en    (bank_rd_en),
@@ -357,8 +357,8 @@ module rxb_top #(
 
     // Cell buffer
     logic [NUM_BANKS*128-1:0] wr_data;
-    logic [NUM_BANKS*128-1:0] bank_data;
-    logic [3:0]               beat_start;
+    logic [NUM_BANKS*256-1:0] macro_data;
+    logic [8*NUM_BANKS-1:0]   lane_select;
     logic [511:0]             beat_data;
 
     top_write_xbar #(
@@ -378,16 +378,17 @@ module rxb_top #(
             .wr_en   (bank_wr_en[b]),
             .wr_row  (bank_wr_row[b*9 +: 9]),
             .wr_data (wr_data[b*128 +: 128]),
-            .rd_data (bank_data[b*128 +: 128])
+            .rd_low  (macro_data[b*256 +: 128]),
+            .rd_high (macro_data[b*256 + 128 +: 128])
         );
     end
 
     top_read_xbar #(
         .NUM_BANKS (NUM_BANKS)
     ) u_read_xbar (
-        .bank_data  (bank_data),
-        .start_bank (beat_start),
-        .cell_data  (beat_data)
+        .macro_data  (macro_data),
+        .lane_select (lane_select),
+        .cell_data   (beat_data)
     );
 
     // Link memory and free list
@@ -397,6 +398,8 @@ module rxb_top #(
     logic [10:0]            splice_cells;
     logic [2:0]             splice_level;
     logic [4*10-1:0]        last_appended;
+    logic [3:0]             append_moved;
+    logic [4*10-1:0]        append_ptr;
     logic [9:0]             follow_addr;
     logic [10:0]            follow_entry;
     logic                   write_valid;
@@ -415,6 +418,8 @@ module rxb_top #(
         .first_load    (head_we),
         .first_ptr     (head_ptr),
         .last_appended (last_appended),
+        .append_moved  (append_moved),
+        .append_ptr    (append_ptr),
         .splice_valid  (splice_valid),
         .splice_head   (splice_head),
         .splice_tail   (splice_tail),
@@ -497,6 +502,8 @@ module rxb_top #(
         .oldest_status (close_status),
         .head_we       (head_we),
         .last_appended (last_appended),
+        .append_moved  (append_moved),
+        .append_ptr    (append_ptr),
         .follow_entry  (follow_entry),
         .follow_addr   (follow_addr),
         .write_valid   (write_valid),
@@ -518,7 +525,7 @@ module rxb_top #(
         .beat_last     (beat_last),
         .beat_bytes    (beat_bytes),
         .beat_status   (beat_status),
-        .beat_start    (beat_start)
+        .lane_select   (lane_select)
     );
 
     top_host_out u_host_out (
@@ -543,9 +550,20 @@ module rxb_top #(
         .last_taken  (last_taken)
     );
 
-    // Registers and event counters, c = 6 is HOST_FRAMES
+    // Registers and event counters, c = 6 is HOST_FRAMES. The pulses are registered here first, because they come
+    // from the partitions and the order queues far from the counters, and a counter may take them a cycle late.
+    logic [31:0] event_pulses;
+
     for (genvar k = 0; k < 4; k++) begin : g_event
-        assign events[8*k +: 8] = {stat[k*7 + 6], cell_desc_free[k], stat[k*7 + 5 -: 6]};
+        assign event_pulses[8*k +: 8] = {stat[k*7 + 6], cell_desc_free[k], stat[k*7 + 5 -: 6]};
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+            events <= '0;
+        end else begin
+            events <= event_pulses;
+        end
     end
 
     top_apb u_apb (

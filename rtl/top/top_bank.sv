@@ -7,15 +7,13 @@ module top_bank (
     input  logic         wr_en,
     input  logic [8:0]   wr_row,
     input  logic [127:0] wr_data,
-    output logic [127:0] rd_data
+    output logic [127:0] rd_low,
+    output logic [127:0] rd_high
 );
 
     logic [8:0]   row;
     logic         enable_low;
     logic         enable_high;
-    logic [127:0] data_low;
-    logic [127:0] data_high;
-    logic         read_high;
 
     // Row and macro select
     assign row = rd_en ? rd_row : wr_row;
@@ -28,7 +26,7 @@ module top_bank (
         .we    (wr_en),
         .addr  (row[7:0]),
         .wdata (wr_data),
-        .rdata (data_low)
+        .rdata (rd_low)
     );
 
     sram_256x128 u_ram_high (
@@ -37,14 +35,7 @@ module top_bank (
         .we    (wr_en),
         .addr  (row[7:0]),
         .wdata (wr_data),
-        .rdata (data_high)
+        .rdata (rd_high)
     );
-
-    // Read data select
-    always_ff @(posedge clk) begin
-        read_high <= rd_row[8];
-    end
-
-    assign rd_data = read_high ? data_high : data_low;
 
 endmodule

@@ -22,11 +22,11 @@ module top_bank_sched #(
     input  logic [2:0]                   host_count,
 
     // staging registers
-    input  logic [8*4-1:0]               entry_pending,
+    input  logic [8*NUM_BANKS-1:0]       entry_pending,
     input  logic [7:0]                   entry_aged,
-    input  logic [8*NUM_BANKS-1:0]       entry_start,
+    input  logic [8*NUM_BANKS*2-1:0]     entry_word,
     input  logic [8*10-1:0]              entry_ptr,
-    output logic [8*4-1:0]               entry_granted,
+    output logic [8*NUM_BANKS-1:0]       entry_granted,
 
     // bank pins and write buses
     output logic [NUM_BANKS-1:0]         bank_rd_en,
@@ -38,15 +38,22 @@ module top_bank_sched #(
 
     localparam int ENTRIES = 8;
 
-    // One-hot pick of the first requester after the last one served
+    // Lowest set bit, each bit against an OR tree of the bits below rather than a carry chain
+    function automatic logic [7:0] lowest(input logic [7:0] request);
+        logic [7:0] pick;
+        for (int i = 0; i < 8; i++) begin
+            pick[i] = request[i] & ~(|(request & 8'((9'd1 << i) - 9'd1)));
+        end
+        return pick;
+    endfunction
+
+    // One-hot pick of the first requester after the last one served, both windows picked in parallel
     function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
         logic [7:0] above;
-        logic [7:0] window;
         for (int i = 0; i < 8; i++) begin
             above[i] = 3'(i) > last;
         end
-        window = (|(request & above)) ? (request & above) : request;
-        return window & (~window + 8'd1);
+        return (|(request & above)) ? lowest(request & above) : lowest(request);
     endfunction
 
     logic [ENTRIES-1:0]   request [NUM_BANKS];
@@ -56,22 +63,16 @@ module top_bank_sched #(
     logic [NUM_BANKS-1:0] write_next;
     logic [NUM_BANKS-1:0] write_alone;
     logic [NUM_BANKS-1:0] write_beside;
-    logic [8*4-1:0]       granted_alone;
-    logic [8*4-1:0]       granted_beside;
+    logic [8*NUM_BANKS-1:0] granted_alone;
+    logic [8*NUM_BANKS-1:0] granted_beside;
     logic [6:0]           group [ENTRIES];
 
-    // Pending words by bank: word k of entry e sits in bank (s + k) mod N
+    // Pending words by bank, kept in bank order by the staging registers
     always_comb begin
         for (int b = 0; b < NUM_BANKS; b++) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                request[b][e] = 1'b0;
-                word[b][e] = '0;
-                for (int k = 0; k < 4; k++) begin
-                    if (entry_start[e*NUM_BANKS + (b - k + NUM_BANKS) % NUM_BANKS]) begin
-                        request[b][e] = entry_pending[e*4 + k];
-                        word[b][e] = 2'(k);
-                    end
-                end
+                request[b][e] = entry_pending[e*NUM_BANKS + b];
+                word[b][e] = entry_word[(e*NUM_BANKS + b)*2 +: 2];
             end
             aged_need[b] = |(request[b] & entry_aged);
         end
@@ -144,11 +145,9 @@ module top_bank_sched #(
             pick_word = '0;
             pick_group = '0;
             for (int e = 0; e < ENTRIES; e++) begin
-                if (pick[b][e]) begin
-                    served = 3'(e);
-                    pick_word = word[b][e];
-                    pick_group = group[e];
-                end
+                served = served | ({3{pick[b][e]}} & 3'(e));
+                pick_word = pick_word | ({2{pick[b][e]}} & word[b][e]);
+                pick_group = pick_group | ({7{pick[b][e]}} & group[e]);
             end
         end
 
@@ -172,7 +171,7 @@ module top_bank_sched #(
                     write_pick[b*SOURCES + e] <= pick[b][e];
                 end else begin
                     for (int k = 0; k < 4; k++) begin
-                        write_pick[b*SOURCES + 4*e + k] <= pick[b][e] & (pick_word == 2'(k));
+                        write_pick[b*SOURCES + 4*e + k] <= pick[b][e] & (word[b][e] == 2'(k));
                     end
                 end
             end
@@ -186,8 +185,8 @@ module top_bank_sched #(
         granted_beside = '0;
         for (int b = 0; b < NUM_BANKS; b++) begin
             for (int e = 0; e < ENTRIES; e++) begin
-                granted_alone[e*4 + 32'(word[b][e])] |= write_alone[b] & pick[b][e];
-                granted_beside[e*4 + 32'(word[b][e])] |= write_beside[b] & pick[b][e];
+                granted_alone[e*NUM_BANKS + b] = write_alone[b] & pick[b][e];
+                granted_beside[e*NUM_BANKS + b] = write_beside[b] & pick[b][e];
             end
         end
     end

@@ -1,6 +1,6 @@
 // Staging registers of the four ports, two each, numbered 2 x port + slot. A cell from a partition lands in the
-// port's next slot with a mask of the words that hold bytes, and the bank schedule clears the mask word by word as it
-// grants the writes. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so
+// port's next slot with a mask of the banks its words go to and the word each bank takes, and the bank schedule
+// clears the mask bank by bank as it grants the writes. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so
 // that each bank's write bus reads one fixed slot. Each port retires its slots strictly in order once every word is
 // granted and the port's link queue entry is empty: a first cell writes its descriptor head, a later cell queues its
 // append, and a last cell closes the descriptor. The slot is then free and its credit goes back one cycle later.
@@ -26,10 +26,10 @@ module top_cell_stage #(
     // staging registers to the write buses and the schedule
     output logic [8*512-1:0]       entry_data,
     output logic [8*10-1:0]        entry_ptr,
-    output logic [8*4-1:0]         entry_pending,
+    output logic [8*NUM_BANKS-1:0] entry_pending,
     output logic [7:0]             entry_aged,
-    output logic [8*NUM_BANKS-1:0] entry_start,
-    input  logic [8*4-1:0]         entry_granted,
+    output logic [8*NUM_BANKS*2-1:0] entry_word,
+    input  logic [8*NUM_BANKS-1:0] entry_granted,
 
     // oldest slot of each port to the reader
     output logic [3:0]             oldest_first,
@@ -67,6 +67,7 @@ module top_cell_stage #(
     logic [6:0]         bytes [ENTRIES];
     logic [2:0]         status [ENTRIES];
     logic [3:0]         age [ENTRIES];
+    logic [ENTRIES-1:0] aged;
     logic [ENTRIES-1:0] load;
     logic [ENTRIES-1:0] retire;
     logic [ENTRIES-1:0] complete;
@@ -92,27 +93,29 @@ module top_cell_stage #(
         localparam int PORT = e / 2;
 
         logic [9:0]   ptr;
-        logic [3:0]   pending;
-        logic [3:0]   load_pending;
+        logic [NUM_BANKS-1:0] pending;
+        logic [NUM_BANKS-1:0] load_pending;
         logic [3:0]   words;
-        logic [NUM_BANKS-1:0] start;
-        logic [NUM_BANKS-1:0] load_start;
+        logic [3:0]   start;
+        logic [NUM_BANKS*2-1:0] bank_word;
+        logic [NUM_BANKS*2-1:0] load_word;
         logic         data_clk;
         logic [511:0] data;
 
         // Words that hold bytes; the schedule maps them to banks, which keeps the start bank off the load path
         assign words = 4'((cell_bytes[PORT*7 +: 7] + 7'd15) >> 4);
 
-        always_comb begin
-            for (int k = 0; k < 4; k++) begin
-                load_pending[k] = 4'(k) < words;
-            end
-        end
+        assign start = start_bank(cell_ptr[PORT*10 +: 10]);
 
-        // Start bank, one-hot for the schedule
+        // Word k sits in bank (s + k) mod N
         always_comb begin
             for (int b = 0; b < NUM_BANKS; b++) begin
-                load_start[b] = start_bank(cell_ptr[PORT*10 +: 10]) == 4'(b);
+                logic [4:0] offset;
+                logic [3:0] word;
+                offset = 5'(b + NUM_BANKS) - 5'(start);
+                word = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
+                load_pending[b] = word < words;
+                load_word[b*2 +: 2] = word[1:0];
             end
         end
 
@@ -138,8 +141,9 @@ module top_cell_stage #(
                 bytes[e] <= '0;
                 status[e] <= '0;
                 pending <= '0;
-                start <= '0;
+                bank_word <= '0;
                 age[e] <= '0;
+                aged[e] <= 1'b0;
             end else if (load[e]) begin
                 occupied[e] <= 1'b1;
                 ptr <= cell_ptr[PORT*10 +: 10];
@@ -148,25 +152,29 @@ module top_cell_stage #(
                 bytes[e] <= cell_bytes[PORT*7 +: 7];
                 status[e] <= cell_status[PORT*3 +: 3];
                 pending <= load_pending;
-                start <= load_start;
+                bank_word <= load_word;
                 age[e] <= '0;
+                aged[e] <= 1'b0;
             end else begin
                 if (retire[e]) begin
                     occupied[e] <= 1'b0;
                 end
-                pending <= pending & ~entry_granted[e*4 +: 4];
+                pending <= pending & ~entry_granted[e*NUM_BANKS +: NUM_BANKS];
                 if (occupied[e] & (age[e] != 4'(WAIT_LIMIT))) begin
                     age[e] <= age[e] + 4'd1;
                 end
+
+                // A retired entry may stay aged, because it has no pending word left
+                aged[e] <= occupied[e] & (age[e] >= 4'(WAIT_LIMIT - 1));
             end
         end
 
         assign entry_data[e*512 +: 512] = data;
         assign entry_ptr[e*10 +: 10] = ptr;
-        assign entry_pending[e*4 +: 4] = pending;
-        assign entry_start[e*NUM_BANKS +: NUM_BANKS] = start;
-        assign complete[e] = pending == 4'd0;
-        assign entry_aged[e] = occupied[e] & (age[e] == 4'(WAIT_LIMIT));
+        assign entry_pending[e*NUM_BANKS +: NUM_BANKS] = pending;
+        assign entry_word[e*NUM_BANKS*2 +: NUM_BANKS*2] = bank_word;
+        assign complete[e] = pending == '0;
+        assign entry_aged[e] = aged[e];
     end
 
     // Load and retire order of each port
@@ -179,6 +187,7 @@ module top_cell_stage #(
         logic [9:0] previous;
         logic [13:0] length;
         logic [13:0] total;
+        logic [13:0] slot_total [2];
         logic [9:0] ptr;
 
         assign load[2*p] = cell_valid[p] & ~load_slot;
@@ -191,7 +200,15 @@ module top_cell_stage #(
         assign retiring = done & link_ready[p];
         assign retire[2*p] = retiring & ~retire_slot;
         assign retire[2*p + 1] = retiring & retire_slot;
-        assign total = first[oldest] ? 14'(bytes[oldest]) : length + 14'(bytes[oldest]);
+
+        // Both slots' totals are summed before the slot select, to keep the adder off the retire path
+        always_comb begin
+            for (int s = 0; s < 2; s++) begin
+                slot_total[s] = first[2*p + s] ? 14'(bytes[2*p + s]) : length + 14'(bytes[2*p + s]);
+            end
+        end
+
+        assign total = retire_slot ? slot_total[1] : slot_total[0];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin

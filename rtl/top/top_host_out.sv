@@ -76,10 +76,18 @@ module top_host_out (
         end
     end
 
+    // The data register is written as one AND-OR, so the read buses meet a single gate before it
+    logic         take_in;
+    logic         take_skid;
+    logic [511:0] data_next;
+
+    assign take_in = out_free & skid_empty & in_valid;
+    assign take_skid = out_free & ~skid_empty;
+    assign data_next = ({512{take_in}} & in_data) | ({512{take_skid}} & skid_data[skid_read])
+                     | ({512{~out_load}} & host_data);
+
     always_ff @(posedge clk) begin
-        if (out_load) begin
-            host_data <= skid_empty ? in_data : skid_data[skid_read];
-        end
+        host_data <= data_next;
     end
 
     // Skid registers

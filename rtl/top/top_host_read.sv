@@ -36,6 +36,8 @@ module top_host_read #(
 
     // link memory
     input  logic [4*10-1:0]      last_appended,
+    input  logic [3:0]           append_moved,
+    input  logic [4*10-1:0]      append_ptr,
     input  logic [10:0]          follow_entry,
     output logic [9:0]           follow_addr,
     input  logic                 write_valid,
@@ -61,7 +63,7 @@ module top_host_read #(
     output logic                 beat_last,
     output logic [6:0]           beat_bytes,
     output logic [2:0]           beat_status,
-    output logic [3:0]           beat_start
+    output logic [8*NUM_BANKS-1:0] lane_select
 );
 
     // Start bank s = (p mod N + p div N) mod N
@@ -74,14 +76,16 @@ module top_host_read #(
         return 4'(sum % 11'(NUM_BANKS));
     endfunction
 
+    function automatic logic [3:0] lowest(input logic [3:0] request);
+        return request & ~{request[2] | request[1] | request[0], request[1] | request[0], request[0], 1'b0};
+    endfunction
+
     function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
         logic [3:0] above;
-        logic [3:0] window;
         for (int i = 0; i < 4; i++) begin
             above[i] = 2'(i) > last;
         end
-        window = (|(request & above)) ? (request & above) : request;
-        return window & (~window + 4'd1);
+        return (|(request & above)) ? lowest(request & above) : lowest(request);
     endfunction
 
     function automatic logic [1:0] encode(input logic [3:0] onehot);
@@ -125,12 +129,13 @@ module top_host_read #(
     logic        any;
     logic [10:0] held_now [4];
     logic [3:0]  seen;
+    logic [3:0]  distinct;
 
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             seen[p] = write_valid & (write_entry == current[p]);
             held_now[p] = seen[p] ? write_value : held[p];
-            follow_ready[p] = active[p] & ~unretired[p] & (current[p] != last_appended[p*10 +: 10]);
+            follow_ready[p] = active[p] & ~unretired[p] & distinct[p];
             queue_ready[p] = ~active[p] & desc_valid[p];
             staged_ready[p] = ~active[p] & ~unretired[p] & desc_empty[p] & oldest_first[p];
         end
@@ -144,12 +149,24 @@ module top_host_read #(
     assign chosen = any_early ? early_port : encode(staged_pick);
     assign any = any_early | (|staged_ready);
 
-    // Copy B address, the single-cycle loop: macro, lane select, forward, this mux
+    // Copy B address, the single-cycle loop: macro, lane select, forward, this mux. The per-port terms come from
+    // registers only, so the pick reaches the address through one AND-OR.
+    logic [3:0]  port_from_macro;
+    logic [9:0]  port_addr [4];
     logic        from_macro;
     logic [9:0]  other_addr;
 
-    assign from_macro = active[early_port] & fetch_valid & (fetch_port == early_port);
-    assign other_addr = active[early_port] ? held_now[early_port][9:0] : desc_head[early_port*10 +: 10];
+    always_comb begin
+        from_macro = 1'b0;
+        other_addr = '0;
+        for (int p = 0; p < 4; p++) begin
+            port_from_macro[p] = active[p] & fetch_valid & (fetch_port == 2'(p));
+            port_addr[p] = active[p] ? held_now[p][9:0] : desc_head[p*10 +: 10];
+            from_macro = from_macro | (early_pick[p] & port_from_macro[p]);
+            other_addr = other_addr | ({10{early_pick[p]}} & port_addr[p]);
+        end
+    end
+
     assign follow_addr = from_macro ? follow_entry[9:0] : other_addr;
 
     // Cell of the chosen port
@@ -270,8 +287,27 @@ module top_host_read #(
     // Port state
     for (genvar p = 0; p < 4; p++) begin : g_port
         logic sent;
+        logic [9:0] appended;
+        logic [2:0] differs;
+        logic       differs_next;
 
         assign sent = send & (chosen == 2'(p));
+
+        // Whether the cell last sent differs from the last appended, worked out for each move of the last appended
+        // and selected at the end, because the first cell's retirement is late
+        assign appended = last_appended[p*10 +: 10];
+        assign differs[0] = sent ? (cell_ptr != appended) : (current[p] != appended);
+        assign differs[1] = sent ? (cell_ptr != append_ptr[p*10 +: 10]) : (current[p] != append_ptr[p*10 +: 10]);
+        assign differs[2] = sent ? (cell_ptr != oldest_ptr[p*10 +: 10]) : (current[p] != oldest_ptr[p*10 +: 10]);
+        assign differs_next = head_we[p] ? differs[2] : (append_moved[p] ? differs[1] : differs[0]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                distinct[p] <= 1'b0;
+            end else begin
+                distinct[p] <= differs_next;
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -398,6 +434,7 @@ module top_host_read #(
     logic [6:0]  granted_bytes;
     logic [2:0]  granted_status;
     logic [3:0]  granted_start;
+    logic        granted_high;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -418,6 +455,7 @@ module top_host_read #(
             granted_bytes <= head_bytes;
             granted_status <= head_status;
             granted_start <= head_start;
+            granted_high <= head_group[6];
             splice_head <= head_head;
             splice_tail <= head_tail;
             splice_cells <= head_cells;
@@ -426,7 +464,23 @@ module top_host_read #(
 
     assign splice_valid = granted & granted_last;
 
-    // Beat to the host registers, with the bank data
+    // Beat to the host registers, with the bank data. Lane k reads macro half h of bank b when the cell starts in
+    // bank (b - k) mod N and its rows sit in that half; the selects are one-hot flops to keep the read buses short.
+    logic [8*NUM_BANKS-1:0] beat_lanes;
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            for (int b = 0; b < NUM_BANKS; b++) begin
+                logic [4:0] offset;
+                logic [3:0] lane;
+                offset = 5'(b + NUM_BANKS) - 5'(granted_start);
+                lane = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
+                beat_lanes[k*2*NUM_BANKS + 2*b] = (lane == 4'(k)) & ~granted_high;
+                beat_lanes[k*2*NUM_BANKS + 2*b + 1] = (lane == 4'(k)) & granted_high;
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
@@ -435,7 +489,7 @@ module top_host_read #(
             beat_last <= 1'b0;
             beat_bytes <= '0;
             beat_status <= '0;
-            beat_start <= '0;
+            lane_select <= '0;
         end else begin
             beat_valid <= granted;
             if (granted) begin
@@ -444,7 +498,7 @@ module top_host_read #(
                 beat_last <= granted_last;
                 beat_bytes <= granted_bytes;
                 beat_status <= granted_status;
-                beat_start <= granted_start;
+                lane_select <= beat_lanes;
             end
         end
     end

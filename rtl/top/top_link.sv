@@ -1,7 +1,8 @@
 // Link memory, link write queue and free list. Every write goes to both copies, one a cycle: a queued append of
 // some port first, round robin, else the oldest splice, which joins a delivered frame's chain to the free-list
 // tail. Copy A serves the free-list pop, which hands out one pointer a cycle to a cache that is not full, and
-// copy B serves the reader's chain follow. Both reads forward the write that the macros took at the same edge.
+// copy B serves the reader's chain follow. The macros take each write from flops one edge after it is issued, so
+// both reads forward the write issued at their edge and the write the macros take at it.
 
 module top_link #(
     parameter int NUM_BANKS = 8
@@ -17,6 +18,8 @@ module top_link #(
     input  logic [3:0]        first_load,
     input  logic [4*10-1:0]   first_ptr,
     output logic [4*10-1:0]   last_appended,
+    output logic [3:0]        append_moved,
+    output logic [4*10-1:0]   append_ptr,
 
     // splices from the reader
     input  logic              splice_valid,
@@ -41,15 +44,18 @@ module top_link #(
 
     localparam int CAPACITY = (128 * NUM_BANKS < 1024) ? 128 * NUM_BANKS : 1024;
 
+    // Lowest set bit
+    function automatic logic [3:0] lowest(input logic [3:0] request);
+        return request & ~{request[2] | request[1] | request[0], request[1] | request[0], request[0], 1'b0};
+    endfunction
+
     // Round robin over four requesters after the last one served
     function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
         logic [3:0] above;
-        logic [3:0] window;
         for (int i = 0; i < 4; i++) begin
             above[i] = 2'(i) > last;
         end
-        window = (|(request & above)) ? (request & above) : request;
-        return window & (~window + 4'd1);
+        return (|(request & above)) ? lowest(request & above) : lowest(request);
     endfunction
 
     function automatic logic [1:0] encode(input logic [3:0] onehot);
@@ -63,12 +69,25 @@ module top_link #(
         return index;
     endfunction
 
-    // Entry p of a copy is lane p[1:0] of word p[8:2] in macro p[9]; the reader needs next and last only
-    function automatic logic [10:0] entry_of(input logic [63:0] low, input logic [63:0] high, input logic half,
-                                             input logic [1:0] lane);
-        logic [63:0] word;
-        word = half ? high : low;
-        return word[lane*16 +: 11];
+    // Entry p of a copy is lane p[1:0] of word p[8:2] in macro p[9]; the reader needs next and last only. The
+    // newer of the two forwarded writes wins, and every select comes from flops, so the macro data passes one AND-OR.
+    function automatic logic [10:0] forward(input logic [9:0] entry, input logic [63:0] low, input logic [63:0] high,
+                                            input logic issued, input logic [9:0] issued_entry,
+                                            input logic [10:0] issued_value, input logic taken,
+                                            input logic [9:0] taken_entry, input logic [10:0] taken_value);
+        logic        use_issued;
+        logic        use_taken;
+        logic        use_macro;
+        logic [10:0] value;
+        use_issued = issued & (issued_entry == entry);
+        use_taken = ~use_issued & taken & (taken_entry == entry);
+        use_macro = ~use_issued & ~use_taken;
+        value = ({11{use_issued}} & issued_value) | ({11{use_taken}} & taken_value);
+        for (int k = 0; k < 4; k++) begin
+            value = value | ({11{use_macro & ~entry[9] & (entry[1:0] == 2'(k))}} & low[k*16 +: 11])
+                          | ({11{use_macro & entry[9] & (entry[1:0] == 2'(k))}} & high[k*16 +: 11]);
+        end
+        return value;
     endfunction
 
     logic [3:0]  queued;
@@ -108,6 +127,8 @@ module top_link #(
 
     for (genvar p = 0; p < 4; p++) begin : g_append
         assign link_ready[p] = ~queued[p];
+        assign append_moved[p] = append_pick[p];
+        assign append_ptr[p*10 +: 10] = queued_value[p][9:0];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -168,21 +189,34 @@ module top_link #(
         end
     end
 
-    // Write taken at this edge, for the forwarding compares
+    // Write issued at this edge, and the one the macros take at it, for the forwarding compares
+    logic        taken_valid;
+    logic [9:0]  taken_entry;
+    logic [10:0] taken_value;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_entry <= '0;
             write_value <= '0;
+            taken_valid <= 1'b0;
+            taken_entry <= '0;
+            taken_value <= '0;
         end else begin
             write_valid <= issue;
             write_entry <= issue_entry;
             write_value <= issue_value[10:0];
+            taken_valid <= write_valid;
+            taken_entry <= write_entry;
+            taken_value <= write_value;
         end
     end
 
     // Link memory, two copies of two macros each
     logic [1:0]  write_half;
+    logic [3:0]  write_lane;
+    logic [6:0]  write_row;
+    logic [15:0] write_word;
     logic [63:0] write_mask;
     logic [63:0] copy_a_low;
     logic [63:0] copy_a_high;
@@ -191,18 +225,34 @@ module top_link #(
     logic [9:0]  pop_addr;
     logic [9:0]  follow_reg;
 
-    assign write_half[0] = issue & ~issue_entry[9];
-    assign write_half[1] = issue & issue_entry[9];
-    assign write_mask = 64'hFFFF << (issue_entry[1:0] * 16);
+    // Write pins from flops
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_half <= '0;
+        end else begin
+            write_half[0] <= issue & ~issue_entry[9];
+            write_half[1] <= issue & issue_entry[9];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_row <= issue_entry[8:2];
+        write_word <= issue_value;
+        for (int k = 0; k < 4; k++) begin
+            write_lane[k] <= issue_entry[1:0] == 2'(k);
+        end
+    end
+
+    assign write_mask = {{16{write_lane[3]}}, {16{write_lane[2]}}, {16{write_lane[1]}}, {16{write_lane[0]}}};
 
     rf_128x64 u_copy_a_low (
         .clk   (clk),
         .ren   (1'b1),
         .raddr (pop_addr[8:2]),
         .wen   (write_half[0]),
-        .waddr (issue_entry[8:2]),
+        .waddr (write_row),
         .wmask (write_mask),
-        .wdata ({4{issue_value}}),
+        .wdata ({4{write_word}}),
         .rdata (copy_a_low)
     );
 
@@ -211,9 +261,9 @@ module top_link #(
         .ren   (1'b1),
         .raddr (pop_addr[8:2]),
         .wen   (write_half[1]),
-        .waddr (issue_entry[8:2]),
+        .waddr (write_row),
         .wmask (write_mask),
-        .wdata ({4{issue_value}}),
+        .wdata ({4{write_word}}),
         .rdata (copy_a_high)
     );
 
@@ -222,9 +272,9 @@ module top_link #(
         .ren   (1'b1),
         .raddr (follow_addr[8:2]),
         .wen   (write_half[0]),
-        .waddr (issue_entry[8:2]),
+        .waddr (write_row),
         .wmask (write_mask),
-        .wdata ({4{issue_value}}),
+        .wdata ({4{write_word}}),
         .rdata (copy_b_low)
     );
 
@@ -233,9 +283,9 @@ module top_link #(
         .ren   (1'b1),
         .raddr (follow_addr[8:2]),
         .wen   (write_half[1]),
-        .waddr (issue_entry[8:2]),
+        .waddr (write_row),
         .wmask (write_mask),
-        .wdata ({4{issue_value}}),
+        .wdata ({4{write_word}}),
         .rdata (copy_b_high)
     );
 
@@ -244,8 +294,8 @@ module top_link #(
         follow_reg <= follow_addr;
     end
 
-    assign follow_entry = (write_valid & (write_entry == follow_reg)) ? write_value
-                        : entry_of(copy_b_low, copy_b_high, follow_reg[9], follow_reg[1:0]);
+    assign follow_entry = forward(follow_reg, copy_b_low, copy_b_high, write_valid, write_entry, write_value,
+                                  taken_valid, taken_entry, taken_value);
 
     // Pop loop on copy A
     logic [3:0]  level [4];
@@ -276,10 +326,25 @@ module top_link #(
     assign pop_list = pop & ~fresh_left;
     assign pop_ptr = fresh_left ? fresh[9:0] : free_head;
 
-    assign head_link = (write_valid & (write_entry == free_head)) ? write_value[9:0]
-                     : 10'(entry_of(copy_a_low, copy_a_high, free_head[9], free_head[1:0]));
+    assign head_link = 10'(forward(free_head, copy_a_low, copy_a_high, write_valid, write_entry, write_value,
+                                   taken_valid, taken_entry, taken_value));
     assign head_hold = (issue_splice & (free_count == 11'd0)) ? splice_heads[splice_read] : free_head;
     assign pop_addr = pop_list ? head_link : head_hold;
+
+    // Free-list length, summed ahead of the late pop and splice decisions
+    logic [10:0] count_spliced;
+    logic [10:0] count_next;
+
+    assign count_spliced = free_count + splice_counts[splice_read];
+
+    always_comb begin
+        case ({issue_splice, pop_list})
+            2'b00: count_next = free_count;
+            2'b01: count_next = free_count - 11'd1;
+            2'b10: count_next = count_spliced;
+            default: count_next = count_spliced - 11'd1;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -293,7 +358,7 @@ module top_link #(
             if (issue_splice) begin
                 free_tail <= splice_tails[splice_read];
             end
-            free_count <= free_count - {10'd0, pop_list} + (issue_splice ? splice_counts[splice_read] : 11'd0);
+            free_count <= count_next;
             if (pop & fresh_left) begin
                 fresh <= fresh + 11'd1;
             end

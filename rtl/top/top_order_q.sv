@@ -1,7 +1,8 @@
 // Descriptor queue of one port in an rf_32x46. A frame's first cell writes the head field of the entry at the write
-// index and its last cell writes the other fields, which moves the write index on. The newest entry is also kept
-// in a register, and the reader sees that copy whenever it is the head of the queue, so a new frame needs no
-// macro read and no read ever meets a write of its entry. The macro is read at the registered read index.
+// index and its last cell writes the other fields, which moves the write index on. The two newest entries are also
+// kept in registers, and the reader sees those copies whenever one of them is the head of the queue, so the macro
+// write can be taken from flops a cycle late and no read ever meets a write of its entry. The macro is read at the
+// registered read index.
 
 module top_order_q (
     input  logic        clk,
@@ -34,7 +35,6 @@ module top_order_q (
 
     // Entry fields: spare, length, closed, status, tail bytes, tail, head
     localparam logic [45:0] HEAD_MASK = {36'd0, 10'h3FF};
-    localparam logic [45:0] CLOSE_MASK = ~HEAD_MASK;
 
     logic [4:0]  write_index;
     logic [5:0]  read_count;
@@ -44,8 +44,13 @@ module top_order_q (
     logic [4:0]  newest;
     logic [45:0] close_fields;
     logic [45:0] write_data;
-    logic [45:0] write_mask;
     logic [44:0] bypass;
+    logic [4:0]  previous;
+    logic [44:0] older;
+    logic        write_head;
+    logic        write_close;
+    logic [4:0]  write_addr;
+    logic [45:0] write_value;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [45:0] stored;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -54,16 +59,31 @@ module top_order_q (
     assign read_index = read_count[4:0];
     assign close_fields = {1'b0, close_length, 1'b1, close_status, close_bytes, close_tail, 10'd0};
     assign write_data = close_fields | {36'd0, head_ptr};
-    assign write_mask = (head_we ? HEAD_MASK : 46'd0) | (close_we ? CLOSE_MASK : 46'd0);
+
+    // Macro write, one cycle after the retirement
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_head <= 1'b0;
+            write_close <= 1'b0;
+        end else begin
+            write_head <= head_we;
+            write_close <= close_we;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_addr <= write_index;
+        write_value <= write_data;
+    end
 
     rf_32x46 u_queue (
         .clk   (clk),
         .ren   (1'b1),
         .raddr (read_index),
-        .wen   (head_we | close_we),
-        .waddr (write_index),
-        .wmask (write_mask),
-        .wdata (write_data),
+        .wen   (write_head | write_close),
+        .waddr (write_addr),
+        .wmask ({{36{write_close}}, {10{write_head}}}),
+        .wdata (write_value),
         .rdata (stored)
     );
 
@@ -76,6 +96,8 @@ module top_order_q (
             advanced <= 1'b0;
             newest <= '0;
             bypass <= '0;
+            previous <= '0;
+            older <= '0;
             cell_desc_free <= 1'b0;
         end else begin
             if (close_we) begin
@@ -89,6 +111,8 @@ module top_order_q (
             end
             advanced <= advance;
             if (head_we) begin
+                previous <= newest;
+                older <= bypass;
                 newest <= write_index;
                 bypass <= close_we ? write_data[44:0] : {35'd0, head_ptr};
             end else if (close_we) begin
@@ -99,8 +123,17 @@ module top_order_q (
     end
 
     // Head of the queue. The macro shows an older entry one cycle after the index moves, and we keep the reader off
-    // it for that cycle, because reading at the next index would put the late advance on the macro's address.
-    assign head_entry = (read_index == newest) ? bypass : stored[44:0];
+    // it for that cycle, because reading at the next index would put the late advance on the macro's address. The
+    // entry before the newest may still be on its way into the macro, so it comes from its own copy.
+    always_comb begin
+        if (read_index == newest) begin
+            head_entry = bypass;
+        end else if (read_index == previous) begin
+            head_entry = older;
+        end else begin
+            head_entry = stored[44:0];
+        end
+    end
     assign desc_valid = (head_count != read_count) & (~advanced | (read_index == newest));
     assign desc_empty = head_count == read_count;
     assign desc_head = head_entry[9:0];

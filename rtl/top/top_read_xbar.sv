@@ -1,29 +1,21 @@
-// Read buses of the cell buffer, one AND-OR bus a host lane past the banks
+// Read buses of the cell buffer, one AND-OR bus a host lane past the bank macros
 
 module top_read_xbar #(
     parameter int NUM_BANKS = 8
 ) (
-    input  logic [NUM_BANKS*128-1:0] bank_data,
-    input  logic [3:0]               start_bank,
+    input  logic [NUM_BANKS*256-1:0] macro_data,
+    input  logic [8*NUM_BANKS-1:0]   lane_select,
     output logic [511:0]             cell_data
 );
 
-    logic [NUM_BANKS-1:0] start;
-
-    always_comb begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            start[b] = start_bank == 4'(b);
-        end
-    end
-
-    // Lane k takes bank b when the cell starts in bank (b - k) mod N
+    // Lane k takes macro m when its registered one-hot select is set
     for (genvar k = 0; k < 4; k++) begin : g_lane
         logic [127:0] bus_data;
 
         always_comb begin
             bus_data = '0;
-            for (int b = 0; b < NUM_BANKS; b++) begin
-                bus_data = bus_data | ({128{start[(b - k + NUM_BANKS) % NUM_BANKS]}} & bank_data[b*128 +: 128]);
+            for (int m = 0; m < 2*NUM_BANKS; m++) begin
+                bus_data = bus_data | ({128{lane_select[k*2*NUM_BANKS + m]}} & macro_data[m*128 +: 128]);
             end
         end
 
