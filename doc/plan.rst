@@ -200,7 +200,10 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
 - ``fakeram_256x128`` is single-port. A write returns the old content on ``rd_out`` (read before write).
 - ``fakeregfile_128x64`` and ``fakeregfile_32x46`` have a registered read address. A read of the entry that is written
   at the same edge returns the old content. The design never depends on it: the link memory forwards the write by
-  compare, and the order queue bypasses its newest descriptor.
+  compare, and the order queue bypasses its newest descriptor. The order queue keeps its two newest descriptors in
+  registers and writes its macro from flops a cycle after retirement. The link macros take every write from flops one
+  edge after it is issued, so both link reads forward the write issued at their edge and the write the macros take at
+  it, the newer first.
 
 **Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + q) mod N. Word k (0
 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, so this is a
@@ -345,10 +348,11 @@ Timing plan
    * - path
      - budget at SS, 888.8 ps, 27 ps uncertainty, 5% OCV
    * - free-list pop and chain follow
-     - macro clock-to-output 218 ps x 1.10 (typical-only view), lane and half select, forwarding mux, read-address
-       setup 50 ps x 1.10
+     - macro clock-to-output 218 ps x 1.10 (typical-only view), one AND-OR of lane, half and the two forwarded
+       writes with registered selects, read-address setup 50 ps x 1.10
    * - bank read, read crossbar, host register
-     - 218 ps macro, N:1 AND-OR per lane bit, up to 350 um of wire to the north edge
+     - 218 ps macro, one AND-OR over the 2N macro outputs per lane bit with one-hot registered selects, up to 350
+       um of wire to the north edge, then the host register's AND-OR
    * - ``host_ready`` at 445 ps to the output and skid registers
      - about 400 ps for a buffer tree and the load mux
    * - staging register, write bus, bank inputs
@@ -451,9 +455,9 @@ Bank schedule rule
 ==================
 
 Reads and writes are granted one cycle ahead, from registered state only, so that only flops and AND-OR gates drive
-the SRAM pins. Each staging register holds a mask of the words not yet granted, its age since loading (saturating at
-``W``) and its start bank. The reader puts its choices into a queue of two requests, one cycle ahead of the
-schedule.
+the SRAM pins. Each staging register holds, in bank order, a mask of the banks that still owe a word and the word each
+bank takes, both set at load from the start bank, and a registered flag for an age that has reached ``W``. The reader
+puts its choices into a queue of two requests, one cycle ahead of the schedule.
 
 1. In cycle c the schedule sees the request at the head of the reader's queue (start bank, row group, banks
    (s + k) mod N for k < n), every staging register's mask, age and start bank, its own copy of the beats held in the
@@ -517,6 +521,9 @@ e = 2 x port + slot.
      - ``pclk``, ``prst_sync_n``, ``core_rst_pclk_n``, ``apb_*``, ``core_clk``, ``core_rst_sync_n``, the event
        pulses ``event[4 x 8]`` (port k's counter c in bit 8k + c), ``free_cells[11]``
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``cfg_enable[4]``, ``cfg_max_len[14]`` (core domain)
+
+The event pulses of the partitions are registered at the top and reach the counters one cycle late; a clear still
+comes before the count registered with it.
 
 The macro wrappers:
 

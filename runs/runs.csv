@@ -3,6 +3,8 @@ port_place_1,2026-12-24,d14ef6d,rxb_port,placement,-0.1,-0.1,-4.5,,,3205.2,19826
 top_place_1,2026-12-24,d14ef6d,rxb_top,placement,-381.9,-848068.7,-14.1,,,9898.4,83472,place_1.rst
 port_place_2,2026-12-24,daa7bdf,rxb_port,placement,-0.1,-0.1,-4.5,,,3205.2,19826,place_1.rst
 top_place_2,2026-12-24,daa7bdf,rxb_top,placement,-797.7,-311726.9,-15.8,,,7739.9,69808,place_1.rst
-top_place_3,2026-12-24,67a0117~,rxb_top,placement,-138.0,-56927,-16.6,,,,71565,place_2.rst
+top_place_3,2026-12-24,uncommitted,rxb_top,placement,-138.0,-56927,-16.6,,,,71565,place_2.rst
 top_place_4,2026-12-24,67a0117,rxb_top,placement,-132.4,-57704,-14.8,,,,72189,place_2.rst
 top_place_4_sched,2026-12-24,67a0117,rxb_top,placement (retimed with the SRAM offset),-213.4,,,,,,72189,place_2.rst
+port_place_3,2026-12-24,de115ca,rxb_port,placement (8 threads),-3.5,-3.5,-4.4,,,3202.9,19766,place_3.rst
+top_place_5,2026-12-24,de115ca,rxb_top,placement with the SRAM offset,-22.6,-592.3,14.4,,,8184.1,71788,place_3.rst

@@ -9,49 +9,48 @@ cell a beat, tagged with the port and closed by the frame's status. It has two l
 
 ![rxb_top after placement](runs/rxb_top_place.png)
 
-*`rxb_top` after placement (run `top_place_2`): the four partitions along the south edge, the link and
+*`rxb_top` after placement (run `top_place_5`): the four partitions along the south edge, the link and
 order-queue register files in the west column, eight bank tiles across the middle, staging logic below them and
 the host registers above.*
 
 ## Status
 
 This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
-size. Nothing is signed off. The figures below come from the runs named in each row, on the RTL of commit
-`daa7bdf` unless the row says otherwise; `runs/runs.csv` lists every run.
+size, with both levels placed within 5% of the period at SS. Nothing is signed off. The figures below come from the
+runs named in each row, on the RTL of commit `de115ca`; `runs/runs.csv` lists every run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` (sign-off bench, commit `cc9e0fc`) |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` (`signoff run --only bench`) |
 | frames lost in that workload | 0 | 0 | bench `workload` |
-| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` (sign-off bench, commit `cc9e0fc`) |
+| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` |
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
 | bench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants` |
-| partition placed setup WNS at SS, `core_clk` | no worse than -44 ps | -0.1 ps | `port_place_2` |
-| partition `rx_clk` setup | met | +947 ps | `port_place_2` |
-| partition utilisation (scan netlist estimate) | 58% | 57.4% | `port_place_2`, floorplan check |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
+| partition placed setup WNS at SS, `core_clk` | no worse than -44 ps | -3.5 ps | `port_place_3` |
+| partition `rx_clk` setup | met | +976 ps | `port_place_3` |
+| top placed setup WNS at SS, `core_clk`, SRAM offset applied | no worse than -44 ps | -22.6 ps (71 endpoints below 0) | `top_place_5` |
+| top `rx_clk0..3` and `pclk` setup | met | +1,190 ps or more | `top_place_5` |
+| partition utilisation (scan netlist estimate) | 58% | 57.4% | `port_place_3`, floorplan check |
 | partition aspect | about 1.2:1 | 1.201 | floorplan check |
-| top placed setup WNS at SS, `core_clk` | no worse than -44 ps | -797.7 ps (open) | `top_place_2` |
-| top `rx_clk0..3` and `pclk` setup | met | +1,106 ps or more | `top_place_2` |
 | top aspect | about 2:1 | 1.999 | floorplan check |
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
-| cells in all at synthesis | about 112,000 (planned) | 4 x 18,556 + 48,054 = 122,278 | `runs/synthesis.rst` |
-| SLVT share | at most 28% | 16.1% partition, 6.0% top | `port_place_2`, `top_place_2` |
-| link protocol models | pass, and fail without either hazard rule | pass; both negative variants fail | `make model`, `doc/protocol.rst` |
+| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 126,658 at synthesis, 150,852 placed | `port_place_3`, `top_place_5` |
+| SLVT share | at most 28% | 16.2% partition, 4.3% top | `port_place_3`, `top_place_5` |
+| link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
-The top's figures rest on the partition's placement abstract and are estimates. Clock trees, routing, extraction,
-scan and the sign-off timing are the next stage's work and have not been run.
+The top's figures rest on the partition's placement abstract and are estimates. Scan, clock trees, routing,
+extraction and the sign-off timing are the next stage's work and have not been run; the placement timing was taken
+with ideal clocks and the planned 110 ps SRAM clock offset as ideal latency.
 
 What is open:
 
-- The top misses its placement timing target. Its bank schedule decides the read grant, the cancellation of
-  granted writes and the next cycle's write choice in one cycle (about 50 logic levels). The rework, which decides
-  the read a cycle earlier from registered state, is described in `runs/place_1.rst`.
 - Scan chains are not stitched yet, so the floorplan check's chain item fails at both levels (listed in
-  `signoff/pending`).
+  `signoff/pending`), and the placed timing does not yet include the scan flops' cost.
+- The top's `core_clk` still has 71 endpoints below 0 ps (worst -22.6 ps) at placement (`runs/place_3.rst`).
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
   64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
-- Two mutants survive because nothing at the pins shows them (`tb/README.rst`).
+- Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
 
 ## Layout of the repository
 
