@@ -66,13 +66,13 @@ $(PORT)/1_synth.v: $(PORT_FILES) flow/synth.tcl $(wildcard flow/cells/*.v) flow/
 	@mkdir -p $(PORT)/logs
 	$(PORT_ENV) FILES="$(PORT_FILES)" $(YOSYS) -q -l $(PORT)/logs/1_synth.log -c flow/synth.tcl
 
-$(PORT)/2_floorplan.odb: $(PORT)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/rxb_port.settings.tcl constraints/rxb_port.sdc constraints/rxb_port.func.sdc
+$(PORT)/2_floorplan.odb: $(PORT)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/rxb_port.settings.tcl constraints/rxb_port.sdc constraints/rxb_port.func.sdc flow/scan_swap.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/2_floorplan.log flow/floorplan.tcl
 
 $(PORT)/3_pdn.odb: $(PORT)/2_floorplan.odb flow/pdn.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/3_pdn.log flow/pdn.tcl
 
-$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
+$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_1_gplace.log flow/global_place.tcl
 
 $(PORT)/4_place.odb: $(PORT)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
@@ -95,13 +95,13 @@ $(TOP)/1_synth.v: $(TOP_FILES) flow/synth.tcl $(wildcard flow/cells/*.v) flow/rx
 	$(TOP_ENV) FILES="$(TOP_FILES)" $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PORT)/rxb_port.lef $(PORT)/rxb_port_ss.lib $(PORT)/rxb_port_ff.lib \
-        flow/floorplan.tcl flow/load.tcl flow/rxb_top.settings.tcl constraints/rxb_top.sdc constraints/rxb_top.func.sdc
+        flow/scan_swap.tcl flow/floorplan.tcl flow/load.tcl flow/rxb_top.settings.tcl constraints/rxb_top.sdc constraints/rxb_top.func.sdc
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/floorplan.tcl
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn.tcl
 
-$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl
+$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_1_gplace.log flow/global_place.tcl
 
 $(TOP)/4_place.odb: $(TOP)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl

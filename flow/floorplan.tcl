@@ -8,6 +8,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog $build/1_synth.v
 link_design $design
+source flow/scan_swap.tcl
 read_constraints constraints/$design.func.sdc
 
 # Queries and placement helpers
@@ -42,20 +43,17 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.270
 set site_width 0.054
 
-# Scan netlist estimate
-# Scan insertion comes later, so we add what the swap of every DFFHQN for SDFH will cost to the synthesized area.
+# Scan netlist area
+# The flops are already swapped for scan flops, so the outline follows the scan netlist.
 set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[string match DFFHQN* [$master getName]]} { incr flops }
+    if {[string match SDFH* [$master getName]]} { incr flops }
 }
-set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
-set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
-set scan_step [expr {([$scan_flop getWidth] - [$plain_flop getWidth]) * [$scan_flop getHeight] / double($dbu * $dbu)}]
-set scan_area [expr {$cell_area + $flops * $scan_step}]
+set scan_area $cell_area
 
 # Outline
 if {$level eq "rxb_port"} {
@@ -157,8 +155,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # Record
 set report [open $reports/floorplan.txt w]
-puts $report [format "synthesized cell area %.1f um2, %d flops" $cell_area $flops]
-puts $report [format "scan netlist estimate %.1f um2 (%.4f um2 a flop)" $scan_area $scan_step]
+puts $report [format "scan netlist cell area %.1f um2, %d scan flops" $cell_area $flops]
 puts $report [format "core %.3f x %.3f um, %.1f um2, aspect %.3f" $core_width $core_height \
     [expr {$core_width * $core_height}] [expr {$core_width / $core_height}]]
 puts $report [format "die %.3f x %.3f um" $die_width $die_height]

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 
 # Global placement
 global_placement -density $place_density -timing_driven
+source flow/scan_stitch.tcl
 # Timing-driven placement leaves buffers of its own, which need their supplies.
 global_connect
 

@@ -12,8 +12,11 @@ set_dont_use $dont_use
 
 # Port buffers, electrical and setup repair
 estimate_parasitics -placement
+# The functional case analysis holds scan_en at 0, which would hide its fanout of every scan flop from the repair.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -repair_tns 0
 
 # Legalisation

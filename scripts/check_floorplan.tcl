@@ -8,7 +8,7 @@ set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "$build/4_place
 source $settings
 
 # Targets
-# Utilisation counts the scan netlist, so until the chains exist the swap of every flop for SDFH is added in.
+# Utilisation counts the scan netlist; a netlist with plain flops left gets the cost of their swap added in.
 set targets [dict create \
     rxb_port {aspect 1.2 aspect_tolerance 0.05 utilisation 0.58 utilisation_tolerance 0.03 max_layer M5 supply_layer M5
               chains 2} \
@@ -96,7 +96,38 @@ if {[dict exists $target utilisation]} {
 }
 
 # Scan chains
-# A chain runs from a scan_in port through the SI and QN pins of its flops to a scan_out port.
+# A chain runs from a scan_in port through the SI and QN pins of its flops to a scan_out port. Repair may put
+# buffers and inverters on it, and at the top a chain may pass through a partition from its scan_in to its scan_out.
+proc chain_successor {net} {
+    set front [list $net]
+    set seen {}
+    while {[llength $front]} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach out [$net getBTerms] {
+            if {[string match scan_out* [$out getName]] && [$out getIoType] eq "OUTPUT"} { return [list end $out] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} { return [list flop $inst] }
+            if {[$master isBlock] && [string match scan_in* $pin]} {
+                set through [$inst findITerm [string map {scan_in scan_out} $pin]]
+                return [list block [$through getNet]]
+            }
+            if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+                }
+            }
+        }
+    }
+    return [list none]
+}
 set chains 0
 set lengths {}
 foreach bterm [$block getBTerms] {
@@ -105,24 +136,18 @@ foreach bterm [$block getBTerms] {
     set length 0
     set reached 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                incr length
-                set next [[$iterm getInst] findITerm QN]
-                set next [$next getNet]
-                break
-            }
-        }
-        if {$next eq "NULL"} {
-            foreach out [$net getBTerms] {
-                if {[string match scan_out* [$out getName]]} { set reached 1 }
-            }
+        lassign [chain_successor $net] kind object
+        if {$kind eq "flop"} {
+            incr length
+            set net [[$object findITerm QN] getNet]
+        } elseif {$kind eq "block"} {
+            set net $object
+        } else {
+            set reached [expr {$kind eq "end"}]
             break
         }
-        set net $next
     }
-    if {$reached && $length > 0} {
+    if {$reached} {
         incr chains
         lappend lengths $length
     }

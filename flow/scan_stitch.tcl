@@ -1,0 +1,256 @@
+# Scan chains, stitched by placed location
+
+set scan_block [ord::get_db_block]
+set scan_dbu [$scan_block getDbUnitsPerMicron]
+
+# Clock of a flop
+# A clock pin is traced back through buffers, inverters and clock gates to the input port that drives it.
+proc scan_clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        set inputs {}
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal]} { lappend inputs $candidate }
+        }
+        if {[llength $inputs] != 1} { return "" }
+        set iterm [lindex $inputs 0]
+    }
+    return ""
+}
+
+# Synchronizer first stages
+# sync_2ff names its first flop stage. A flop fed within three gates from a reset synchronizer's DFFASRHQN takes
+# the raw reset in test mode, so it counts as a first stage too.
+proc scan_first_stage {inst} {
+    if {[regexp {_sync\.stage(\\?\[\d+\\?\])?_reg$} [$inst getName]]} { return 1 }
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach candidate [$net getITerms] {
+                if {![$candidate isOutputSignal]} continue
+                set driver [$candidate getInst]
+                set master [[$driver getMaster] getName]
+                if {[string match DFFASRHQN* $master]} { return 1 }
+                if {[string match SDFH* $master] || [[$driver getMaster] isBlock]} continue
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { lappend next [$input getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
+proc scan_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_point {inst} {
+    return [scan_center [$inst getBBox]]
+}
+
+proc scan_pin_point {name} {
+    return [scan_center [[$::scan_block findBTerm $name] getBBox]]
+}
+
+proc scan_distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Serpentine order
+# The flops are cut into horizontal bands and visited left to right, then right to left. A band height of
+# sqrt(3 A / n) balances the runs along the bands against the zigzag within them.
+proc scan_serpentine {flops} {
+    lassign [scan_point [lindex $flops 0]] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    foreach inst $flops {
+        lassign [scan_point $inst] x y
+        set x_min [expr {min($x_min, $x)}]
+        set y_min [expr {min($y_min, $y)}]
+        set x_max [expr {max($x_max, $x)}]
+        set y_max [expr {max($y_max, $y)}]
+    }
+    set row [expr {0.270 * $::scan_dbu}]
+    set area [expr {double($x_max - $x_min + $row) * ($y_max - $y_min + $row)}]
+    set band [expr {max($row, $row * round(sqrt(3.0 * $area / [llength $flops]) / $row))}]
+
+    set keyed {}
+    foreach inst $flops {
+        lassign [scan_point $inst] x y
+        set index [expr {int(($y - $y_min) / $band)}]
+        lappend keyed [list $index [expr {$index % 2 ? -$x : $x}] $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed { lindex $entry 2 }]
+}
+
+# Output port
+# The RTL ties each scan output low through a buffer. We free the port, then remove the cells that drove nothing
+# else.
+proc scan_free_output {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} return
+    $bterm disconnect
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    while {[llength $drivers]} {
+        set inst [lindex $drivers 0]
+        set drivers [lrange $drivers 1 end]
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set load [$iterm getNet]
+            if {[llength [$load getBTerms]] || [llength [$load getITerms]] > 1} { set used 1 }
+        }
+        if {$used} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set load [$iterm getNet]
+                $iterm disconnect
+                if {$load ne $net} { odb::dbNet_destroy $load }
+            }
+        }
+        puts "scan stitch: removed [$inst getName] ([[$inst getMaster] getName]), which drove [$bterm getName]"
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            if {[llength [$input getITerms]] + [llength [$input getBTerms]] == 0} {
+                odb::dbNet_destroy $input
+                continue
+            }
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+            }
+        }
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+
+# Chain stitching
+# SDFH has only QN, which gives !SI in shift, so every flop inverts the shifted bit. A value shifted through a chain
+# of n flops comes out inverted n times, and the shift bench must expect that.
+proc scan_stitch {chain flops} {
+    set block $::scan_block
+    set in_name "scan_in\[$chain\]"
+    set out_name "scan_out\[$chain\]"
+    foreach name [list $in_name $out_name] {
+        if {[$block findBTerm $name] eq "NULL"} { error "scan stitch: no port $name" }
+    }
+
+    # Start at the end nearer the input port
+    set source [scan_pin_point $in_name]
+    if {[scan_distance $source [scan_point [lindex $flops end]]] < [scan_distance $source [scan_point [lindex $flops 0]]]} {
+        set flops [lreverse $flops]
+    }
+
+    # A synchronizer's first stage must not drive scan_out, so it swaps places with the last other flop.
+    if {[scan_first_stage [lindex $flops end]]} {
+        for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
+            if {![scan_first_stage [lindex $flops $index]]} break
+        }
+        if {$index < 0} { error "scan stitch: chain $chain holds only synchronizer first stages" }
+        set last [lindex $flops end]
+        lset flops end [lindex $flops $index]
+        lset flops $index $last
+    }
+
+    set in_bterm [$block findBTerm $in_name]
+    set net [$in_bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $in_name]
+        $in_bterm connect $net
+    }
+    set length 0.0
+    set previous $source
+    foreach inst $flops {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+        $scan_input connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_q_[$inst getId]"]
+            $output connect $net
+        }
+        set point [scan_point $inst]
+        set length [expr {$length + [scan_distance $previous $point]}]
+        set previous $point
+    }
+
+    set out_bterm [$block findBTerm $out_name]
+    scan_free_output $out_bterm
+    $out_bterm connect $net
+    set length [expr {$length + [scan_distance $previous [scan_pin_point $out_name]]}]
+    puts [format "scan stitch: chain %d, %d flops, %.0f um from %s to %s" $chain [llength $flops] \
+        [expr {$length / $::scan_dbu}] $in_name $out_name]
+}
+
+# Flops by clock
+set scan_domains [dict create]
+foreach inst [$scan_block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [scan_clock_port [$inst findITerm CLK]]
+    if {$clock eq ""} { error "scan stitch: cannot trace the clock of [$inst getName]" }
+    dict lappend scan_domains $clock $inst
+}
+dict for {clock flops} $scan_domains {
+    set stages 0
+    foreach inst $flops { incr stages [scan_first_stage $inst] }
+    puts "scan stitch: [llength $flops] scan flops on $clock, $stages synchronizer first stages"
+}
+
+# Chains of the level
+# Each chain holds the flops of one clock port, so no chain needs a lockup latch. The top's chains 0 to 7 run
+# through the partitions and are wired in the RTL.
+if {$level eq "rxb_port"} {
+    set scan_plan [dict create core_clk {0} rx_clk {1}]
+} else {
+    set scan_plan [dict create core_clk {8 9 10} pclk {11}]
+}
+foreach clock [dict keys $scan_domains] {
+    if {![dict exists $scan_plan $clock]} {
+        error "scan stitch: [llength [dict get $scan_domains $clock]] flops on $clock, which has no chain at $level"
+    }
+}
+dict for {clock chains} $scan_plan {
+    if {![dict exists $scan_domains $clock]} { error "scan stitch: no scan flop on $clock" }
+    set ordered [scan_serpentine [dict get $scan_domains $clock]]
+    set count [llength $chains]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+        set chain [lindex $chains $part]
+        set first [expr {$part * $total / $count}]
+        set last [expr {($part + 1) * $total / $count - 1}]
+        scan_stitch $chain [lrange $ordered $first $last]
+    }
+}
+
+set scan_open 0
+foreach inst [$scan_block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} { incr scan_open }
+}
+if {$scan_open} { error "scan stitch: $scan_open scan flops left off the chains" }
