@@ -268,10 +268,12 @@ issuing sets head and tail to the chain and needs no link write.
 later cell one append. The load is therefore the cell rate, at most 0.926 writes a cycle (four ports of back-to-back
 65-byte frames) and 0.694 for 64-byte frames. Pops follow the same rate.
 
-**The two single-cycle loops.** Free-list pop on copy A: head register, link read, lane and half select, compare
-with the write of this cycle, 2:1 mux, head register and read address. Chain follow on copy B has the same shape.
-Both copies take every write. The compare forwards a write to the entry being read, whatever the macro returns for
-a read during a write.
+**The two single-cycle loops.** Free-list pop on copy A: head register, link read, one AND-OR of lane, half and the
+forwarded writes, head register and read address. Chain follow on copy B has the same shape. Both copies take every
+write, from flops one edge after it issues. Both loops compare the read address with the write issued at the read
+edge and with the write the macros take at that edge, the newer first, whatever the macro returns for a read during
+a write. The last appended register and the free-list tail move when their write issues, so the issued forward
+supplies the link in the next cycle.
 
 Bank schedule and budget
 ========================

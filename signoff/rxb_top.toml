@@ -15,6 +15,12 @@ sdc = ["constraints/rxb_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rxb_top.shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macro/fakeram_256x128.sv"]

@@ -5,14 +5,14 @@ THREADS ?= 4
 RUMUR ?= rumur
 CC ?= cc
 RUMURFLAGS = --threads $(THREADS) --pack-state off --set-capacity 536870912
-CFLAGS = -O2 -mcx16 -pthread
+CFLAGS = -O3 -mcx16 -pthread
 TIME_LIMIT = 300
 
 MODELS = link_messages link_pipeline
 
-# Each variant drops one hazard rule and must fail. The message model has no negative run for the pop rule,
-# because its pop and splice are single atomic steps and cannot meet at one clock edge.
-NEGATIVE = pipeline_no_pop_wait pipeline_no_first_wait messages_no_first_wait
+# Each variant drops one hazard rule or one forward and must fail. The message model has no negative run for the
+# pop rule, because its pop and splice are single atomic steps and cannot meet at one clock edge.
+NEGATIVE = pipeline_no_pop_wait pipeline_no_first_wait messages_no_first_wait pipeline_no_taken_forward
 
 .PHONY: all negative clean
 .SECONDARY:
@@ -34,6 +34,11 @@ $(BUILD)/%_no_pop_wait.m: link_%.m | $(BUILD)
 $(BUILD)/%_no_first_wait.m: link_%.m | $(BUILD)
 	sed 's/^  FIRST_WAITS_FOR_APPEND: true;/  FIRST_WAITS_FOR_APPEND: false;/' $< > $@
 	grep -q '^  FIRST_WAITS_FOR_APPEND: false;' $@
+
+# the chain follow forwards the issued write only, which must fail
+$(BUILD)/%_no_taken_forward.m: link_%.m | $(BUILD)
+	sed 's/^  FOLLOW_FORWARDS_TAKEN: true;/  FOLLOW_FORWARDS_TAKEN: false;/' $< > $@
+	grep -q '^  FOLLOW_FORWARDS_TAKEN: false;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) $(RUMURFLAGS) --output $@ $<

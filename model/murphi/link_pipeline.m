@@ -1,9 +1,10 @@
 -- Link memory, link write queue and free list of top_link, one rule per core clock cycle.
 --
 -- Every register is read from "now" and its next value is built in a copy that is committed at the end of the
--- rule, so all units see the same clock edge. The link macros return an unknown value when a read meets a write
--- at the same edge, and the forwarding compare must cover it. Arbiters are free choices, which covers round robin
--- and every other order.
+-- rule, so all units see the same clock edge. The macros take each write from flops one edge after it is issued,
+-- and they return an unknown value when a read meets a write at the same edge. Both loops forward the write issued
+-- at their read edge and the one the macros take at it. Arbiters are free choices, which covers round robin and
+-- every other order.
 
 const
   PORTS: 2;
@@ -16,6 +17,7 @@ const
   -- hazard rules, cleared one at a time by the negative runs
   POP_WAITS_FOR_SPLICE: true;
   FIRST_WAITS_FOR_APPEND: true;
+  FOLLOW_FORWARDS_TAKEN: true;
 
 type
   port_t: 0..PORTS-1;
@@ -101,10 +103,11 @@ type
   end;
 
   state_t: record
-    -- link memory, both copies, and the write the macros take at this cycle's edge
+    -- link memory, both copies, the write issued last cycle and the write the macros took at this cycle's edge
     link_a: array[pointer_t] of link_t;
     link_b: array[pointer_t] of link_t;
-    last_write: write_t;
+    issued: write_t;
+    taken: write_t;
 
     -- link write queue
     append_q: array[port_t] of append_t;
@@ -277,19 +280,31 @@ begin
   return now.cache_count[f] < CACHE_SLOTS;
 end;
 
--- copy A read with forwarding of the write taken at the same edge
+function IssuedAt(address: pointer_t): boolean;
+begin
+  return now.issued.valid & now.issued.address = address;
+end;
+
+function TakenAt(address: pointer_t): boolean;
+begin
+  return now.taken.valid & now.taken.address = address;
+end;
+
+-- copy A read, the newer of the two forwarded writes first
 function ReadLinkA(address: pointer_t): link_t;
 var
   raw: link_t;
   data: link_t;
 begin
-  if now.last_write.valid & now.last_write.address = address then
+  if TakenAt(address) then
     undefine raw;
   else
     raw := now.link_a[address];
   end;
-  if now.last_write.valid & now.last_write.address = address then
-    data := now.last_write.data;
+  if IssuedAt(address) then
+    data := now.issued.data;
+  elsif TakenAt(address) then
+    data := now.taken.data;
   else
     data := raw;
   end;
@@ -302,17 +317,28 @@ var
   raw: link_t;
   data: link_t;
 begin
-  if now.last_write.valid & now.last_write.address = address then
+  if TakenAt(address) then
     undefine raw;
   else
     raw := now.link_b[address];
   end;
-  if now.last_write.valid & now.last_write.address = address then
-    data := now.last_write.data;
+  if IssuedAt(address) then
+    data := now.issued.data;
+  elsif TakenAt(address) & FOLLOW_FORWARDS_TAKEN then
+    data := now.taken.data;
   else
     data := raw;
   end;
   return data;
+end;
+
+-- link entry once every issued write has landed, for the checks
+function Linked(address: pointer_t): link_t;
+begin
+  if IssuedAt(address) then
+    return now.issued.data;
+  end;
+  return now.link_a[address];
 end;
 
 -- beat checks
@@ -358,7 +384,8 @@ var
   data: link_t;
 begin
   data := ReadLinkB(cell);
-  cover "chain follow reads the entry written at the same edge" now.last_write.valid & now.last_write.address = cell;
+  cover "chain follow reads the entry issued at its edge" IssuedAt(cell);
+  cover "chain follow reads the entry the macros take at its edge" TakenAt(cell);
   assert !isundefined(data.next) "reader follows an unwritten link entry";
   assert index < FRAME_CELLS - 1 "reader follows past the longest frame";
   next.reader[p].busy := true;
@@ -373,6 +400,7 @@ procedure CheckSplice(s: splice_t);
 var
   cell: pointer_t;
   found: count_t;
+  entry: link_t;
 begin
   found := 0;
   for p: pointer_t do
@@ -387,8 +415,9 @@ begin
   cell := s.head;
   for i := 1 to CELLS - 1 do
     if i < s.cells then
-      assert !isundefined(now.link_a[cell].next) "spliced chain has an unwritten link entry";
-      cell := now.link_a[cell].next;
+      entry := Linked(cell);
+      assert !isundefined(entry.next) "spliced chain has an unwritten link entry";
+      cell := entry.next;
       assert now.owner[cell].holder = FRAME & now.tag[cell].head = s.head "spliced chain runs into another frame";
     end;
   end;
@@ -416,10 +445,12 @@ var
   kind: kind_t;
   cell: pointer_t;
   slot: count_t;
+  allocated: boolean;
 begin
   next := now;
   undefine write;
   write.valid := false;
+  allocated := false;
   spliced := 0;
   popped := 0;
 
@@ -615,7 +646,8 @@ begin
       cell := now.free_head;
       assert now.owner[cell].holder = FREE "popped pointer is not free";
       data := ReadLinkA(cell);
-      cover "pop reads the entry written at the same edge" now.last_write.valid & now.last_write.address = cell;
+      cover "pop reads the entry issued at its edge" IssuedAt(cell);
+      cover "pop reads the entry the macros take at its edge" TakenAt(cell);
       if now.free_count >= 2 then
         assert !isundefined(data.next) "pop follows an unwritten link entry";
       end;
@@ -635,10 +667,7 @@ begin
     undefine next.owner[cell];
     next.owner[cell].holder := CACHE;
     next.owner[cell].port := fill_port;
-
-    -- the entry holds no meaning until the cell is linked again
-    undefine next.link_a[cell];
-    undefine next.link_b[cell];
+    allocated := true;
   end;
   next.free_count := now.free_count + spliced - popped;
 
@@ -649,12 +678,21 @@ begin
     end;
   end;
 
-  -- both copies take the write at the next edge
-  if write.valid then
-    next.link_a[write.address] := write.data;
-    next.link_b[write.address] := write.data;
+  -- both copies take last cycle's write from the flops, and this cycle's write moves into them
+  if now.issued.valid then
+    assert now.owner[now.issued.address].holder = FREE | now.owner[now.issued.address].holder = FRAME
+      "link write lands in a cell that is not linked";
+    next.link_a[now.issued.address] := now.issued.data;
+    next.link_b[now.issued.address] := now.issued.data;
   end;
-  next.last_write := write;
+  next.taken := now.issued;
+  next.issued := write;
+
+  -- the entry of a handed-out cell holds no meaning until the cell is linked again
+  if allocated then
+    undefine next.link_a[cell];
+    undefine next.link_b[cell];
+  end;
 
   now := next;
 end;
@@ -665,7 +703,8 @@ begin
   undefine now;
 
   -- no link initialisation after reset
-  now.last_write.valid := false;
+  now.issued.valid := false;
+  now.taken.valid := false;
   for p: port_t do
     now.append_q[p].valid := false;
     now.last_appended[p] := 0;
@@ -690,6 +729,7 @@ function FreeListSound(): boolean;
 var
   cell: pointer_t;
   free: count_t;
+  entry: link_t;
 begin
   free := 0;
   for p: pointer_t do
@@ -709,10 +749,11 @@ begin
   cell := now.free_head;
   for i := 1 to CELLS - 1 do
     if i < now.free_count then
-      if now.owner[cell].holder != FREE | isundefined(now.link_a[cell].next) then
+      entry := Linked(cell);
+      if now.owner[cell].holder != FREE | isundefined(entry.next) then
         return false;
       end;
-      cell := now.link_a[cell].next;
+      cell := entry.next;
     end;
   end;
   return now.owner[cell].holder = FREE & cell = now.free_tail;
@@ -787,6 +828,10 @@ invariant "free list is sound"
 
 invariant "every pointer has exactly one owner"
   forall p: pointer_t do Owned(p) endforall;
+
+-- with this holding, the order of the two forwards never matters
+invariant "the two writes in flight name different entries"
+  !(now.issued.valid & now.taken.valid) | now.issued.address != now.taken.address;
 
 invariant "link copies agree"
   forall p: pointer_t do
