@@ -1734,6 +1734,22 @@ module rxb_tb;
     random_traffic(4'hF, 3, 2);
     drain_and_check();
 
+    // Core reset swept over port 1's frame stream while its descriptors queue behind a stalled host,
+    // so that some reset meets a first cell retiring
+    for (int step = 0; step < 24; step++) begin
+      ready_mode = READY_OFF;
+      for (int i = 0; i < 16; i++) begin
+        void'(send_new(1, (i % 4 == 3) ? random_range(65, 200) : 64));
+      end
+      #(70.0 + step * 0.45);
+      core_reset(12.0);
+      ready_mode = READY_ON;
+      core_reset_recover();
+      drain();
+    end
+    check_counters(4'hF);
+    expect_free_cells(IDLE_FREE_CELLS);
+
     // Test mode bypasses the reset synchronizers and opens the clock gates, which is not a
     // functional mode. It is raised only while every reset is held, and traffic follows in
     // functional mode.
