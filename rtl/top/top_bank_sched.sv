@@ -78,24 +78,25 @@ module top_bank_sched #(
         end
     end
 
-    // Host room: held beats, the beat arriving, the read on the banks and the new one fit in four registers
-    logic [2:0] host_held;
+    // Host room: held beats, the beat arriving, the read on the banks and the new one fit in four registers. The
+    // compare is registered from the next-state counts, with both outcomes of this cycle's grant worked out, so the
+    // grant meets a single flop here.
     logic       read_now;
-    logic       read_last;
-    logic [3:0] host_total;
+    logic       host_room;
 
-    assign host_total = {1'b0, host_held} + {3'd0, read_now} + {3'd0, read_last};
-    assign rd_grant = rd_valid & (host_total <= 4'd3) & ~(|(rd_banks & aged_need));
+    assign rd_grant = rd_valid & host_room & ~(|(rd_banks & aged_need));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            host_held <= '0;
             read_now <= 1'b0;
-            read_last <= 1'b0;
+            host_room <= 1'b1;
         end else begin
-            host_held <= host_count;
             read_now <= rd_grant;
-            read_last <= read_now;
+            if (rd_grant) begin
+                host_room <= ({1'b0, host_count} + {3'd0, read_now}) <= 4'd2;
+            end else begin
+                host_room <= ({1'b0, host_count} + {3'd0, read_now}) <= 4'd3;
+            end
         end
     end
 

@@ -1,7 +1,7 @@
 // Host output register and three skid registers. A beat from the bank read goes straight to the output register
 // when that register is free at this edge and the skids are empty, and into the next skid otherwise. The schedule
 // grants a read only when the held beats, the two beats in flight and the new one number at most four, so the skids
-// never overflow, and host_ready acts only as a load enable here. The schedule keeps its own copy of the held count.
+// never overflow, and host_ready acts only as a load enable here. The schedule registers its room flag from held_next.
 
 module top_host_out (
     input  logic         clk,

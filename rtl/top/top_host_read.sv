@@ -169,82 +169,133 @@ module top_host_read #(
 
     assign follow_addr = from_macro ? follow_entry[9:0] : other_addr;
 
-    // Cell of the chosen port
-    logic [10:0] link_now;
-    logic        continuing;
-    logic [9:0]  start_ptr;
-    logic [9:0]  start_tail;
-    logic        start_closed;
-    logic [2:0]  start_status;
-    logic [6:0]  start_bytes;
-    logic [10:0] start_cells;
-    logic        start_abort;
-    logic        start_last;
-    logic [9:0]  cell_ptr;
-    logic        cell_last;
-    logic [6:0]  cell_bytes;
-    logic [2:0]  cell_status;
-    logic [3:0]  cell_words;
-    logic [3:0]  tail_words;
-    logic [3:0]  start_words;
-    logic [9:0]  frame_head;
-    logic [9:0]  frame_tail;
-    logic [10:0] frame_count;
+    // Cell of each port, worked out before the pick so that the pick only selects
+    logic [3:0]  chosen_pick;
+    logic [10:0] link_port [4];
+    logic [9:0]  start_ptr [4];
+    logic [9:0]  start_tail [4];
+    logic [3:0]  start_closed;
+    logic [2:0]  start_status [4];
+    logic [6:0]  start_bytes [4];
+    logic [10:0] start_cells [4];
+    logic [3:0]  start_abort;
+    logic [3:0]  start_last;
+    logic [3:0]  start_words [4];
+    logic [3:0]  tail_words [4];
+    logic [10:0] queue_cells [4];
+    logic [9:0]  port_ptr [4];
+    logic [3:0]  port_last;
+    logic [6:0]  port_bytes [4];
+    logic [2:0]  port_status [4];
+    logic [9:0]  port_head [4];
+    logic [9:0]  port_tail [4];
+    logic [10:0] port_count [4];
+    logic [3:0]  port_words [4];
+    logic [3:0]  port_start [4];
+    logic [6:0]  port_group [4];
+    logic [NUM_BANKS-1:0] port_banks [4];
 
-    assign link_now = (fetch_valid & (fetch_port == chosen)) ? follow_entry : held_now[chosen];
-    assign continuing = active[chosen];
+    assign chosen_pick = any_early ? early_pick : staged_pick;
 
     always_comb begin
-        if (any_early) begin
-            start_ptr = desc_head[chosen*10 +: 10];
-            start_tail = desc_tail[chosen*10 +: 10];
-            start_closed = desc_closed[chosen];
-            start_status = desc_status[chosen*3 +: 3];
-            start_bytes = desc_bytes[chosen*7 +: 7];
-            start_cells = frame_cells(desc_length[chosen*14 +: 14], desc_bytes[chosen*7 +: 7]);
-        end else begin
-            start_ptr = oldest_ptr[chosen*10 +: 10];
-            start_tail = oldest_ptr[chosen*10 +: 10];
-            start_closed = oldest_last[chosen];
-            start_status = oldest_status[chosen*3 +: 3];
-            start_bytes = oldest_bytes[chosen*7 +: 7];
-            start_cells = 11'd1;
+        for (int p = 0; p < 4; p++) begin
+            link_port[p] = (fetch_valid & (fetch_port == 2'(p))) ? follow_entry : held_now[p];
+            queue_cells[p] = frame_cells(desc_length[p*14 +: 14], desc_bytes[p*7 +: 7]);
+            tail_words[p] = 4'((desc_bytes[p*7 +: 7] + 7'd15) >> 4);
+
+            if (any_early) begin
+                start_ptr[p] = desc_head[p*10 +: 10];
+                start_tail[p] = desc_tail[p*10 +: 10];
+                start_closed[p] = desc_closed[p];
+                start_status[p] = desc_status[p*3 +: 3];
+                start_bytes[p] = desc_bytes[p*7 +: 7];
+                start_cells[p] = queue_cells[p];
+            end else begin
+                start_ptr[p] = oldest_ptr[p*10 +: 10];
+                start_tail[p] = oldest_ptr[p*10 +: 10];
+                start_closed[p] = oldest_last[p];
+                start_status[p] = oldest_status[p*3 +: 3];
+                start_bytes[p] = oldest_bytes[p*7 +: 7];
+                start_cells[p] = 11'd1;
+            end
+
+            // A frame found closed and aborted at its start goes out as its first cell alone
+            start_abort[p] = start_closed[p] & (start_status[p] != 3'd0);
+            start_last[p] = start_closed[p] & (start_abort[p] | (start_ptr[p] == start_tail[p]));
+            start_words[p] = (start_last[p] & ~start_abort[p]) ? 4'((start_bytes[p] + 7'd15) >> 4) : 4'd4;
+
+            if (active[p]) begin
+                port_ptr[p] = link_port[p][9:0];
+                port_last[p] = link_port[p][10];
+                port_bytes[p] = link_port[p][10] ? desc_bytes[p*7 +: 7] : 7'd64;
+                port_status[p] = link_port[p][10] ? desc_status[p*3 +: 3] : 3'd0;
+                port_head[p] = desc_head[p*10 +: 10];
+                port_tail[p] = desc_tail[p*10 +: 10];
+                port_count[p] = queue_cells[p];
+                port_words[p] = link_port[p][10] ? tail_words[p] : 4'd4;
+            end else begin
+                port_ptr[p] = start_ptr[p];
+                port_last[p] = start_last[p];
+                port_bytes[p] = (start_last[p] & ~start_abort[p]) ? start_bytes[p] : 7'd64;
+                port_status[p] = start_last[p] ? start_status[p] : 3'd0;
+                port_head[p] = start_ptr[p];
+                port_tail[p] = start_tail[p];
+                port_count[p] = start_cells[p];
+                port_words[p] = start_words[p];
+            end
+
+            port_start[p] = start_bank(port_ptr[p]);
+            port_group[p] = 7'(port_ptr[p] / 10'(NUM_BANKS));
         end
     end
 
-    // A frame found closed and aborted at its start goes out as its first cell alone
-    assign start_abort = start_closed & (start_status != 3'd0);
-    assign start_last = start_closed & (start_abort | (start_ptr == start_tail));
-
-    always_comb begin
-        if (continuing) begin
-            cell_ptr = link_now[9:0];
-            cell_last = link_now[10];
-            cell_bytes = link_now[10] ? desc_bytes[chosen*7 +: 7] : 7'd64;
-            cell_status = link_now[10] ? desc_status[chosen*3 +: 3] : 3'd0;
-            frame_head = desc_head[chosen*10 +: 10];
-            frame_tail = desc_tail[chosen*10 +: 10];
-            frame_count = frame_cells(desc_length[chosen*14 +: 14], desc_bytes[chosen*7 +: 7]);
-        end else begin
-            cell_ptr = start_ptr;
-            cell_last = start_last;
-            cell_bytes = (start_last & ~start_abort) ? start_bytes : 7'd64;
-            cell_status = start_last ? start_status : 3'd0;
-            frame_head = start_ptr;
-            frame_tail = start_tail;
-            frame_count = start_cells;
+    // Banks of the words to read
+    for (genvar p = 0; p < 4; p++) begin : g_banks
+        always_comb begin
+            for (int b = 0; b < NUM_BANKS; b++) begin
+                logic [4:0] offset;
+                logic [3:0] word;
+                offset = 5'(b + NUM_BANKS) - 5'(port_start[p]);
+                word = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
+                port_banks[p][b] = word < port_words[p];
+            end
         end
     end
 
-    // Words to read, counted before the select so that no adder follows the link read
-    assign tail_words = 4'((desc_bytes[chosen*7 +: 7] + 7'd15) >> 4);
-    assign start_words = (start_last & ~start_abort) ? 4'((start_bytes + 7'd15) >> 4) : 4'd4;
+    // Cell of the chosen port, one AND-OR over the one-hot pick
+    logic                 continuing;
+    logic                 cell_last;
+    logic [6:0]           cell_bytes;
+    logic [2:0]           cell_status;
+    logic [9:0]           frame_head;
+    logic [9:0]           frame_tail;
+    logic [10:0]          frame_count;
+    logic [3:0]           cell_start;
+    logic [6:0]           cell_group;
+    logic [NUM_BANKS-1:0] cell_banks;
 
     always_comb begin
-        if (continuing) begin
-            cell_words = link_now[10] ? tail_words : 4'd4;
-        end else begin
-            cell_words = start_words;
+        continuing = 1'b0;
+        cell_last = 1'b0;
+        cell_bytes = '0;
+        cell_status = '0;
+        frame_head = '0;
+        frame_tail = '0;
+        frame_count = '0;
+        cell_start = '0;
+        cell_group = '0;
+        cell_banks = '0;
+        for (int p = 0; p < 4; p++) begin
+            continuing = continuing | (chosen_pick[p] & active[p]);
+            cell_last = cell_last | (chosen_pick[p] & port_last[p]);
+            cell_bytes = cell_bytes | ({7{chosen_pick[p]}} & port_bytes[p]);
+            cell_status = cell_status | ({3{chosen_pick[p]}} & port_status[p]);
+            frame_head = frame_head | ({10{chosen_pick[p]}} & port_head[p]);
+            frame_tail = frame_tail | ({10{chosen_pick[p]}} & port_tail[p]);
+            frame_count = frame_count | ({11{chosen_pick[p]}} & port_count[p]);
+            cell_start = cell_start | ({4{chosen_pick[p]}} & port_start[p]);
+            cell_group = cell_group | ({7{chosen_pick[p]}} & port_group[p]);
+            cell_banks = cell_banks | ({NUM_BANKS{chosen_pick[p]}} & port_banks[p]);
         end
     end
 
@@ -256,31 +307,13 @@ module top_host_read #(
 
     assign send = any & (queued != 2'd2);
     assign staged = ~any_early;
-    assign staged_stored = head_we[chosen];
+    assign staged_stored = |(chosen_pick & head_we);
 
     // A one-cell frame started from its staging register advances the order queue when that cell retires
     always_comb begin
         for (int p = 0; p < 4; p++) begin
-            desc_advance[p] = (send & cell_last & (chosen == 2'(p)) & (any_early | staged_stored))
+            desc_advance[p] = (send & chosen_pick[p] & port_last[p] & (any_early | head_we[p]))
                             | (owed[p] & head_we[p]);
-        end
-    end
-
-    // Banks of the words to read
-    logic [3:0]           cell_start;
-    logic [6:0]           cell_group;
-    logic [NUM_BANKS-1:0] cell_banks;
-
-    assign cell_start = start_bank(cell_ptr);
-    assign cell_group = 7'(cell_ptr / 10'(NUM_BANKS));
-
-    always_comb begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-            logic [4:0] offset;
-            logic [3:0] word;
-            offset = 5'(b + NUM_BANKS) - 5'(cell_start);
-            word = 4'((offset >= 5'(NUM_BANKS)) ? offset - 5'(NUM_BANKS) : offset);
-            cell_banks[b] = word < cell_words;
         end
     end
 
@@ -291,14 +324,14 @@ module top_host_read #(
         logic [2:0] differs;
         logic       differs_next;
 
-        assign sent = send & (chosen == 2'(p));
+        assign sent = send & chosen_pick[p];
 
         // Whether the cell last sent differs from the last appended, worked out for each move of the last appended
         // and selected at the end, because the first cell's retirement is late
         assign appended = last_appended[p*10 +: 10];
-        assign differs[0] = sent ? (cell_ptr != appended) : (current[p] != appended);
-        assign differs[1] = sent ? (cell_ptr != append_ptr[p*10 +: 10]) : (current[p] != append_ptr[p*10 +: 10]);
-        assign differs[2] = sent ? (cell_ptr != oldest_ptr[p*10 +: 10]) : (current[p] != oldest_ptr[p*10 +: 10]);
+        assign differs[0] = sent ? (port_ptr[p] != appended) : (current[p] != appended);
+        assign differs[1] = sent ? (port_ptr[p] != append_ptr[p*10 +: 10]) : (current[p] != append_ptr[p*10 +: 10]);
+        assign differs[2] = sent ? (port_ptr[p] != oldest_ptr[p*10 +: 10]) : (current[p] != oldest_ptr[p*10 +: 10]);
         assign differs_next = head_we[p] ? differs[2] : (append_moved[p] ? differs[1] : differs[0]);
 
         always_ff @(posedge clk) begin
@@ -318,8 +351,8 @@ module top_host_read #(
                 held[p] <= '0;
             end else begin
                 if (sent) begin
-                    active[p] <= ~cell_last;
-                    current[p] <= cell_ptr;
+                    active[p] <= ~port_last[p];
+                    current[p] <= port_ptr[p];
                 end
                 if (sent & staged & ~head_we[p]) begin
                     unretired[p] <= 1'b1;

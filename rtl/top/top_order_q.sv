@@ -40,7 +40,12 @@ module top_order_q (
     logic [5:0]  read_count;
     logic [5:0]  head_count;
     logic [4:0]  read_index;
-    logic        advanced;
+    logic        at_newest;
+    logic        at_previous;
+    logic [5:0]  head_next;
+    logic [5:0]  read_after;
+    logic [4:0]  newest_next;
+    logic [4:0]  previous_next;
     logic [4:0]  newest;
     logic [45:0] close_fields;
     logic [45:0] write_data;
@@ -93,7 +98,6 @@ module top_order_q (
             write_index <= '0;
             read_count <= '0;
             head_count <= '0;
-            advanced <= 1'b0;
             newest <= '0;
             bypass <= '0;
             previous <= '0;
@@ -103,13 +107,10 @@ module top_order_q (
             if (close_we) begin
                 write_index <= write_index + 5'd1;
             end
-            if (head_we) begin
-                head_count <= head_count + 6'd1;
-            end
+            head_count <= head_next;
             if (advance) begin
-                read_count <= read_count + 6'd1;
+                read_count <= read_after;
             end
-            advanced <= advance;
             if (head_we) begin
                 previous <= newest;
                 older <= bypass;
@@ -122,20 +123,46 @@ module top_order_q (
         end
     end
 
-    // Head of the queue. The macro shows an older entry one cycle after the index moves, and we keep the reader off
-    // it for that cycle, because reading at the next index would put the late advance on the macro's address. The
-    // entry before the newest may still be on its way into the macro, so it comes from its own copy.
+    // Head flags for the next cycle. The macro shows an older entry one cycle after the index moves, and we keep the
+    // reader off it for that cycle, because reading at the next index would put the late advance on the macro's
+    // address. Both outcomes of the advance are worked out and the advance only selects, because it comes late from
+    // the reader's pick.
+    assign head_next = head_count + {5'd0, head_we};
+    assign read_after = read_count + 6'd1;
+    assign newest_next = head_we ? write_index : newest;
+    assign previous_next = head_we ? newest : previous;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            desc_valid <= 1'b0;
+            desc_empty <= 1'b1;
+            at_newest <= 1'b1;
+            at_previous <= 1'b1;
+        end else if (advance) begin
+            desc_valid <= (head_next != read_after) & (read_after[4:0] == newest_next);
+            desc_empty <= head_next == read_after;
+            at_newest <= read_after[4:0] == newest_next;
+            at_previous <= read_after[4:0] == previous_next;
+        end else begin
+            desc_valid <= head_next != read_count;
+            desc_empty <= head_next == read_count;
+            at_newest <= read_index == newest_next;
+            at_previous <= read_index == previous_next;
+        end
+    end
+
+    // Head of the queue. The entry before the newest may still be on its way into the macro, so it comes from its
+    // own copy.
     always_comb begin
-        if (read_index == newest) begin
+        if (at_newest) begin
             head_entry = bypass;
-        end else if (read_index == previous) begin
+        end else if (at_previous) begin
             head_entry = older;
         end else begin
             head_entry = stored[44:0];
         end
     end
-    assign desc_valid = (head_count != read_count) & (~advanced | (read_index == newest));
-    assign desc_empty = head_count == read_count;
+
     assign desc_head = head_entry[9:0];
     assign desc_tail = head_entry[19:10];
     assign desc_bytes = head_entry[26:20];
