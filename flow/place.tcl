@@ -12,11 +12,12 @@ set_dont_use $dont_use
 
 # Port buffers, electrical and setup repair
 estimate_parasitics -placement
-# The functional case analysis holds scan_en at 0, which would hide its fanout of every scan flop from the repair.
-unset_case_analysis [get_ports scan_en]
+# The functional case analysis holds scan_en and test_mode at 0, which would hide their fanout (every scan flop,
+# every clock gate's test enable) from the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap -repair_tns 0
 
 # Legalisation
