@@ -9,15 +9,16 @@ cell a beat, tagged with the port and closed by the frame's status. It has two l
 
 ![rxb_top after placement](runs/rxb_top_place.png)
 
-*`rxb_top` after placement (run `top_place_5`): the four partitions along the south edge, the link and
+*`rxb_top` after placement (run `top_place_6`): the four partitions along the south edge, the link and
 order-queue register files in the west column, eight bank tiles across the middle, staging logic below them and
 the host registers above.*
 
 ## Status
 
 This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
-size, with both levels placed within 5% of the period at SS. Nothing is signed off. The figures below come from the
-runs named in each row, on the RTL of commit `de115ca`; `runs/runs.csv` lists every run.
+size, with both levels placed with their scan chains within 5% of the period at SS. Nothing is signed off. The
+figures below come from the runs named in each row, on the RTL of commit `efdcfb7`; `runs/runs.csv` lists every
+run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -26,28 +27,31 @@ runs named in each row, on the RTL of commit `de115ca`; `runs/runs.csv` lists ev
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` |
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
 | bench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` |
-| partition placed setup WNS at SS, `core_clk` | no worse than -44 ps | -3.5 ps | `port_place_3` |
-| partition `rx_clk` setup | met | +976 ps | `port_place_3` |
-| top placed setup WNS at SS, `core_clk`, SRAM offset applied | no worse than -44 ps | -22.6 ps (71 endpoints below 0) | `top_place_5` |
-| top `rx_clk0..3` and `pclk` setup | met | +1,190 ps or more | `top_place_5` |
-| partition utilisation (scan netlist estimate) | 58% | 57.4% | `port_place_3`, floorplan check |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` (commit `fdc7660`) |
+| partition placed setup WNS at SS, `core_clk`, scan in | no worse than -44 ps | +0.3 ps | `port_place_4` |
+| partition `rx_clk` setup | met | +923 ps | `port_place_4` |
+| top placed setup WNS at SS, `core_clk`, scan in, SRAM offset applied | no worse than -44 ps | -28.8 ps (7 endpoints below 0) | `top_place_6` |
+| top `rx_clk0..3` and `pclk` setup | met | +756 ps or more | `top_place_6` |
+| partition utilisation (scan netlist) | 58% | 59.0% | `port_place_4`, floorplan check |
 | partition aspect | about 1.2:1 | 1.201 | floorplan check |
 | top aspect | about 2:1 | 1.999 | floorplan check |
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
-| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 126,658 at synthesis, 150,852 placed | `port_place_3`, `top_place_5` |
-| SLVT share | at most 28% | 16.2% partition, 4.3% top | `port_place_3`, `top_place_5` |
+| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 152,820 placed | `port_place_4`, `top_place_6` |
+| SLVT share | at most 28% | 16.4% partition, 3.2% top | `port_place_4`, `top_place_6` |
+| scan chains | per clock domain, none ending on a synchronizer | 2 in the partition, 12 at the top (4 of the top's own) | floorplan check |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
-The top's figures rest on the partition's placement abstract and are estimates. Scan, clock trees, routing,
-extraction and the sign-off timing are the next stage's work and have not been run; the placement timing was taken
-with ideal clocks and the planned 110 ps SRAM clock offset as ideal latency.
+The top's figures rest on the partition's placement abstract and are estimates. The scan flops and chains are in
+the placed designs; clock trees, routing, extraction and the sign-off timing are the next stage's work and have not
+been run. The placement timing was taken with ideal clocks and the planned 110 ps SRAM clock offset as ideal
+latency.
 
 What is open:
 
-- Scan chains are not stitched yet, so the floorplan check's chain item fails at both levels (listed in
-  `signoff/pending`), and the placed timing does not yet include the scan flops' cost.
-- The top's `core_clk` still has 71 endpoints below 0 ps (worst -22.6 ps) at placement (`runs/place_3.rst`).
+- The top's `core_clk` still has 7 endpoints below 0 ps (worst -28.8 ps) at placement (`runs/place_4.rst`), within
+  the -44 ps target.
+- The scan shift simulation, clock trees, routing, GDS and the whole sign-off runs are the next stage's work;
+  `signoff/pending` is empty because only the lock, design, bench, mutant and early checks have been run.
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
   64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
