@@ -371,6 +371,46 @@ the banks keeps about 580 ps. The insertion budget for ``core_clk`` is at most 3
 clock pin, at most 200 ps inside the partition and 50 ps in hand, 600 ps in all. ``rx_clk`` has 350 ps in all. The
 port registers of the top and of the partition stay at the mean arrival.
 
+Scan
+====
+
+Every flop except the asynchronous ones of the reset synchronizers is a scan flop. ASAP7's plain flops map to
+DFFHQN and its scan flops (SDFH) have only QN as well, so the flow swaps each DFFHQN for the SDFH of the same size
+and Vt right after linking, by odb, because the tool's own scan replacement crashes on this kit. The chains are
+stitched after global placement, in a serpentine by location, one clock a chain, so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - clock
+     - flops (``top_place_6``)
+   * - ``rxb_port``
+     - 0
+     - ``core_clk``
+     - 730
+   * - ``rxb_port``
+     - 1
+     - ``rx_clk``
+     - 4,918
+   * - ``rxb_top``
+     - 2k, 2k + 1
+     - partition k's chains 0 and 1
+     - 
+   * - ``rxb_top``
+     - 8, 9, 10
+     - ``core_clk``
+     - 3,111, 3,111, 3,112
+   * - ``rxb_top``
+     - 11
+     - ``pclk``
+     - 85
+
+Every SDFH inverts, so a chain of n flops returns the shifted data inverted n times. No chain ends on a
+synchronizer's first stage. In shift mode ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz;
+in functional mode both are low.
+
 Floorplan
 =========
 
@@ -523,6 +563,12 @@ e = 2 x port + slot.
      - ``pclk``, ``prst_sync_n``, ``core_rst_pclk_n``, ``apb_*``, ``core_clk``, ``core_rst_sync_n``, the event
        pulses ``event[4 x 8]`` (port k's counter c in bit 8k + c), ``free_cells[11]``
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``cfg_enable[4]``, ``cfg_max_len[14]`` (core domain)
+
+The order queue's valid and empty flags, and the two flags that say whether the head descriptor comes from the newest
+or the previous register copy, are flops loaded from the next-state counts, with the outcomes of an advance and of
+none both worked out, so the advance only selects. The reader works out every port's start fields (cell count,
+words, start bank, row group and bank mask) before its round robin, and the chosen port takes them through one
+AND-OR.
 
 The event pulses of the partitions are registered at the top and reach the counters one cycle late; a clear still
 comes before the count registered with it.
