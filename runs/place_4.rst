@@ -60,6 +60,9 @@ host-room check is a flop. The bench's results are unchanged at seeds 1 to 3.
      -3.7  g_bank[0].u_bank.u_ram_high.u_macro -> host_data[428]_reg
 
 The run also showed 1,320 to 1,470 ps of slew on the clock gates' test enables, because the functional case
-analysis hid ``test_mode``'s fanout from repair; the flow now lifts it during repair as it does for ``scan_en``.
+analysis hid ``test_mode``'s fanout from repair; the flow now lifts it during repair as it does for ``scan_en``
+(5ffee0b). ``make port-place port-abstract top-place THREADS=8`` on 5ffee0b then gave ``port_place_5`` (+0.3 ps)
+and ``top_place_7`` (-28.8 ps, TNS -44.0 ps, 7 endpoints, hold +15.3 ps, 73,256 cells), the same timing as before,
+with the slew on the test enables gone and four slew misses of at most 6.5 ps left on repair buffers.
 
 Not run: clock trees, routing, extraction, hold repair of the shift paths, and the scan shift simulation.

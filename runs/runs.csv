@@ -10,3 +10,5 @@ port_place_3,2026-12-24,de115ca,rxb_port,placement (8 threads),-3.5,-3.5,-4.4,,,
 top_place_5,2026-12-24,de115ca,rxb_top,placement with the SRAM offset,-22.6,-592.3,14.4,,,8184.1,71788,place_3.rst
 port_place_4,2026-12-24,25e213b,rxb_port,placement with scan flops and chains (8 threads),0.3,0.0,1.0,,,3656.3,19892,place_4.rst
 top_place_6,2026-12-24,efdcfb7,rxb_top,placement with scan and the SRAM offset,-28.8,-44.0,15.3,,,9070.7,73252,place_4.rst
+top_place_7,2026-12-24,5ffee0b,rxb_top,placement with scan and the SRAM offset (test_mode buffered),-28.8,-44.0,15.3,,,9071.5,73256,place_4.rst
+port_place_5,2026-12-24,5ffee0b,rxb_port,placement with scan flops and chains (8 threads),0.3,0.0,1.0,,,3656.3,19892,place_4.rst

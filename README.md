@@ -9,7 +9,7 @@ cell a beat, tagged with the port and closed by the frame's status. It has two l
 
 ![rxb_top after placement](runs/rxb_top_place.png)
 
-*`rxb_top` after placement (run `top_place_6`): the four partitions along the south edge, the link and
+*`rxb_top` after placement (run `top_place_7`): the four partitions along the south edge, the link and
 order-queue register files in the west column, eight bank tiles across the middle, staging logic below them and
 the host registers above.*
 
@@ -17,8 +17,8 @@ the host registers above.*
 
 This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
 size, with both levels placed with their scan chains within 5% of the period at SS. Nothing is signed off. The
-figures below come from the runs named in each row, on the RTL of commit `efdcfb7`; `runs/runs.csv` lists every
-run.
+figures below come from the runs named in each row, on the RTL of commit `efdcfb7` and the flow of `5ffee0b`; `runs/runs.csv`
+lists every run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -28,16 +28,16 @@ run.
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
 | bench runs | all pass | 12 of 12 | `signoff run --only bench` |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` (commit `fdc7660`) |
-| partition placed setup WNS at SS, `core_clk`, scan in | no worse than -44 ps | +0.3 ps | `port_place_4` |
-| partition `rx_clk` setup | met | +923 ps | `port_place_4` |
-| top placed setup WNS at SS, `core_clk`, scan in, SRAM offset applied | no worse than -44 ps | -28.8 ps (7 endpoints below 0) | `top_place_6` |
-| top `rx_clk0..3` and `pclk` setup | met | +756 ps or more | `top_place_6` |
-| partition utilisation (scan netlist) | 58% | 59.0% | `port_place_4`, floorplan check |
+| partition placed setup WNS at SS, `core_clk`, scan in | no worse than -44 ps | +0.3 ps | `port_place_5` |
+| partition `rx_clk` setup | met | +923 ps | `port_place_5` |
+| top placed setup WNS at SS, `core_clk`, scan in, SRAM offset applied | no worse than -44 ps | -28.8 ps (7 endpoints below 0) | `top_place_7` |
+| top `rx_clk0..3` and `pclk` setup | met | +756 ps or more | `top_place_7` |
+| partition utilisation (scan netlist) | 58% | 59.0% | `port_place_5`, floorplan check |
 | partition aspect | about 1.2:1 | 1.201 | floorplan check |
 | top aspect | about 2:1 | 1.999 | floorplan check |
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
-| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 152,820 placed | `port_place_4`, `top_place_6` |
-| SLVT share | at most 28% | 16.4% partition, 3.2% top | `port_place_4`, `top_place_6` |
+| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 152,820 placed | `port_place_5`, `top_place_7` |
+| SLVT share | at most 28% | 16.4% partition, 3.2% top | `port_place_5`, `top_place_7` |
 | scan chains | per clock domain, none ending on a synchronizer | 2 in the partition, 12 at the top (4 of the top's own) | floorplan check |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
