@@ -17,8 +17,8 @@ the host registers above.*
 
 This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
 size, with both levels placed with their scan chains within 5% of the period at SS. Nothing is signed off. The
-figures below come from the runs named in each row, on the RTL of commit `efdcfb7` and the flow of `5ffee0b`; `runs/runs.csv`
-lists every run.
+figures below come from the runs named in each row, on the RTL of commit `efdcfb7` and the flow of
+`5ffee0b`; `runs/runs.csv` lists every run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
