@@ -435,3 +435,9 @@ Trace excerpt (``build/model/pipeline_no_taken_forward.trace``), after cycles 6 
 At full size this is one 128-byte frame with the host held until the append has issued, then released so that the
 follow read falls on the edge at which the macros take the append. Sweeping the release over the cycles after the
 frame's last cell retires covers the issued forward, the taken forward and the macro read in turn.
+
+The reader queues up to two bank reads ahead of the host output's four registers, so holding the host alone does not
+hold back the first cell. At full size, seven beats of other frames must fill the output and the request queue
+before the 128-byte frame's descriptor is visible, and the host is then released over the cycles after the frame's
+last cell retires. The bench's ``collide`` run does this, and it also reproduces the other two counterexamples; each
+of the three stimuli fails with its rule removed from a copy of the RTL (``tb/README.rst``).

@@ -536,7 +536,10 @@ module rxb_tb;
       if (exp_q[p].size() != 0) begin
         frame = exp_q[p][0];
       end
-      if (frame == null || !frame.started) begin
+      if (frame != null && !frame.started) begin
+        frame = null;
+      end
+      if (frame == null) begin
         if (first_message != "") begin
           fail(first_message);
         end
@@ -1905,6 +1908,62 @@ module rxb_tb;
     ready_mode = READY_ON;
     check_alive();
     drain_and_check();
+
+    // One-cell frames at the head of two neighbouring ports when an exhausted buffer is released. Their
+    // splices issue a cycle apart, so the second one writes the link of the only free cell while the
+    // empty caches of the other two ports ask for that cell. The pair and the release cycle are swept.
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = READY_OFF;
+      for (int i = 0; i < 8; i++) begin
+        void'(send_new(round, 64));
+        void'(send_new((round + 1) % 4, 64));
+      end
+      wait_tx_idle();
+      for (int i = 0; i < 42; i++) begin
+        frame = send_new((round + 2 + i % 2) % 4, 1518);
+        mark_stress(frame, 1'b1, 1'b0);
+      end
+      wait_tx_idle();
+      #200;
+      read_free_cells(free_cells);
+      if (free_cells != 0) begin
+        fail($sformatf("FREE_CELLS reads %0d with the buffer exhausted", free_cells));
+      end
+      @(posedge core_clk);
+      #(round * core_period + 0.1);
+      ready_mode = READY_ON;
+      check_alive();
+    end
+    check_counters(4'hF);
+    expect_free_cells(IDLE_FREE_CELLS);
+
+    // A 128-byte frame with the host released in half-cycle steps over the 40 core cycles after its
+    // last beat, so that the chain follow from its first cell meets the append write as issued, as
+    // taken by the macros and from the macros. Seven beats of other frames fill the host output and
+    // the reader's request queue first, because otherwise the first cell is sent before its append
+    // issues. Their shape varies so that the frame's two cells seldom keep a link from their previous
+    // frame that happens to be right.
+    for (int step = 0; step < 80; step++) begin
+      rxb_frame blocker;
+      ready_mode = READY_OFF;
+      blocker = send_new((step + 1) % 4, 64 * (7 - step % 3));
+      while (!blocker.ended) begin
+        #1;
+      end
+      #40;
+      for (int i = 0; i < step % 3; i++) begin
+        void'(send_new(step % 4, 64));
+      end
+      frame = send_new(step % 4, 128);
+      while (!frame.ended) begin
+        #0.1;
+      end
+      #(step * core_period / 2.0);
+      ready_mode = READY_ON;
+      drain();
+    end
+    check_counters(4'hF);
+    expect_free_cells(IDLE_FREE_CELLS);
 
     // Start banks skewed by stalls and drains with uneven frames, then 64-byte frames on four ports
     for (int round = 0; round < 2; round++) begin
