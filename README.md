@@ -46,7 +46,11 @@ the placed designs; clock trees, routing, extraction and the sign-off timing are
 been run. The placement timing was taken with ideal clocks and the planned 110 ps SRAM clock offset as ideal
 latency.
 
-What is open:
+Closed: the trial netlist (specification, review table, models, full-size RTL and bench, constraints, flow through
+placement with scan at both levels, CI) and the cases of the plan's second review (each in `doc/design_review.rst`).
+
+Open: the first full pass (clock trees, routing, GDS and hand-off views, whole sign-off runs in both modes, the scan
+shift simulation and the project's own sign-off scripts), coverage, and the RTL freeze. Within the trial netlist:
 
 - The top's `core_clk` still has 7 endpoints below 0 ps (worst -28.8 ps) at placement (`runs/place_4.rst`), within
   the -44 ps target.
