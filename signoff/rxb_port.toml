@@ -73,3 +73,41 @@ input_ns = [0.0, 0.4444]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.4444]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.u_write_pointer_sync.d[*]_reg"]
+to = ["u_fifo.u_write_pointer_sync.stage[*]_reg"]
+reason = "Two-flop synchronizer on the Gray-coded write pointer into core_clk. The core side reads an entry only after its write pointer has crossed. Synthesis names the write_gray flops after the synchronizer input that they drive."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray[*]_reg", "u_fifo.read_binary[4]_reg"]
+to = ["u_fifo.u_read_pointer_sync.stage[*]_reg"]
+reason = "Two-flop synchronizer on the Gray-coded read pointer back into rx_clk for the full flag. Gray bit 4 equals binary bit 4, so synthesis keeps one flop for both."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry_value[*]_reg"]
+reason = "Qualified FIFO words. An entry is written on rx_clk and read on core_clk through the one-hot read select, and only once the synchronized write pointer shows it written, so it is steady while it is read."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage_n_reg", "u_rx_reset_sync.sync_n_reg"]
+modes = ["func"]
+reason = "Reset synchronizer. rx_rst_n is asserted asynchronously and released on rx_clk two edges later, and only the synchronizer's own two flops take the raw pin."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_reg", "rx_reset_reg"]
+to = ["u_fifo.u_core_reset_sync.stage_reg", "u_fifo.u_rx_reset_sync.stage_reg"]
+modes = ["func"]
+reason = "Two-flop synchronizers on each side's registered reset, so each side of the FIFO is flushed while the other is in reset. The core side then stays flushed for eight more cycles, until the zeroed write pointer has crossed."
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+modes = ["shift"]
+reason = "Reset bypass in shift mode. test_mode passes rx_rst_n around its synchronizer, and the pin still clears the synchronizer's own flops. The tester holds it inactive while the chains shift, so it is static in that mode."
