@@ -8,11 +8,11 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 export FLOW_HOME THREADS
 
-.PHONY: all port-synth port-floorplan port-pdn port-gplace port-place port-abstract \
-        top-synth top-floorplan top-pdn top-gplace top-place ci-flow check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all port-synth port-floorplan port-pdn port-gplace port-place port-cts port-grt port-route port-final \
+        port-abstract top-synth top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-final ci-flow check-floorplan check-floorplan-selftest clean-flow
 .DELETE_ON_ERROR:
 
-all: top-place
+all: port-final port-abstract top-final
 
 # ---------------------------------------------------------------------------
 # Cell libraries
@@ -54,12 +54,20 @@ TOP := $(BUILD)/rxb_top
 PORT_ENV = LEVEL=rxb_port BUILD_DIR=$(PORT) LIB_DIR=$(LIB_DIR)
 TOP_ENV = LEVEL=rxb_top BUILD_DIR=$(TOP) LIB_DIR=$(LIB_DIR) PORT_DIR=$(PORT)
 RUN_OPENROAD = $(OPENROAD) -threads $(THREADS) -no_init -exit
+KLAYOUT ?= klayout
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 port-synth: $(PORT)/1_synth.v
 port-floorplan: $(PORT)/2_floorplan.odb
 port-pdn: $(PORT)/3_pdn.odb
 port-gplace: $(PORT)/4_1_gplace.odb
 port-place: $(PORT)/4_place.odb
+port-cts: $(PORT)/5_cts.odb
+port-grt: $(PORT)/5_1_grt.odb
+port-route: $(PORT)/5_2_route.odb
+port-final: $(PORT)/6_final.odb $(PORT)/6_final.gds
 port-abstract: $(PORT)/rxb_port.lef $(PORT)/rxb_port_ss.lib $(PORT)/rxb_port_ff.lib $(PORT)/rxb_port_tt.lib
 
 $(PORT)/1_synth.v: $(PORT_FILES) flow/synth.tcl $(wildcard flow/cells/*.v) flow/rxb_port.settings.tcl $(wildcard designs/rxb_port.json) | $(LIBS)
@@ -72,23 +80,50 @@ $(PORT)/2_floorplan.odb: $(PORT)/1_synth.v flow/floorplan.tcl flow/load.tcl flow
 $(PORT)/3_pdn.odb: $(PORT)/2_floorplan.odb flow/pdn.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/3_pdn.log flow/pdn.tcl
 
-$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl
+$(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl \
+        flow/scan_chains.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_1_gplace.log flow/global_place.tcl
 
 $(PORT)/4_place.odb: $(PORT)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_place.log flow/place.tcl
 
-# One session a corner, because with both corners loaded the fast view gets the slow clock-to-output.
-$(PORT)/rxb_port_%.lib: $(PORT)/4_place.odb flow/abstract.tcl
-	$(PORT_ENV) CORNER=$* $(RUN_OPENROAD) -log $(PORT)/logs/5_abstract_$*.log flow/abstract.tcl
+$(PORT)/5_1_tree.odb: $(PORT)/4_place.odb flow/cts.tcl flow/clock_branches.tcl flow/scan_reorder.tcl flow/scan_chains.tcl \
+        flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_1_tree.log flow/cts.tcl
 
-$(PORT)/rxb_port.lef: $(PORT)/rxb_port_ss.lib
+$(PORT)/5_cts.odb: $(PORT)/5_1_tree.odb flow/cts_repair.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_cts.log flow/cts_repair.tcl
+
+$(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/report.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_1_grt.log flow/global_route.tcl
+
+$(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/detail_route.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_2_route.log flow/detail_route.tcl
+
+$(PORT)/6_final.odb: $(PORT)/5_2_route.odb flow/final.tcl flow/report.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/6_final.log flow/final.tcl
+
+$(PORT)/6_final.def $(PORT)/6_final.v $(PORT)/6_final.spef: $(PORT)/6_final.odb
+
+$(PORT)/6_final.gds: $(PORT)/6_final.def flow/gds.py
+	$(KLAYOUT) -b -r flow/gds.py -rd def=$< -rd top=rxb_port -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(PORT)/logs/6_gds.log 2>&1 || (tail $(PORT)/logs/6_gds.log; exit 1)
+
+# One session a corner, because with both corners loaded the fast view gets the slow clock-to-output.
+$(PORT)/rxb_port_%.lib: $(PORT)/6_final.odb $(PORT)/6_final.spef flow/abstract.tcl
+	$(PORT_ENV) CORNER=$* $(RUN_OPENROAD) -log $(PORT)/logs/6_abstract_$*.log flow/abstract.tcl
+
+$(PORT)/rxb_port.lef $(PORT)/rxb_port_clock_latency.tcl: $(PORT)/rxb_port_ss.lib
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-gplace: $(TOP)/4_1_gplace.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 $(TOP)/1_synth.v: $(TOP_FILES) flow/synth.tcl $(wildcard flow/cells/*.v) flow/rxb_top.settings.tcl $(wildcard designs/rxb_top.json) | $(LIBS)
 	@mkdir -p $(TOP)/logs
@@ -101,11 +136,36 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PORT)/rxb_port.lef $(PORT)/rxb_port_s
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/pdn.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/3_pdn.log flow/pdn.tcl
 
-$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl
+$(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl flow/scan_stitch.tcl \
+        flow/scan_chains.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_1_gplace.log flow/global_place.tcl
 
 $(TOP)/4_place.odb: $(TOP)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
+
+$(TOP)/5_1_tree.odb: $(TOP)/4_place.odb $(PORT)/rxb_port_clock_latency.tcl flow/cts.tcl flow/clock_branches.tcl \
+        flow/scan_reorder.tcl flow/scan_chains.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_tree.log flow/cts.tcl
+
+$(TOP)/5_cts.odb: $(TOP)/5_1_tree.odb flow/cts_repair.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_cts.log flow/cts_repair.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb flow/global_route.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/global_route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/detail_route.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_2_route.log flow/detail_route.tcl
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/final.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The partition's layout goes in whole; the kit ships the SRAM macros without one.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PORT)/6_final.gds flow/gds.py
+	$(KLAYOUT) -b -r flow/gds.py -rd def=$< -rd top=rxb_top -rd out=$@ -rd lyt=$(PLATFORM)/KLayout/asap7.lyt \
+	    -rd lefs="$(LEFS) $(MACRO_LEFS) $(PORT)/rxb_port.lef" -rd gds="$(CELL_GDS) $(PORT)/6_final.gds" -rd empty='fake.*' \
+	    > $(TOP)/logs/6_gds.log 2>&1 || (tail $(TOP)/logs/6_gds.log; exit 1)
 
 # ---------------------------------------------------------------------------
 # Flow checks
@@ -133,6 +193,116 @@ check-floorplan-selftest:
 
 clean-flow:
 	rm -rf $(PORT) $(TOP)
+
+# ---------------------------------------------------------------------------
+# Sign-off metrics
+# ---------------------------------------------------------------------------
+# Clock trees, hold buffers, Vt share and flat timing, which the signoff command does not measure.
+
+.PHONY: flat-sta clock-check level-metrics metrics metrics-selftest
+STA ?= sta
+METRICS := $(BUILD)/metrics
+METRICS_THREADS ?= 2
+METRICS_ENV = OUT=$(METRICS) THREADS=$(METRICS_THREADS)
+# The stage the metrics read. Before 6_final, flat runs use netlists and placement parasitics written from the
+# databases of that stage into $(METRICS)/<stage>/.
+METRICS_STAGE ?= 6_final
+ifeq ($(METRICS_STAGE),6_final)
+FLAT_INPUTS := $(TOP)/6_final.v $(PORT)/6_final.v $(TOP)/6_final.spef $(PORT)/6_final.spef
+FLAT_FILES = TOP_NETLIST=$(TOP)/6_final.v PORT_NETLIST=$(PORT)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
+    PORT_SPEF=$(PORT)/6_final.spef
+STAGE_SPEF = 6_final.spef
+else
+FLAT_INPUTS := $(METRICS)/$(METRICS_STAGE)/rxb_top.v $(METRICS)/$(METRICS_STAGE)/rxb_port.v
+FLAT_FILES = TOP_NETLIST=$(METRICS)/$(METRICS_STAGE)/rxb_top.v PORT_NETLIST=$(METRICS)/$(METRICS_STAGE)/rxb_port.v \
+    TOP_SPEF='$(METRICS)/$(METRICS_STAGE)/rxb_top_{corner}.spef' PORT_SPEF='$(METRICS)/$(METRICS_STAGE)/rxb_port_{corner}.spef'
+STAGE_SPEF =
+endif
+# The partitions' own clock crossings, which the top's SDC cannot see, for the flat runs
+FLAT_SDC ?= $(wildcard constraints/rxb_top.flat.sdc)
+
+$(METRICS)/%/rxb_port.v: $(PORT)/%.odb scripts/flat_sta.tcl | $(LIBS)
+	@mkdir -p $(@D)
+	LIB_DIR=$(LIB_DIR) $(METRICS_ENV) EXPORT_DB=$< EXPORT_TO=$(@D)/rxb_port $(OPENROAD) -threads $(METRICS_THREADS) -no_init -exit \
+	    scripts/flat_sta.tcl > $(@D)/rxb_port_export.log 2>&1
+
+$(METRICS)/%/rxb_top.v: $(TOP)/%.odb scripts/flat_sta.tcl | $(LIBS)
+	@mkdir -p $(@D)
+	LIB_DIR=$(LIB_DIR) $(METRICS_ENV) EXPORT_DB=$< EXPORT_TO=$(@D)/rxb_top $(OPENROAD) -threads $(METRICS_THREADS) -no_init -exit \
+	    scripts/flat_sta.tcl > $(@D)/rxb_top_export.log 2>&1
+
+# Flat setup at SS and hold at FF in both modes, one session a mode and corner
+flat-sta: $(FLAT_INPUTS) | $(LIBS)
+	$(TOP_ENV) $(METRICS_ENV) $(FLAT_FILES) EXTRA_SDC="$(FLAT_SDC)" $(STA) -no_init -exit scripts/flat_sta.tcl
+
+# Insertion, skew, scheduled offsets and clock slew of each level, and of the top flat, in both modes
+clock-check: $(FLAT_INPUTS) | $(LIBS)
+	@status=0; for mode in func shift; do \
+	    $(PORT_ENV) $(METRICS_ENV) MODE=$$mode DB=$(PORT)/$(METRICS_STAGE).odb SPEF=$(if $(STAGE_SPEF),$(PORT)/$(STAGE_SPEF)) \
+	        $(STA) -no_init -exit scripts/clock_check.tcl || status=1; \
+	    $(TOP_ENV) $(METRICS_ENV) MODE=$$mode DB=$(TOP)/$(METRICS_STAGE).odb SPEF=$(if $(STAGE_SPEF),$(TOP)/$(STAGE_SPEF)) \
+	        $(STA) -no_init -exit scripts/clock_check.tcl || status=1; \
+	    $(TOP_ENV) $(METRICS_ENV) MODE=$$mode FLAT=1 $(FLAT_FILES) EXTRA_SDC="$(FLAT_SDC)" \
+	        $(STA) -no_init -exit scripts/clock_check.tcl || status=1; \
+	done; exit $$status
+
+# Hold-buffer area and SLVT share of each level
+level-metrics:
+	@status=0; \
+	$(PORT_ENV) LAYOUT=$(PORT)/$(METRICS_STAGE).odb $(OPENROAD) -threads $(METRICS_THREADS) -no_init -exit \
+	    scripts/level_metrics.tcl || status=1; \
+	$(TOP_ENV) LAYOUT=$(TOP)/$(METRICS_STAGE).odb $(OPENROAD) -threads $(METRICS_THREADS) -no_init -exit \
+	    scripts/level_metrics.tcl || status=1; \
+	exit $$status
+
+metrics: level-metrics clock-check flat-sta
+
+# Each metrics script must fail its hand-made bad case and name every expected item.
+SELFTEST := $(METRICS)/selftest
+FLAT_CASE = TOP_NETLIST=tests/cases/metrics_flat_top.v PORT_NETLIST=tests/cases/metrics_flat_port.v \
+    TOP_SPEF=tests/cases/metrics_flat_top.spef PORT_SPEF=tests/cases/metrics_flat_port.spef PORT_DIR=tests/cases
+expect_failure = status=$$?; if [ $$status -ne 1 ]; then echo "$(1) exited $$status on the bad case, not 1"; exit 1; fi; \
+    while read -r line; do grep -qF "$$line" $(2) || { echo "$(1) missing: $$line"; exit 1; }; done < $(3); \
+    echo "$(1) failed the bad case on all $$(wc -l < $(3)) expected items"
+
+metrics-selftest: | $(LIBS)
+	@mkdir -p $(SELFTEST)
+	@LIB_DIR=$(LIB_DIR) OUT=$(SELFTEST) THREADS=$(METRICS_THREADS) $(FLAT_CASE) SDC=tests/cases/metrics_flat_bad.sdc \
+	    $(STA) -no_init -exit scripts/flat_sta.tcl > $(SELFTEST)/flat_sta.log 2>&1; \
+	$(call expect_failure,flat_sta,$(SELFTEST)/flat_sta.log,tests/cases/metrics_flat_bad.expect)
+	@LEVEL=rxb_top FLAT=1 MODE=func LIB_DIR=$(LIB_DIR) OUT=$(SELFTEST) THREADS=$(METRICS_THREADS) $(FLAT_CASE) \
+	    SDC=tests/cases/metrics_clock_bad.sdc $(STA) -no_init -exit scripts/clock_check.tcl > $(SELFTEST)/clock_check.log 2>&1; \
+	$(call expect_failure,clock_check,$(SELFTEST)/clock_check.log,tests/cases/metrics_clock_bad.expect)
+	@LEVEL=rxb_port LAYOUT=tests/cases/metrics_levels_port.def SETTINGS=tests/cases/metrics_levels_settings.tcl \
+	    $(OPENROAD) -no_init -exit scripts/level_metrics.tcl > $(SELFTEST)/level_metrics.log 2>&1; \
+	$(call expect_failure,level_metrics,$(SELFTEST)/level_metrics.log,tests/cases/metrics_levels_port.expect)
+
+# ---------------------------------------------------------------------------
+# Own sign-off checks
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest signoff
+
+# Every chain of both levels shifted through the final netlists
+scan-sim: $(PORT)/6_final.v $(TOP)/6_final.v
+	THREADS=$(THREADS) scripts/scan_shift.sh rxb_port $(PORT)/6_final.v
+	THREADS=$(THREADS) scripts/scan_shift.sh rxb_top $(TOP)/6_final.v $(PORT)/6_final.v
+
+# The shift check must pass a small good netlist and fail each broken copy of it
+scan-sim-selftest:
+	THREADS=$(THREADS) scripts/scan_shift.sh --selftest
+
+# Four-state check after reset, on the RTL and the synthesized netlists of both levels
+xcheck: $(PORT)/1_synth.v $(TOP)/1_synth.v | $(LIBS)
+	BUILD=$(BUILD) scripts/xcheck.sh
+
+# The check must fail, naming the output, on a copy of the RTL with one register's reset removed
+xcheck-selftest:
+	BUILD=$(BUILD) scripts/xcheck.sh --selftest
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
+signoff: all
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # ---------------------------------------------------------------------------
 # Models and continuous integration

@@ -371,6 +371,49 @@ the banks keeps about 580 ps. The insertion budget for ``core_clk`` is at most 3
 clock pin, at most 200 ps inside the partition and 50 ps in hand, 600 ps in all. ``rx_clk`` has 350 ps in all. The
 port registers of the top and of the partition stay at the mean arrival.
 
+Clock trees
+===========
+
+Each level's register trees are built by the tool's tree builder from the placed design, with LVT buffers
+(BUFx4 to BUFx16f) in clusters of up to 16 sinks within 25 um, and with the clock wires estimated on M5. The
+partition's ``core_clk`` and ``rx_clk`` trees are plain trees. The FIFO's 16 entry clock gates sit on ``rx_clk``,
+so the builder balances their branches against the ungated flops with delay buffers of its own.
+
+At the top the register tree serves only the top's own flops and clock gates. The 32 SRAM clock pins and the four
+partitions' ``core_clk`` pins are taken off ``core_clk`` before the tree is built, and ``flow/clock_branches.tcl``
+gives them scheduled branches instead. A branch root beside the clock pin feeds two trunks of BUFx24 buffers, one
+every 100 um: one runs east through the bank band for the eight bank tiles and the register-file column, the
+other along the partitions' north edges. Each group (a bank's two macros, the four link macros, the four order
+queues, each partition) has a leaf buffer at its pins that taps the nearest trunk node. Each group must lead the
+mean arrival of the top's registers by its planned offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - planned lead at SS
+     - reason
+   * - ``bank0`` .. ``bank7``
+     - ``clk`` of the bank's two macros
+     - 110 ps
+     - hold at FF on every macro input, see Timing plan
+   * - ``link``, ``order``
+     - ``rclk`` and ``wclk`` of the four link and four order-queue macros
+     - 110 ps
+     - the same
+   * - ``u_port0`` .. ``u_port3``
+     - the partition's ``core_clk``
+     - the partition's own mean insertion at SS
+     - the partition's flops then arrive with the top's, so port paths see no skew
+
+The far groups set the pace. At SS a trunk stage costs about 60 ps, so the bank tile at the east end and
+``u_port3`` need about 420 ps from the pin, more than the register tree's own 380 ps less their lead. The script
+therefore delays the register tree at its root by the shortfall, then slows each nearer group with delay buffers in
+front of its leaf until it is within 5 ps of its plan, and sizes each leaf to centre it. The mean register arrival
+moves to about 500 ps at SS, inside the 600 ps insertion limit. The achieved leads are in the clock schedule
+(``doc/clock_schedule.rst``).
+
 Scan
 ====
 
@@ -378,6 +421,12 @@ Every flop except the asynchronous ones of the reset synchronizers is a scan flo
 DFFHQN and its scan flops (SDFH) have only QN as well, so the flow swaps each DFFHQN for the SDFH of the same size
 and Vt right after linking, by odb, because the tool's own scan replacement crashes on this kit. The chains are
 stitched after global placement, in a serpentine by location, one clock a chain, so no lockup latch is needed.
+Once the clock trees are built, ``flow/scan_reorder.tcl`` restitches each clock's flops leaf by leaf, nearest leaf
+first, because a serpentine across the die links flops on different leaves almost every time. At FF those links
+sit a few ps from their hold limit, and the partition's first tree with serpentine chains needed over 4,000 hold
+buffers (the repair stopped at its buffer limit). Reordered, the partition's chains cross leaves 357 times and
+498 endpoints needed hold repair, most of them the MAC and top inputs that the port budgets hold to a minimum
+delay of 0.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,12 @@
 # Timing and area report of the current stage
 
-estimate_parasitics -placement
+# Parasitics come from placement, global route or extraction, as the stage sets.
+if {![info exists parasitics_source]} {
+    set parasitics_source placement
+}
+if {$parasitics_source ne "extracted"} {
+    estimate_parasitics -$parasitics_source
+}
 set stage [expr {[info exists stage_name] ? $stage_name : "place"}]
 set report [open $reports/${stage}_summary.txt w]
 
@@ -35,6 +41,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set area 0.0
 set macro_area 0.0
+set physical_area 0.0
 set cells 0
 array set flavour {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
@@ -44,12 +51,18 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $size}]
         continue
     }
+    # Fill, decap and tap cells are counted apart, so the cell count and utilisation stay those of the logic.
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        set physical_area [expr {$physical_area + $size}]
+        continue
+    }
     set area [expr {$area + $size}]
     incr cells
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { incr flavour($vt) }
 }
 puts $report [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilisation %.1f%%" \
     $cells $area $macro_area $core_area [expr {100 * ($area + $macro_area) / $core_area}]]
+puts $report [format "fill, decap and tap cells %.1f um2" $physical_area]
 puts $report [format "Vt mix LVT %d RVT %d SLVT %d (SLVT %.1f%%)" $flavour(L) $flavour(R) $flavour(SL) \
     [expr {100.0 * $flavour(SL) / max(1, $cells)}]]
 close $report

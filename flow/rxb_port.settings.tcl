@@ -28,3 +28,30 @@ set allowed_unconstrained {}
 set place_density 0.66
 set min_routing_layer M2
 set max_routing_layer M5
+
+# Clock tree
+# LVT buffers on M5 keep the insertion inside the partition's 200 ps share, and small clusters keep the clock pin
+# slew under the 60 ps that sign-off allows.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 25
+# Most scan links join flops on different leaves of the tree and sit within a few ps of their hold limit, so a
+# wide margin would buffer nearly every one of them. The 3 ps covers part of what flat timing adds.
+set hold_margin 3
+set hold_buffer_percent 20
+
+# Global route
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# Fill
+# Filler and decap cells of each Vt, because the placer fills a gap only with cells of its neighbours' implant.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# Hold buffers, as repair_timing names them, for the hold-buffer budget
+set hold_buffer_names {hold*}

@@ -37,3 +37,37 @@ set max_routing_layer M7
 # Every SRAM macro is clocked early by this much at SS (design plan, Timing plan); before the tree exists the
 # placement stages apply it as ideal latency on the macros' clock pins.
 set macro_clock_offset 110
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 16
+set clock_cluster_diameter 25
+set hold_margin 2
+set hold_buffer_percent 20
+
+# Scheduled branches of core_clk
+set scheduled_clock core_clk
+set clock_branch_buffer BUFx12f_ASAP7_75t_L
+# A BUFx24 every 100 um of M5 is about the fastest spacing for the wire's resistance at SS.
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_step 100.0
+set clock_branch_tolerance 5.0
+set clock_leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The partition's flops' mean insertion, written with its views, is the lead of its branch.
+set partition_latency_file $::env(PORT_DIR)/rxb_port_clock_latency.tcl
+
+# Global route
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Fill
+# Filler and decap cells of each Vt, because the placer fills a gap only with cells of its neighbours' implant.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# Hold buffers, as repair_timing names them, for the hold-buffer budget
+set hold_buffer_names {hold*}

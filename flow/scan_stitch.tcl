@@ -1,78 +1,6 @@
 # Scan chains, stitched by placed location
 
-set scan_block [ord::get_db_block]
-set scan_dbu [$scan_block getDbUnitsPerMicron]
-
-# Clock of a flop
-# A clock pin is traced back through buffers, inverters and clock gates to the input port that drives it.
-proc scan_clock_port {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver "NULL"
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set iterm [$inst findITerm CLK]
-            continue
-        }
-        set inputs {}
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isInputSignal]} { lappend inputs $candidate }
-        }
-        if {[llength $inputs] != 1} { return "" }
-        set iterm [lindex $inputs 0]
-    }
-    return ""
-}
-
-# Synchronizer first stages
-# sync_2ff names its first flop stage. A flop fed within three gates from a reset synchronizer's DFFASRHQN takes
-# the raw reset in test mode, so it counts as a first stage too.
-proc scan_first_stage {inst} {
-    if {[regexp {_sync\.stage(\\?\[\d+\\?\])?_reg$} [$inst getName]]} { return 1 }
-    set frontier [list [[$inst findITerm D] getNet]]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        set next {}
-        foreach net $frontier {
-            if {$net eq "NULL"} continue
-            foreach candidate [$net getITerms] {
-                if {![$candidate isOutputSignal]} continue
-                set driver [$candidate getInst]
-                set master [[$driver getMaster] getName]
-                if {[string match DFFASRHQN* $master]} { return 1 }
-                if {[string match SDFH* $master] || [[$driver getMaster] isBlock]} continue
-                foreach input [$driver getITerms] {
-                    if {[$input isInputSignal]} { lappend next [$input getNet] }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return 0
-}
-
-proc scan_center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc scan_point {inst} {
-    return [scan_center [$inst getBBox]]
-}
-
-proc scan_pin_point {name} {
-    return [scan_center [[$::scan_block findBTerm $name] getBBox]]
-}
-
-proc scan_distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
+source flow/scan_chains.tcl
 
 # Serpentine order
 # The flops are cut into horizontal bands and visited left to right, then right to left. A band height of
@@ -167,16 +95,7 @@ proc scan_stitch {chain flops} {
         set flops [lreverse $flops]
     }
 
-    # A synchronizer's first stage must not drive scan_out, so it swaps places with the last other flop.
-    if {[scan_first_stage [lindex $flops end]]} {
-        for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
-            if {![scan_first_stage [lindex $flops $index]]} break
-        }
-        if {$index < 0} { error "scan stitch: chain $chain holds only synchronizer first stages" }
-        set last [lindex $flops end]
-        lset flops end [lindex $flops $index]
-        lset flops $index $last
-    }
+    set flops [scan_safe_tail $chain $flops]
 
     set in_bterm [$block findBTerm $in_name]
     set net [$in_bterm getNet]
@@ -210,27 +129,14 @@ proc scan_stitch {chain flops} {
 }
 
 # Flops by clock
-set scan_domains [dict create]
-foreach inst [$scan_block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [scan_clock_port [$inst findITerm CLK]]
-    if {$clock eq ""} { error "scan stitch: cannot trace the clock of [$inst getName]" }
-    dict lappend scan_domains $clock $inst
-}
+set scan_domains [scan_flops_by_clock]
 dict for {clock flops} $scan_domains {
     set stages 0
     foreach inst $flops { incr stages [scan_first_stage $inst] }
     puts "scan stitch: [llength $flops] scan flops on $clock, $stages synchronizer first stages"
 }
 
-# Chains of the level
-# Each chain holds the flops of one clock port, so no chain needs a lockup latch. The top's chains 0 to 7 run
-# through the partitions and are wired in the RTL.
-if {$level eq "rxb_port"} {
-    set scan_plan [dict create core_clk {0} rx_clk {1}]
-} else {
-    set scan_plan [dict create core_clk {8 9 10} pclk {11}]
-}
+set scan_plan [scan_chain_plan $level]
 foreach clock [dict keys $scan_domains] {
     if {![dict exists $scan_plan $clock]} {
         error "scan stitch: [llength [dict get $scan_domains $clock]] flops on $clock, which has no chain at $level"

@@ -1,0 +1,261 @@
+# Scheduled clock branches: SRAM macros early by the planned offset, partitions early by their own insertion
+
+# Groups of scheduled sinks
+# Each bank's two macros share one branch, and so do the four link macros and the four order-queue macros. Each
+# partition's core_clk pin has its own branch, which leads its flops' arrival by the partition's internal insertion.
+proc scheduled_groups {} {
+    set groups {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {[regexp {^g_bank\\?\[(\d+)\\?\]} $name -> bank] && $master eq "fakeram_256x128"} {
+            set group bank$bank
+        } elseif {$master eq "fakeregfile_128x64"} {
+            set group link
+        } elseif {$master eq "fakeregfile_32x46"} {
+            set group order
+        } elseif {$master eq "rxb_port"} {
+            set group $name
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk core_clk}} { dict lappend groups $group $iterm }
+        }
+    }
+    return $groups
+}
+
+proc detach_scheduled_sinks {} {
+    global scheduled_clock
+    if {![info exists scheduled_clock]} { return {} }
+    set groups [scheduled_groups]
+    dict for {group iterms} $groups {
+        foreach iterm $iterms {
+            if {[[$iterm getNet] getName] ne $scheduled_clock} {
+                error "clock branches: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on $scheduled_clock"
+            }
+            $iterm disconnect
+        }
+    }
+    puts "clock branches: [dict size $groups] groups taken off $scheduled_clock before the tree"
+    return $groups
+}
+
+# Arrival of a clock pin at SS in ps, midway between early and late, as the port budgets count it
+proc clock_arrival_ss {pin} {
+    global scheduled_clock
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+            lassign $key clock corner edge
+            if {$clock eq $scheduled_clock && $corner eq "ss" && $edge eq "rise"} { lappend times $time }
+        }
+    }
+    if {![llength $times]} { error "clock branches: no arrival at [get_full_name $pin]" }
+    return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc group_pins {iterms} {
+    return [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+
+proc group_arrival {iterms} {
+    sta::worst_slack_cmd max
+    set times [lmap pin [group_pins $iterms] { clock_arrival_ss $pin }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Planned lead of a group ahead of the mean register arrival, in ps at SS
+proc group_lead {group} {
+    global macro_clock_offset partition_clock_latency
+    if {[string match u_port* $group]} { return $partition_clock_latency }
+    return $macro_clock_offset
+}
+
+proc pin_centre {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+}
+
+# A clock buffer placed by hand, driven from a net, with its own output net to the given loads
+proc branch_buffer {name master location driver_net loads} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $inst setPlacementStatus PLACED
+    # The net takes a name of its own, because a SPEF node of a net named like an instance reads as its pin.
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $driver_net
+    [$inst findITerm Y] connect $net
+    foreach load $loads {
+        if {[$load getNet] ne "NULL"} { $load disconnect }
+        $load connect $net
+    }
+    return $inst
+}
+
+# Trunks
+# A trunk runs from the branch root straight to the height of its groups' pins, then east past the farthest group,
+# with a buffer every clock_trunk_step um. Banks and register files share the trunk through the bank band, and the
+# partitions have one along their north edges.
+proc trunk_of {group} {
+    return [expr {[string match u_port* $group] ? "partition" : "bank"}]
+}
+
+proc build_trunk {name origin y x_end driver_net} {
+    global clock_trunk_buffer clock_trunk_step
+    lassign $origin x0 y0
+    set length [expr {abs($y - $y0) + max(0.0, $x_end - $x0)}]
+    set nodes {}
+    set net $driver_net
+    for {set i 1} {$i * $clock_trunk_step < $length + $clock_trunk_step / 2} {incr i} {
+        set along [expr {min($i * $clock_trunk_step, $length)}]
+        if {$along <= abs($y - $y0)} {
+            set location [list $x0 [expr {$y0 + ($y > $y0 ? $along : -$along)}]]
+        } else {
+            set location [list [expr {$x0 + $along - abs($y - $y0)}] $y]
+        }
+        set net [[[branch_buffer clock_trunk_${name}_$i $clock_trunk_buffer $location $net {}] findITerm Y] getNet]
+        lappend nodes [list {*}$location $net]
+    }
+    return $nodes
+}
+
+# Branch building
+# The branches start at one root beside the clock pin and run out along the trunks. Each group's leaf buffer takes
+# the clock from the nearest trunk node. The far groups set the pace: where even they arrive after their plan, the
+# register tree is delayed at its root by the difference, and the near groups are then slowed with delay buffers in
+# front of their leaves until each reaches its plan. Each leaf is finally sized to centre its arrival.
+proc build_scheduled_branches {groups} {
+    global scheduled_clock clock_branch_buffer clock_branch_tolerance clock_leaf_sizes
+    if {![dict size $groups]} { return }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set source [$block findBTerm $scheduled_clock]
+    set source_net [$source getNet]
+    set box [$source getBBox]
+    set origin [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set register_roots [lmap iterm [$source_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+
+    # Root, trunks and leaves
+    set root [branch_buffer clock_branch_root $clock_branch_buffer $origin $source_net {}]
+    set root_net [[$root findITerm Y] getNet]
+    set extent [dict create]
+    dict for {group iterms} $groups {
+        lassign [pin_centre $iterms] x y
+        dict lappend extent [trunk_of $group] [list $x $y]
+    }
+    set trunks [dict create]
+    dict for {trunk points} $extent {
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set x_end [tcl::mathfunc::max {*}[lmap point $points { lindex $point 0 }]]
+        dict set trunks $trunk [build_trunk $trunk $origin $y $x_end $root_net]
+    }
+    dict for {group iterms} $groups {
+        lassign [pin_centre $iterms] x y
+        set tap $root_net
+        set nearest {}
+        foreach node [dict get $trunks [trunk_of $group]] {
+            lassign $node node_x node_y node_net
+            set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set tap $node_net
+            }
+        }
+        branch_buffer clock_leaf_$group [lindex $clock_leaf_sizes end] [list $x $y] $tap $iterms
+    }
+    estimate_parasitics -placement
+
+    # Register tree delay
+    set mean [mean_clock_arrival $scheduled_clock ss]
+    set late 0.0
+    dict for {group iterms} $groups {
+        set late [expr {max($late, [group_arrival $iterms] - ($mean - [group_lead $group]))}]
+    }
+    set delays 0
+    if {$late > $clock_branch_tolerance} {
+        set location [pin_centre $register_roots]
+        set loads $register_roots
+        while {[mean_clock_arrival $scheduled_clock ss] < $mean + $late && $delays < 20} {
+            incr delays
+            set delay [branch_buffer clock_tree_delay_$delays $clock_branch_buffer $location $source_net $loads]
+            set loads [list [$delay findITerm A]]
+            estimate_parasitics -placement
+        }
+    }
+    set mean [mean_clock_arrival $scheduled_clock ss]
+    puts [format "clock branches: far groups %.1f ps after plan, %d delay buffers ahead of the register tree,\
+        mean register arrival of %s at SS %.1f ps" $late $delays $scheduled_clock $mean]
+
+    # Lengthen the chains at their leaves until each reaches its plan, then size each leaf
+    # A change behind one leaf does not move the others, so all of them are tuned in one pass of the timer.
+    set targets [dict map {group iterms} $groups { expr {$mean - [group_lead $group]} }]
+    set added [dict map {group iterms} $groups { expr 0 }]
+    for {set round 1} {$round <= 12} {incr round} {
+        set short {}
+        dict for {group iterms} $groups {
+            if {[group_arrival $iterms] < [dict get $targets $group] - $clock_branch_tolerance} { lappend short $group }
+        }
+        if {![llength $short]} break
+        foreach group $short {
+            set input [[$block findInst clock_leaf_$group] findITerm A]
+            branch_buffer clock_delay_${group}_$round $clock_branch_buffer [pin_centre [dict get $groups $group]] \
+                [$input getNet] [list $input]
+            dict incr added $group
+        }
+        estimate_parasitics -placement
+    }
+    set best {}
+    foreach size $clock_leaf_sizes {
+        dict for {group iterms} $groups {
+            [$block findInst clock_leaf_$group] swapMaster [[ord::get_db] findMaster $size]
+        }
+        estimate_parasitics -placement
+        dict for {group iterms} $groups {
+            set error [expr {abs([group_arrival $iterms] - [dict get $targets $group])}]
+            if {![dict exists $best $group] || $error < [lindex [dict get $best $group] 0]} {
+                dict set best $group [list $error $size]
+            }
+        }
+    }
+    dict for {group choice} $best {
+        lassign $choice error size
+        [$block findInst clock_leaf_$group] swapMaster [[ord::get_db] findMaster $size]
+        puts [format "clock branches: %s, %d delay buffers, leaf %s, %.1f ps from plan" $group \
+            [dict get $added $group] $size $error]
+    }
+    estimate_parasitics -placement
+}
+
+# Planned against achieved lead of every group, at SS against the mean register arrival
+proc report_scheduled_branches {groups file} {
+    global scheduled_clock
+    set report [open $file w]
+    if {![dict size $groups]} {
+        puts $report "no scheduled clock branches at this level"
+        close $report
+        return
+    }
+    set mean [mean_clock_arrival $scheduled_clock ss]
+    puts $report [format "mean register arrival of %s at SS: %.1f ps" $scheduled_clock $mean]
+    puts $report [format "%-10s %5s %9s %9s %9s" group pins planned achieved error]
+    dict for {group iterms} $groups {
+        set lead [expr {$mean - [group_arrival $iterms]}]
+        puts $report [format "%-10s %5d %9.1f %9.1f %9.1f" $group [llength $iterms] [group_lead $group] $lead \
+            [expr {$lead - [group_lead $group]}]]
+    }
+    close $report
+    puts [exec cat $file]
+}
