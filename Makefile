@@ -8,8 +8,8 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 export FLOW_HOME THREADS
 
-.PHONY: all port-synth port-floorplan port-pdn port-gplace port-place port-cts port-grt port-route port-final \
-        port-abstract top-synth top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-final ci-flow check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all port-synth port-floorplan port-pdn port-gplace port-place port-cts port-grt port-route port-eco port-final \
+        port-abstract top-synth top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco top-final ci-flow check-floorplan check-floorplan-selftest clean-flow
 .DELETE_ON_ERROR:
 
 all: port-final port-abstract top-final
@@ -67,6 +67,7 @@ port-place: $(PORT)/4_place.odb
 port-cts: $(PORT)/5_cts.odb
 port-grt: $(PORT)/5_1_grt.odb
 port-route: $(PORT)/5_2_route.odb
+port-eco: $(PORT)/5_3_eco.odb
 port-final: $(PORT)/6_final.odb $(PORT)/6_final.gds
 port-abstract: $(PORT)/rxb_port.lef $(PORT)/rxb_port_ss.lib $(PORT)/rxb_port_ff.lib $(PORT)/rxb_port_tt.lib
 
@@ -100,7 +101,12 @@ $(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/report.tcl flo
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/detail_route.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_2_route.log flow/detail_route.tcl
 
-$(PORT)/6_final.odb: $(PORT)/5_2_route.odb flow/final.tcl flow/report.tcl flow/rxb_port.settings.tcl
+$(PORT)/5_2_route.spef: $(PORT)/5_2_route.odb
+
+$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb $(PORT)/5_2_route.spef flow/eco.tcl flow/report.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_3_eco.log flow/eco.tcl
+
+$(PORT)/6_final.odb: $(PORT)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/6_final.log flow/final.tcl
 
 $(PORT)/6_final.def $(PORT)/6_final.v $(PORT)/6_final.spef: $(PORT)/6_final.odb
@@ -123,6 +129,7 @@ top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 $(TOP)/1_synth.v: $(TOP_FILES) flow/synth.tcl $(wildcard flow/cells/*.v) flow/rxb_top.settings.tcl $(wildcard designs/rxb_top.json) | $(LIBS)
@@ -156,7 +163,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb flow/global_route.tcl flow/report.tcl flow/
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/detail_route.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_2_route.log flow/detail_route.tcl
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/final.tcl flow/report.tcl flow/rxb_top.settings.tcl
+$(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/eco.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_3_eco.log flow/eco.tcl
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb

@@ -22,3 +22,8 @@ if {![design_is_routed]} {
     error "detailed route: the design has unrouted nets"
 }
 write_db $build/5_2_route.odb
+
+# Extracted parasitics for the ECO, written after the database, because extraction drops the router's patches
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_route.spef

@@ -1,7 +1,7 @@
 # Fill, extraction, final reports and the netlist, DEF and SPEF hand-off views
 
 source flow/load.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 
@@ -9,7 +9,9 @@ read_constraints constraints/$design.func.sdc
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
+write_def $build/6_final.def
 
 # Extraction
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -22,7 +24,6 @@ foreach corner $corners {
 
 # Hand-off views
 write_verilog $build/6_final.v
-write_def $build/6_final.def
 
 set parasitics_source extracted
 set stage_name final
