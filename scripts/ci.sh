@@ -52,14 +52,17 @@ floorplan() {
 }
 
 step docs bash -c 'for f in doc/*.rst tb/README.rst runs/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
-step signoff_top_function signoff_partial signoff/rxb_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-step signoff_port_lock signoff_partial signoff/rxb_port.toml --only lock,design --out build/ci/signoff_port
+step signoff_top_function signoff_partial signoff/rxb_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+step signoff_port_lock signoff_partial signoff/rxb_port.toml --only lock,design,coverage --out build/ci/signoff_port
 step flow_port make ci-flow THREADS=$threads
 step early_port signoff_partial signoff/rxb_port.toml --early build/rxb_port/4_1_gplace.odb --out build/ci/early_port
 step synth_top make top-synth THREADS=$threads
 step early_top signoff_partial signoff/rxb_top.toml --early build/rxb_top/1_synth.v --out build/ci/early_top
 step floorplan_port floorplan rxb_port build/rxb_port/4_1_gplace.odb
 step floorplan_selftest make check-floorplan-selftest THREADS=$threads
+step xcheck_selftest make xcheck-selftest
+step scan_selftest make scan-sim-selftest THREADS=$threads
+step metrics_selftest make metrics-selftest
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
