@@ -12,3 +12,8 @@ port_place_4,2026-12-24,25e213b,rxb_port,placement with scan flops and chains (8
 top_place_6,2026-12-24,efdcfb7,rxb_top,placement with scan and the SRAM offset,-28.8,-44.0,15.3,,,9070.7,73252,place_4.rst
 top_place_7,2026-12-24,5ffee0b,rxb_top,placement with scan and the SRAM offset (test_mode buffered),-28.8,-44.0,15.3,,,9071.5,73256,place_4.rst
 port_place_5,2026-12-24,5ffee0b,rxb_port,placement with scan flops and chains (8 threads),0.3,0.0,1.0,,,3656.3,19892,place_4.rst
+port_cts_1,2026-12-24,efdcfb7,rxb_port,clock tree with the placement-order chains (stopped in hold repair at the buffer limit),,,,,,,,route_1.rst
+port_cts_2,2026-12-24,efdcfb7,rxb_port,clock tree with chains reordered by leaf and repair,3.6,0.0,1.3,,,3824.8,21418,route_1.rst
+port_grt_1,2026-12-24,efdcfb7,rxb_port,global route after repair,-6.3,-28.1,2.1,0,,3825.6,21429,route_1.rst
+port_route_1,2026-12-24,efdcfb7,rxb_port,detailed route (extracted),-24.9,-215.3,1.1,0,0,3798.4,20495,route_1.rst
+port_final_3,2026-12-24,efdcfb7,rxb_port,Vt-swap ECO fill GDS and views (extracted; SIGNOFF PASS),1.9,0.0,1.1,0,0,3798.4,20495,route_1.rst
