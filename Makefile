@@ -9,10 +9,10 @@ OPENROAD ?= openroad
 export FLOW_HOME THREADS
 
 .PHONY: all port-synth port-floorplan port-pdn port-gplace port-place port-cts port-grt port-route port-eco port-final \
-        port-abstract top-synth top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco top-final ci-flow check-floorplan check-floorplan-selftest clean-flow
+        port-abstract top-synth top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco top-final top-abstract ci-flow check-floorplan check-floorplan-selftest clean-flow
 .DELETE_ON_ERROR:
 
-all: port-final port-abstract top-final
+all: port-final port-abstract top-final top-abstract
 
 # ---------------------------------------------------------------------------
 # Cell libraries
@@ -172,6 +172,14 @@ $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_t
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The top's own views for chip integration, one corner a session as for the partition
+top-abstract: $(TOP)/rxb_top.lef $(TOP)/rxb_top_ss.lib $(TOP)/rxb_top_ff.lib $(TOP)/rxb_top_tt.lib
+
+$(TOP)/rxb_top_%.lib: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/abstract.tcl
+	$(TOP_ENV) CORNER=$* $(RUN_OPENROAD) -log $(TOP)/logs/6_abstract_$*.log flow/abstract.tcl
+
+$(TOP)/rxb_top.lef: $(TOP)/rxb_top_ss.lib
 
 # The partition's layout goes in whole; the kit ships the SRAM macros without one.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(PORT)/6_final.gds flow/gds.py

@@ -17,3 +17,6 @@ port_cts_2,2026-12-24,efdcfb7,rxb_port,clock tree with chains reordered by leaf 
 port_grt_1,2026-12-24,efdcfb7,rxb_port,global route after repair,-6.3,-28.1,2.1,0,,3825.6,21429,route_1.rst
 port_route_1,2026-12-24,efdcfb7,rxb_port,detailed route (extracted),-24.9,-215.3,1.1,0,0,3798.4,20495,route_1.rst
 port_final_3,2026-12-24,efdcfb7,rxb_port,Vt-swap ECO fill GDS and views (extracted; SIGNOFF PASS),1.9,0.0,1.1,0,0,3798.4,20495,route_1.rst
+top_place_8,2026-12-24,efdcfb7,rxb_top,placement on the partition's final views,-16.1,-50.6,15.2,,,8742.7,61166,cts_top_1.rst
+top_cts_1,2026-12-24,efdcfb7,rxb_top,clock trees with scheduled branches and repair (estimate),-27.4,-4782.4,-1.9,,,9413.4,68651,cts_top_1.rst
+top_grt_1,2026-12-24,efdcfb7,rxb_top,global route stopped in its overflow iterations,,,,not converged,,,,cts_top_1.rst

@@ -48,3 +48,15 @@ padded or cut to reach it.
 After placement the top held 83,472 cells, 28,600 more than at synthesis, because repair buffered the write-bus
 selects of the failing write path (``runs/place_1.rst``). The next synthesis, with the write path registered and
 the write bus reduced to 8 terms a bit, is recorded there too.
+
+**Scan netlist area at the RTL freeze.** The partition's outline is set from the cell area of its scan netlist,
+that is the synthesized netlist with every flop swapped for its scan twin, before placement adds buffers. On the
+frozen RTL (``efdcfb7``) the floorplan stage reads::
+
+    scan swap: 5648 DFFHQN flops replaced by SDFH, 2 DFFASRHQN flops kept off the chains
+    scan netlist cell area 3563.3 um2, 5648 scan flops
+    core 86.238 x 71.820 um, 6193.6 um2, aspect 1.201
+
+At 58% that gives 6,143.6 um2 of core, rounded up to whole rows and sites at 1.2:1 as 6,193.6 um2, and
+6,539.7 um2 of die with the 1.08 um core margin on each side (``die_area_um2`` of the sign-off run
+``port_final_3``). That die area is the partition's outline goal from the freeze on.

@@ -1,0 +1,68 @@
+=====================================
+Top clock tree and first global route
+=====================================
+
+``top_place_8`` placed ``rxb_top`` again on the partition's final views (``port_final_3``), and ``top_cts_1``
+built its clock trees and scheduled branches on the flow of ``69a94a3`` (RTL ``efdcfb7``, 8 threads). Figures
+use parasitics estimated from placement and are estimates.
+
+Scheduled branches
+==================
+
+The first branch builder ran one chain of BUFx12f buffers, one every 60 um, from a root beside the west clock pin
+to each group. On a trial top (``top_cts_dev``) the far groups came in far behind their plans::
+
+    clock branches: bank7, 0 delay buffers, leaf BUFx16f_ASAP7_75t_L, 100.3 ps from plan
+    clock branches: u_port3, 0 delay buffers, leaf BUFx16f_ASAP7_75t_L, 231.4 ps from plan
+
+The root drove fourteen chain heads over about 700 um of wire (66 ps of slew at its output), and every 60 um stage
+cost 33 ps at SS. Two trunks of BUFx24, one every 100 um, now carry the clock east through the bank band and along
+the partitions' north edges, and each group taps its nearest trunk node. Even so a trunk stage costs about 60 ps at
+SS on M5, and ``bank7`` and ``u_port3`` need about 420 ps from the pin. The register tree's own mean was 380 ps,
+so the script put seven buffers ahead of the tree's root to bring its mean to 500 ps, and the near groups then got
+up to twelve delay buffers each. The schedule that resulted is in ``doc/clock_schedule.rst``: every bank and
+partition within 15 ps of its plan at SS, the register-file groups 17 and 31 ps off at their far pins.
+
+Timing after the tree and repair
+================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``core_clk`` setup WNS / TNS at SS (ps)
+     - failing
+     - hold at FF (ps)
+     - cells
+     - cell area (um2)
+   * - ``top_place_8``
+     - -16.1 / -50.6
+     - 7
+     - +15.2
+     - 61,166
+     - 8,742.7
+   * - ``top_cts_1``
+     - -27.4 / -4,782
+     - 536
+     - -1.9 (9 endpoints)
+     - 68,651
+     - 9,413.4
+
+The own checks on ``top_cts_1``: ``core_clk`` insertion 371.0 to 584.6 ps at SS (limit 600), skew 106.0 ps over
+the top's registers (limit 100), each partition's clock pin 409 to 416 ps from the port, over the plan's 350 ps
+share but inside the 600 ps in all with the partition's 91 ps. Hold buffers 474.3 um2 in 6,506 cells, 5.04% of the
+cell area (budget 10%); SLVT 4.82%. The worst setup paths are the scan input of chain 8, whose first flop the reorder
+picks near the port while the port's chain of wire repeaters ends elsewhere (311 ps of slew at that flop), and
+partition outputs into
+the staging registers (``u_port2/cell_ptr[0]`` to ``entry_data[2589]``, -25.1 ps), whose 282 ps clock-to-output
+includes the partition's own insertion.
+
+Global route
+============
+
+``top_grt_1`` did not finish. Global routing ran the extra iterations that remove overflow for over 40 minutes,
+disabling the trees' non-default rules net by net (``GRT-0273``), and was stopped at its eighth iteration. A second
+try with those rules removed and 30 iterations allowed (``top_grt_dev``) was still in FastRoute's maze routing
+after 30 minutes. The overflow's amount and place are not known yet. The likeliest cause is the 10.8 um channels
+between each bank's two macros, which face about 790 macro pins each with M1 to M4 blocked over the macros.
+Global route of the top, its congestion map, detailed route, GDS and the top's whole sign-off run stay open.

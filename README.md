@@ -7,58 +7,76 @@ macros, keeps each frame as a linked chain of cells, and delivers the frames to 
 cell a beat, tagged with the port and closed by the frame's status. It has two levels: the port partition
 `rxb_port`, hardened once and placed four times, and the top `rxb_top` with 24 SRAM macros.
 
-![rxb_top after placement](runs/rxb_top_place.png)
+![rxb_port after routing](runs/rxb_port_congestion.png)
 
-*`rxb_top` after placement (run `top_place_7`): the four partitions along the south edge, the link and
-order-queue register files in the west column, eight bank tiles across the middle, staging logic below them and
-the host registers above.*
+*`rxb_port` after global route (run `port_final_3`): route-guide demand over the tracks of M2 to M5, from blue
+(empty) to red (full by this estimate; global route itself reported no overflow). The MAC inputs and the CRC sit
+at the south edge, the FIFO fills the middle and the cell builder and top interface the north edge. The placed
+top is in `runs/rxb_top_place.png`.*
 
 ## Status
 
-This is the trial netlist: specification, models, RTL, testbench, constraints and a flow through placement at full
-size, with both levels placed with their scan chains within 5% of the period at SS. Nothing is signed off. The
-figures below come from the runs named in each row, on the RTL of commit `efdcfb7` and the flow of
-`5ffee0b`; `runs/runs.csv` lists every run.
+The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3` (flow
+`cc3d28e`). The top is built through its clock tree and has no routed layout yet, because its global route did
+not converge (`runs/cts_top_1.rst`), so it is not signed off and its whole sign-off run fails every layout check.
+The RTL is frozen at commit `efdcfb7`. Figures come from the runs named in each row, on that RTL; `runs/runs.csv`
+lists every run and `runs/signoff.csv` the partition's sign-off figures.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` (`signoff run --only bench`) |
+| sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS, both modes, SS and FF, extracted | `port_final_3` |
+| sign-off, `rxb_top` | SIGNOFF PASS | not routed; 22 checks fail for want of a layout, `size` on the locked cell count | `top_signoff_1` |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` |
 | frames lost in that workload | 0 | 0 | bench `workload` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` |
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
-| bench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` (commit `fdc7660`) |
-| partition placed setup WNS at SS, `core_clk`, scan in | no worse than -44 ps | +0.3 ps | `port_place_5` |
-| partition `rx_clk` setup | met | +923 ps | `port_place_5` |
-| top placed setup WNS at SS, `core_clk`, scan in, SRAM offset applied | no worse than -44 ps | -28.8 ps (7 endpoints below 0) | `top_place_7` |
-| top `rx_clk0..3` and `pclk` setup | met | +756 ps or more | `top_place_7` |
-| partition utilisation (scan netlist) | 58% | 59.0% | `port_place_5`, floorplan check |
-| partition aspect | about 1.2:1 | 1.201 | floorplan check |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_final_3`, `top_signoff_1` |
+| partition setup at SS / hold at FF, `core_clk` | met | +1.9 ps / +1.1 ps | `port_final_3` |
+| top setup at SS / hold at FF, `core_clk` (estimate, after the tree) | met | -27.4 ps on 536 endpoints / -1.9 ps on 9 | `top_cts_1` |
+| `core_clk` insertion, every sink | at most 600 ps | partition 112.2 ps inside; top 584.6 ps to its registers, about 507 ps to the partitions' (estimate) | `port_final_3`, `top_cts_1` |
+| `core_clk` skew apart from the schedule | at most 100 ps | partition 8.6 ps; top 106.0 ps (estimate) | `port_final_3`, `top_cts_1` |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 248.5 ps, 22.8 ps | `port_final_3` |
+| scheduled offsets, within 15 ps of plan at SS | 15 ps | banks and partitions 1.7 to 14.6 ps off; register files 17 and 31 ps at their far pins (estimate) | `top_cts_1`, `doc/clock_schedule.rst` |
+| hold-buffer area | under 8% partition, 10% top | 2.02% partition; 5.04% top after the tree | `port_final_3`, `top_cts_1` |
+| SLVT share | at most 28% | 15.9% partition, 4.8% top | `port_final_3`, `top_cts_1` |
+| partition utilisation (scan netlist) and aspect | 58%, about 1.2:1 | 57.5% of the core (3,563.3 um2 on 6,193.6 um2), 1.201 | floorplan check |
 | top aspect | about 2:1 | 1.999 | floorplan check |
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
-| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 152,820 placed | `port_place_5`, `top_place_7` |
-| SLVT share | at most 28% | 16.4% partition, 3.2% top | `port_place_5`, `top_place_7` |
-| scan chains | per clock domain, none ending on a synchronizer | 2 in the partition, 12 at the top (4 of the top's own) | floorplan check |
+| static IR drop, partition | 1% (its share of 3%) | passes | `port_final_3` |
+| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 150,631 after the top's tree | `port_final_3`, `top_cts_1` |
+| scan chains, shifted through | every chain of both levels | 2 and 12 chains pass on the placed netlists | `make scan-sim` on `4_place` netlists |
+| control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
-The top's figures rest on the partition's placement abstract and are estimates. The scan flops and chains are in
-the placed designs; clock trees, routing, extraction and the sign-off timing are the next stage's work and have not
-been run. The placement timing was taken with ideal clocks and the planned 110 ps SRAM clock offset as ideal
-latency.
+Figures marked as estimates use parasitics estimated from placement and the partition's views. The partition's
+outline goal (`die_area_um2` at most 6,540 um2, from the freeze) stands in `signoff/rxb_port.toml`.
 
-Closed: the trial netlist (specification, review table, models, full-size RTL and bench, constraints, flow through
-placement with scan at both levels, CI) and the cases of the plan's second review (each in `doc/design_review.rst`).
+Closed: the trial netlist, the plan's second review, and from the first full pass the scan shift simulation, the
+reordering of the chains along the tree, the clock trees and scheduled branches of both levels, routing, ECO, GDS
+and views of the partition with its whole sign-off run (SIGNOFF PASS), the project's own sign-off scripts and
+`make signoff`, coverage in CI, and the RTL freeze.
 
-Open: the first full pass (clock trees, routing, GDS and hand-off views, whole sign-off runs in both modes, the scan
-shift simulation and the project's own sign-off scripts), coverage, and the RTL freeze. Within the trial netlist:
+Open, each with its row in `signoff/pending`:
 
-- The top's `core_clk` still has 7 endpoints below 0 ps (worst -28.8 ps) at placement (`runs/place_4.rst`), within
-  the -44 ps target.
-- The scan shift simulation, clock trees, routing, GDS and the whole sign-off runs are the next stage's work;
-  `signoff/pending` is empty because only the lock, design, bench, mutant and early checks have been run.
+- The top's global route does not converge, so the top has no routed layout, GDS, congestion map, views or
+  passing sign-off run. Its whole run (`top_signoff_1`) fails every layout check for want of `6_final.odb`.
+- The top's `size` check fails on the locked cell count (48,660 synthesized against at most 48,000). The limit
+  comes from the 16,000-cell estimate, which the plan corrects from the count, so it misstates the requirements.
+- After the tree the top misses setup by 27.4 ps, `core_clk` skew by 6 ps, and the register-file groups of the
+  clock schedule by 2 and 16 ps beyond the 15 ps allowed (estimates).
+- In shift mode OpenSTA times no flop behind the FIFO's clock gates, so the own clock check fails there.
+- The scan shift simulation and flat timing have not run on final netlists of the top.
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
   64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
+- A pending counter read can capture `u_apb.response` in the cycles when a core reset clears it, so the read can
+  return a mix of old bits and zeros where the interface specification says 0. No check judges reset-domain
+  crossings, and the bench does not cover that window.
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit `efdcfb7`. From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message.
 
 ## Layout of the repository
 
@@ -70,7 +88,7 @@ shift simulation and the project's own sign-off scripts), coverage, and the RTL 
 | `model/murphi/`, `model/bank_sched/` | the Murphi models of the link protocol and the cycle model of the bank schedule |
 | `constraints/` | SDC of each level, `func` and `shift` |
 | `flow/` | the Yosys and OpenROAD scripts, one a stage, with a settings file a level |
-| `scripts/` | the floorplan check, CI and the layout picture |
+| `scripts/` | the own sign-off checks (scan shift, four-state, clocks, hold buffers and Vt, flat timing, floorplan), CI, `make signoff` and the pictures |
 | `signoff/`, `designs/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | the run table, run records and the committed picture |
 | `tests/cases/` | inputs the project wrote for its tests |
@@ -81,13 +99,21 @@ Tools: the `signoff` command (required: it is the project's sign-off), Yosys wit
 OpenSTA, Verilator, Icarus, KLayout's Python module, the ASAP7 platform under `$FLOW_HOME`, and for `make model`
 the Debian package rumur.
 
-    make port-place THREADS=4      # partition: synthesis, floorplan, power grid, placement
-    make port-abstract             # its LEF and one Liberty view a corner
-    make top-place THREADS=8       # top, from the partition's abstract
-    make model                     # Murphi models and the cycle model (outside CI)
-    make ci                        # the test command: what CI runs
+    make port-final port-abstract THREADS=8   # partition to GDS, netlist, SPEF and one Liberty view a corner
+    make top-final top-abstract THREADS=8     # top, from the partition's views
+    make signoff THREADS=8                    # every level, the signoff command on each, the own checks (hours)
+    make model                                # Murphi models and the cycle model (outside CI)
+    make ci                                   # the test command: what CI runs
 
-`make ci` checks the documents, runs `signoff run --only lock,design,bench,mutants` on the top, takes the
-partition through global placement with its flow checks, runs `signoff --early` on both levels and the floorplan
-check with its self-test, and ends with a line `N passed, N failed`. `.ci/run` installs what it needs and calls it.
+The stages write `build/<level>/`: `1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, `4_1_gplace.odb`, `4_place.odb`,
+`5_1_tree.odb` (trees, scheduled branches, chains reordered), `5_cts.odb`, `5_1_grt.odb`, `5_2_route.odb` and its
+SPEF, `5_3_eco.odb` (Vt swaps), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
+`constraints/<level>.func.sdc` and `.shift.sdc`. `make signoff` runs `scripts/signoff.sh`, which runs the signoff
+command on each level and the project's own checks (`scan-sim`, `xcheck`, `level-metrics`, `clock-check`,
+`flat-sta`, the floorplan check) and fails on any miss without a row in `signoff/pending`.
+
+`make ci` checks the documents, runs `signoff run --only lock,design,bench,mutants,coverage` on the top and
+`lock,design,coverage` on the partition, takes the partition through global placement with its flow checks, runs
+`signoff --early` on both levels, the floorplan check and the self-tests of every own check, and ends with a line
+`N passed, N failed`. `.ci/run` installs what it needs and calls it.
 `build/` holds every result and is never committed.
