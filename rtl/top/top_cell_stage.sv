@@ -195,7 +195,9 @@ module top_cell_stage #(
 
         // The oldest slot retires at the edge that writes its last granted words
         assign oldest = 3'(2*p) + {2'd0, retire_slot};
-        assign ptr = entry_ptr[oldest*10 +: 10];
+        // Constant part selects: Yosys read the indexed select of the last port as unknown, which a gate simulation
+        // showed as wrong pointers on port 3.
+        assign ptr = retire_slot ? entry_ptr[(2*p + 1)*10 +: 10] : entry_ptr[2*p*10 +: 10];
         assign done = occupied[oldest] & complete[oldest];
         assign retiring = done & link_ready[p];
         assign retire[2*p] = retiring & ~retire_slot;
