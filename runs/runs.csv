@@ -20,3 +20,5 @@ port_final_3,2026-12-24,efdcfb7,rxb_port,Vt-swap ECO fill GDS and views (extract
 top_place_8,2026-12-24,efdcfb7,rxb_top,placement on the partition's final views,-16.1,-50.6,15.2,,,8742.7,61166,cts_top_1.rst
 top_cts_1,2026-12-24,efdcfb7,rxb_top,clock trees with scheduled branches and repair (estimate),-27.4,-4782.4,-1.9,,,9413.4,68651,cts_top_1.rst
 top_grt_1,2026-12-24,efdcfb7,rxb_top,global route stopped in its overflow iterations,,,,not converged,,,,cts_top_1.rst
+top_signoff_1,2026-12-24,efdcfb7,rxb_top,whole sign-off run without a routed top (SIGNOFF FAIL; gate simulation 0 of 12),,,,,,,,gatesim_1.rst
+top_gatesim_2,2026-12-24,120cc38,rxb_top,gate simulation of the synthesized top (12 of 12),,,,,,,,gatesim_1.rst

@@ -19,13 +19,15 @@ top is in `runs/rxb_top_place.png`.*
 The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3` (flow
 `cc3d28e`). The top is built through its clock tree and has no routed layout yet, because its global route did
 not converge (`runs/cts_top_1.rst`), so it is not signed off and its whole sign-off run fails every layout check.
-The RTL is frozen at commit `efdcfb7`. Figures come from the runs named in each row, on that RTL; `runs/runs.csv`
+The RTL is frozen at commit `120cc38`. Figures come from the runs named in each row, on the RTL of `efdcfb7`, which
+differs from the frozen RTL only in one part select of the top's staging unit; `runs/runs.csv`
 lists every run and `runs/signoff.csv` the partition's sign-off figures.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS, both modes, SS and FF, extracted | `port_final_3` |
-| sign-off, `rxb_top` | SIGNOFF PASS | not routed; 22 checks fail for want of a layout, `size` on the locked cell count | `top_signoff_1` |
+| sign-off, `rxb_top` | SIGNOFF PASS | not routed; 24 checks fail for want of a layout, `size` on the locked cell count | `top_signoff_1` |
+| gate simulation of the synthesized top, twelve bench runs | all pass | 0 of 12 before the part-select fix, 12 of 12 after | `top_signoff_1`, `top_gatesim_2` |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` |
 | frames lost in that workload | 0 | 0 | bench `workload` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.20 ns | bench `latency` |
@@ -59,7 +61,8 @@ and views of the partition with its whole sign-off run (SIGNOFF PASS), the proje
 Open, each with its row in `signoff/pending`:
 
 - The top's global route does not converge, so the top has no routed layout, GDS, congestion map, views or
-  passing sign-off run. Its whole run (`top_signoff_1`) fails every layout check for want of `6_final.odb`.
+  passing sign-off run. Its whole run (`top_signoff_1`) fails every layout check for want of `6_final.odb`. A
+  net-box estimate puts the overflow over the macros, where only M6 runs east-west (`runs/cts_top_1.rst`).
 - The top's `size` check fails on the locked cell count (48,660 synthesized against at most 48,000). The limit
   comes from the 16,000-cell estimate, which the plan corrects from the count, so it misstates the requirements.
 - After the tree the top misses setup by 27.4 ps, `core_clk` skew by 6 ps, and the register-file groups of the
@@ -75,8 +78,10 @@ Open, each with its row in `signoff/pending`:
 
 ## RTL freeze
 
-The RTL is frozen at commit `efdcfb7`. From here an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit message.
+The RTL is frozen at commit `120cc38`. From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. The one change after `efdcfb7` came from a failing test: the gate
+simulation of the synthesized top failed every bench run because Yosys read one indexed part select in
+`top_cell_stage` as unknown, and the select is now written with constant part selects.
 
 ## Layout of the repository
 
