@@ -63,6 +63,36 @@ Global route
 ``top_grt_1`` did not finish. Global routing ran the extra iterations that remove overflow for over 40 minutes,
 disabling the trees' non-default rules net by net (``GRT-0273``), and was stopped at its eighth iteration. A second
 try with those rules removed and 30 iterations allowed (``top_grt_dev``) was still in FastRoute's maze routing
-after 30 minutes. The overflow's amount and place are not known yet. The likeliest cause is the 10.8 um channels
-between each bank's two macros, which face about 790 macro pins each with M1 to M4 blocked over the macros.
-Global route of the top, its congestion map, detailed route, GDS and the top's whole sign-off run stay open.
+after 30 minutes. The router's own overflow figures are not known yet,
+because neither try finished. A net-box estimate of the demand on the placed top (each net spread evenly over its
+bounding box, 10 um tiles, tracks at 75% of the pitch) points to the rows over the macros, where a net can cross
+horizontally only on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - tiles over macros
+     - horizontal demand over capacity, worst / mean
+   * - partitions' south edge, y 0 to 10 um
+     - 36
+     - 2.52 / 1.22
+   * - partitions' north edge, y 70 to 80 um
+     - 36
+     - 3.15 / 1.17
+   * - staging band, y 80 to 100 um
+     - 0
+     - 1.17 / 0.52
+   * - bank band, y 100 to 150 um
+     - 25 to 28 a row
+     - 3.35 / 1.23 at its south edge, 1.96 / 0.71 at y 140 um
+   * - bank band, y 150 to 190 um
+     - 25 to 28 a row
+     - 1.31 / 0.44 and below
+
+Vertical demand stays under 0.65 everywhere. The estimate is coarse, but it agrees with the plan's own warning:
+over the banks only M6 carries east-west wires, and the read buses and every net from the register-file column to
+the east cross there. The plan lets the top grow at 2:1 when a band does not fit. That, a track budget checked per
+band against M6 alone over the macros, and the partitions' MAC pins aligned under their own pins are the next
+floorplan's work. Global route of the top, its congestion map, detailed route, GDS and the top's whole sign-off run
+stay open.

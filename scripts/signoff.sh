@@ -45,7 +45,7 @@ check metrics/levels make level-metrics
 check metrics/clocks make clock-check
 check metrics/flat make flat-sta
 for level in rxb_port rxb_top; do
-    check floorplan/$level env LEVEL=$level BUILD_DIR=build/$level LAYOUT=build/$level/4_place.odb \
+    check check_floorplan/$level env LEVEL=$level BUILD_DIR=build/$level LAYOUT=build/$level/4_place.odb \
         openroad -threads $threads -no_init -exit scripts/check_floorplan.tcl
 done
 
