@@ -44,9 +44,9 @@ of buffer delay shrinks to about 0.55 of its SS value at FF.
 Achieved
 ========
 
-The figures below are from ``top_cts_1`` (tree and repair on the flow of ``69a94a3``, RTL ``efdcfb7``), with parasitics estimated from
-placement, so they are estimates. The routed top has not been built yet, and the requirement (within 15 ps of
-plan at SS) applies to it. The mean register arrival was 500.2 ps at SS and 314.7 ps at FF. A group's lead is
+The figures below are from ``top_cts_4`` (tree and repair on the flow of ``69a94a3``, frozen RTL ``120cc38``), with
+parasitics estimated from placement, so they are estimates. The routed top has not been built yet, and the requirement (within 15 ps of
+plan at SS) applies to it. The mean register arrival was 492.4 ps at SS and 309.2 ps at FF. A group's lead is
 its mean pin arrival below that, and the spread is over its pins at SS.
 
 .. list-table::
@@ -61,90 +61,93 @@ its mean pin arrival below that, and the spread is over its pins at SS.
    * - ``bank0``
      - 2
      - 110
-     - 108.1
-     - 107.6 to 108.7
-     - 86.4
+     - 106.0
+     - 105.8 to 106.3
+     - 81.6
    * - ``bank1``
      - 2
      - 110
-     - 96.1
-     - 95.4 to 96.8
-     - 73.2
+     - 104.9
+     - 104.3 to 105.4
+     - 77.3
    * - ``bank2``
      - 2
      - 110
-     - 96.3
-     - 96.1 to 96.6
-     - 69.7
+     - 103.7
+     - 103.5 to 103.9
+     - 72.9
    * - ``bank3``
      - 2
      - 110
-     - 101.0
-     - 100.8 to 101.3
-     - 69.8
+     - 97.2
+     - 96.5 to 97.9
+     - 65.2
    * - ``bank4``
      - 2
      - 110
-     - 96.8
-     - 96.6 to 97.1
-     - 62.2
+     - 105.9
+     - 105.7 to 106.1
+     - 66.6
    * - ``bank5``
      - 2
      - 110
-     - 104.6
-     - 104.4 to 104.8
-     - 67.1
+     - 102.7
+     - 102.4 to 102.9
+     - 62.5
    * - ``bank6``
      - 2
      - 110
-     - 98.3
-     - 97.6 to 99.0
-     - 53.9
+     - 93.9
+     - 93.2 to 94.6
+     - 48.8
    * - ``bank7``
      - 2
      - 110
-     - 101.0
-     - 100.8 to 101.2
-     - 58.3
+     - 98.8
+     - 98.5 to 99.0
+     - 53.5
    * - ``order``
      - 8
      - 110
-     - 95.0
-     - 78.9 to 111.2
-     - 58.0
+     - 106.4
+     - 90.2 to 122.7
+     - 62.6
    * - ``link``
      - 8
      - 110
-     - 113.8
-     - 100.3 to 127.3
-     - 46.6
+     - 109.6
+     - 96.1 to 123.1
+     - 41.8
    * - ``u_port0``
      - 1
      - 91.0
-     - 81.8
+     - 88.8
      - 
-     - 60.3
+     - 63.4
    * - ``u_port1``
      - 1
      - 91.0
-     - 86.2
+     - 80.8
      - 
-     - 56.7
+     - 51.0
    * - ``u_port2``
      - 1
      - 91.0
-     - 89.3
+     - 89.2
      - 
-     - 53.4
+     - 49.8
    * - ``u_port3``
      - 1
      - 91.0
-     - 83.1
+     - 89.6
      - 
-     - 47.6
+     - 50.4
 
-Every bank and partition group is within 15 ps of its plan at SS. The ``order`` and ``link`` groups are not: each
-has one leaf buffer for eight pins on four macros stacked over 60 um of the register-file column, and the far pins
-come 31 ps and 17 ps off. The groups' leads are tuned before the cells are legalised, and legalisation moved
-several leads by up to 13 ps. Both are open in ``signoff/pending`` and in the README. The figures are those of
-``build/metrics/rxb_top_func_clock_schedule.tsv``, which ``make clock-check`` writes from the layout that it reads.
+Every partition and seven of the eight bank groups are within 15 ps of plan at SS. ``bank6`` is 16.8 ps short
+at its worse pin, and the ``order`` group 19.8 ps off at its far pin,
+because it has one leaf buffer for eight pins on four
+macros stacked over 60 um of the register-file column, so its pins spread over 32 ps. The leads are tuned before
+the cells are legalised, and legalisation moves them by up to 13 ps. A branch for each register-file macro with a
+second sizing after legalisation was tried (``top_cts_3``) and left several groups late, since sizing cannot speed
+a late group enough (``runs/cts_top_1.rst``). Both misses are open in ``signoff/pending`` and in the README. The figures are
+those of ``build/metrics/rxb_top_func_clock_schedule.tsv``, which ``make clock-check`` writes from the layout that it reads.

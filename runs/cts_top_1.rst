@@ -57,6 +57,27 @@ partition outputs into
 the staging registers (``u_port2/cell_ptr[0]`` to ``entry_data[2589]``, -25.1 ps), whose 282 ps clock-to-output
 includes the partition's own insertion.
 
+On the frozen RTL
+=================
+
+The part-select fix of ``120cc38`` (``runs/gatesim_1.rst``) changed the top's netlist, so the top was placed and
+its tree built again on the same flow. ``top_place_9`` placed at -34.5 ps (TNS -1,177, 127 endpoints) against
+-16.1 ps before, and ``top_cts_2`` ended its repair at -44.1 ps (TNS -12,339, 932 endpoints) with -1.7 ps of hold
+on 13 endpoints, all estimates. The mean register arrival was 494.5 ps at SS, and every group's mean lead was
+within 15 ps of plan (worst ``bank6``, 14.4 ps short).
+
+``top_cts_3`` tried a branch for each register-file macro and a second sizing of every leaf after legalisation. The
+far groups then came 137 ps late, the register tree was delayed by nine buffers to a 525.9 ps mean, and after
+legalisation six groups ended 12 to 28 ps off plan with their leaves already at the largest size::
+
+    clock branches: bank6, leaf BUFx16f_ASAP7_75t_L, 27.6 ps from plan
+    clock branches: order1, leaf BUFx16f_ASAP7_75t_L, 20.5 ps from plan
+
+Sizing can only speed a group up so far, and a late group needs its trunk tap moved, so that change was dropped
+and ``top_cts_4`` rebuilt the tree on the committed flow, with the same figures as ``top_cts_2``. Its own checks:
+``core_clk`` insertion 369.6 to 538.4 ps and skew 62.3 ps at SS, hold buffers 4.95% of the cell area, SLVT
+5.15%, and the schedule in ``doc/clock_schedule.rst``.
+
 Global route
 ============
 

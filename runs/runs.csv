@@ -22,3 +22,7 @@ top_cts_1,2026-12-24,efdcfb7,rxb_top,clock trees with scheduled branches and rep
 top_grt_1,2026-12-24,efdcfb7,rxb_top,global route stopped in its overflow iterations,,,,not converged,,,,cts_top_1.rst
 top_signoff_1,2026-12-24,efdcfb7,rxb_top,whole sign-off run without a routed top (SIGNOFF FAIL; gate simulation 0 of 12),,,,,,,,gatesim_1.rst
 top_gatesim_2,2026-12-24,120cc38,rxb_top,gate simulation of the synthesized top (12 of 12),,,,,,,,gatesim_1.rst
+top_place_9,2026-12-24,120cc38,rxb_top,placement on the frozen RTL,-34.5,-1176.8,15.3,,,8821.4,61440,cts_top_1.rst
+top_cts_2,2026-12-24,120cc38,rxb_top,clock trees with scheduled branches and repair (estimate),-44.1,-12339.0,-1.7,,,,,cts_top_1.rst
+top_cts_3,2026-12-24,120cc38,rxb_top,tree with a branch a register file and leaves sized after legalisation (dropped),,,,,,,,cts_top_1.rst
+top_cts_4,2026-12-24,120cc38,rxb_top,clock trees with scheduled branches and repair on the committed flow (estimate),-44.1,-12339.0,-1.7,,,9481.6,68805,cts_top_1.rst

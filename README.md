@@ -20,7 +20,8 @@ The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF P
 `cc3d28e`). The top is built through its clock tree and has no routed layout yet, because its global route did
 not converge (`runs/cts_top_1.rst`), so it is not signed off and its whole sign-off run fails every layout check.
 The RTL is frozen at commit `120cc38`. Figures come from the runs named in each row, on the RTL of `efdcfb7`, which
-differs from the frozen RTL only in one part select of the top's staging unit; `runs/runs.csv`
+differs from the frozen RTL only in one part select of the top's staging unit, apart from the top's placement and
+tree (`top_place_9`, `top_cts_4`), which are on the frozen RTL; `runs/runs.csv`
 lists every run and `runs/signoff.csv` the partition's sign-off figures.
 
 | target | limit | measured | run |
@@ -34,18 +35,18 @@ lists every run and `runs/signoff.csv` the partition's sign-off figures.
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_final_3`, `top_signoff_1` |
 | partition setup at SS / hold at FF, `core_clk` | met | +1.9 ps / +1.1 ps | `port_final_3` |
-| top setup at SS / hold at FF, `core_clk` (estimate, after the tree) | met | -27.4 ps on 536 endpoints / -1.9 ps on 9 | `top_cts_1` |
-| `core_clk` insertion, every sink | at most 600 ps | partition 112.2 ps inside; top 584.6 ps to its registers, about 507 ps to the partitions' (estimate) | `port_final_3`, `top_cts_1` |
-| `core_clk` skew apart from the schedule | at most 100 ps | partition 8.6 ps; top 106.0 ps (estimate) | `port_final_3`, `top_cts_1` |
+| top setup at SS / hold at FF, `core_clk` (estimate, after the tree) | met | -44.1 ps on 932 endpoints / -1.7 ps on 13 | `top_cts_4` |
+| `core_clk` insertion, every sink | at most 600 ps | partition 112.2 ps inside; top 538.4 ps to its registers, about 500 ps to the partitions' (estimate) | `port_final_3`, `top_cts_4` |
+| `core_clk` skew apart from the schedule | at most 100 ps | partition 8.6 ps; top 62.3 ps (estimate) | `port_final_3`, `top_cts_4` |
 | `rx_clk` insertion and skew | 350 ps, 80 ps | 248.5 ps, 22.8 ps | `port_final_3` |
-| scheduled offsets, within 15 ps of plan at SS | 15 ps | banks and partitions 1.7 to 14.6 ps off; register files 17 and 31 ps at their far pins (estimate) | `top_cts_1`, `doc/clock_schedule.rst` |
-| hold-buffer area | under 8% partition, 10% top | 2.02% partition; 5.04% top after the tree | `port_final_3`, `top_cts_1` |
-| SLVT share | at most 28% | 15.9% partition, 4.8% top | `port_final_3`, `top_cts_1` |
+| scheduled offsets, within 15 ps of plan at SS | 15 ps | 12 of 14 groups within 15 ps; `bank6` 16.8 ps and `order` 19.8 ps off at their worst pins (estimate) | `top_cts_4`, `doc/clock_schedule.rst` |
+| hold-buffer area | under 8% partition, 10% top | 2.02% partition; 4.95% top after the tree | `port_final_3`, `top_cts_4` |
+| SLVT share | at most 28% | 15.9% partition, 5.2% top | `port_final_3`, `top_cts_4` |
 | partition utilisation (scan netlist) and aspect | 58%, about 1.2:1 | 57.5% of the core (3,563.3 um2 on 6,193.6 um2), 1.201 | floorplan check |
 | top aspect | about 2:1 | 1.999 | floorplan check |
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
 | static IR drop, partition | 1% (its share of 3%) | passes | `port_final_3` |
-| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 150,631 after the top's tree | `port_final_3`, `top_cts_1` |
+| cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 150,785 after the top's tree | `port_final_3`, `top_cts_4` |
 | scan chains, shifted through | every chain of both levels | 2 and 12 chains pass on the placed netlists | `make scan-sim` on `4_place` netlists |
 | control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
@@ -65,8 +66,8 @@ Open, each with its row in `signoff/pending`:
   net-box estimate puts the overflow over the macros, where only M6 runs east-west (`runs/cts_top_1.rst`).
 - The top's `size` check fails on the locked cell count (48,660 synthesized against at most 48,000). The limit
   comes from the 16,000-cell estimate, which the plan corrects from the count, so it misstates the requirements.
-- After the tree the top misses setup by 27.4 ps, `core_clk` skew by 6 ps, and the register-file groups of the
-  clock schedule by 2 and 16 ps beyond the 15 ps allowed (estimates).
+- After the tree the top misses setup by 44.1 ps on 932 endpoints and hold by 1.7 ps, and two groups of the clock
+  schedule by 1.8 and 4.8 ps beyond the 15 ps allowed (estimates, `top_cts_4`).
 - In shift mode OpenSTA times no flop behind the FIFO's clock gates, so the own clock check fails there.
 - The scan shift simulation and flat timing have not run on final netlists of the top.
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
