@@ -47,7 +47,7 @@ lists every run and `runs/signoff.csv` the partition's sign-off figures.
 | partitions in a row, gaps | 12 um or less | 10.7 to 11.0 um | floorplan check |
 | static IR drop, partition | 1% (its share of 3%) | passes | `port_final_3` |
 | cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 150,785 after the top's tree | `port_final_3`, `top_cts_4` |
-| scan chains, shifted through | every chain of both levels | 2 and 12 chains pass on the placed netlists | `make scan-sim` on `4_place` netlists |
+| scan chains, shifted through | every chain of both levels | the partition's 2 on its final netlist, the top's 12 on its placed netlist | `scripts/scan_shift.sh` on `port_final_3`, `top_place_7` |
 | control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
