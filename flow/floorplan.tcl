@@ -153,6 +153,8 @@ if {$level eq "rxb_top"} {
 
     # A top pin that only feeds a partition pin sits straight under it on the same M5 track, so its net crosses
     # the south strip without a turn. The rest of each port's pins stay under its partition.
+    # place_pin takes the pin's centre, so each pin stands half its depth inside the die edge.
+    set pin_depth 0.084
     set stubs {}
     foreach inst [macros_of rxb_port] {
         foreach iterm [$inst getITerms] {
@@ -162,8 +164,8 @@ if {$level eq "rxb_top"} {
             lassign [$iterm getAvgXY] found pin_x pin_y
             if {!$found || $pin_y > ($core_y + $south_strip + 1.0) * $dbu} continue
             set name [[lindex [$net getBTerms] 0] getName]
-            place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {$pin_x / double($dbu)}] 0] \
-                -pin_size {0.024 0.084}
+            place_pin -pin_name $name -layer $pin_layer_vertical \
+                -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
             lappend stubs $name
         }
     }
@@ -197,7 +199,8 @@ if {$level eq "rxb_top"} {
     set die_top [expr {$core_height + 2 * $core_margin}]
     foreach name $slices {
         set pin_x [expr {0.012 + $track * round(($first_x - 0.012) / $track)}]
-        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $pin_x $die_top] -pin_size {0.024 0.084}
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $pin_x [expr {$die_top - $pin_depth / 2}]] \
+            -pin_size [list 0.024 $pin_depth]
         set first_x [expr {$first_x + $step}]
     }
     set north_pins {}

@@ -182,6 +182,7 @@ proc wanted_side {name} {
     return west
 }
 set misplaced {}
+set outside {}
 set pins 0
 set highest 0
 foreach bterm [$block getBTerms] {
@@ -190,6 +191,10 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+                || [$box yMax] > [$die yMax]} {
+                lappend outside $name
+            }
             set side [side_of $box]
             set highest [expr {max($highest, [[$box getTechLayer] getRoutingLevel])}]
             if {$side ne [wanted_side $name]} { lappend misplaced "$name on $side" }
@@ -198,6 +203,8 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] pins/sides \
     "[expr {$pins - [llength $misplaced]}] of $pins pins on their side[expr {[llength $misplaced] ? ", [lrange $misplaced 0 7]" : ""}]"
+verdict [expr {![llength $outside]}] pins/in_die \
+    "[llength $outside] pins reaching past the die edge[expr {[llength $outside] ? ": [lrange $outside 0 7]" : ""}]"
 verdict [expr {$highest <= [layer_number [dict get $target max_layer]]}] pins/layers \
     "pins up to routing level $highest (at most [dict get $target max_layer])"
 

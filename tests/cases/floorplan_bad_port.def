@@ -28,7 +28,7 @@ PINS 4 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 84 )
-        + PLACED ( 50016 40416 ) N ;
+        + PLACED ( 50016 40458 ) N ;
 END PINS
 NETS 4 ;
     - mac_valid ( PIN mac_valid ) ( flop_a D ) ;
