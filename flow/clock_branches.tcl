@@ -203,7 +203,7 @@ proc build_scheduled_branches {groups} {
     # A change behind one leaf does not move the others, so all of them are tuned in one pass of the timer.
     set targets [dict map {group iterms} $groups { expr {$mean - [group_lead $group]} }]
     set added [dict map {group iterms} $groups { expr 0 }]
-    for {set round 1} {$round <= 12} {incr round} {
+    for {set round 1} {$round <= 30} {incr round} {
         set short {}
         dict for {group iterms} $groups {
             if {[group_arrival $iterms] < [dict get $targets $group] - $clock_branch_tolerance} { lappend short $group }
