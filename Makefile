@@ -88,7 +88,7 @@ $(PORT)/4_1_gplace.odb: $(PORT)/3_pdn.odb flow/global_place.tcl flow/rxb_port.se
 $(PORT)/4_place.odb: $(PORT)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_port.settings.tcl flow/clock_schedule.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/4_place.log flow/place.tcl
 
-$(PORT)/5_1_tree.odb: $(PORT)/4_place.odb flow/cts.tcl flow/clock_branches.tcl flow/scan_reorder.tcl flow/scan_chains.tcl \
+$(PORT)/5_1_tree.odb: $(PORT)/4_place.odb flow/cts.tcl flow/clock_branches.tcl flow/clock_leaves.tcl flow/scan_reorder.tcl flow/scan_chains.tcl \
         flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_1_tree.log flow/cts.tcl
 
@@ -150,7 +150,7 @@ $(TOP)/4_1_gplace.odb: $(TOP)/3_pdn.odb flow/global_place.tcl flow/rxb_top.setti
 $(TOP)/4_place.odb: $(TOP)/4_1_gplace.odb flow/place.tcl flow/report.tcl flow/rxb_top.settings.tcl flow/clock_schedule.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/4_place.log flow/place.tcl
 
-$(TOP)/5_1_tree.odb: $(TOP)/4_place.odb $(PORT)/rxb_port_clock_latency.tcl flow/cts.tcl flow/clock_branches.tcl \
+$(TOP)/5_1_tree.odb: $(TOP)/4_place.odb $(PORT)/rxb_port_clock_latency.tcl flow/cts.tcl flow/clock_branches.tcl flow/clock_leaves.tcl \
         flow/scan_reorder.tcl flow/scan_chains.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_tree.log flow/cts.tcl
 

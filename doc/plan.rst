@@ -381,11 +381,20 @@ so the builder balances their branches against the ungated flops with delay buff
 
 At the top the register tree serves only the top's own flops and clock gates. The 32 SRAM clock pins and the four
 partitions' ``core_clk`` pins are taken off ``core_clk`` before the tree is built, and ``flow/clock_branches.tcl``
-gives them scheduled branches instead. A branch root beside the clock pin feeds two trunks of BUFx24 buffers, one
-every 100 um: one runs east through the bank band for the eight bank tiles and the register-file column, the
-other along the partitions' north edges. Each group (a bank's two macros, the four link macros, the four order
-queues, each partition) has a leaf buffer at its pins that taps the nearest trunk node. Each group must lead the
-mean arrival of the top's registers by its planned offset.
+gives them scheduled branches instead. A branch root beside the clock pin feeds one trunk of BUFx24 buffers, one
+every 100 um, that runs east along the partitions' north edges. The clock pin comes in on the west edge at that
+height. Each group (a bank's two macros, the four link macros, the four order queues, each partition) has a leaf
+buffer at its pins that taps the nearest trunk node by a vertical spur on M5 or M7. Each group must lead the mean
+arrival of the top's registers by its planned offset.
+
+The trunk stays out of the bank band on purpose. Over the macros M6 is the only east-west layer, and the global
+router detoured a trunk there by up to 300 ps (``runs/grt_top_2.rst``). Beside the partitions' north edges the
+router can drop onto the M6 tracks over the partitions, which nothing else at the top uses, and the spurs run on
+the two vertical layers, which the top uses least.
+
+The tree builder places its branch points by the sinks' geometry alone. Where one lands north of the bank band and
+feeds a leaf south of it, that leaf's registers arrive up to 95 ps late. The tree stage therefore moves every leaf
+more than 30 ps after the mean onto whichever of the ten nearest tree buffers brings it nearest the mean.
 
 .. list-table::
    :header-rows: 1

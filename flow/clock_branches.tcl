@@ -105,12 +105,14 @@ proc branch_buffer {name master location driver_net loads} {
     return $inst
 }
 
-# Trunks
-# A trunk runs from the branch root straight to the height of its groups' pins, then east past the farthest group,
-# with a buffer every clock_trunk_step um. Banks and register files share the trunk through the bank band, and the
-# partitions have one along their north edges.
+# Trunk
+# One trunk runs from the branch root to the height of the lowest group's pins, then east past the farthest group,
+# with a buffer every clock_trunk_step um. At the top that height is the partitions' north edge, where the router
+# finds free M6 tracks over the partitions. A trunk through the bank band, where M6 is the only east-west layer, was
+# detoured by the global router up to 300 ps. Every group's leaf takes the clock from the nearest trunk buffer, up
+# a vertical spur on M5 or M7.
 proc trunk_of {group} {
-    return [expr {[string match u_port* $group] ? "partition" : "bank"}]
+    return east
 }
 
 proc build_trunk {name origin y x_end driver_net} {
@@ -158,7 +160,7 @@ proc build_scheduled_branches {groups} {
     }
     set trunks [dict create]
     dict for {trunk points} $extent {
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set y [tcl::mathfunc::min {*}[lmap point $points { lindex $point 1 }]]
         set x_end [tcl::mathfunc::max {*}[lmap point $points { lindex $point 0 }]]
         dict set trunks $trunk [build_trunk $trunk $origin $y $x_end $root_net]
     }

@@ -24,6 +24,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/clock_leaves.tcl
+if {[info exists scheduled_clock]} {
+    retap_late_leaves
+}
 
 # Scheduled branches
 build_scheduled_branches $scheduled

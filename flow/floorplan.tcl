@@ -204,6 +204,13 @@ if {$level eq "rxb_top"} {
         set first_x [expr {$first_x + $step}]
     }
     set north_pins {}
+
+    # The scheduled clock branches run east along the partitions' north edges, where the M6 tracks over the
+    # partitions are free, so the clock pin comes in on the west edge at that height.
+    set clock_y [expr {0.012 + $track * round(($core_y + $south_strip + $partition_height + 0.5 - 0.012) / $track)}]
+    place_pin -pin_name $scheduled_clock -layer $pin_layer_horizontal -location [list [expr {$pin_depth / 2}] $clock_y] \
+        -pin_size [list $pin_depth 0.024]
+    set west_pins [lsearch -all -inline -not -exact $west_pins $scheduled_clock]
 }
 
 # Pins

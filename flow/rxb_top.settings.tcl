@@ -59,12 +59,17 @@ set clock_branch_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_step 100.0
 set clock_branch_tolerance 5.0
+# A register-tree leaf this late after the mean is moved to a nearer tree buffer.
+set clock_leaf_tolerance 30.0
+set clock_retap_radius 150.0
 set clock_leaf_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The partition's flops' mean insertion, written with its views, is the lead of its branch.
 set partition_latency_file $::env(PORT_DIR)/rxb_port_clock_latency.tcl
 
 # Global route
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# M6 and M7 carry no cell pins and lose their straps to the router's own blockages already, so they keep only a
+# tenth in reserve. The crossbar buses need their east-west tracks; at a quarter the staging band overflowed.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 
 # Fill
 # Filler and decap cells of each Vt, because the placer fills a gap only with cells of its neighbours' implant.

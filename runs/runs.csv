@@ -37,3 +37,18 @@ top_grt_diag_4,2026-12-24,120cc38,rxb_top,global route diagnosis on top_place_11
 top_place_12,2026-12-24,120cc38,rxb_top,placement with the top grown 1.1 times at 2:1 and the bank tiles spread (committed floorplan),-20.6,-78.2,15.2,,,8776.3,61259,grt_top_1.rst
 top_grt_diag_5,2026-12-24,120cc38,rxb_top,global route diagnosis on top_place_12 (3 overflow iterations),,,,3991,,,,grt_top_1.rst
 top_cts_6,2026-12-24,120cc38,rxb_top,clock trees and repair on top_place_12 (estimate; u_port0 branch 57.5 ps early),-45.2,-1339.6,-2.0,,,9654.9,71550,grt_top_1.rst
+top_grt_7,2026-12-24,120cc38,rxb_top,global route with repair on top_cts_6 by make at 8 threads (stopped after an hour with 18 of 100 overflow iterations begun),,,,,,,,grt_top_2.rst
+top_place_13,2026-12-24,120cc38,rxb_top,placement with the hand-placed pins inside the die,-33.9,-172.6,14.8,,,8769.6,61134,grt_top_2.rst
+top_grt_diag_6,2026-12-24,120cc38,rxb_top,global route diagnosis on top_place_13 with M4 and M5 reserve 0.2 and M6 and M7 0.1 (3 overflow iterations),,,,250,,,,grt_top_2.rst
+top_grt_diag_7,2026-12-24,120cc38,rxb_top,global route diagnosis as top_grt_diag_6 with 40 overflow iterations (zero after 13),,,,0,,,,grt_top_2.rst
+top_place_14,2026-12-24,120cc38,rxb_top,placement grown 1.2 times (uncommitted; dropped),-16.1,-16.1,15.4,,,8906.0,61703,grt_top_2.rst
+top_grt_diag_8,2026-12-24,120cc38,rxb_top,global route diagnosis on top_place_14 with 0.25 reserve (3 overflow iterations),,,,800,,,,grt_top_2.rst
+top_cts_7,2026-12-24,120cc38,rxb_top,tree and repair on top_place_13 (estimate; 102 registers after 560 ps),-54.7,-31676.5,-6.8,,,9666.5,71654,grt_top_2.rst
+top_tree_9,2026-12-24,120cc38,rxb_top,tree on top_place_13 with -balance_levels (same tree; dropped),,,,,,,,grt_top_2.rst
+top_tree_10,2026-12-24,120cc38,rxb_top,tree on top_place_13 with -distance_between_buffers 50 (latest register 752 ps; dropped),,,,,,,,grt_top_2.rst
+top_grt_8,2026-12-24,120cc38,rxb_top,global route on top_cts_7 with the new reserve at 8 threads (zero overflow after 16 iterations; before repair; stopped in repair),-441.8,-411266.2,-231.5,0,,,,grt_top_2.rst
+top_cts_8,2026-12-24,120cc38,rxb_top,tree with late leaves moved (within 80 um) and repair on top_place_13 (estimate),-45.5,-10168.6,-14.5,,,9660.9,71556,grt_top_2.rst
+top_grt_diag_9,2026-12-24,120cc38,rxb_top,global route diagnosis on top_cts_8 with 40 overflow iterations (zero overflow; banks 250 to 302 ps after plan),,,,0,,,,grt_top_2.rst
+top_tree_12,2026-12-24,120cc38,rxb_top,tree with late leaves moved within 150 um on top_place_13 (stopped before repair),,,,,,,,grt_top_2.rst
+top_place_15,2026-12-24,120cc38,rxb_top,placement with the clock pin at the partitions' north edge (one clock trunk),-29.0,-276.9,15.5,,,8777.8,61160,grt_top_2.rst
+top_tree_13,2026-12-24,120cc38,rxb_top,tree on top_place_15 with one clock trunk (34 late leaves; over two hours; no result at landing),,,,,,,,grt_top_2.rst

@@ -19,14 +19,15 @@ top, on the floorplan of `runs/grt_top_1.rst`, is in `runs/rxb_top_place.png` an
 
 The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3` (flow
 `cc3d28e`). The top has no routed layout yet, so it is not signed off and its whole sign-off run fails every layout
-check. Its first global route did not converge (`runs/cts_top_1.rst`); the cause was found in the floorplan and
-fixed there, and the top grown by a tenth at 2:1, which cut the router's overflow from 212,506 to 3,991 at
-placement (`runs/grt_top_1.rst`), but it is not zero yet.
+check. Its global route now reaches zero overflow (`top_grt_diag_7`, `top_grt_diag_9`), with less track reserve on
+M4 to M7 (`runs/grt_top_2.rst`), but that route detoured the scheduled clock trunk through the bank band by up to
+300 ps. The trunk now runs along the partitions' north edges; it has not yet been through global route.
 The RTL is frozen at commit `120cc38`. Figures come from the runs named in each row, on the RTL of `efdcfb7`, which
-differs from the frozen RTL only in one part select of the top's staging unit, apart from the top's placement and
-tree (`top_place_9`, `top_cts_4`), which are on the frozen RTL; the top's floorplan figures (`top_place_12`, `top_grt_diag_5`) come from the
-flow of commit `36e28bc`. `runs/runs.csv`
-lists every run and `runs/signoff.csv` the partition's sign-off figures.
+differs from the frozen RTL only in one part select of the top's staging unit, apart from the top's placement,
+tree and global route runs (`top_place_9` and later), which are on the frozen RTL. The top's tree, skew and
+schedule figures come from the first floorplan (`top_cts_4`); the top's floorplan figures (`top_place_12`) come
+from the flow of commit `36e28bc`, and its global route figures from the runs of `runs/grt_top_2.rst`.
+`runs/runs.csv` lists every run and `runs/signoff.csv` the partition's sign-off figures.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -49,7 +50,7 @@ lists every run and `runs/signoff.csv` the partition's sign-off figures.
 | partition utilisation (scan netlist) and aspect | 58%, about 1.2:1 | 57.5% of the core (3,563.3 um2 on 6,193.6 um2), 1.201 | floorplan check |
 | top aspect | about 2:1 | 1.909 (461.9 x 241.9 um core) | floorplan check on `top_place_12` |
 | partitions in a row, gaps | 12 um or less | 10.96 um | floorplan check on `top_place_12` |
-| top global route overflow | 0 | 3,991 at placement, 3 overflow iterations (212,506 on the first floorplan) | `top_grt_diag_5`, `top_grt_diag_1` |
+| top global route overflow | 0 | 0 after 13 overflow iterations at placement and on the tree; 3,991 after 3 with the old reserve | `top_grt_diag_7`, `top_grt_diag_9`, `top_grt_diag_5` |
 | static IR drop, partition | 1% (its share of 3%) | passes | `port_final_3` |
 | cells in all (planned size corrected, see `runs/synthesis.rst`) | about 112,000 planned | 127,730 at synthesis, 150,785 after the top's tree | `port_final_3`, `top_cts_4` |
 | scan chains, shifted through | every chain of both levels | the partition's 2 on its final netlist, the top's 12 on its placed netlist | `scripts/scan_shift.sh` on `port_final_3`, `top_place_7` |
@@ -67,16 +68,17 @@ and views of the partition with its whole sign-off run (SIGNOFF PASS), the proje
 Open, each with its row in `signoff/pending`:
 
 - The top has no routed layout, GDS, views or passing sign-off run. Its whole run (`top_signoff_1`) fails every
-  layout check for want of `6_final.odb`. The first global route was stopped in its overflow iterations. Its
-  cause was in the floorplan: MAC input buffers in the gaps between partitions and host pins packed into the
-  middle of the north edge. The floorplan now places those pins itself, keeps the gaps free of cells, turns the
-  banks so that read data faces the host band, and keeps a strip of rows under the partitions for the MAC hold
-  buffers (`runs/grt_top_1.rst`). Grown by a tenth at 2:1, the top's overflow at placement is 3,991 (from
-  212,506), mostly in the middle of the staging band. Global route with its full overflow iterations, then the
-  tree, detailed route and sign-off are the next work.
-- The top's tree, repair, routing and clock schedule figures in the table come from the first floorplan
-  (`top_cts_4`); the new floorplan has been placed (`top_place_12`, -20.6 ps on 22 endpoints) but not yet built
-  further by make.
+  layout check for want of `6_final.odb`. Global route reaches zero overflow once M6 and M7 keep a tenth of their
+  tracks in reserve and M4 and M5 a fifth (`runs/grt_top_2.rst`), but it detoured the scheduled clock trunk
+  through the bank band, where M6 is the only east-west layer, by up to 300 ps (banks 2 and 4 to 7 at global
+  route). The flow now runs one trunk along the partitions' north edges with the clock pin at that height, and
+  moves register-tree leaves that arrive more than 30 ps late (up to 95 ps, where the tree builder fed a leaf
+  across the bank band). Neither has been through global route on the committed floorplan: the tree stage with the
+  new clock pin found 34 late leaves and ran over two hours (`top_tree_13`), so its trial moves need to be made
+  cheaper. Global route with repair, detailed route and sign-off are the next work.
+- The top's tree, repair and clock schedule figures in the table come from the first floorplan (`top_cts_4`).
+  On the current floorplan with the old trunk, after the tree and repair: setup -45.5 ps on 777 endpoints, hold
+  -14.5 ps on 53, every scheduled group within 9.3 ps of plan (`top_cts_8`, estimates).
 - The top's `size` check fails on the locked cell count (48,660 synthesized against at most 48,000). The limit
   comes from the 16,000-cell estimate, which the plan corrects from the count, so it misstates the requirements.
 - After the tree the top misses setup by 44.1 ps on 932 endpoints and hold by 1.7 ps, and two groups of the clock
