@@ -390,7 +390,9 @@ arrival of the top's registers by its planned offset.
 The trunk stays out of the bank band on purpose. Over the macros M6 is the only east-west layer, and the global
 router detoured a trunk there by up to 300 ps (``runs/grt_top_2.rst``). Beside the partitions' north edges the
 router can drop onto the M6 tracks over the partitions, which nothing else at the top uses, and the spurs run on
-the two vertical layers, which the top uses least.
+the two vertical layers, which the top uses least. Even so, global route moved the groups by up to 114 ps
+against the tree's estimate, because it puts much of the trunk on M2 to M4, so the branches still have to be tuned
+against global-route parasitics.
 
 The tree builder places its branch points by the sinks' geometry alone. Where one lands north of the bank band and
 feeds a leaf south of it, that leaf's registers arrive up to 95 ps late. The tree stage therefore moves every leaf

@@ -107,15 +107,34 @@ vertical spur on M5 or M7, which are 13% and 3% used.
 
 With the clock pin at the new height, the register tree on the new placement (``top_place_15``, -29.0 ps at
 placement on 33 endpoints) left 34 of 345 leaves more than 30 ps after the mean of 375.3 ps (``top_tree_13``), not
-8. Each leaf costs ten trial moves, and each trial re-estimates the parasitics and updates the timing of the whole
-top, so that tree stage ran for over two hours at 4 threads.
+8, and 21 of them were moved within 30 ps. Each leaf costs ten trial moves, and each trial re-estimates the
+parasitics and updates the timing of the whole top, so that tree stage ran for 2 h 15 min at 4 threads.
+
+After the tree and repair (``top_cts_9``, estimates) every scheduled group was within 6.6 ps of plan, with the mean
+register arrival at 516.5 ps at SS. Setup was -67.7 ps on 1,134 endpoints, the worst on ``scan_in[6]`` into
+``u_port3`` in functional mode and on ``host_ready`` into the host registers, and hold -2.2 ps on 17.
+
+Global route of that tree (``top_grt_diag_10``, 40 iterations allowed) reached zero overflow after 14, in 14 min
+55 s. Read with its parasitics, the single trunk did better than the two, but not well enough: the far groups
+came up to 114 ps after plan (``bank7`` -113.6, ``u_port3`` -110.5, ``u_port2`` -101.2 ps of lead), the near ones
+up to 52 ps before (``link`` +51.8, ``u_port0`` +38.6 ps), and the mean register arrival rose to 551.6 ps. Each
+100 um trunk stage reads up to 60 ps slower at FF than after the tree::
+
+    after the tree   4   49.3   22.8   50.9  128.5 ^ clock_trunk_east_2/Y (BUFx24_ASAP7_75t_L)
+    global route     4   68.5   29.6  109.7  179.4 ^ clock_trunk_east_2/Y (BUFx24_ASAP7_75t_L)
+
+The trunk nets stay between y = 48.5 and 129.4 um (their spurs to the banks included), so this is no longer a
+detour of hundreds of microns. The router puts much of each segment on M2 to M4, whose resistance is up to 2.4
+times M5's, while the tree is estimated on M5 alone, and about 19 fF more wire a stage.
 
 Not done
 --------
 
-Whether the single trunk survives global route has not been seen: no global route was run on it. The tree stage's
-run time with 34 late leaves is not acceptable for make and needs a cheaper trial (the moved net alone
-re-estimated) or fewer candidates. No global route with repair, detailed route, GDS or sign-off run of the top
-was made, so the top still has no routed layout. The diagnostic runs and the runs in worktree copies are not
-repeatable by make as they stand; their scripts are the committed ones of this record's commit, except where a
-run is marked uncommitted.
+The scheduled branches are tuned against an estimate that global route does not keep. The next fix is to tune
+them again against global-route parasitics, before the repair of the global-route stage, and to hold the trunk to
+M5 to M7. Until then the clock schedule misses by up to 114 ps at global route, and hold repair there would act on
+that error. The tree stage's run time with 34 late leaves is not acceptable for make and needs a cheaper trial (the
+moved net alone re-estimated) or fewer candidates. No global route with repair, detailed route, GDS or sign-off
+run of the top was made, so the top still has no routed layout. The diagnostic runs and the runs in worktree
+copies are outside make; their scripts are the committed ones of commit ``520991e``, except where a run is marked
+uncommitted.

@@ -51,4 +51,6 @@ top_cts_8,2026-12-24,120cc38,rxb_top,tree with late leaves moved (within 80 um) 
 top_grt_diag_9,2026-12-24,120cc38,rxb_top,global route diagnosis on top_cts_8 with 40 overflow iterations (zero overflow; banks 250 to 302 ps after plan),,,,0,,,,grt_top_2.rst
 top_tree_12,2026-12-24,120cc38,rxb_top,tree with late leaves moved within 150 um on top_place_13 (stopped before repair),,,,,,,,grt_top_2.rst
 top_place_15,2026-12-24,120cc38,rxb_top,placement with the clock pin at the partitions' north edge (one clock trunk),-29.0,-276.9,15.5,,,8777.8,61160,grt_top_2.rst
-top_tree_13,2026-12-24,120cc38,rxb_top,tree on top_place_15 with one clock trunk (34 late leaves; over two hours; no result at landing),,,,,,,,grt_top_2.rst
+top_tree_13,2026-12-24,120cc38,rxb_top,tree on top_place_15 with one clock trunk (34 late leaves; 2 h 15 min),,,,,,,,grt_top_2.rst
+top_cts_9,2026-12-24,120cc38,rxb_top,tree and repair on top_place_15 with one clock trunk (estimate; schedule within 6.6 ps),-67.7,-25643.3,-2.2,,,9658.2,71567,grt_top_2.rst
+top_grt_diag_10,2026-12-24,120cc38,rxb_top,global route diagnosis on top_cts_9 (zero overflow after 14 iterations; scheduled groups up to 114 ps off plan),,,,0,,,,grt_top_2.rst

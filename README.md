@@ -21,12 +21,13 @@ The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF P
 `cc3d28e`). The top has no routed layout yet, so it is not signed off and its whole sign-off run fails every layout
 check. Its global route now reaches zero overflow (`top_grt_diag_7`, `top_grt_diag_9`), with less track reserve on
 M4 to M7 (`runs/grt_top_2.rst`), but that route detoured the scheduled clock trunk through the bank band by up to
-300 ps. The trunk now runs along the partitions' north edges; it has not yet been through global route.
+300 ps. The trunk now runs along the partitions' north edges, where global route still moves the scheduled
+groups by up to 114 ps (`top_grt_diag_10`).
 The RTL is frozen at commit `120cc38`. Figures come from the runs named in each row, on the RTL of `efdcfb7`, which
 differs from the frozen RTL only in one part select of the top's staging unit, apart from the top's placement,
 tree and global route runs (`top_place_9` and later), which are on the frozen RTL. The top's tree, skew and
 schedule figures come from the first floorplan (`top_cts_4`); the top's floorplan figures (`top_place_12`) come
-from the flow of commit `36e28bc`, and its global route figures from the runs of `runs/grt_top_2.rst`.
+from the flow of commit `36e28bc`, and its global route figures from the runs of `runs/grt_top_2.rst` (flow of `520991e`).
 `runs/runs.csv` lists every run and `runs/signoff.csv` the partition's sign-off figures.
 
 | target | limit | measured | run |
@@ -73,9 +74,11 @@ Open, each with its row in `signoff/pending`:
   through the bank band, where M6 is the only east-west layer, by up to 300 ps (banks 2 and 4 to 7 at global
   route). The flow now runs one trunk along the partitions' north edges with the clock pin at that height, and
   moves register-tree leaves that arrive more than 30 ps late (up to 95 ps, where the tree builder fed a leaf
-  across the bank band). Neither has been through global route on the committed floorplan: the tree stage with the
-  new clock pin found 34 late leaves and ran over two hours (`top_tree_13`), so its trial moves need to be made
-  cheaper. Global route with repair, detailed route and sign-off are the next work.
+  across the bank band). After the tree every scheduled group is within 6.6 ps of plan (`top_cts_9`, estimates),
+  but global route still moves them by up to 114 ps (`top_grt_diag_10`), because the router puts the trunk
+  largely on M2 to M4 while the tree is estimated on M5. Re-tuning the branches against global-route parasitics,
+  then global route with repair, detailed route and sign-off are the next work. The tree stage found 34 late
+  leaves on that placement and took 2 h 15 min (`top_tree_13`), so its trial moves need to be made cheaper.
 - The top's tree, repair and clock schedule figures in the table come from the first floorplan (`top_cts_4`).
   On the current floorplan with the old trunk, after the tree and repair: setup -45.5 ps on 777 endpoints, hold
   -14.5 ps on 53, every scheduled group within 9.3 ps of plan (`top_cts_8`, estimates).
