@@ -133,7 +133,8 @@ Not done
 The scheduled branches are tuned against an estimate that global route does not keep. The next fix is to tune
 them again against global-route parasitics, before the repair of the global-route stage, and to hold the trunk to
 M5 to M7. Until then the clock schedule misses by up to 114 ps at global route, and hold repair there would act on
-that error. The tree stage's run time with 34 late leaves is not acceptable for make and needs a cheaper trial (the
+that error. A global route of ``top_cts_9`` with the clock nets held to M5 to M7 (``top_grt_diag_11``, 8 threads) was
+stopped unfinished after 39 minutes and gave no figures. The tree stage's run time with 34 late leaves is not acceptable for make and needs a cheaper trial (the
 moved net alone re-estimated) or fewer candidates. No global route with repair, detailed route, GDS or sign-off
 run of the top was made, so the top still has no routed layout. The diagnostic runs and the runs in worktree
 copies are outside make; their scripts are the committed ones of commit ``520991e``, except where a run is marked
