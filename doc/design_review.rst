@@ -142,7 +142,7 @@ the testbench (``+test=NAME``).
      - serious
      - Writes are granted a cycle ahead and registered, a read cancels them in its banks, and staged cells are held
        rotated so each write-bus bit has 8 sources; this costs one cycle of latency.
-     - top placement run (``runs/place_1.rst``); bench ``latency`` (18.24 ns against 18.35 ns)
+     - top placement in "Placement of both levels, first runs"; bench ``latency`` (18.24 ns against 18.35 ns)
    * - F2
      - ``MAX_LEN`` is a core-clock setting, but the plan's length check runs on ``rx_clk``, which would need a
        second crossing of the setting for each port.

@@ -163,7 +163,8 @@ Top units
    side of home are gathered by a tree that first joins neighbouring banks, so the read path has at most five cells
    in series while each cut between banks still carries each lane bit about once. Left to itself, synthesis merged
    the eight sources of every write-bus bit into one gate, which drew the eight staging registers of that bit into
-   one spot in the middle of the die (``runs/grt_top_4.rst``).
+   one spot in the middle of the die (run record "Top floorplan from the data flow: bus taps, guides and the clock
+   trunk").
 
 ``top_link``
    The link memory in two copies, the link write queue, the free list with its pop loop, and the chain-follow read
@@ -224,7 +225,7 @@ The start bank is hashed with the row group, not taken as p mod N alone, because
 pointers round robin over four caches. With s = p mod N each port would get pointers k, k + 4, k + 8 and so on,
 whose cells start in only two banks, and the cycle model shows 64-pop windows in which 97% of the cells use one
 bank in the first passes through the buffer. The hashed start bank keeps the worst such window at 81% and removes
-the upper limit on W (``runs/start_bank.rst``).
+the upper limit on W (run record "Start bank placement").
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
@@ -349,7 +350,7 @@ launch edge, so its figure is the plan's plus one cycle at most.
 
 The write grant costs one cycle of latency (edge 5). Without it the placed top missed by 382 ps on the path from
 the staging state through the grant logic, a broadcast of the selects and a 32-term write bus to the SRAM data pins
-(``runs/place_1.rst``).
+(run record "Placement of both levels, first runs").
 
 Timing plan
 ===========
@@ -403,13 +404,13 @@ stage tunes them again on the routed wires, by adding or removing delay buffers 
 buffer moves a group by about 16 ps, so the routed tuning moves only a group that is more than 8 ps off. On the
 earlier floorplan, whose staging band had almost no east-west track left, the router moved trunk segments around
 the band and the far groups came up to 300 ps after plan; with the bus taps every group stays within 8.1 ps of
-plan on routed wires (``runs/grt_top_4.rst``). Trunks through the bank band (detoured by up to 300 ps), through
+plan on routed wires (``top_grt_14``). Trunks through the bank band (detoured by up to 300 ps), through
 the strip under the partitions (spurs of 120 um, 88 ps a trunk stage) and with a buffer every 50 um (188.9 ps
 later at the far groups) were tried and dropped.
 
 **Latency budget.** Every sink must see ``core_clk`` within 600 ps of the port at SS, with the registers within
 100 ps of each other apart from the schedule. The budget below is taken from the routed top and the trees of
-``runs/grt_top_4.rst``; the register tree sets the mean and the far bank sets the delay in front of it.
+``top_grt_14`` and ``top_tree_19``; the register tree sets the mean and the far bank sets the delay in front of it.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +469,8 @@ same round, so the top is timed once a round, and a tree buffer takes at most tw
 
 The far groups set the pace. Where even they arrive after their plan, the script delays the register tree at its
 root by the shortfall, then slows each nearer group with delay buffers in front of its leaf until it is within 5 ps
-of its plan, and sizes each leaf to centre it. The achieved leads are in the clock schedule
-(``doc/clock_schedule.rst``).
+of its plan, and sizes each leaf to centre it. The achieved leads are in the
+clock schedule document.
 
 Scan
 ====
@@ -589,14 +590,14 @@ on M6) before the router's reserve.
      - 394 + 444 + 333 = 1,171
      - 1,312 M6 tracks over the bank band
 
-At the first global route of this floorplan (``top_grt_diag_15`` in ``runs/grt_top_4.rst``, the placed design
+At the first global route of this floorplan (``top_grt_diag_15``, the placed design
 before the tree) the staging band uses at most 1,938 of its 2,731 tracks at any of eight cuts (71%; M2 86%, M4 62%,
 M6 64%), the host band at most 557 of 1,171, and the router needs no overflow iterations. At the busiest cuts 6 to
 13 of the staging band's 91 global-routing rows still fill their M4 tracks and 10 to 14 their M6 tracks, so the
 band is near the limit of the 80% that the plan allows a row. The router leaves the M6 tracks over the partitions
 free at this load, and they stand as spare.
 
-Earlier floorplans are recorded in ``runs/grt_top_1.rst`` to ``runs/grt_top_4.rst``. The first overflowed because
+Earlier floorplans are recorded in the four top global-route run records. The first overflowed because
 the MAC input buffers stood in the gaps between partitions and the host pins were packed into the middle of the
 north edge, which is why the floorplan now places those pins itself, removes the rows beside the partitions and
 keeps a 10.8 um strip of rows under them for the MAC buffers. The top grows at 2:1 by a tenth over the width that
@@ -624,7 +625,7 @@ Size
 ``NUM_BANKS`` is then set to come nearest 112,000 placed cells in all, among the values that keep the workload
 lossless. If no value reaches the size, the planned size is corrected from the count.
 
-The first synthesis (``runs/synthesis.rst``) gave 18,556 cells for the partition and 54,890 for the top's own
+The first synthesis (run record "First synthesis and the choice of N") gave 18,556 cells for the partition and 54,890 for the top's own
 logic, 129,114 in all. Only 8 to 10 banks are lossless, and the count grows with N, so ``NUM_BANKS`` is 8 and the
 planned size is corrected to the counted one: about 18,600 cells a partition and 55,000 at the top at synthesis.
 The top's excess over its estimate is the write bus, whose every bit was an AND-OR of 32 terms; storing each staged
@@ -751,337 +752,6 @@ remaining shares are the queue macros' own M4 pins and V4 vias (1.2 to 1.7 mV ea
 straps 21.6 um apart (2 to 3 mV) and the rails of the clock leaves at row ends. That leaves 6.8 mV for a new
 placement. A clock leaf of BUFx16f strength that lands at the end of a short row next to a macro, 2.7 um from its
 strap, can still take about 12 mV on the rails alone, so that case is the one to watch in the rebuilt top.
-
-Bank schedule rule).
-
-Latency
-=======
-
-The cut-through latency limit is three rx cycles plus twelve core cycles, 18.35 ns, first beat in to first beat out
-with no contention. The builder needs two beats for a cell, so the second beat's rx cycle counts too. Counting from
-the MAC's launch edge of the first beat, the second beat is in the FIFO 4 x 2.56 = 10.24 ns later. That leaves 8.11 ns,
-or 9.1 core cycles, for the core side, and the first core edge after the FIFO write comes up to one core cycle late.
-
-.. list-table::
-   :header-rows: 1
-
-   * - core edge
-     - step
-   * - 1
-     - first synchronizer flop of the write pointer (0 to 888.8 ps after the FIFO write)
-   * - 2
-     - second synchronizer flop
-   * - 3
-     - FIFO entry read straight into the builder's cell register, the partition's output flop
-   * - 4
-     - top staging register, loaded rotated by the cell's start bank
-   * - 5
-     - bank writes granted from the staging register are registered
-   * - 6
-     - bank write of all four words; in the same cycle the descriptor bypass and the reader's choice see the cell
-   * - 7
-     - bank read
-   * - 8
-     - host output register
-
-The worst case is 10.24 + 0.889 + 7 x 0.8888 = 17.35 ns to the host output register, which leaves 1.0 ns, one core
-cycle, for contention. The reader's choice overlaps the write grant. When no other port is readable, an idle port
-whose oldest staging register holds a first cell is started from that register between edges 4 and 5, and its
-request is marked early. The schedule grants it in the cycle in which the cell retires, which is the cycle of the
-bank write, so the read grant is registered at edge 6 and the bank read follows at edge 7. A frame taken from the
-order queue needs one more cycle from choice to bank read, which matters only under contention. The bench measures
-to the core edge at which the host takes the beat, one edge after the output register loads, and from the MAC's
-launch edge, so its figure is the plan's plus one cycle at most.
-
-The write grant costs one cycle of latency (edge 5). Without it the placed top missed by 382 ps on the path from
-the staging state through the grant logic, a broadcast of the selects and a 32-term write bus to the SRAM data pins
-(``runs/place_1.rst``).
-
-Timing plan
-===========
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - budget at SS, 888.8 ps, 27 ps uncertainty, 5% OCV
-   * - free-list pop and chain follow
-     - macro clock-to-output 218 ps x 1.10 (typical-only view), one AND-OR of lane, half and the two forwarded
-       writes with registered selects, read-address setup 50 ps x 1.10
-   * - bank read, read crossbar, host register
-     - 218 ps macro, one AND-OR over the 2N macro outputs per lane bit with one-hot registered selects, up to 350
-       um of wire to the north edge, then the host register's AND-OR
-   * - ``host_ready`` at 445 ps to the output and skid registers
-     - about 400 ps for a buffer tree and the load mux
-   * - staging register, write bus, bank inputs
-     - word select and AND-OR along the bank's write bus, up to 400 um, less the macro offset
-   * - host outputs at 490 ps
-     - output flops beside the north pins
-   * - MAC inputs at 1,150 ps of 2,560
-     - input flops beside the south pins
-
-Every SRAM input needs 50 ps x 1.10 + 8 ps = 63 ps of hold. All 24 macros are clocked early by a scheduled offset,
-sized so that hold at FF is met at the macro inputs. The offset is clock-buffer delay and shrinks to about 0.55 of
-its SS value at FF, so it starts at 110 ps at SS. The bank read path gains the same amount and the write path into
-the banks keeps about 580 ps. The insertion budget for ``core_clk`` is at most 350 ps from the port to a partition's
-clock pin, at most 200 ps inside the partition and 50 ps in hand, 600 ps in all. ``rx_clk`` has 350 ps in all. The
-port registers of the top and of the partition stay at the mean arrival.
-
-Clock trees
-===========
-
-Each level's register trees are built by the tool's tree builder from the placed design, with LVT buffers
-(BUFx4 to BUFx16f) in clusters of up to 16 sinks within 25 um, and with the clock wires estimated on M5. The
-partition's ``core_clk`` and ``rx_clk`` trees are plain trees. The FIFO's 16 entry clock gates sit on ``rx_clk``,
-so the builder balances their branches against the ungated flops with delay buffers of its own.
-
-At the top the register tree serves only the top's own flops and clock gates. The 32 SRAM clock pins and the four
-partitions' ``core_clk`` pins are taken off ``core_clk`` before the tree is built, and ``flow/clock_branches.tcl``
-gives them scheduled branches instead. A branch root beside the clock pin feeds one trunk of BUFx24 buffers, one
-every 100 um, that runs east along the partitions' north edges. The clock pin comes in on the west edge at that
-height, beside the west end of the staging band, which holds most of the registers. Each group (a bank's two
-macros, the four link macros, the four order queues, each partition) has a leaf buffer at its pins that taps the
-nearest trunk node by a vertical spur, with a chain of delay buffers in front of the leaf. Each group must lead the
-mean arrival of the top's registers by its planned offset.
-
-The branches are tuned twice. The tree stage tunes them on estimated wires (M5 resistance), and the global-route
-stage tunes them again on the routed wires, by adding or removing delay buffers and resizing the leaves. One delay
-buffer moves a group by about 16 ps, so the routed tuning moves only a group that is more than 8 ps off. On the
-earlier floorplan, whose staging band had almost no east-west track left, the router moved trunk segments around
-the band and the far groups came up to 300 ps after plan; with the bus taps every group stays within 8.1 ps of
-plan on routed wires (``runs/grt_top_4.rst``). Trunks through the bank band (detoured by up to 300 ps), through
-the strip under the partitions (spurs of 120 um, 88 ps a trunk stage) and with a buffer every 50 um (188.9 ps
-later at the far groups) were tried and dropped.
-
-**Latency budget.** Every sink must see ``core_clk`` within 600 ps of the port at SS, with the registers within
-100 ps of each other apart from the schedule. The budget below is taken from the routed top and the trees of
-``runs/grt_top_4.rst``; the register tree sets the mean and the far bank sets the delay in front of it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - at SS
-     - seen
-   * - port to the tree and branch roots
-     - 40 ps
-     - 39.8 ps to the pin's first buffer (``top_final_1``)
-   * - register tree, root to leaf pins, mean
-     - 360 ps
-     - 400 ps mean arrival with no delay in front (``top_tree_18`` and ``_19``)
-   * - delay in front of the register tree
-     - 120 ps at most
-     - 7 buffers, 122 ps (``top_tree_19``)
-   * - registers about their mean
-     - +-50 ps
-     - the leaves more than 30 ps late are moved (5 of 341 in ``top_tree_19``)
-   * - trunk to the far bank, five stages of 100 um, and its leaf
-     - 300 ps
-     - far groups 100.5 ps after plan before the delay, so about 390 ps on estimated wires
-   * - partition pin to its flops
-     - the partition's own 91 ps
-     - 85.8 to 90.1 ps lead on routed wires (``top_grt_14``)
-
-So the mean register arrival is about 520 ps after the tree and 561 ps on routed wires, and the latest register
-has 40 to 80 ps in hand under 600 ps. The partition pins sit at the mean less 91 ps, about 470 ps, over the 350 ps
-share that the first plan gave the top; the partition's 200 ps share is not used up (91 ps), so the sum stays
-under 600 ps.
-
-The tree builder places its branch points by the sinks' geometry alone. Where one lands north of the bank band and
-feeds a leaf south of it, that leaf's registers arrive up to 95 ps late. The tree stage therefore moves such a leaf
-(more than 30 ps after the mean) onto one of the ten nearest tree buffers. All late leaves try a candidate in the
-same round, so the top is timed once a round, and a tree buffer takes at most two moved leaves.
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - pins
-     - planned lead at SS
-     - reason
-   * - ``bank0`` .. ``bank7``
-     - ``clk`` of the bank's two macros
-     - 110 ps
-     - hold at FF on every macro input, see Timing plan
-   * - ``link``, ``order``
-     - ``rclk`` and ``wclk`` of the four link and four order-queue macros
-     - 110 ps
-     - the same
-   * - ``u_port0`` .. ``u_port3``
-     - the partition's ``core_clk``
-     - the partition's own mean insertion at SS
-     - the partition's flops then arrive with the top's, so port paths see no skew
-
-The far groups set the pace. Where even they arrive after their plan, the script delays the register tree at its
-root by the shortfall, then slows each nearer group with delay buffers in front of its leaf until it is within 5 ps
-of its plan, and sizes each leaf to centre it. The achieved leads are in the clock schedule
-(``doc/clock_schedule.rst``).
-
-Scan
-====
-
-Every flop except the asynchronous ones of the reset synchronizers is a scan flop. ASAP7's plain flops map to
-DFFHQN and its scan flops (SDFH) have only QN as well, so the flow swaps each DFFHQN for the SDFH of the same size
-and Vt right after linking, by odb, because the tool's own scan replacement crashes on this kit. The chains are
-stitched after global placement, in a serpentine by location, one clock a chain, so no lockup latch is needed.
-Once the clock trees are built, ``flow/scan_reorder.tcl`` restitches each clock's flops leaf by leaf, nearest leaf
-first, because a serpentine across the die links flops on different leaves almost every time. At FF those links
-sit a few ps from their hold limit, and the partition's first tree with serpentine chains needed over 4,000 hold
-buffers (the repair stopped at its buffer limit). Reordered, the partition's chains cross leaves 357 times and
-498 endpoints needed hold repair, most of them the MAC and top inputs that the port budgets hold to a minimum
-delay of 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - chain
-     - clock
-     - flops (``top_place_20``)
-   * - ``rxb_port``
-     - 0
-     - ``core_clk``
-     - 730
-   * - ``rxb_port``
-     - 1
-     - ``rx_clk``
-     - 4,918
-   * - ``rxb_top``
-     - 2k
-     - partition k's chain 0, then one retiming flop of the top
-     - 731
-   * - ``rxb_top``
-     - 2k + 1
-     - partition k's chain 1
-     - 4,918
-   * - ``rxb_top``
-     - 8, 9, 10
-     - ``core_clk``
-     - 3,142 each
-   * - ``rxb_top``
-     - 11
-     - ``pclk``
-     - 85
-
-Every SDFH inverts, so a chain of n flops returns the shifted data inverted n times. No chain ends on a
-synchronizer's first stage.
-
-Each partition's core chain ends at the top on one more scan flop, ``scan_retime_2k``, which the stitch places in
-the row next to its ``scan_out`` pin at the west edge. The wire from partition 3's chain to its pin is about 350 um,
-and in functional mode it missed the pin's budget of half a core period by 101.5 ps (``top_signoff_2``). With the
-flop at the pin the long wire is a full period between registers. Stitching the partition chains into the top's
-own chains would have changed the twelve chains of the interface specification and mixed the partitions' clocks
-into the top's chains. No lockup latch is needed, because the partition's flops are clocked later than the
-retiming flop, which adds to the shift hold margin. The rx chains keep their direct path, with over 300 ps of
-slack at SS, and their clocks reach only their partitions. In shift mode ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz;
-in functional mode both are low.
-
-Floorplan
-=========
-
-**Partition.** The core is sized as the scan netlist's cell area over 0.58 at 1.2:1 (about 91 x 76 um for an
-estimate of 4,000 um2), with routing on M1 to M5 and supply straps up to M5. The outline is set from the scan
-netlist, because area only grows after scan insertion. The MAC pins and ``rx_clk`` are on the south edge; ``cell_*``,
-``fp_*``, ``cfg_*``, ``stat_*`` and ``core_clk`` are on the north edge. Data flows south to north: input flops,
-CRC, FIFO, builder.
-
-**Top.** About 2:1, routing to M7, M8 and M9 for the supply grid only.
-
-- South band: ``u_port0`` to ``u_port3``, west to east in MAC order, at most 12 um apart, each with its ``mac*``
-  pins and rx clock under it. A top pin that only feeds a partition pin sits on the same M5 track straight under
-  it. The partitions stand 10.8 um above the core's south edge, and that strip keeps its rows for the MAC input
-  buffers and their hold buffers. The MAC launches at the top's pin, while the partition's input flops are
-  clocked about 110 ps later at FF, so each of the 1,064 MAC nets needs about 110 ps of hold delay at the top.
-  The rows beside the partitions are removed, because cells in the gaps pull wires across the partitions, where
-  only M6 runs east-west.
-- Staging band, above the partitions: each port's two staging registers stand over its own partition, where its
-  cells arrive, with that port's write-bus taps beside them. Each bank's home tap stands at the foot of its tile.
-- Bank band: N bank tiles, each the bank's two macros mirrored so that their pin edges face a shared channel of at
-  most 12 um; tiles back to back, bank 0 at the west. The macros are turned upside down (R180 and MX), so the
-  address and clock pins face the staging band, the write data pins are above them and the read data pins face the
-  host band. Banks 2k and 2k + 1 stand over partition k, their home port.
-- West column of the bank band: the four link macros and four order-queue macros beside ``top_link``,
-  ``top_host_read`` and ``top_apb``, near ``core_clk`` and the APB pins.
-- Host band, at the north edge: the read buses' home taps, the host output and skid registers and the ``host_*``
-  pins. Bit i of the four lanes leaves above its home bank i x N / 128, in bit slices of the four lanes (16 bits,
-  64 pins, over each tile at N = 8), and the control pins stand in the gap between the two middle tiles.
-
-Macro pins are on their west edge on M4, and macros block M1 to M4 only, so the crossbar buses can also run on M5
-to M7 over the bank band, and the top's M6 and M7 pass over the partitions, which route on M1 to M5.
-
-**Track budget.** The core is 461.9 x 241.9 um. The partitions take 74.0 um and the bank band 84.0 um over the
-10.8 um strip; the staging band takes 0.7 of the 71.0 um left (49.7 um) and the host band the rest (21.3 um). A
-horizontal cut between two ports crosses every write bus once, and a cut between two banks every read-bus bit
-once. Tracks are counted at the layers' pitches (five signal tracks a 0.27 um row on M2, 0.048 um on M4, 0.064 um
-on M6) before the router's reserve.
-
-.. list-table::
-   :header-rows: 1
-
-   * - band
-     - wires that cross a vertical cut
-     - tracks, M2 + M4 + M6
-     - over it
-   * - staging band, 49.7 um
-     - 1,024 write-bus wires, the staging and schedule control (about 300), and the cells' own wiring
-     - 920 + 1,035 + 776 = 2,731
-     - 1,156 M6 tracks over the partitions
-   * - bank band, 84.0 um
-     - the read buses between the macros and their home taps, and the bank controls
-     - M6 only, 1,312
-     -
-   * - host band, 21.3 um
-     - 512 read-bus wires and ``host_ready``'s tree (about 100)
-     - 394 + 444 + 333 = 1,171
-     - 1,312 M6 tracks over the bank band
-
-At the first global route of this floorplan (``top_grt_diag_15`` in ``runs/grt_top_4.rst``, the placed design
-before the tree) the staging band uses at most 1,938 of its 2,731 tracks at any of eight cuts (71%; M2 86%, M4 62%,
-M6 64%), the host band at most 557 of 1,171, and the router needs no overflow iterations. At the busiest cuts 6 to
-13 of the staging band's 91 global-routing rows still fill their M4 tracks and 10 to 14 their M6 tracks, so the
-band is near the limit of the 80% that the plan allows a row. The router leaves the M6 tracks over the partitions
-free at this load, and they stand as spare.
-
-Earlier floorplans are recorded in ``runs/grt_top_1.rst`` to ``runs/grt_top_4.rst``. The first overflowed because
-the MAC input buffers stood in the gaps between partitions and the host pins were packed into the middle of the
-north edge, which is why the floorplan now places those pins itself, removes the rows beside the partitions and
-keeps a 10.8 um strip of rows under them for the MAC buffers. The top grows at 2:1 by a tenth over the width that
-its macros need, and the extra width is shared out between the bank tiles. Up to ``grt_top_3`` the staging band's
-rows were 80 to 110% full, because the synthesized write buses gathered each bit's eight staging registers in the
-middle of the die; the taps and the placement guides above fixed that.
-
-Size
-====
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - estimate
-     - largest parts
-   * - ``rxb_port``
-     - 24,000 cells
-     - FIFO (about 4,300 flops at 16 deep), CRC, the 512-bit builder register
-   * - ``rxb_top``
-     - 16,000 cells of its own
-     - write and read buses, staging (about 4,300 flops), host registers, repeaters on the buses
-
-``NUM_BANKS`` (6 to 10, 8 planned) is the sizing parameter. Cells are counted at the first synthesis, and
-``NUM_BANKS`` is then set to come nearest 112,000 placed cells in all, among the values that keep the workload
-lossless. If no value reaches the size, the planned size is corrected from the count.
-
-The first synthesis (``runs/synthesis.rst``) gave 18,556 cells for the partition and 54,890 for the top's own
-logic, 129,114 in all. Only 8 to 10 banks are lossless, and the count grows with N, so ``NUM_BANKS`` is 8 and the
-planned size is corrected to the counted one: about 18,600 cells a partition and 55,000 at the top at synthesis.
-The top's excess over its estimate is the write bus, whose every bit was an AND-OR of 32 terms; storing each staged
-cell rotated by its start bank (below) cuts that to 8 terms, and the size after that change is recorded in the same
-run record.
-
-Power
-=====
-
-Static IR drop is 3% a rail in all, shared as 2% at the top and 1% in the partition. The SRAM loads are 4 mW a bank
-macro, 2 mW a link macro and 1 mW a queue macro.
 
 Bank schedule rule
 ==================

@@ -440,4 +440,4 @@ The reader queues up to two bank reads ahead of the host output's four registers
 hold back the first cell. At full size, seven beats of other frames must fill the output and the request queue
 before the 128-byte frame's descriptor is visible, and the host is then released over the cycles after the frame's
 last cell retires. The bench's ``collide`` run does this, and it also reproduces the other two counterexamples; each
-of the three stimuli fails with its rule removed from a copy of the RTL (``tb/README.rst``).
+of the three stimuli fails with its rule removed from a copy of the RTL (the rxb_top testbench, section "Test plan").

@@ -20,8 +20,8 @@ cost 33 ps at SS. Two trunks of BUFx24, one every 100 um, now carry the clock ea
 the partitions' north edges, and each group taps its nearest trunk node. Even so a trunk stage costs about 60 ps at
 SS on M5, and ``bank7`` and ``u_port3`` need about 420 ps from the pin. The register tree's own mean was 380 ps,
 so the script put seven buffers ahead of the tree's root to bring its mean to 500 ps, and the near groups then got
-up to twelve delay buffers each. The schedule that resulted is in ``doc/clock_schedule.rst``: every bank and
-partition within 15 ps of its plan at SS, the register-file groups 17 and 31 ps off at their far pins.
+up to twelve delay buffers each. The schedule that resulted is in the clock schedule document: every bank
+and partition within 15 ps of its plan at SS, the register-file groups 17 and 31 ps off at their far pins.
 
 Timing after the tree and repair
 ================================
@@ -60,11 +60,11 @@ includes the partition's own insertion.
 On the frozen RTL
 =================
 
-The part-select fix of ``120cc38`` (``runs/gatesim_1.rst``) changed the top's netlist, so the top was placed and
-its tree built again on the same flow. ``top_place_9`` placed at -34.5 ps (TNS -1,177, 127 endpoints) against
--16.1 ps before, and ``top_cts_2`` ended its repair at -44.1 ps (TNS -12,339, 932 endpoints) with -1.7 ps of hold
-on 13 endpoints, all estimates. The mean register arrival was 494.5 ps at SS, and every group's mean lead was
-within 15 ps of plan (worst ``bank6``, 14.4 ps short).
+The part-select fix of ``120cc38`` (in "Gate simulation of the synthesized top") changed the top's netlist, so the
+top was placed and its tree built again on the same flow. ``top_place_9`` placed at -34.5 ps (TNS -1,177, 127
+endpoints) against -16.1 ps before, and ``top_cts_2`` ended its repair at -44.1 ps (TNS -12,339, 932 endpoints) with
+-1.7 ps of hold on 13 endpoints, all estimates. The mean register arrival was 494.5 ps at SS, and every group's mean
+lead was within 15 ps of plan (worst ``bank6``, 14.4 ps short).
 
 ``top_cts_3`` tried a branch for each register-file macro and a second sizing of every leaf after legalisation. The
 far groups then came 137 ps late, the register tree was delayed by nine buffers to a 525.9 ps mean, and after
@@ -76,7 +76,7 @@ legalisation six groups ended 12 to 28 ps off plan with their leaves already at 
 Sizing can only speed a group up so far, and a late group needs its trunk tap moved, so that change was dropped
 and ``top_cts_4`` rebuilt the tree on the committed flow, with the same figures as ``top_cts_2``. Its own checks:
 ``core_clk`` insertion 369.6 to 538.4 ps and skew 62.3 ps at SS, hold buffers 4.95% of the cell area, SLVT
-5.15%, and the schedule in ``doc/clock_schedule.rst``.
+5.15%, and the schedule as recorded in the clock schedule document.
 
 Global route
 ============

@@ -9,7 +9,7 @@ of the plan's latency table, and we use it to set ``W``, the rx FIFO depth and t
 under four minutes on four threads. Each run is deterministic for its seed, and two full runs gave identical files.
 Every row names its start-bank placement. The runs described here use the plan's placement (``plain``), and the
 rows with the hashed placement, with the rx clocks in lock step, with mixed lengths, host stalls or a random search
-belong to the start bank placement record (``runs/start_bank.rst``).
+belong to the run record "Start bank placement".
 
 Outcome
 =======

@@ -1,11 +1,11 @@
 Top global route: why it overflowed, and the floorplan that followed
 =====================================================================
 
-The first global route of the top (``top_grt_1``, ``runs/cts_top_1.rst``) was stopped in its overflow iterations.
-To see where the router itself finds the overflow, global route was run again on the same tree database with only
-three overflow iterations and congestion allowed (``top_grt_diag_1``), and then on placed databases of the new
-floorplan (``top_grt_diag_2`` and ``_3``). These are diagnostic runs outside make; the script was global_route.tcl
-without the repair, ``-congestion_iterations 3 -allow_congestion``, at 8 threads.
+The first global route of the top (``top_grt_1``, in "Top clock tree and first global route") was stopped in its
+overflow iterations. To see where the router itself finds the overflow, global route was run again on the same tree
+database with only three overflow iterations and congestion allowed (``top_grt_diag_1``), and then on placed
+databases of the new floorplan (``top_grt_diag_2`` and ``_3``). These are diagnostic runs outside make; the script
+was global_route.tcl without the repair, ``-congestion_iterations 3 -allow_congestion``, at 8 threads.
 
 Cause
 -----
@@ -61,7 +61,7 @@ Results
      - setup at SS
    * - ``top_grt_diag_1``
      - tree (``top_cts_4``)
-     - as in ``runs/cts_top_1.rst``
+     - as in "Top clock tree and first global route"
      - 23,580 / 61,032 / 105,691 / 212,506
      - 1,925,413 um
      - -44.1 ps (tree)

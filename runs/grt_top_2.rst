@@ -1,10 +1,11 @@
 Top global route without overflow, and the clock branches that it broke
 =======================================================================
 
-After ``runs/grt_top_1.rst`` the top's floorplan left 3,991 overflow after three overflow iterations. This record
-covers the runs that took the global route to zero overflow and what that route did to the clock tree. Every run
-here used the committed floorplan of its day at 4 threads, except where a thread count is named; the global route
-diagnosis is global_route.tcl without pin access and repair, ``-allow_congestion``, outside make.
+After the runs in "Top global route: why it overflowed, and the floorplan that followed", the top's floorplan left
+3,991 overflow after three overflow iterations. This record covers the runs that took the global route to zero
+overflow and what that route did to the clock tree. Every run here used the committed floorplan of its day at 4
+threads, except where a thread count is named; the global route diagnosis is global_route.tcl without pin access and
+repair, ``-allow_congestion``, outside make.
 
 Pins outside the die
 --------------------

@@ -1,10 +1,11 @@
 Top clock branches on routed wires, and the first routed top
 ============================================================
 
-After ``runs/grt_top_2.rst`` the top's global route reached zero overflow, but the scheduled clock branches came up
-to 114 ps off plan on its parasitics. This record covers why the router moves the trunk, the trunk positions
-tried, the second tuning of the branches on routed wires, and the stages after it. Runs named ``top_*`` here were
-made from the committed scripts at 8 threads in worktree copies of the flow, or by make where that is said.
+After the runs in "Top global route without overflow, and the clock branches that it broke", the top's global route
+reached zero overflow, but the scheduled clock branches came up to 114 ps off plan on its parasitics. This record
+covers why the router moves the trunk, the trunk positions tried, the second tuning of the branches on routed wires,
+and the stages after it. Runs named ``top_*`` here were made from the committed scripts at 8 threads in worktree
+copies of the flow, or by make where that is said.
 
 Where the router takes the trunk
 --------------------------------

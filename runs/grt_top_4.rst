@@ -1,12 +1,12 @@
 Top floorplan from the data flow: bus taps, guides and the clock trunk
 ======================================================================
 
-After ``runs/grt_top_3.rst`` the top was routed clean but missed setup by 543 ps, with the staging band's rows 80 to
-110% full at global route and the far banks' clock detoured. This record covers why the band was full, the bus taps
-and placement guides that emptied it, the clock trunk that followed, and repair at global route. The runs were made
-from the committed scripts in worktree copies of the flow (``top_place_16`` in the build folder), at the thread
-counts in ``runs/runs.csv``. The diagnostic global routes (``top_grt_diag_*``) are global_route.tcl's route alone
-on a placed database, with congestion allowed.
+After the runs in "Top clock branches on routed wires, and the first routed top", the top was routed clean but missed
+setup by 543 ps, with the staging band's rows 80 to 110% full at global route and the far banks' clock detoured. This
+record covers why the band was full, the bus taps and placement guides that emptied it, the clock trunk that
+followed, and repair at global route. The runs were made from the committed scripts in worktree copies of the flow
+(``top_place_16`` in the build folder), at the thread counts in ``runs/runs.csv``. The diagnostic global routes
+(``top_grt_diag_*``) are global_route.tcl's route alone on a placed database, with congestion allowed.
 
 Why the staging band was full
 -----------------------------
@@ -81,9 +81,9 @@ more overflow iterations; these need none. The placement picture is ``runs/rxb_t
 Clock trunk
 -----------
 
-On ``top_place_19`` the 50 um trunk of ``runs/grt_top_3.rst`` brought the far groups 188.9 ps after plan on
-estimated wires, so the tree stage put 12 delay buffers ahead of the register tree and its mean arrival rose to
-599.6 ps (``top_tree_18``)::
+On ``top_place_19`` the 50 um trunk of "Top clock branches on routed wires, and the first routed top" brought the far
+groups 188.9 ps after plan on estimated wires, so the tree stage put 12 delay buffers ahead of the register tree and
+its mean arrival rose to 599.6 ps (``top_tree_18``)::
 
     clock branches: far groups 188.9 ps after plan, 12 delay buffers ahead of the register tree,
         mean register arrival of core_clk at SS 599.6 ps

@@ -2,11 +2,12 @@
 Top placement with the registered schedule
 =============================================
 
-``top_place_2`` (``runs/place_1.rst``) missed by 798 ps because the read grant, the cancellation of granted writes
-and the next write choice fell in one cycle. The reader now queues its requests a cycle ahead, and the schedule
-grants the read and the writes for the next cycle together from registered state, so no write is cancelled. Host
-room is counted from the schedule's own registered copy of the held beats, with a third skid register. Both runs
-used ``make top-place`` at 8 threads with the partition's placement abstract, so the figures are estimates.
+In "Placement of both levels, first runs", ``top_place_2`` missed by 798 ps because the read grant, the cancellation
+of granted writes and the next write choice fell in one cycle. The reader now queues its requests a cycle ahead, and
+the schedule grants the read and the writes for the next cycle together from registered state, so no write is
+cancelled. Host room is counted from the schedule's own registered copy of the held beats, with a third skid
+register. Both runs used ``make top-place`` at 8 threads with the partition's placement abstract, so the figures are
+estimates.
 
 .. list-table::
    :header-rows: 1

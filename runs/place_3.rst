@@ -2,10 +2,11 @@
 Top placement with every macro input from flops
 =================================================
 
-``top_place_4`` met its bank pins but, retimed with the plan's 110 ps SRAM clock offset, missed by 213 ps
-(``runs/place_2.rst``). This run (``top_place_5``) is the first with the offset applied during placement, on the RTL
-of de115ca, by ``make top-place THREADS=8`` from a clean build folder, which rebuilt the partition and its abstract
-first (``port_place_3``). The figures rest on the partition's placement abstract and are estimates.
+``top_place_4`` met its bank pins but, retimed with the plan's 110 ps SRAM clock offset, missed by 213 ps (recorded
+in "Top placement with the registered schedule"). This run (``top_place_5``) is the first with the offset applied
+during placement, on the RTL of de115ca, by ``make top-place THREADS=8`` from a clean build folder, which rebuilt the
+partition and its abstract first (``port_place_3``). The figures rest on the partition's placement abstract and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -64,4 +65,4 @@ Registering ``desc_valid`` from the next-state counts, registering the host-room
 grant are the next steps.
 
 Not run: scan, clock trees, routing and extraction. The link macros' one-edge-late write is checked by the updated
-Murphi pipeline model (``doc/protocol.rst``).
+Murphi pipeline model in "Filigree-RXB link protocol models".

@@ -39,15 +39,15 @@ bit of each bank's write bus is an AND-OR of 32 terms (8 staging registers x 4 w
 (about 7,400), ``top_cell_stage`` (about 6,100) and ``top_apb`` (about 5,300, most of it the 32 event counters).
 The unit figures come from a hierarchical mapping of the same RTL.
 
-**Choice of N.** The cycle model (``runs/cycle_model.rst``) shows that 6 and 7 banks lose frames of 81 to 96 bytes
-at line rate, so only 8, 9 and 10 are lossless. The count grows with N (the write bus is about 15,800 cells at 6,
-22,200 at 8 and 26,400 at 10), and every lossless value is above 112,000 cells, so ``NUM_BANKS`` stays at 8, the
+**Choice of N.** The run record "Cycle model of the bank schedule" shows that 6 and 7 banks lose frames of 81 to 96
+bytes at line rate, so only 8, 9 and 10 are lossless. The count grows with N (the write bus is about 15,800 cells at
+6, 22,200 at 8 and 26,400 at 10), and every lossless value is above 112,000 cells, so ``NUM_BANKS`` stays at 8, the
 value nearest the planned size. The planned size is corrected in the design plan from this count. Nothing was
 padded or cut to reach it.
 
 After placement the top held 83,472 cells, 28,600 more than at synthesis, because repair buffered the write-bus
-selects of the failing write path (``runs/place_1.rst``). The next synthesis, with the write path registered and
-the write bus reduced to 8 terms a bit, is recorded there too.
+selects of the failing write path (see "Placement of both levels, first runs"). The next synthesis, with the write
+path registered and the write bus reduced to 8 terms a bit, is recorded there too.
 
 **Scan netlist area at the RTL freeze.** The partition's outline is set from the cell area of its scan netlist,
 that is the synthesized netlist with every flop swapped for its scan twin, before placement adds buffers. On the
