@@ -378,9 +378,12 @@ Timing plan
 Every SRAM input needs 50 ps x 1.10 + 8 ps = 63 ps of hold. All 24 macros are clocked early by a scheduled offset,
 sized so that hold at FF is met at the macro inputs. The offset is clock-buffer delay and shrinks to about 0.55 of
 its SS value at FF, so it starts at 110 ps at SS. The bank read path gains the same amount and the write path into
-the banks keeps about 580 ps. The insertion budget for ``core_clk`` is at most 350 ps from the port to a partition's
-clock pin, at most 200 ps inside the partition and 50 ps in hand, 600 ps in all. ``rx_clk`` has 350 ps in all. The
-port registers of the top and of the partition stay at the mean arrival.
+the banks keeps about 580 ps. The insertion budget for ``core_clk`` is 600 ps to every sink. It was first split as
+350 ps from the port to a partition's clock pin, 200 ps inside the partition and 50 ps in hand. The partition's own
+tree takes 104 to 112 ps at SS, and the top's register tree puts the mean register arrival above 500 ps (Clock
+trees), so the top's branch to a partition takes what the partition leaves of its 200 ps. The budget that is checked
+is therefore that every partition flop arrives within 550 ps of the port in the flat design, which keeps the 50 ps
+in hand. ``rx_clk`` has 350 ps in all. The port registers of the top and of the partition stay at the mean arrival.
 
 Clock trees
 ===========

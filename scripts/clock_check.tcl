@@ -144,11 +144,12 @@ set corner $::env(CORNER)
 set tolerance 15.0
 
 # Limits in ps, by level and clock
-# The partition has 200 ps of the 600 ps core_clk insertion, and the top's branch to a partition's pin has 350.
+# The partition has 200 ps of the 600 ps core_clk insertion. The top's branch to a partition's pin takes what the
+# partition leaves of it, less the 50 ps kept in hand, so its flops must arrive within 550 ps in the flat design.
 set limits [dict create \
     rxb_port {core_clk {insertion 200 skew 100} rx_clk {insertion 350 skew 80}} \
     rxb_top {core_clk {insertion 600 skew 100} rx_clk* {insertion 350 skew 80}}]
-set partition_pin_limit 350
+set partition_flop_limit 550
 
 # Clock-path slew limits
 # They are recorded as the SDC sets them, because the tool has no command that reads them back.
@@ -398,12 +399,32 @@ set handle [open $out/${run}_$corner.groups w]
 puts $handle [dict create clock $schedule_clock reference $reference tolerance $tolerance groups $groups]
 close $handle
 
-# Partition clock pins at the top alone
+# Partition clock pins
+# At the top alone the pin's arrival is reported. In the flat design each partition's latest flop is held to the
+# share that the top and the partition have together.
 foreach {pin times} $scheduled {
     if {[get_property [$pin instance] ref_name] ne "rxb_port" || ![dict exists $times $schedule_clock]} continue
-    set arrival [dict get $times $schedule_clock]
-    verdict [expr {$arrival <= $partition_pin_limit}] insertion/[get_full_name $pin]/$mode/$corner \
-        [format "%.1f ps from the port (at most %d)" $arrival $partition_pin_limit]
+    puts [format "INFO insertion/%s/%s/%s: %.1f ps from the port" [get_full_name $pin] $mode $corner \
+        [dict get $times $schedule_clock]]
+}
+if {$flat} {
+    set latest {}
+    foreach {pin times} $balanced {
+        if {![regexp {^(u_port\d+)/} [get_full_name $pin] -> partition] || ![dict exists $times $schedule_clock]} continue
+        set arrival [dict get $times $schedule_clock]
+        if {![dict exists $latest $partition] || $arrival > [lindex [dict get $latest $partition] 0]} {
+            dict set latest $partition [list $arrival [get_full_name $pin]]
+        }
+    }
+    if {$level eq "rxb_top" && [dict size $latest] != 4} {
+        puts "FAIL insertion/partitions/$mode/$corner: flops of [dict size $latest] partitions found, not 4"
+        incr failed
+    }
+    dict for {partition entry} $latest {
+        lassign $entry arrival name
+        verdict [expr {$arrival <= $partition_flop_limit}] insertion/$partition/$schedule_clock/$mode/$corner \
+            [format "latest flop %s at %.1f ps from the port (at most %d)" $name $arrival $partition_flop_limit]
+    }
 }
 
 # Clock-path slew
