@@ -165,8 +165,30 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/detail_route.tcl flow/rxb_top.sett
 
 $(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/eco.tcl flow/report.tcl flow/rxb_top.settings.tcl
-	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_3_eco.log flow/eco.tcl
+# Two rerouted ECO rounds on extracted wires: the clock alone, then the clock again with slew, setup and hold
+# repair. The Vt swaps then need no new wire.
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/clock_eco.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_top.settings.tcl
+
+$(TOP)/5_2_1_clock.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef $(ECO_ROUTE_FILES)
+	$(TOP_ENV) ECO_INPUT=5_2_route ECO_OUTPUT=5_2_1_clock ECO_TAG=e1 ECO_REPAIR=0 ECO_REROUTE=changed \
+	    $(RUN_OPENROAD) -log $(TOP)/logs/5_2_1_clock.log flow/eco_route.tcl
+
+$(TOP)/5_2_1_clock.spef: $(TOP)/5_2_1_clock.odb
+
+$(TOP)/5_2_2_repair.odb: $(TOP)/5_2_1_clock.odb $(TOP)/5_2_1_clock.spef $(ECO_ROUTE_FILES)
+	$(TOP_ENV) ECO_INPUT=5_2_1_clock ECO_OUTPUT=5_2_2_repair ECO_TAG=e2 ECO_REPAIR=1 ECO_REROUTE=all \
+	    $(RUN_OPENROAD) -log $(TOP)/logs/5_2_2_repair.log flow/eco_route.tcl
+
+$(TOP)/5_2_2_repair.spef: $(TOP)/5_2_2_repair.odb
+
+$(TOP)/5_2_3_repair.odb: $(TOP)/5_2_2_repair.odb $(TOP)/5_2_2_repair.spef $(ECO_ROUTE_FILES)
+	$(TOP_ENV) ECO_INPUT=5_2_2_repair ECO_OUTPUT=5_2_3_repair ECO_TAG=e3 ECO_REPAIR=1 ECO_REROUTE=all \
+	    ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair.log flow/eco_route.tcl
+
+$(TOP)/5_2_3_repair.spef: $(TOP)/5_2_3_repair.odb
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_3_repair.odb $(TOP)/5_2_3_repair.spef flow/eco.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) ECO_INPUT=5_2_3_repair $(RUN_OPENROAD) -log $(TOP)/logs/5_3_eco.log flow/eco.tcl
 
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl

@@ -475,6 +475,27 @@ root by the shortfall, then slows each nearer group with delay buffers in front 
 of its plan, and sizes each leaf to centre it. The achieved leads are in the
 clock schedule document.
 
+**Corrections on extracted wires.** The global-route estimate does not hold after detailed route. On both routed
+tops so far the register tree came out about 45 ps faster extracted than estimated, while the branches gained
+little, so every group led by 16 to 55 ps less than planned, and the west column's shared leaves put their eight
+pins up to 33 ps apart. The routed database therefore goes through two ECO rounds (``flow/eco_route.tcl``) that
+measure the clock on the extracted parasitics of the round before and edit it by whole buffers:
+
+- a group whose pins spread more than 10 ps gets one buffer a macro beside its clock pins, fed from its leaf;
+- a group off its plan by more than half a delay buffer gains or loses delay buffers in front of its leaf, by the
+  delay of one buffer read off its own chain (16.5 to 18.6 ps at SS);
+- a register leaf more than 40 ps before the mean gets delay buffers, and one more than 40 ps after it moves to the
+  nearest tree buffer that arrives earlier than its own driver;
+- a register clock pin with an edge slower than 55 ps at SS gets a buffer beside it, because the limit is 60 ps at
+  TT and 81.6 ps at SS read 74.3 ps at TT.
+
+The first round edits the clock alone and reroutes only the nets whose pins changed. Its route keeps about 100
+violations, because the router will not move the old wires that the new ones run into, so it serves only to
+measure. The second and third rounds measure again, correct what the round before left, repair slew, setup and
+hold, and route every net again from its guide. The third repairs with 25 ps of setup margin and 20% of slew
+margin, because the changed nets are timed on global-route estimates, which came out optimistic against their
+extraction.
+
 Scan
 ====
 

@@ -3,11 +3,12 @@
 # The three Vt flavours of an ASAP7 cell share one footprint and one set of pin shapes, so a swap leaves every wire
 # valid. The global router drops the wires of every net on a swapped cell, though, and a detailed reroute of them
 # stopped on a pin without access (DRT-1231), so the wires are held aside during the swaps and put back after.
-# The parasitics come from the route stage's SPEF, because extraction in this session would drop the router's
-# patches.
+# The parasitics come from the SPEF of the input database, extracted in its own stage, because extraction in this
+# session would drop the router's patches. The top's input is its last rerouted ECO round, named by ECO_INPUT.
 
 source flow/load.tcl
-read_db $build/5_2_route.odb
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+read_db $build/$input.odb
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 source $platform/setRC.tcl
@@ -15,9 +16,9 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use
 
-# Extracted parasitics of the routed database, from the route stage
+# Extracted parasitics of the routed database
 foreach corner $corners {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/$input.spef
 }
 set parasitics_source extracted
 set stage_name eco_before

@@ -95,6 +95,17 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 # top_grt_14 took about 11 min (it had run over an hour on the earlier floorplan without an end).
 set route_repair 1
 
+# Routed ECO
+# The clock is corrected on extracted wires in two rounds (flow/clock_eco.tcl). A group whose pins spread more
+# than this is split into one buffer a macro, since the schedule's window is 15 ps at every pin.
+set clock_group_spread_ps 10.0
+# A register leaf further than this from the mean is moved back; the registers were 66 ps apart but for two
+# such leaves in top_final_3, against the 100 ps skew limit.
+set clock_eco_leaf_tolerance 40.0
+# A register clock pin with a slower edge than this at SS gets a buffer beside it. The clock-slew limit is 60 ps
+# at TT, and the one pin over it in top_final_3 read 81.6 ps at SS for 74.3 ps at TT.
+set clock_eco_slew_ps 55.0
+
 # Fill
 # Filler and decap cells of each Vt, because the placer fills a gap only with cells of its neighbours' implant.
 set fill_cells {}

@@ -1,0 +1,224 @@
+# Clock corrections on extracted wires, for the routed-database ECO
+#
+# The tree and global-route stages tune the clock on estimated wires. Extracted, the register tree comes out about
+# 45 ps faster than its global-route estimate while the scheduled branches gain little, so every group leads by
+# less than its plan (top_final_3: 19 to 55 ps short), and a few register leaves end far from the mean. These
+# procedures measure the routed clock on the parasitics that the session has read and edit it by whole buffers.
+# They are run once a round, and the round's reroute and extraction show what they achieved.
+
+# Arrival of the rising clock edge at any pin of the clock network, in ps at SS, midway between early and late
+proc pin_arrival_ss {pin} {
+    return [clock_arrival_ss $pin]
+}
+
+proc inst_pin {inst name} {
+    return [get_pins [$inst getName]/$name]
+}
+
+# Loads of a net, the driver left out
+proc net_loads {net} {
+    return [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+
+# A clock buffer put in front of the given loads, beside them, from the net that drove them
+proc clock_buffer_before {name master loads} {
+    set driver_net [[lindex $loads 0] getNet]
+    return [branch_buffer $name $master [pin_centre $loads] $driver_net $loads]
+}
+
+# Measurement
+# Everything is measured before anything is edited, because an edited net has no extracted parasitics left and
+# would move the arrivals read after it.
+proc measure_clock_corrections {groups} {
+    global scheduled_clock clock_delay_buffer_ps clock_group_spread_ps clock_eco_leaf_tolerance clock_retap_radius
+    global clock_eco_slew_ps
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mean [mean_clock_arrival $scheduled_clock ss]
+    set plan [dict create splits {} groups {} early {} late {} pins {}]
+
+    # Groups whose pins spread
+    # The four link and the four order-queue macros share one leaf each, and the leaf's wire over the west column
+    # puts their clock pins up to 33 ps apart (top_final_3), more than the schedule's window. Each macro of such a
+    # group gets a buffer of its own beside its clock pins, fed from the group's leaf.
+    dict for {group iterms} $groups {
+        set times [lmap pin [group_pins $iterms] { pin_arrival_ss $pin }]
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        set by_inst [dict create]
+        foreach iterm $iterms {
+            dict lappend by_inst [[$iterm getInst] getName] $iterm
+        }
+        if {$spread <= $clock_group_spread_ps || [dict size $by_inst] < 2} continue
+        dict set plan splits $group [dict values $by_inst]
+        puts [format "clock eco: %s pins %.1f ps apart, one buffer for each of its %d macros" $group $spread \
+            [dict size $by_inst]]
+    }
+
+    # Scheduled groups against their plan
+    # A group that is off its plan by more than half a delay buffer gains or loses whole delay buffers in front of
+    # its leaf. The delay of one buffer is read off the group's own chain. A group that is split is taken to be one
+    # delay buffer later than measured.
+    dict for {group iterms} $groups {
+        set chain [group_chain $group]
+        set step $clock_delay_buffer_ps
+        if {[llength $chain] >= 2} {
+            set first [pin_arrival_ss [inst_pin [lindex $chain end] A]]
+            set last [pin_arrival_ss [inst_pin [lindex $chain 0] Y]]
+            set step [expr {($last - $first) / [llength $chain]}]
+        }
+        set arrival [group_arrival $iterms]
+        if {[dict exists $plan splits $group]} { set arrival [expr {$arrival + $step}] }
+        set error [expr {$arrival - ($mean - [group_lead $group])}]
+        set count [expr {abs($error) <= $step / 2.0 ? 0 : round(abs($error) / $step)}]
+        if {$error > 0} { set count [expr {min($count, [llength $chain])}] }
+        set change [expr {$error > 0 ? -$count : $count}]
+        dict set plan groups $group $change
+        puts [format "clock eco: %s %.1f ps from plan, %+d delay buffers of %.1f ps" $group $error $change $step]
+    }
+
+    # Register leaves far from the mean
+    # A leaf whose registers arrive more than the tolerance before the mean gets delay buffers in front of it. A
+    # leaf more than the tolerance after the mean is moved to the nearest tree buffer that arrives earlier than its
+    # own driver, since its lateness is the wire from a far branch point (top_final_3: clkbuf_leaf_291, fed over
+    # 120 um).
+    set leaves {}
+    set nodes {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_*_${scheduled_clock}_regs $name]} continue
+        if {[string match clkbuf_leaf_* $name]} { lappend leaves $inst } else { lappend nodes $inst }
+    }
+    set node_arrival [dict create]
+    foreach node $nodes {
+        dict set node_arrival $node [pin_arrival_ss [inst_pin $node Y]]
+    }
+    foreach leaf $leaves {
+        set registers [lmap iterm [net_loads [[$leaf findITerm Y] getNet]] {
+            if {[string match clkload* [[$iterm getInst] getName]]} continue
+            set iterm
+        }]
+        if {![llength $registers]} continue
+        set offset [expr {[group_arrival $registers] - $mean}]
+        if {$offset < -$clock_eco_leaf_tolerance} {
+            set count [expr {max(1, round((-$offset - $clock_eco_leaf_tolerance / 2.0) / $clock_delay_buffer_ps))}]
+            dict set plan early $leaf $count
+            puts [format "clock eco: %s %.1f ps before the mean, %d delay buffers" [$leaf getName] [expr {-$offset}] $count]
+        } elseif {$offset > $clock_eco_leaf_tolerance} {
+            set driver [net_driver [[$leaf findITerm A] getNet]]
+            set limit [expr {[dict exists $node_arrival $driver] ? [dict get $node_arrival $driver] : 1e9}]
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set best ""
+            set nearest 0
+            foreach node $nodes {
+                if {$node eq $driver || [dict get $node_arrival $node] >= $limit} continue
+                lassign [$node getLocation] node_x node_y
+                set distance [expr {(abs($node_x - $leaf_x) + abs($node_y - $leaf_y)) / double($dbu)}]
+                if {$distance > $clock_retap_radius} continue
+                if {$best eq "" || $distance < $nearest} {
+                    set best $node
+                    set nearest $distance
+                }
+            }
+            if {$best eq ""} {
+                puts [format "clock eco: %s %.1f ps after the mean, no earlier tree buffer within %.0f um" \
+                    [$leaf getName] $offset $clock_retap_radius]
+                continue
+            }
+            dict set plan late $leaf $best
+            puts [format "clock eco: %s %.1f ps after the mean, to move from %s to %s, %.1f um away" [$leaf getName] \
+                $offset [$driver getName] [$best getName] $nearest]
+        }
+    }
+
+    # Clock pins with a slow edge
+    # A register hung straight on a tree buffer far away sees a slow edge (top_final_3: 81.6 ps at SS on
+    # u_bank_sched.write_pick[55]_reg, over the clock-slew limit at TT). Such a pin gets a buffer beside it.
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_eco_slew_ps} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || [string match clkbuf_leaf_* [$driver getName]]} {
+            puts [format "clock eco: %s has a %.1f ps edge from a leaf, left alone" [get_full_name $pin] $slew]
+            continue
+        }
+        dict lappend plan pins $iterm
+        puts [format "clock eco: %s has a %.1f ps edge from %s, to be buffered beside it" [get_full_name $pin] \
+            $slew [$driver getName]]
+    }
+    return $plan
+}
+
+# Delay buffers of a group's chain, leaf side first
+proc group_chain {group} {
+    set block [ord::get_db_block]
+    set chain {}
+    set input [[$block findInst clock_leaf_$group] findITerm A]
+    while {1} {
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || ![string match clock_delay_${group}_* [$driver getName]]} break
+        lappend chain $driver
+        set input [$driver findITerm A]
+    }
+    return $chain
+}
+
+# Edits
+# New buffers carry the round's tag in their names, so a later round never reuses one.
+proc apply_clock_corrections {plan tag} {
+    global clock_branch_buffer
+    set block [ord::get_db_block]
+    set groups [scheduled_groups]
+
+    dict for {group sets} [dict get $plan splits] {
+        set index 0
+        foreach pins $sets {
+            clock_buffer_before clock_split_${group}_${tag}_$index $clock_branch_buffer $pins
+            incr index
+        }
+    }
+
+    dict for {group change} [dict get $plan groups] {
+        set leaf_input [[$block findInst clock_leaf_$group] findITerm A]
+        for {set i 1} {$i <= abs($change)} {incr i} {
+            if {$change > 0} {
+                branch_buffer clock_delay_${group}_${tag}_$i $clock_branch_buffer [pin_centre [dict get $groups $group]] \
+                    [$leaf_input getNet] [list $leaf_input]
+            } else {
+                set delay [net_driver [$leaf_input getNet]]
+                set inner [[$delay findITerm A] getNet]
+                set outer [$leaf_input getNet]
+                $leaf_input disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $outer
+                $leaf_input connect $inner
+            }
+        }
+    }
+
+    dict for {leaf count} [dict get $plan early] {
+        set input [$leaf findITerm A]
+        for {set i 1} {$i <= $count} {incr i} {
+            branch_buffer [$leaf getName]_delay_${tag}_$i $clock_branch_buffer [pin_centre [list $input]] \
+                [$input getNet] [list $input]
+        }
+    }
+
+    dict for {leaf node} [dict get $plan late] {
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect [[$node findITerm Y] getNet]
+    }
+
+    set index 0
+    foreach iterm [dict get $plan pins] {
+        clock_buffer_before clock_pin_${tag}_$index BUFx4f_ASAP7_75t_L [list $iterm]
+        incr index
+    }
+    puts "clock eco: [dict size [dict get $plan splits]] groups split,\
+        [dict size [dict filter [dict get $plan groups] script {group change} { expr {$change != 0} }]] groups retimed,\
+        [dict size [dict get $plan early]] early and [dict size [dict get $plan late]] late leaves,\
+        [llength [dict get $plan pins]] slow clock pins"
+}

@@ -1,0 +1,169 @@
+# Routed-database ECO: clock corrections on extracted wires, then, in the repair round, slew, setup and hold
+# repair, with a reroute
+#
+# ECO_INPUT and ECO_OUTPUT name the databases, ECO_TAG names the round's new cells, and ECO_REPAIR is 1 for the
+# round that repairs timing as well. The input's SPEF, extracted after its route, gives the parasitics.
+# ECO_REROUTE is "changed" to route only the nets whose pins changed, or "all" to route every signal net again from
+# its guide. The router leaves violations in an incremental route on this top (top_eco_1: 100, most of them
+# between new clock wires and old ones that it may not move), so the first round's route serves only to measure
+# the clock, and the repair rounds route everything again.
+
+source flow/load.tcl
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set tag $::env(ECO_TAG)
+set repair $::env(ECO_REPAIR)
+set reroute $::env(ECO_REROUTE)
+if {$reroute ni {changed all}} { error "eco: ECO_REROUTE must be changed or all" }
+read_db $build/$input.odb
+set ::clock_tree_built 1
+read_constraints constraints/$design.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach corner $corners {
+    read_spef -corner $corner $build/$input.spef
+}
+set parasitics_source extracted
+set stage_name ${output}_before
+source flow/report.tcl
+
+# Connections before the edits
+# A net whose pins change, or whose cells move or change footprint, loses its wires and is routed again. The Vt
+# flavours of a cell share one footprint, so the signature leaves the flavour out.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient] \
+                $footprint]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures]
+set old_insts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Clock
+source flow/clock_branches.tcl
+source flow/clock_eco.tcl
+source $partition_latency_file
+sta::worst_slack_cmd max
+set clock_plan [measure_clock_corrections [scheduled_groups]]
+apply_clock_corrections $clock_plan $tag
+
+# Repair
+# Both modes are repaired, as at global route. The slew repair runs first, because the setup and hold repair
+# read the slews that it leaves.
+# A round after a full reroute repairs with margins, because the estimates for the nets that it changes come out
+# optimistic against their extraction (top_eco_2: -18.3 ps estimated, -86.7 ps extracted).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+if {$repair} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Legalisation of the new and resized cells alone
+# Every cell that kept its master is locked while the placer runs, so that only new cells and cells of another
+# size move, and is unlocked after.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of the changed nets
+set after [net_signatures]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {$reroute eq "changed" && [dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_insts]}]
+puts "eco: $added cells added, $rerouted nets to route again ($reroute)"
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+
+# Detailed route of the changed nets, and antennas as after the first route
+# The router can rip up an untouched net beside a changed one and then find no access point on one of its pins
+# (DRT-1231). That net loses its wires too and the route starts again. The pin is read from the router's own
+# messages, because the error itself carries only its number.
+proc route_changed_nets {} {
+    global build output reports
+    for {set attempt 1} {$attempt <= 10} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/${output}_drc.rpt -output_maze $build/${output}_maze.log \
+            -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+        set pin [lindex $pins end]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+        set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { error "eco: $pin has no access point and its net [$net getName] no wire" }
+        odb::dbWire_destroy $wire
+        puts "eco: route attempt $attempt stopped at $pin, the wires of [$net getName] are routed again"
+    }
+    error "eco: the route stopped on a pin without access ten times"
+}
+route_changed_nets
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    route_changed_nets
+    incr rounds
+}
+check_antennas -report_file $reports/${output}_antennas.txt
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+global_connect
+write_db $build/$output.odb
+
+# Extracted parasitics for the next round, written after the database, because extraction drops the router's
+# patches
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$output.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/$output.spef
+}
+set stage_name $output
+source flow/report.tcl
+report_scheduled_branches [scheduled_groups] $reports/${output}_schedule.txt
