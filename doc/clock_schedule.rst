@@ -57,13 +57,10 @@ only, so the macro pins' own arrival is exact but the paths that the leads serve
 
 .. include:: clock_schedule_table.rst
 
-The table is that of the third routed top, ``top_final_3`` (flow of ``6d1834d``, RTL of ``33dc088``). Every
-group leads by less than its plan, and every one is more than 15 ps off at its worst pin, from 19.3 ps (``link``)
-to 55.3 ps (``bank3``). On global-route parasitics the same branches were within 7.1 ps of plan (``top_grt_15``),
-with the mean register arrival at 561.1 ps; extracted, the mean is 516.8 ps. The register tree comes out about
-45 ps faster on the extracted wires than on the global-route estimate, while the branches come out only a little
-faster, so every lead shrinks by about the difference. The second routed top (``top_final_2``) showed the same,
-16.4 to 32.6 ps short. The run record "Top floorplan from the data flow: bus taps, guides and the clock trunk"
-gives the runs, and the miss is open on the sign-off's pending list (``metrics/clocks``). On the first routed top,
-``top_final_1``, banks 5 to 7 had been 54 to 118 ps off, because global route detoured the trunk around the
-congested staging band.
+The table is that of the fifth routed top, ``top_final_5`` (flow of ``f3e11ff``, RTL of ``33dc088``). Every
+group is within 8.7 ps of its plan at its worst pin. The branches are tuned twice on estimated wires, at the tree
+and at global route, and the routed-database ECO then corrects them on extracted wires (the design plan, section
+Clock trees). That correction was needed because the register tree comes out about 45 ps faster extracted than on
+the global-route estimate, while the branches gain little: on the third routed top, which had no such correction,
+every group led 19.3 to 55.3 ps short of its plan. The run record "Top ECO on the routed database: the clock
+schedule on extracted wires, and repair" gives the rounds and their figures.

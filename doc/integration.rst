@@ -72,16 +72,16 @@ The six clocks are asynchronous to each other. The block synchronizes everything
 the NIC needs no timing relation between them. In shift mode every clock runs at 10 ns.
 
 The block's trees are built for at most 600 ps of ``core_clk`` insertion from the pin to every sink at SS, with each
-partition's clock pin at the top's mean arrival less the partition's own insertion (91 ps), and for at most 350 ps
-of ``rx_clkK`` insertion. The
+partition's clock pin at the top's mean arrival less the partition's own insertion (91 ps), every partition flop
+within 550 ps, and for at most 350 ps of ``rx_clkK`` insertion. The
 SRAM macros are clocked 110 ps ahead of the top's registers on purpose (the Filigree-RXB design plan, section Clock
 trees). The NIC's own tree should balance its registers that talk to the block against the mean arrival at the
 block's registers, because the ``core_clk`` and ``pclk`` budgets below count from that arrival.
 
-The table gives the insertion of the third routed top, ``top_final_3``, which is not signed off (see Open items);
+The table gives the insertion of the fifth routed top, ``top_final_5``, which is not signed off (see Open items);
 the figures of the released layout replace them.
 
-.. list-table:: Clock insertion of the routed top ``top_final_3``, extracted
+.. list-table:: Clock insertion of the routed top ``top_final_5``, extracted
    :header-rows: 1
 
    * - figure
@@ -89,27 +89,27 @@ the figures of the released layout replace them.
      - FF
      - produced by
    * - ``core_clk``, mean arrival at the top's registers
-     - 516.6 ps
-     - 330.1 ps
+     - 516.0 ps
+     - 329.8 ps
      - ``make clock-check``, the mean in items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, earliest to latest sink, SRAM and partition pins included
-     - 408.7 to 572.1 ps
-     - 265.3 to 379.9 ps
+     - 398.5 to 550.2 ps
+     - 250.0 to 362.2 ps
      - ``make clock-check``, items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, skew over the top's registers
-     - 100.2 ps
-     - 76.0 ps
+     - 65.6 ps
+     - 54.9 ps
      - ``make clock-check``, items ``skew/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk`` at a partition's clock pin
-     - 459.6 to 469.9 ps
-     - 280.3 to 304.5 ps
+     - 416.7 to 426.2 ps
+     - 250.0 to 274.2 ps
      - ``make clock-check``, items ``insertion/u_portK/core_clk/func/ss`` and ``/ff``
    * - ``rx_clkK``, latest sink inside the partition
-     - 253.2 to 255.8 ps
+     - 253.2 to 255.9 ps
      - 148.4 to 149.8 ps
      - ``make clock-check``, items ``insertion/rx_clkK/func/ss`` and ``/ff`` of the ``rxb_top_flat`` run
    * - ``pclk``, mean arrival at the APB registers
-     - 66.6 ps
+     - 66.7 ps
      - 39.6 ps
      - ``make clock-check``, the mean in items ``insertion/pclk/func/ss`` and ``/ff`` of the ``rxb_top`` run
 
@@ -259,11 +259,12 @@ it. The macros' interiors are absent from the GDS, so neither DRC nor LVS sees i
 Open items
 ==========
 
-The block is not signed off. The items below are open on the third routed top, ``top_final_3``; the README and
+The block is not signed off. The items below are open on the fifth routed top, ``top_final_5``; the README and
 the sign-off's pending list give each with its run.
 
-- Setup misses by 48.3 ps at SS on 119 endpoints and hold by 14.9 ps at FF on 191.
-- The scheduled SRAM and partition leads are 19 to 55 ps short of plan at SS, and the ``core_clk`` skew is
-  100.2 ps; the partitions' clock pins sit 460 to 470 ps from the port.
-- Slew exceeds 320 ps on 111 pins at SS, and one clock pin has 74.3 ps at TT against 60.
-- The whole sign-off run, DRC included, has not been made on this layout.
+- Setup misses by 35.2 ps at SS in functional mode on 259 endpoints, nearly all of them ``host_ready`` into the
+  host data registers, so the NIC should expect the ``host_ready`` budget to be short by that much until it closes.
+  Hold passes at FF and SS in both modes.
+- Slew exceeds 320 ps on 39 pins at SS, on the write-bus taps of bank 4 at port 1.
+- Flat timing across the hierarchy (own check) shows ``scan_in[6]`` into ``u_port3`` at -64.5 ps against its
+  functional-mode budget of half a period, and hold at FF -7.8 ps on three partition outputs into the top.

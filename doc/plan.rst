@@ -440,10 +440,11 @@ later at the far groups) were tried and dropped.
      - the partition's own 91 ps
      - 85.8 to 90.1 ps lead on routed wires (``top_grt_14``)
 
-So the mean register arrival is about 520 ps after the tree and 561 ps on routed wires, and the latest register
-has 40 to 80 ps in hand under 600 ps. The partition pins sit at the mean less 91 ps, about 470 ps, over the 350 ps
-share that the first plan gave the top; the partition's 200 ps share is not used up (91 ps), so the sum stays
-under 600 ps.
+So the mean register arrival is about 520 ps after the tree, 561 ps on the global-route estimate and 516 ps
+extracted, and the latest register has about 50 ps in hand under 600 ps (550.2 ps on ``top_final_5``). The
+partition pins sit at the mean less 91 ps, 417 to 426 ps extracted, over the 350 ps share that the first plan
+gave the top. The partition's own tree takes at most 112 ps of its 200 ps, so its latest flop arrives by 526 ps,
+inside the 550 ps that the Timing plan checks.
 
 The tree builder places its branch points by the sinks' geometry alone. Where one lands north of the bank band and
 feeds a leaf south of it, that leaf's registers arrive up to 95 ps late. The tree stage therefore moves such a leaf

@@ -4,7 +4,7 @@
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_TAG names the round's new cells, and ECO_REPAIR is 1 for the
 # round that repairs timing as well. The input's SPEF, extracted after its route, gives the parasitics.
 # ECO_REROUTE is "changed" to route only the nets whose pins changed, or "all" to route every signal net again from
-# its guide. The router leaves violations in an incremental route on this top (top_eco_1: 100, most of them
+# its guide. The router leaves violations in an incremental route on this top (top_eco_3: 100, most of them
 # between new clock wires and old ones that it may not move), so the first round's route serves only to measure
 # the clock, and the repair rounds route everything again.
 
@@ -69,7 +69,7 @@ apply_clock_corrections $clock_plan $tag
 # Both modes are repaired, as at global route. The slew repair runs first, because the setup and hold repair
 # read the slews that it leaves.
 # A round after a full reroute repairs with margins, because the estimates for the nets that it changes come out
-# optimistic against their extraction (top_eco_2: -18.3 ps estimated, -86.7 ps extracted).
+# optimistic against their extraction (top_eco_4: -18.3 ps estimated, -86.7 ps extracted).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 if {$repair} {

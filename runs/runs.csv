@@ -65,7 +65,7 @@ top_cts_11,2026-12-25,120cc38,rxb_top,repair on top_tree_17 (estimate; latest re
 top_grt_11,2026-12-25,120cc38,rxb_top,global route with branch tuning and no repair on top_cts_10 (same route as top_grt_10),-603.0,-1000045.7,-229.9,0,,9653.0,71591,grt_top_3.rst
 top_grt_12,2026-12-25,120cc38,rxb_top,global route with branch tuning and no repair on top_cts_11 (11 of 14 groups within 8.3 ps; banks 5 to 7 48 to 118 ps late; mean 625.3 ps),-579.4,-302102.8,-37.9,0,,9673.4,71620,grt_top_3.rst
 top_route_1,2026-12-25,120cc38,rxb_top,detailed route of top_grt_12 by make at 12 threads (1 h 29 min; 0 violations and 0 antenna violations),,,,0,0,9673.4,71620,grt_top_3.rst
-top_eco_1,2026-12-25,120cc38,rxb_top,Vt-swap ECO of top_route_1 against its extracted parasitics (3,191 swaps; no wire touched),-542.7,-157807.6,-41.2,,0,9673.4,71620,grt_top_3.rst
+top_eco_1,2026-12-25,120cc38,rxb_top,Vt-swap ECO of top_route_1 against its extracted parasitics (3191 swaps; no wire touched),-542.7,-157807.6,-41.2,,0,9673.4,71620,grt_top_3.rst
 top_final_1,2026-12-25,120cc38,rxb_top,fill and extraction of top_eco_1 with netlist and SPEF and GDS by make (first routed top; SLVT 11.6%),-542.7,-157807.7,-41.2,0,0,9673.4,71620,grt_top_3.rst
 top_signoff_2,2026-12-25,120cc38,rxb_top,signoff run signoff/rxb_top.toml whole on top_final_1 (SIGNOFF FAIL; open slack electrical clocks ir size levels record; every other check passes; 27 min),-542.7,-157807.7,-41.2,0,0,9673.4,71620,grt_top_3.rst
 port_signoff_4,2026-12-25,120cc38,rxb_port,signoff run signoff/rxb_port.toml whole on port_final_3 again (SIGNOFF PASS; its report had become older than a file the top compares),1.9,0.0,1.1,0,0,3798.4,,route_1.rst
@@ -99,3 +99,11 @@ top_grt_15,2026-12-25,33dc088,rxb_top,global route with branch tuning and repair
 top_route_3,2026-12-25,33dc088,rxb_top,detailed route of top_grt_15 at 12 threads (67 min; 0 violations; 0 antenna violations),,,,0,0,9826.1,75867,grt_top_4.rst
 top_final_3,2026-12-25,33dc088,rxb_top,Vt-swap ECO (934 swaps) and fill and extraction with netlist and SPEF and GDS and views at 12 threads (insertion 408.7 to 572.1 ps; skew 100.2 ps; schedule 19.3 to 55.3 ps short; SLVT 11.4%),-48.3,-1571.1,-14.9,0,0,9826.1,75867,grt_top_4.rst
 top_signoff_5,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml --only equiv rtl gatesim power ir slack clocks electrical lvs routing on top_final_3 (all pass but slack clocks electrical; IR 0.85% and 1.02%; power 229.3 mW; 20 min),-48.3,,-14.9,0,,9826.1,75867,grt_top_4.rst
+top_eco_3,2026-12-25,33dc088,rxb_top,routed ECO round 1 on top_route_3 at 12 threads: the clock on extracted wires (order and link split; 31 chain delay buffers out; one early and one late register leaf; one slow clock pin) and an incremental route of the 32 changed nets (one DRT-1231 restart; 100 violations left; used only to measure: banks 101.1 to 109.7 ps lead; order 164.5 and link 175.2 ps; mean 517.9 ps; 30 min),-82.8,-37716.4,-9.4,,100,9820.4,75846,eco_top_1.rst
+top_eco_4,2026-12-25,33dc088,rxb_top,routed ECO round 2 on top_eco_3 at 12 threads: order and link +3 delay buffers; banks 6 and 7 -1; repair (1396 resized; 8 cloned; 25 hold buffers; -18.3 ps estimated); every net routed again (0 violations; 0 antenna; 58 min; 33.3 GB),-86.7,-9140.7,1.4,0,0,9829.9,75887,eco_top_1.rst
+top_final_4,2026-12-25,33dc088,rxb_top,Vt-swap ECO of top_eco_4 (244 swaps) with fill and extraction and netlist and SPEF and GDS (skew 66.2 ps; insertion 389.1 to 550.3 ps; 13 of 14 groups within 15 ps; link 17.3 ps off),-35.1,-2087.4,1.4,0,0,9829.9,75887,eco_top_1.rst
+top_partial_6,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml --only slack clocks electrical on top_final_4 (clocks pass: clock slew and port-register skew; slack 41 of 42 items: func setup at SS -35.1 ps on 159; hold +1.4 ps; slew over on 63 pins; 33 min beside a route),-35.1,-2066.0,1.4,,,9829.9,75887,eco_top_1.rst
+top_eco_5,2026-12-25,33dc088,rxb_top,routed ECO round 3 on top_eco_4 at 12 threads: link +1 delay buffer; banks 4 and 5 and u_port0 and u_port2 -1; repair with 25 ps setup and 20% slew margin (41 nets buffered; 1541 resized; 46 cloned; 3 hold buffers; -32.7 ps estimated); every net routed again (0 violations; 0 antenna; 58 min; 33.2 GB),-127.4,-17649.5,2.0,0,0,,,eco_top_1.rst
+top_final_5,2026-12-25,33dc088,rxb_top,Vt-swap ECO of top_eco_5 (243 swaps) with fill and extraction and netlist and SPEF and GDS and views (every group within 8.7 ps of plan; skew 65.6 ps; insertion 398.5 to 550.2 ps; SLVT 13.4%; hold buffers 7.13%),-35.7,-3515.5,2.0,0,0,9850.5,75965,eco_top_1.rst
+top_partial_7,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml --only slack clocks electrical on top_final_5 at -j 6 (clocks pass; slack 41 of 42 items: func setup at SS -35.2 ps on 259; hold +2.0 ps; slew over on 39 pins),-35.2,-3397.0,2.0,,,9850.5,75965,eco_top_1.rst
+top_signoff_6,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml whole with --record on top_final_5 at -j 8 (SIGNOFF OPEN: 27 checks pass with DRC and LVS and equiv and gatesim and IR 1.02% and clocks and mutants; slack and electrical open; 48 min),-35.2,-3397.0,2.0,0,0,9850.5,75965,eco_top_1.rst
