@@ -183,7 +183,7 @@ $(TOP)/5_2_2_repair.spef: $(TOP)/5_2_2_repair.odb
 
 $(TOP)/5_2_3_repair.odb: $(TOP)/5_2_2_repair.odb $(TOP)/5_2_2_repair.spef $(ECO_ROUTE_FILES)
 	$(TOP_ENV) ECO_INPUT=5_2_2_repair ECO_OUTPUT=5_2_3_repair ECO_TAG=e3 ECO_REPAIR=1 ECO_REROUTE=all \
-	    ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=20 $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair.log flow/eco_route.tcl
+	    ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=40 $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair.log flow/eco_route.tcl
 
 $(TOP)/5_2_3_repair.spef: $(TOP)/5_2_3_repair.odb
 

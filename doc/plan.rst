@@ -365,9 +365,9 @@ Timing plan
        writes with registered selects, read-address setup 50 ps x 1.10
    * - bank read, read crossbar, host register
      - 218 ps macro, one AND-OR over the 2N macro outputs per lane bit with one-hot registered selects, up to 350
-       um of wire to the north edge, then the host register's AND-OR
-   * - ``host_ready`` at 445 ps to the output and skid registers
-     - about 400 ps for a buffer tree and the load mux
+       um of wire to the north edge, then the host register's AND-OR and its kept select
+   * - ``host_ready`` at 445 ps to the output register
+     - about 400 ps for one gate, a buffer tree and the kept select before each data flop
    * - staging register, write bus, bank inputs
      - word select and AND-OR along the bank's write bus, up to 400 um, less the macro offset
    * - host outputs at 490 ps
@@ -553,7 +553,11 @@ flop at the pin the long wire is a full period between registers. Stitching the 
 own chains would have changed the twelve chains of the interface specification and mixed the partitions' clocks
 into the top's chains. No lockup latch is needed, because the partition's flops are clocked later than the
 retiming flop, which adds to the shift hold margin. The rx chains keep their direct path, with over 300 ps of
-slack at SS, and their clocks reach only their partitions. In shift mode ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz;
+slack at SS, and their clocks reach only their partitions.
+
+The same wire on the way in missed the ``scan_in`` budget by 35.2 ps at partition 3 (``top_signoff_6``), so each
+core chain also starts at the top on a scan flop by its ``scan_in`` pin, ``scan_entry_2k``, whose output alone
+drives the partition's scan input. A core chain at the top is then its partition's chain and two flops. In shift mode ``scan_en`` and ``test_mode`` are high and every clock runs at 100 MHz;
 in functional mode both are low.
 
 Floorplan
@@ -809,6 +813,14 @@ on the banks and the new one at most four. The schedule keeps a registered copy 
 host registers' next state, so the output register and three skid registers carry one beat a cycle. An arriving
 beat is always written into a free skid register and only the read pointer waits for ``host_ready``, so
 ``host_ready`` drives the output register's load and the skid pointer alone.
+
+The beat that the output register would load (the next skid, the arriving beat or the held one) is chosen from
+registered state alone, and ``host_ready`` then selects between that beat and the held one in one AND-OR cell before
+each data flop (``hold_select``), which synthesis keeps as its own cell like the bus taps. Merged into one gate
+with the other selects, ``host_ready`` had passed two gates ahead of its tree and two after it, and missed its
+budget by 35.2 ps at SS on 256 data flops (``top_signoff_6``), while the bank read path into the same flops had
+76 ps to spare. A Yosys equivalence run (``equiv_simple`` and ``equiv_induct``) proved the old and the new
+``top_host_out`` equal on all 1,600 matched signals.
 
 Unit interfaces at the top
 ==========================

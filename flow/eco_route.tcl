@@ -69,14 +69,28 @@ apply_clock_corrections $clock_plan $tag
 # Both modes are repaired, as at global route. The slew repair runs first, because the setup and hold repair
 # read the slews that it leaves.
 # A round after a full reroute repairs with margins, because the estimates for the nets that it changes come out
-# optimistic against their extraction (top_eco_4: -18.3 ps estimated, -86.7 ps extracted).
+# optimistic against their extraction (top_eco_4: -18.3 ps estimated, -86.7 ps extracted). The same holds for
+# slew: nets buffered with 20% of margin came out up to 27% over the limit after the reroute (top_final_5).
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 if {$repair} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
+
+    # Top flops behind partition outputs
+    set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == rxb_port" *] -filter "direction == output"]
+    set capture_pins {}
+    foreach path [sta::find_timing_paths -from $partition_outputs -path_delay min -group_path_count 1000000 \
+            -endpoint_path_count 1 -slack_max [expr {$partition_hold_uncertainty + $hold_margin}]] {
+        set clock_pin [get_pins -quiet [get_full_name [[$path pin] instance]]/CLK]
+        if {[llength $clock_pin]} { lappend capture_pins $clock_pin }
+    }
+    set capture_pins [lsort -unique $capture_pins]
+    puts "eco: [llength $capture_pins] flops behind partition outputs held to $partition_hold_uncertainty ps of hold uncertainty"
+    if {[llength $capture_pins]} { set_clock_uncertainty -hold $partition_hold_uncertainty $capture_pins }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    if {[llength $capture_pins]} { unset_clock_uncertainty -hold $capture_pins }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

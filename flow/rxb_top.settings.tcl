@@ -6,8 +6,9 @@ set clock_period 888.8
 # DFFHQx4 has no scan twin, so every flop maps to DFFHQN, which the scan stage swaps for SDFH.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set blackboxes {rxb_port}
-# Each tap of the crossbar buses stays one cell, so the placer can lay every bus along its sources.
-set kept_modules {bus_tap bus_join}
+# Each tap of the crossbar buses stays one cell, so the placer can lay every bus along its sources. Each select
+# before a host data flop stays one cell too, so host_ready passes a single gate there.
+set kept_modules {bus_tap bus_join hold_select}
 set macros {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
 
 # Floorplan
@@ -105,6 +106,10 @@ set clock_eco_leaf_tolerance 40.0
 # A register clock pin with a slower edge than this at SS gets a buffer beside it. The clock-slew limit is 60 ps
 # at TT, and the one pin over it in top_final_3 read 81.6 ps at SS for 74.3 ps at TT.
 set clock_eco_slew_ps 55.0
+# Flat timing reads hold from a partition output into a top flop about 15.5 ps worse than the partition's timing
+# view does (top_final_5: scan_retime_0 +7.7 ps by the view and -7.8 ps flat), so the repair rounds hold such
+# flops to 26 ps of hold uncertainty, the SDC's 8 ps and 18 ps more.
+set partition_hold_uncertainty 26.0
 
 # Fill
 # Filler and decap cells of each Vt, because the placer fills a gap only with cells of its neighbours' implant.

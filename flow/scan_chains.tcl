@@ -95,8 +95,19 @@ proc scan_retime_plan {level} {
     return $plan
 }
 
+# Chain 2k also starts at the top, on a flop by its scan_in pin that feeds the partition's scan input
+proc scan_entry_plan {level} {
+    set plan [dict create]
+    if {$level eq "rxb_port"} { return $plan }
+    foreach k {0 1 2 3} {
+        dict set plan [expr {2 * $k}] [list u_port$k core_clk {scan_in[0]}]
+    }
+    return $plan
+}
+
 proc scan_is_retime {inst} {
-    return [string match scan_retime_* [$inst getName]]
+    set name [$inst getName]
+    return [expr {[string match scan_retime_* $name] || [string match scan_entry_* $name]}]
 }
 
 # Flops by clock port

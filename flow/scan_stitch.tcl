@@ -161,6 +161,34 @@ dict for {clock chains} $scan_plan {
 # full period between registers. It is an SDFH like every other top flop, with D and SI on the partition's output,
 # so it takes the chain's bit in either mode and adds one flop and one inversion to the chain. The rx chains keep
 # their direct path, because they have over 300 ps of slack at SS and their clocks reach only their partitions.
+# The same wire on the way in missed the scan_in budget by 35 ps at u_port3 (top_signoff_6), so each core chain
+# also starts on such a flop by its scan_in pin.
+
+# A retiming flop goes into the free row nearest its pin at the west edge, clear of the row's end cap. The rows
+# beside the partitions are removed, so the pins of chains 0 and 4 have none of their own.
+proc scan_place_by_pin {flop pin_name} {
+    set block $::scan_block
+    set y [lindex [scan_pin_point $pin_name] 1]
+    set west [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
+    set site_row "NULL"
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] != $west || [$row getName] in $::scan_retime_rows} continue
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$site_row eq "NULL" || $distance < $best} {
+            set site_row $row
+            set best $distance
+        }
+    }
+    if {$site_row eq "NULL"} { error "scan stitch: no row for [$flop getName]" }
+    lappend ::scan_retime_rows [$site_row getName]
+    set site [[$site_row getSite] getWidth]
+    set box [$site_row getBBox]
+    $flop setOrient [$site_row getOrient]
+    $flop setLocation [expr {[$box xMin] + 20 * $site}] [$box yMin]
+    $flop setPlacementStatus PLACED
+}
+
 proc scan_retime {chain partition clock_pin output_pin} {
     set block $::scan_block
     set out_name "scan_out\[$chain\]"
@@ -182,28 +210,7 @@ proc scan_retime {chain partition clock_pin output_pin} {
     if {$output eq "NULL"} { error "scan stitch: net $out_name is still in use" }
     [$flop findITerm QN] connect $output
     $port connect $output
-
-    # In the free row nearest the pin at the west edge, clear of the row's end cap. The rows beside the partitions
-    # are removed, so the pins of chains 0 and 4 have none of their own.
-    set y [lindex [scan_pin_point $out_name] 1]
-    set west [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] xMin }]]
-    set site_row "NULL"
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMin] != $west || [$row getName] in $::scan_retime_rows} continue
-        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$site_row eq "NULL" || $distance < $best} {
-            set site_row $row
-            set best $distance
-        }
-    }
-    if {$site_row eq "NULL"} { error "scan stitch: no row for the retiming flop of chain $chain" }
-    lappend ::scan_retime_rows [$site_row getName]
-    set site [[$site_row getSite] getWidth]
-    set box [$site_row getBBox]
-    $flop setOrient [$site_row getOrient]
-    $flop setLocation [expr {[$box xMin] + 20 * $site}] [$box yMin]
-    $flop setPlacementStatus PLACED
+    scan_place_by_pin $flop $out_name
 
     set point [scan_point $flop]
     lassign [lmap value $point { expr {$value / double($::scan_dbu)} }] x y
@@ -213,9 +220,43 @@ proc scan_retime {chain partition clock_pin output_pin} {
         [expr {[scan_distance $point [scan_pin_point $out_name]] / $::scan_dbu}] $out_name]
 }
 
+# The entry flop takes the port's bit on D and SI, and its QN alone drives the partition's scan input.
+proc scan_entry {chain partition clock_pin input_pin} {
+    set block $::scan_block
+    set in_name "scan_in\[$chain\]"
+    set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+    set inst [$block findInst $partition]
+    set port [$block findBTerm $in_name]
+    if {$master eq "NULL" || $inst eq "NULL" || $port eq "NULL"} { error "scan stitch: cannot retime chain $chain" }
+    set target [$inst findITerm $input_pin]
+    set input [$target getNet]
+    set clock [[$inst findITerm $clock_pin] getNet]
+    if {$input eq "NULL" || $clock eq "NULL"} { error "scan stitch: $partition/$input_pin or $clock_pin is open" }
+
+    set flop [odb::dbInst_create $block $master scan_entry_$chain]
+    foreach pin {D SI} { [$flop findITerm $pin] connect $input }
+    [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+    [$flop findITerm CLK] connect $clock
+    set output [odb::dbNet_create $block scan_entry_out_$chain]
+    if {$output eq "NULL"} { error "scan stitch: net name scan_entry_out_$chain is taken" }
+    $target disconnect
+    $target connect $output
+    [$flop findITerm QN] connect $output
+    scan_place_by_pin $flop $in_name
+
+    set point [scan_point $flop]
+    lassign [lmap value $point { expr {$value / double($::scan_dbu)} }] x y
+    puts [format "scan stitch: chain %d enters by %s at (%.2f, %.2f) um, %.0f um from %s, %.0f um to %s/%s" $chain \
+        [$flop getName] $x $y [expr {[scan_distance [scan_pin_point $in_name] $point] / $::scan_dbu}] $in_name \
+        [expr {[scan_distance $point [scan_center [$target getBBox]]] / $::scan_dbu}] $partition $input_pin]
+}
+
 set scan_retime_rows {}
 dict for {chain pins} [scan_retime_plan $level] {
     scan_retime $chain {*}$pins
+}
+dict for {chain pins} [scan_entry_plan $level] {
+    scan_entry $chain {*}$pins
 }
 
 set scan_open 0

@@ -26,8 +26,8 @@ LEVELS = {
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|R|SL)$")
-# The flow ends a partition chain at the top on a scan flop of this name, with the chain's number.
-RETIME_FLOP = re.compile(r"^\s*(\S+)\s+scan_retime_(\d+)\s*\(", re.M)
+# The flow starts and ends a partition chain at the top on scan flops of these names, with the chain's number.
+RETIME_FLOP = re.compile(r"^\s*(\S+)\s+(scan_(?:retime|entry)_(\d+))\s*\(", re.M)
 ACTIVE_LOW_RESET = re.compile(r"(_rst_n\d*|^presetn)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
@@ -56,9 +56,9 @@ def read_modules(path):
             if master not in KEYWORDS:
                 masters[master] = masters.get(master, 0) + 1
         retimed = {}
-        for master, chain in RETIME_FLOP.findall(body):
+        for master, flop, chain in RETIME_FLOP.findall(body):
             if not SCAN_FLOP.match(master):
-                raise SetupError(f"{path}: scan_retime_{chain} is a {master}, not a scan flop")
+                raise SetupError(f"{path}: {flop} is a {master}, not a scan flop")
             retimed[int(chain)] = retimed.get(int(chain), 0) + 1
         modules[name] = {"ports": ports, "masters": masters, "retimed": retimed, "file": str(path)}
     if not modules:

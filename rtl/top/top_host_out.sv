@@ -76,15 +76,30 @@ module top_host_out (
         end
     end
 
-    // The data register is written as one AND-OR, so the read buses meet a single gate before it
-    logic         take_in;
-    logic         take_skid;
+    // Data register
+    // host_ready arrives late and loads about 500 data flops. The beat to load is chosen from registered state
+    // alone, and host_ready only selects between that beat and the held one, in a kept cell before each flop.
+    logic         pick_in;
+    logic         pick_skid;
+    logic         pick_held;
+    logic [511:0] data_ready;
     logic [511:0] data_next;
 
-    assign take_in = out_free & skid_empty & in_valid;
-    assign take_skid = out_free & ~skid_empty;
-    assign data_next = ({512{take_in}} & in_data) | ({512{take_skid}} & skid_data[skid_read])
-                     | ({512{~out_load}} & host_data);
+    assign pick_in = skid_empty & in_valid;
+    assign pick_skid = ~skid_empty;
+    assign pick_held = skid_empty & ~in_valid;
+    assign data_ready = ({512{pick_in}} & in_data) | ({512{pick_skid}} & skid_data[skid_read])
+                      | ({512{pick_held}} & host_data);
+
+    for (genvar bit_index = 0; bit_index < 512; bit_index++) begin : g_data
+        hold_select u_select (
+            .load      (out_free),
+            .load_n    (~out_free),
+            .data_new  (data_ready[bit_index]),
+            .data_held (host_data[bit_index]),
+            .data_out  (data_next[bit_index])
+        );
+    end
 
     always_ff @(posedge clk) begin
         host_data <= data_next;

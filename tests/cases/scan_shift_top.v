@@ -47,18 +47,22 @@ module rxb_top (core_clk,
  wire retime_in_0;
  wire port0_rx_out;
  wire retime_q_0;
+ wire entry_q_0;
  wire port1_valid;
  wire retime_in_2;
  wire port1_rx_out;
  wire retime_q_2;
+ wire entry_q_2;
  wire port2_valid;
  wire retime_in_4;
  wire port2_rx_out;
  wire retime_q_4;
+ wire entry_q_4;
  wire port3_valid;
  wire retime_in_6;
  wire port3_rx_out;
  wire retime_q_6;
+ wire entry_q_6;
  wire core_enable;
  wire core_gclk;
  wire top_d0;
@@ -87,7 +91,7 @@ module rxb_top (core_clk,
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in({scan_in[1],
-    scan_in[0]}),
+    entry_q_0}),
     .scan_out({port0_rx_out,
     retime_in_0}));
  rxb_port u_port1 (.cell_valid(port1_valid),
@@ -99,7 +103,7 @@ module rxb_top (core_clk,
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in({scan_in[3],
-    scan_in[2]}),
+    entry_q_2}),
     .scan_out({port1_rx_out,
     retime_in_2}));
  rxb_port u_port2 (.cell_valid(port2_valid),
@@ -111,7 +115,7 @@ module rxb_top (core_clk,
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in({scan_in[5],
-    scan_in[4]}),
+    entry_q_4}),
     .scan_out({port2_rx_out,
     retime_in_4}));
  rxb_port u_port3 (.cell_valid(port3_valid),
@@ -123,18 +127,22 @@ module rxb_top (core_clk,
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in({scan_in[7],
-    scan_in[6]}),
+    entry_q_6}),
     .scan_out({port3_rx_out,
     retime_in_6}));
+ SDFHx1_ASAP7_75t_L scan_entry_0 (.CLK(core_clk), .D(scan_in[0]), .QN(entry_q_0), .SE(scan_en), .SI(scan_in[0]));
  SDFHx1_ASAP7_75t_L scan_retime_0 (.CLK(core_clk), .D(retime_in_0), .QN(retime_q_0), .SE(scan_en), .SI(retime_in_0));
  BUFx2_ASAP7_75t_L output0 (.A(retime_q_0), .Y(scan_out[0]));
  BUFx2_ASAP7_75t_L output1 (.A(port0_rx_out), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L scan_entry_2 (.CLK(core_clk), .D(scan_in[2]), .QN(entry_q_2), .SE(scan_en), .SI(scan_in[2]));
  SDFHx1_ASAP7_75t_L scan_retime_2 (.CLK(core_clk), .D(retime_in_2), .QN(retime_q_2), .SE(scan_en), .SI(retime_in_2));
  BUFx2_ASAP7_75t_L output2 (.A(retime_q_2), .Y(scan_out[2]));
  BUFx2_ASAP7_75t_L output3 (.A(port1_rx_out), .Y(scan_out[3]));
+ SDFHx1_ASAP7_75t_L scan_entry_4 (.CLK(core_clk), .D(scan_in[4]), .QN(entry_q_4), .SE(scan_en), .SI(scan_in[4]));
  SDFHx1_ASAP7_75t_L scan_retime_4 (.CLK(core_clk), .D(retime_in_4), .QN(retime_q_4), .SE(scan_en), .SI(retime_in_4));
  BUFx2_ASAP7_75t_L output4 (.A(retime_q_4), .Y(scan_out[4]));
  BUFx2_ASAP7_75t_L output5 (.A(port2_rx_out), .Y(scan_out[5]));
+ SDFHx1_ASAP7_75t_L scan_entry_6 (.CLK(core_clk), .D(scan_in[6]), .QN(entry_q_6), .SE(scan_en), .SI(scan_in[6]));
  SDFHx1_ASAP7_75t_L scan_retime_6 (.CLK(core_clk), .D(retime_in_6), .QN(retime_q_6), .SE(scan_en), .SI(retime_in_6));
  BUFx2_ASAP7_75t_L output6 (.A(retime_q_6), .Y(scan_out[6]));
  BUFx2_ASAP7_75t_L output7 (.A(port3_rx_out), .Y(scan_out[7]));
