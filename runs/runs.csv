@@ -107,3 +107,6 @@ top_eco_5,2026-12-25,33dc088,rxb_top,routed ECO round 3 on top_eco_4 at 12 threa
 top_final_5,2026-12-25,33dc088,rxb_top,Vt-swap ECO of top_eco_5 (243 swaps) with fill and extraction and netlist and SPEF and GDS and views (every group within 8.7 ps of plan; skew 65.6 ps; insertion 398.5 to 550.2 ps; SLVT 13.4%; hold buffers 7.13%),-35.7,-3515.5,2.0,0,0,9850.5,75965,eco_top_1.rst
 top_partial_7,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml --only slack clocks electrical on top_final_5 at -j 6 (clocks pass; slack 41 of 42 items: func setup at SS -35.2 ps on 259; hold +2.0 ps; slew over on 39 pins),-35.2,-3397.0,2.0,,,9850.5,75965,eco_top_1.rst
 top_signoff_6,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml whole with --record on top_final_5 at -j 8 (SIGNOFF OPEN: 27 checks pass with DRC and LVS and equiv and gatesim and IR 1.02% and clocks and mutants; slack and electrical open; 48 min),-35.2,-3397.0,2.0,0,0,9850.5,75965,eco_top_1.rst
+top_probe_1,2026-12-25,33dc088,rxb_top,analysis of top_final_5 with its SPEF at 2 threads (host flops on 130 leaves at 496.8 to 550.0 ps against a mean of 516.4; worst leaf 16 ps after the mean; bank read into host_data +76.1 ps; 11 flops behind partition outputs under 22 ps of hold slack by the view),-35.2,,,,,,,setup_top_1.rst
+top_synth_dev_1,2026-12-25,3e54cf9,rxb_top,synthesis with the kept host data selects at 2 threads (one NOR2 and the kept AO22 on host_ready),,,,,,7343.9,57168,setup_top_1.rst
+scan_stitch_1,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry flops at 2 threads (four entry flops 4 to 6 um from their pins; 12 chains; every scan flop on a chain),,,,,,,,setup_top_1.rst

@@ -59,6 +59,12 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 | control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
+Commit `3e54cf9` makes a fourth attempt at the setup miss, at its cause, and has not yet been laid out: `host_ready`
+now reaches the host data flops through one kept select cell each, each partition core chain starts on a top flop
+by its `scan_in` pin, and the repair rounds hold the flops behind partition outputs to more hold uncertainty and
+round 3 repairs slew with 40% margin (`runs/setup_top_1.rst`). The release run, one `make signoff` in a clean clone
+of `3e54cf9` at 12 threads, is its first layout; the figures in the table are still those of `top_final_5`.
+
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
 and the record of the routed ECO `runs/eco_top_1.rst`. The ECO rounds of `top_final_5` were run stage by stage at
@@ -73,12 +79,15 @@ Open, each with its row in `signoff/pending`:
 - Setup of the routed top misses by 35.2 ps at SS on 259 endpoints. 256 are `host_ready` into the host data
   registers: the eight stages of the ready path take 373 ps where the 445 ps input delay, uncertainty, setup and
   OCV leave 339 ps. The other is `scan_in[6]` into `u_port3`, held to half a period in functional mode, which flat
-  timing puts at -64.5 ps. Three recorded attempts missed (the Vt-swap ECO, and ECO rounds 2 and 3); the ready
-  path needs restructuring or the host registers' clock moved, and the scan input a retiming flop by its pin.
+  timing puts at -64.5 ps. Three recorded attempts missed (the Vt-swap ECO, and ECO rounds 2 and 3). Clocking the
+  host registers later would move them out of the command's port-register window, so the fourth attempt
+  (`3e54cf9`) restructures the ready path and gives the scan input a retiming flop by its pin.
 - Slew: 39 pins over 320 ps at SS on the write-bus taps of bank 4 at port 1. Each repair round buffers such nets
-  on its estimate, and the full reroute lays them out again (63 pins after round 2, 111 before the ECO).
+  on its estimate, and the full reroute lays them out again (63 pins after round 2, 111 before the ECO). Round 3's
+  margin is 40% from `3e54cf9`.
 - Flat hold at FF misses by 7.8 ps on three partition outputs into the top, which the command, timing the
-  partition by its view, passes.
+  partition by its view, passes. The view reads these paths about 15.5 ps better; from `3e54cf9` the repair
+  rounds hold the few flops behind partition outputs to 18 ps more hold uncertainty.
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
   64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
@@ -86,10 +95,12 @@ Open, each with its row in `signoff/pending`:
 ## RTL freeze
 
 The RTL is frozen at commit `120cc38`. From here an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit message. Three changes came after it: constant part selects in `top_cell_stage`
+failing test, named in its commit message. Four changes came after it: constant part selects in `top_cell_stage`
 (the gate simulation of the synthesized top failed every bench run), the counter response held through a core
-reset (`96c811c`, a finding, with a proof that fails on the frozen RTL), and the crossbar buses built from taps
-(`33dc088`, from the congestion report `runs/grt_top_3.rst`; the logic is unchanged).
+reset (`96c811c`, a finding, with a proof that fails on the frozen RTL), the crossbar buses built from taps
+(`33dc088`, from the congestion report `runs/grt_top_3.rst`; the logic is unchanged), and the host data register's
+select split so that `host_ready` passes one gate (`3e54cf9`, from the setup report of `top_signoff_6`; proved
+equal to the old module).
 
 ## Layout of the repository
 
