@@ -110,3 +110,4 @@ top_signoff_6,2026-12-25,33dc088,rxb_top,signoff run signoff/rxb_top.toml whole 
 top_probe_1,2026-12-25,33dc088,rxb_top,analysis of top_final_5 with its SPEF at 2 threads (host flops on 130 leaves at 496.8 to 550.0 ps against a mean of 516.4; worst leaf 16 ps after the mean; bank read into host_data +76.1 ps; 11 flops behind partition outputs under 22 ps of hold slack by the view),-35.2,,,,,,,setup_top_1.rst
 top_synth_dev_1,2026-12-25,3e54cf9,rxb_top,synthesis with the kept host data selects at 2 threads (one NOR2 and the kept AO22 on host_ready),,,,,,7343.9,57168,setup_top_1.rst
 scan_stitch_1,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry flops at 2 threads (four entry flops 4 to 6 um from their pins; 12 chains; every scan flop on a chain),,,,,,,,setup_top_1.rst
+port_repro_1,2026-12-25,120cc38,rxb_port,make port-final port-abstract in a clean clone of f9edc55 at 12 threads (32 min 22 s; 6_final.def identical to port_final_3's but for its header),,,,,,,,setup_top_1.rst
