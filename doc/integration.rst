@@ -268,3 +268,7 @@ the sign-off's pending list give each with its run.
 - Slew exceeds 320 ps on 39 pins at SS, on the write-bus taps of bank 4 at port 1.
 - Flat timing across the hierarchy (own check) shows ``scan_in[6]`` into ``u_port3`` at -64.5 ps against its
   functional-mode budget of half a period, and hold at FF -7.8 ps on three partition outputs into the top.
+
+Commit ``3e54cf9`` addresses the setup and flat misses at their cause and is not yet laid out: ``host_ready`` now
+passes one gate before the host data flops, and each core chain starts on a top flop by its ``scan_in`` pin, which
+makes those chains one flop longer than on ``top_final_5``.

@@ -87,8 +87,8 @@ Clocks, resets and test
      - scan chain outputs
 
 Chains 2k and 2k + 1 are the core and rx chains of partition k, chains 8 to 10 are the top's core chains, and chain
-11 is the top's ``pclk`` chain. Each core chain 2k ends on one scan flop of the top beside its ``scan_out`` pin, so
-it is one flop longer than the partition's chain 0. Until scan is inserted the RTL drives ``scan_out`` low.
+11 is the top's ``pclk`` chain. Each core chain 2k starts on one scan flop of the top beside its ``scan_in`` pin and
+ends on another beside its ``scan_out`` pin, so it is two flops longer than the partition's chain 0. Until scan is inserted the RTL drives ``scan_out`` low.
 
 MAC receive stream, port k (``mac0_`` .. ``mac3_``, on ``rx_clkk``)
 -------------------------------------------------------------------
