@@ -221,6 +221,8 @@ proc scan_retime {chain partition clock_pin output_pin} {
 }
 
 # The entry flop takes the port's bit on D and SI, and its QN alone drives the partition's scan input.
+# Timing-driven global placement leaves repeaters on the long wire from the port to the partition, and the flop
+# by the pin must not be fed through them (rel1: scan_in[4] ran 220 um east and back, -43 ps), so they are removed.
 proc scan_entry {chain partition clock_pin input_pin} {
     set block $::scan_block
     set in_name "scan_in\[$chain\]"
@@ -229,9 +231,32 @@ proc scan_entry {chain partition clock_pin input_pin} {
     set port [$block findBTerm $in_name]
     if {$master eq "NULL" || $inst eq "NULL" || $port eq "NULL"} { error "scan stitch: cannot retime chain $chain" }
     set target [$inst findITerm $input_pin]
-    set input [$target getNet]
+    set input [$port getNet]
     set clock [[$inst findITerm $clock_pin] getNet]
-    if {$input eq "NULL" || $clock eq "NULL"} { error "scan stitch: $partition/$input_pin or $clock_pin is open" }
+    if {$input eq "NULL" || $clock eq "NULL" || [$target getNet] eq "NULL"} {
+        error "scan stitch: $in_name, $partition/$input_pin or $clock_pin is open"
+    }
+
+    # Repeaters between the port and the partition pin
+    set repeaters {}
+    set net [$target getNet]
+    while {$net ne $input} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            error "scan stitch: $in_name reaches $partition/$input_pin through more than repeaters"
+        }
+        lappend repeaters $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    $target disconnect
+    foreach repeater $repeaters {
+        set net [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $net
+    }
 
     set flop [odb::dbInst_create $block $master scan_entry_$chain]
     foreach pin {D SI} { [$flop findITerm $pin] connect $input }
@@ -239,16 +264,16 @@ proc scan_entry {chain partition clock_pin input_pin} {
     [$flop findITerm CLK] connect $clock
     set output [odb::dbNet_create $block scan_entry_out_$chain]
     if {$output eq "NULL"} { error "scan stitch: net name scan_entry_out_$chain is taken" }
-    $target disconnect
     $target connect $output
     [$flop findITerm QN] connect $output
     scan_place_by_pin $flop $in_name
 
     set point [scan_point $flop]
     lassign [lmap value $point { expr {$value / double($::scan_dbu)} }] x y
-    puts [format "scan stitch: chain %d enters by %s at (%.2f, %.2f) um, %.0f um from %s, %.0f um to %s/%s" $chain \
-        [$flop getName] $x $y [expr {[scan_distance [scan_pin_point $in_name] $point] / $::scan_dbu}] $in_name \
-        [expr {[scan_distance $point [scan_center [$target getBBox]]] / $::scan_dbu}] $partition $input_pin]
+    puts [format "scan stitch: chain %d enters by %s at (%.2f, %.2f) um, %.0f um from %s, %.0f um to %s/%s, %d repeaters removed" \
+        $chain [$flop getName] $x $y [expr {[scan_distance [scan_pin_point $in_name] $point] / $::scan_dbu}] $in_name \
+        [expr {[scan_distance $point [scan_center [$target getBBox]]] / $::scan_dbu}] $partition $input_pin \
+        [llength $repeaters]]
 }
 
 set scan_retime_rows {}

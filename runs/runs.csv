@@ -111,3 +111,6 @@ top_probe_1,2026-12-25,33dc088,rxb_top,analysis of top_final_5 with its SPEF at 
 top_synth_dev_1,2026-12-25,3e54cf9,rxb_top,synthesis with the kept host data selects at 2 threads (one NOR2 and the kept AO22 on host_ready),,,,,,7343.9,57168,setup_top_1.rst
 scan_stitch_1,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry flops at 2 threads (four entry flops 4 to 6 um from their pins; 12 chains; every scan flop on a chain),,,,,,,,setup_top_1.rst
 port_repro_1,2026-12-25,120cc38,rxb_port,make port-final port-abstract in a clean clone of f9edc55 at 12 threads (32 min 22 s; 6_final.def identical to port_final_3's but for its header),,,,,,,,setup_top_1.rst
+rel1_grt_probe,2026-12-25,3e54cf9,rxb_top,fresh global route of the release run's 5_1_grt at 3 threads (register mean 561.4 ps where the stage's tuning read 585.7; failing classes: write picks into banks 1194 at -100.9; partition cell_ptr into staging 1572 at -64.7; host_ready 394 at -59.5; lane_select 361 at -84.7),-100.9,,,0,,,,release_1.rst
+rel1_route_probe,2026-12-25,3e54cf9,rxb_top,the release run's detailed route (49 min at 12 threads; 0 DRC; 0 antenna) extracted before any ECO (mean 521.7 ps; groups 27 to 62 ps late; cell_ptr into staging 2863 at -114.9; lane_select 696 at -99.7; write picks 617 at -59.0; host_ready 274 at -67.2; scan_in[4] into scan_entry_4 -43.0 through repeaters 220 um east),-129.8,-139836.2,-27.3,,0,,,release_1.rst
+scan_stitch_2,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry stitch that removes the port's repeaters at 2 threads (0 1 3 and 4 repeaters removed on chains 0 2 4 and 6),,,,,,,,release_1.rst

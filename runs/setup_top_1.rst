@@ -105,8 +105,11 @@ Slew
 ----
 
 Round 3 repaired slew with 20% of margin on its estimate, and the full reroute left 39 pins up to 27% over the
-limit, at bank 4's write-bus taps. Its margin is now 40%. This is the least well founded of the changes: the taps
-were not traced net by net, and the reroute may lengthen other nets as much.
+limit, at bank 4's write-bus taps. Read on ``top_final_5``, 33 of them are loads of one net, ``net40855``: a
+BUFx10 from placement repair (``place40857``) driving 55 tap inputs spread over 68 um (half perimeter), up to
+424.8 ps at FF. That net was left as it was by round 3 and came out slower from its full reroute. Round 3's margin
+is now 40%, so it splits such nets unless their extracted slew from round 2 is under 192 ps. This is the least
+well founded of the changes, since the reroute may lengthen other nets as much.
 
 What was not run
 ----------------
