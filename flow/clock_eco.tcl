@@ -78,9 +78,12 @@ proc measure_clock_corrections {groups} {
 
     # Register leaves far from the mean
     # A leaf whose registers arrive more than the tolerance before the mean gets delay buffers in front of it. A
-    # leaf more than the tolerance after the mean is moved to the nearest tree buffer that arrives earlier than its
-    # own driver, since its lateness is the wire from a far branch point (top_final_3: clkbuf_leaf_291, fed over
-    # 120 um).
+    # leaf more than the tolerance after the mean is moved to another tree buffer within reach, the one whose
+    # output, plus the leaf's own delay, lands nearest the mean, since its lateness is the wire from a far branch
+    # point (top_final_3: clkbuf_leaf_291, fed over 120 um). The nearest earlier buffer is not taken blindly: in
+    # the release run it was the tree's root for five leaves, which then came out 135 to 157 ps early, and the
+    # leaves that moved to a neighbouring level-5 buffer made its own leaves 80 to 97 ps late. So a move must be
+    # predicted within half the tolerance of the mean, and each tree buffer takes at most two moved leaves a round.
     set leaves {}
     set nodes {}
     foreach inst [$block getInsts] {
@@ -92,6 +95,7 @@ proc measure_clock_corrections {groups} {
     foreach node $nodes {
         dict set node_arrival $node [pin_arrival_ss [inst_pin $node Y]]
     }
+    set taken [dict create]
     foreach leaf $leaves {
         set registers [lmap iterm [net_loads [[$leaf findITerm Y] getNet]] {
             if {[string match clkload* [[$iterm getInst] getName]]} continue
@@ -105,28 +109,35 @@ proc measure_clock_corrections {groups} {
             puts [format "clock eco: %s %.1f ps before the mean, %d delay buffers" [$leaf getName] [expr {-$offset}] $count]
         } elseif {$offset > $clock_eco_leaf_tolerance} {
             set driver [net_driver [[$leaf findITerm A] getNet]]
-            set limit [expr {[dict exists $node_arrival $driver] ? [dict get $node_arrival $driver] : 1e9}]
+            if {![dict exists $node_arrival $driver]} {
+                puts [format "clock eco: %s %.1f ps after the mean, not fed from the tree, left alone" [$leaf getName] $offset]
+                continue
+            }
+            set own [expr {$offset + $mean - [dict get $node_arrival $driver]}]
             lassign [$leaf getLocation] leaf_x leaf_y
             set best ""
-            set nearest 0
+            set best_error 0
             foreach node $nodes {
-                if {$node eq $driver || [dict get $node_arrival $node] >= $limit} continue
+                if {$node eq $driver || [dict exists $taken $node] && [dict get $taken $node] >= 2} continue
                 lassign [$node getLocation] node_x node_y
                 set distance [expr {(abs($node_x - $leaf_x) + abs($node_y - $leaf_y)) / double($dbu)}]
                 if {$distance > $clock_retap_radius} continue
-                if {$best eq "" || $distance < $nearest} {
+                set error [expr {abs([dict get $node_arrival $node] + $own - $mean)}]
+                if {$error > $clock_eco_leaf_tolerance / 2.0} continue
+                if {$best eq "" || $error < $best_error} {
                     set best $node
-                    set nearest $distance
+                    set best_error $error
                 }
             }
             if {$best eq ""} {
-                puts [format "clock eco: %s %.1f ps after the mean, no earlier tree buffer within %.0f um" \
+                puts [format "clock eco: %s %.1f ps after the mean, no tree buffer within %.0f um lands it near the mean" \
                     [$leaf getName] $offset $clock_retap_radius]
                 continue
             }
+            dict incr taken $best
             dict set plan late $leaf $best
-            puts [format "clock eco: %s %.1f ps after the mean, to move from %s to %s, %.1f um away" [$leaf getName] \
-                $offset [$driver getName] [$best getName] $nearest]
+            puts [format "clock eco: %s %.1f ps after the mean, to move from %s to %s, predicted %.1f ps from the mean" \
+                [$leaf getName] $offset [$driver getName] [$best getName] $best_error]
         }
     }
 

@@ -151,3 +151,29 @@ The first round (clock only, 34 nets routed again, one DRT-1231 restart) brought
 Banks 6 and 7 lead by 85 ps, and the split order and link groups by 167.3 and 198.4 ps, the same overshoot that
 the split gave in ``top_eco_3``, which the second round takes back. Its incremental route leaves violations, so
 it only measures, as designed.
+
+Second ECO round
+----------------
+
+The second round's own measurement, on the first round's extraction, showed what the first round's leaf moves
+did. Five leaves moved to the tree's root or a level-1 buffer now arrive 135 to 157 ps before the mean and take
+seven to nine delay buffers each, and the leaves left on the level-5 buffers that took the other moved leaves are
+80 to 97 ps late, so 32 leaves move again. Banks 6 and 7 stay 24 to 25 ps late, because the global route's tuning
+had already taken every delay buffer out of their chains and a round can only remove buffers that are there.
+
+::
+
+    clock eco: clkbuf_leaf_303_core_clk_regs 138.2 ps before the mean, 7 delay buffers
+    clock eco: clkbuf_leaf_321_core_clk_regs 156.5 ps before the mean, 9 delay buffers
+    clock eco: clkbuf_leaf_310_core_clk_regs 96.9 ps after the mean, to move from clkbuf_5_6_0_core_clk_regs to clkbuf_5_7_0_core_clk_regs, 7.9 um away
+    clock eco: 0 groups split, 3 groups retimed, 5 early and 32 late leaves, 0 slow clock pins
+    eco: 37 flops behind partition outputs held to 26.0 ps of hold uncertainty
+
+The rule for a late leaf took the nearest tree buffer that arrives earlier than the leaf's own driver, however
+much earlier. After ``3e54cf9`` it takes the buffer whose output, plus the leaf's own delay, lands nearest the
+mean, only when that is within half the tolerance, and puts at most two moved leaves on one buffer a round. Run on
+this route's extraction alone (``rel1_leaf_probe``, measurement only, no edit), it moves 12 of the 13 late leaves
+to level-3 to level-5 buffers, predicted 0.2 to 18.1 ps from the mean, and leaves one that no buffer within
+150 um can serve. The prediction leaves out the longer wire to the new buffer, and twelve late leaves on one
+level-5 buffer (``clkbuf_5_7_0``) point to that buffer's own feed, which no rule here moves. Neither change is in
+this run.

@@ -114,3 +114,4 @@ port_repro_1,2026-12-25,120cc38,rxb_port,make port-final port-abstract in a clea
 rel1_grt_probe,2026-12-25,3e54cf9,rxb_top,fresh global route of the release run's 5_1_grt at 3 threads (register mean 561.4 ps where the stage's tuning read 585.7; failing classes: write picks into banks 1194 at -100.9; partition cell_ptr into staging 1572 at -64.7; host_ready 394 at -59.5; lane_select 361 at -84.7),-100.9,,,0,,,,release_1.rst
 rel1_route_probe,2026-12-25,3e54cf9,rxb_top,the release run's detailed route (49 min at 12 threads; 0 DRC; 0 antenna) extracted before any ECO (mean 521.7 ps; groups 27 to 62 ps late; cell_ptr into staging 2863 at -114.9; lane_select 696 at -99.7; write picks 617 at -59.0; host_ready 274 at -67.2; scan_in[4] into scan_entry_4 -43.0 through repeaters 220 um east),-129.8,-139836.2,-27.3,,0,,,release_1.rst
 scan_stitch_2,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry stitch that removes the port's repeaters at 2 threads (0 1 3 and 4 repeaters removed on chains 0 2 4 and 6),,,,,,,,release_1.rst
+rel1_leaf_probe,2026-12-25,3e54cf9,rxb_top,the late-leaf rule after 3e54cf9 measured on the release run's route extraction at 2 threads without edits (12 of 13 late leaves to level-3 to level-5 tree buffers predicted 0.2 to 18.1 ps from the mean; one left),,,,,,,,release_1.rst
