@@ -274,9 +274,13 @@ proc retune_scheduled_branches {} {
     # One delay buffer moves a group by about clock_delay_buffer_ps, so a group is only moved when it is more than
     # half of that off, or each round pushes it past its plan and back (top_grt_14: about 10 ps each way a round).
     set deadband [expr {max($clock_branch_tolerance, $clock_delay_buffer_ps / 2.0)}]
+    # The register tree is not edited here, so its mean is read once, from the first global route. Read again
+    # after an incremental route it jumped from 554.9 to 585.7 ps (release run 1) while a fresh global route of
+    # the same database read 561.4 ps, and the rounds chased that jump until banks 6 and 7 had no delay buffer left.
+    estimate_parasitics -global_routing
+    set mean [mean_clock_arrival $scheduled_clock ss]
     for {set round 1} {$round <= 4} {incr round} {
         estimate_parasitics -global_routing
-        set mean [mean_clock_arrival $scheduled_clock ss]
         set errors [dict map {group iterms} $groups {
             expr {[group_arrival $iterms] - ($mean - [group_lead $group])}
         }]
@@ -319,7 +323,6 @@ proc retune_scheduled_branches {} {
             [$block findInst clock_leaf_$group] swapMaster [[ord::get_db] findMaster $size]
         }
         estimate_parasitics -global_routing
-        set mean [mean_clock_arrival $scheduled_clock ss]
         dict for {group iterms} $groups {
             set error [expr {abs([group_arrival $iterms] - ($mean - [group_lead $group]))}]
             if {![dict exists $best $group] || $error < [lindex [dict get $best $group] 0]} {
