@@ -177,3 +177,24 @@ to level-3 to level-5 buffers, predicted 0.2 to 18.1 ps from the mean, and leave
 150 um can serve. The prediction leaves out the longer wire to the new buffer, and twelve late leaves on one
 level-5 buffer (``clkbuf_5_7_0``) point to that buffer's own feed, which no rule here moves. Neither change is in
 this run.
+
+After the second round, extracted (its own report):
+
+::
+
+    core_clk   setup ss  wns -127.6  tns -85333.2  failing 2469
+    core_clk   hold  ff  wns -8.8  tns -49.2  failing 15
+
+against -86.7 ps, TNS -9,141 ps, for ``top_eco_4``. Every group but four is within 15 ps of plan; banks 6 and 7
+are 17 to 18 ps late, ``link`` 27.8 ps early and ``u_port2`` 13.7 ps early. The worst path starts at
+``lane_select[46]_reg``, whose leaf now arrives 63 ps after the mean while the skid register captures near it (76
+ps of skew between the two), and a BUFx4 that the round's repair cloned takes 262.8 ps on its rerouted net.
+
+Run 1 stopped
+-------------
+
+The run was stopped at 22:20 UTC during its third round, 3 h 51 min after it began. Its clock tree had been
+disturbed by the first round's leaf moves and its branches by the tuning's late mean, both fixed after
+``3e54cf9``, so its sign-off figures would not have described the flow as it now stands, and the session had too
+little time left for its third round and both sign-off runs. Release run 2, ``make THREADS=12 signoff`` in a clean
+clone of ``d7cbf3d``, began at 22:21 UTC in its place.

@@ -115,3 +115,5 @@ rel1_grt_probe,2026-12-25,3e54cf9,rxb_top,fresh global route of the release run'
 rel1_route_probe,2026-12-25,3e54cf9,rxb_top,the release run's detailed route (49 min at 12 threads; 0 DRC; 0 antenna) extracted before any ECO (mean 521.7 ps; groups 27 to 62 ps late; cell_ptr into staging 2863 at -114.9; lane_select 696 at -99.7; write picks 617 at -59.0; host_ready 274 at -67.2; scan_in[4] into scan_entry_4 -43.0 through repeaters 220 um east),-129.8,-139836.2,-27.3,,0,,,release_1.rst
 scan_stitch_2,2026-12-25,33dc088,rxb_top,global placement of the synthesized top of 33dc088 with the entry stitch that removes the port's repeaters at 2 threads (0 1 3 and 4 repeaters removed on chains 0 2 4 and 6),,,,,,,,release_1.rst
 rel1_leaf_probe,2026-12-25,3e54cf9,rxb_top,the late-leaf rule after 3e54cf9 measured on the release run's route extraction at 2 threads without edits (12 of 13 late leaves to level-3 to level-5 tree buffers predicted 0.2 to 18.1 ps from the mean; one left),,,,,,,,release_1.rst
+rel1_eco_1,2026-12-25,3e54cf9,rxb_top,release run 1 ECO round 1 at 12 threads (12 groups retimed; 13 late leaves moved to earlier tree buffers including the root; incremental route; measure only),-251.2,-139089.2,-112.4,,,,,release_1.rst
+rel1_eco_2,2026-12-25,3e54cf9,rxb_top,release run 1 ECO round 2 at 12 threads (5 leaves 135 to 157 ps early and 32 late from round 1's moves; 37 flops behind partition outputs held to 26 ps; full reroute 0 DRC; banks 6 and 7 17 to 18 ps late; run stopped in round 3),-127.6,-85333.2,-8.8,0,0,10007.0,77054,release_1.rst

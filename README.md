@@ -62,17 +62,18 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 Commit `3e54cf9` makes a fourth attempt at the setup miss, at its cause, and has not yet been laid out: `host_ready`
 now reaches the host data flops through one kept select cell each, each partition core chain starts on a top flop
 by its `scan_in` pin, and the repair rounds hold the flops behind partition outputs to more hold uncertainty and
-round 3 repairs slew with 40% margin (`runs/setup_top_1.rst`). The release run, one `make signoff` in a clean clone
-of `3e54cf9` at 12 threads begun at 18:29 UTC on 2026-12-25, is its first layout, and it had not finished when this
-README was written: the partition, the top to detailed route (no DRC or antenna violation) and two of the three
-ECO rounds had run (`runs/release_1.rst`). The figures in the table are still those of `top_final_5`.
+round 3 repairs slew with 40% margin (`runs/setup_top_1.rst`). Release run 1, one `make signoff` in a clean clone
+of `3e54cf9` at 12 threads, was its first layout: the partition, the top to detailed route (no DRC or antenna
+violation) and two ECO rounds ran, and it was stopped in the third round (`runs/release_1.rst`). The figures in
+the table are still those of `top_final_5`.
 
-That run showed three faults of the flow, and the two fixed after `3e54cf9` are not in it. The scan entry flops
-were fed through repeaters that placement had left on the port's old wire to the partition (`scan_in[4]`: -43 ps
-before the ECO); the stitch now removes them (`3306204`). The first ECO round moved late register leaves onto
-the tree's root, 135 to 157 ps early in the next round; the rule now aims each move at the mean (`06806e8`). The
-branch tuning at global route read the register mean 31 ps late after its incremental routes, so banks 6 and 7
-were left with no delay buffer to take out and stay about 25 ps late; that one is not yet fixed.
+Run 1 showed three faults of the flow, now fixed. The scan entry flops were fed through repeaters that placement
+had left on the port's old wire to the partition (`scan_in[4]`: -43 ps before the ECO); the stitch now removes
+them (`3306204`). The first ECO round moved late register leaves onto the tree's root, 135 to 157 ps early in the
+next round; the rule now aims each move at the mean (`06806e8`). The branch tuning at global route read the
+register mean 31 ps late after its incremental routes and emptied the delay chains of banks 6 and 7; the mean is
+now read once (`d7cbf3d`). Release run 2, `make THREADS=12 signoff` in a clean clone of `d7cbf3d`, began at
+22:21 UTC on 2026-12-25 and had not finished when this README was written.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
