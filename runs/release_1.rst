@@ -198,3 +198,19 @@ disturbed by the first round's leaf moves and its branches by the tuning's late 
 ``3e54cf9``, so its sign-off figures would not have described the flow as it now stands, and the session had too
 little time left for its third round and both sign-off runs. Release run 2, ``make THREADS=12 signoff`` in a clean
 clone of ``d7cbf3d``, began at 22:21 UTC in its place.
+
+Run 2's global route showed that reading the mean once is not the whole fix. Its first round, on the fresh
+route, read the mean at 554.5 ps and added one or two delay buffers to ten groups; after the incremental route,
+the second round read banks 6 and 7, which it had not touched, 31 ps late against that same mean, and took delay
+buffers out of seven groups:
+
+::
+
+    clock branches: routed round 1, mean 554.5133810913603 ps, 10 groups off plan
+    clock branches: routed round 2, mean 554.5133810913603 ps, 9 groups off plan
+    clock branches: bank6 31.1 ps off plan on routed wires, -1 delay buffers
+    clock branches: u_port3 45.1 ps off plan on routed wires, -3 delay buffers
+
+So the estimate after an incremental route moves the groups' arrivals as well as the register mean, by about 30
+ps and not equally. Only the first round, on a fresh route, can be trusted; the later rounds need a fresh global
+route each, or should be left to the ECO rounds on extracted wires. That is not yet changed, and run 2 carries it.

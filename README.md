@@ -72,7 +72,8 @@ had left on the port's old wire to the partition (`scan_in[4]`: -43 ps before th
 them (`3306204`). The first ECO round moved late register leaves onto the tree's root, 135 to 157 ps early in the
 next round; the rule now aims each move at the mean (`06806e8`). The branch tuning at global route read the
 register mean 31 ps late after its incremental routes and emptied the delay chains of banks 6 and 7; the mean is
-now read once (`d7cbf3d`). Release run 2, `make THREADS=12 signoff` in a clean clone of `d7cbf3d`, began at
+now read once (`d7cbf3d`), but run 2 shows that the groups' own arrivals move as much after an incremental route,
+so the tuning's later rounds still need a fresh route, which is not yet done. Release run 2, `make THREADS=12 signoff` in a clean clone of `d7cbf3d`, began at
 22:21 UTC on 2026-12-25 and had not finished when this README was written.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
