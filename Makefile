@@ -95,7 +95,7 @@ $(PORT)/5_1_tree.odb: $(PORT)/4_place.odb flow/cts.tcl flow/clock_branches.tcl f
 $(PORT)/5_cts.odb: $(PORT)/5_1_tree.odb flow/cts_repair.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_cts.log flow/cts_repair.tcl
 
-$(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
+$(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_1_grt.log flow/global_route.tcl
 
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/detail_route.tcl flow/rxb_port.settings.tcl
@@ -157,7 +157,11 @@ $(TOP)/5_1_tree.odb: $(TOP)/4_place.odb $(PORT)/rxb_port_clock_latency.tcl flow/
 $(TOP)/5_cts.odb: $(TOP)/5_1_tree.odb flow/cts_repair.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_cts.log flow/cts_repair.tcl
 
-$(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb flow/global_route.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_top.settings.tcl
+# The branches are tuned on one global route and routed afresh in the next session.
+$(TOP)/5_1_tune.odb: $(TOP)/5_cts.odb flow/clock_tune.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_tune.log flow/clock_tune.tcl
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_tune.odb flow/global_route.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/global_route.tcl
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/detail_route.tcl flow/rxb_top.settings.tcl

@@ -402,9 +402,12 @@ macros, the four link macros, the four order queues, each partition) has a leaf 
 nearest trunk node by a vertical spur, with a chain of delay buffers in front of the leaf. Each group must lead the
 mean arrival of the top's registers by its planned offset.
 
-The branches are tuned twice. The tree stage tunes them on estimated wires (M5 resistance), and the global-route
-stage tunes them again on the routed wires, by adding or removing delay buffers and resizing the leaves. One delay
-buffer moves a group by about 16 ps, so the routed tuning moves only a group that is more than 8 ps off. On the
+The branches are tuned twice. The tree stage tunes them on estimated wires (M5 resistance), and a tuning stage
+tunes them again on a global route of the tree, by adding or removing delay buffers. One delay buffer moves a group
+by about 16 ps, so this tuning moves only a group that is more than 8 ps off. The global-route stage then routes
+the edited tree afresh, in a session of its own, and sizes each leaf on that route. An incremental route after
+the edits is not used to measure: it read every clock arrival up to 30 ps away from a fresh route of the same
+database (release runs 1 and 2). On the
 earlier floorplan, whose staging band had almost no east-west track left, the router moved trunk segments around
 the band and the far groups came up to 300 ps after plan; with the bus taps every group stays within 8.1 ps of
 plan on routed wires (``top_grt_14``). Trunks through the bank band (detoured by up to 300 ps), through
@@ -493,7 +496,7 @@ measure the clock on the extracted parasitics of the round before and edit it by
 The first round edits the clock alone and reroutes only the nets whose pins changed. Its route keeps about 100
 violations, because the router will not move the old wires that the new ones run into, so it serves only to
 measure. The second and third rounds measure again, correct what the round before left, repair slew, setup and
-hold, and route every net again from its guide. The third repairs with 25 ps of setup margin and 20% of slew
+hold, and route every net again from its guide. The third repairs with 25 ps of setup margin and 40% of slew
 margin, because the changed nets are timed on global-route estimates, which came out optimistic against their
 extraction.
 
@@ -579,7 +582,8 @@ CRC, FIFO, builder.
   The rows beside the partitions are removed, because cells in the gaps pull wires across the partitions, where
   only M6 runs east-west.
 - Staging band, above the partitions: each port's two staging registers stand over its own partition, where its
-  cells arrive, with that port's write-bus taps beside them. Each bank's home tap stands at the foot of its tile.
+  cells arrive, with that port's write-bus taps beside them. The gates that serve only one port's registers (the
+  word rotation and its start-bank adder) are held with them, at the middle of their loads. Each bank's home tap stands at the foot of its tile.
 - Bank band: N bank tiles, each the bank's two macros mirrored so that their pin edges face a shared channel of at
   most 12 um; tiles back to back, bank 0 at the west. The macros are turned upside down (R180 and MX), so the
   address and clock pins face the staging band, the write data pins are above them and the read data pins face the

@@ -265,58 +265,61 @@ proc report_scheduled_branches {groups file} {
 # Branches against routed wires
 # The tree is built on estimated wires, and global route can put a branch on other layers or around a busy band.
 # Each group that is off plan by more than the tolerance on routed wires gains or loses delay buffers in front of
-# its leaf, by the delay of one buffer measured on the tree, and is routed again. Each leaf is then sized afresh.
+# its leaf, by the delay of one buffer measured on the tree. The edits are not routed here: after an incremental
+# route every clock arrival read up to 30 ps away from a fresh route of the same database (release runs 1 and 2),
+# and a second global route in one session left nets without routes. The global-route stage routes them afresh
+# in a session of its own, and there each leaf is sized.
 proc retune_scheduled_branches {} {
-    global scheduled_clock clock_branch_buffer clock_branch_tolerance clock_leaf_sizes clock_delay_buffer_ps
+    global scheduled_clock clock_branch_buffer clock_branch_tolerance clock_delay_buffer_ps
     set groups [scheduled_groups]
     if {![dict size $groups]} { return }
     set block [ord::get_db_block]
     # One delay buffer moves a group by about clock_delay_buffer_ps, so a group is only moved when it is more than
-    # half of that off, or each round pushes it past its plan and back (top_grt_14: about 10 ps each way a round).
+    # half of that off, or it is pushed past its plan (top_grt_14: about 10 ps each way a round).
     set deadband [expr {max($clock_branch_tolerance, $clock_delay_buffer_ps / 2.0)}]
-    # The register tree is not edited here, so its mean is read once, from the first global route. Read again
-    # after an incremental route it jumped from 554.9 to 585.7 ps (release run 1) while a fresh global route of
-    # the same database read 561.4 ps, and the rounds chased that jump until banks 6 and 7 had no delay buffer left.
     estimate_parasitics -global_routing
     set mean [mean_clock_arrival $scheduled_clock ss]
-    for {set round 1} {$round <= 4} {incr round} {
-        estimate_parasitics -global_routing
-        set errors [dict map {group iterms} $groups {
-            expr {[group_arrival $iterms] - ($mean - [group_lead $group])}
-        }]
-        set off [dict filter $errors script {group error} { expr {abs($error) > $deadband} }]
-        puts "clock branches: routed round $round, mean $mean ps, [dict size $off] groups off plan"
-        if {![dict size $off]} break
-
-        global_route -start_incremental
-        dict for {group error} $off {
-            set leaf [$block findInst clock_leaf_$group]
-            set input [$leaf findITerm A]
-            set count [expr {max(1, round(abs($error) / $clock_delay_buffer_ps))}]
-            set changed 0
-            for {set i 1} {$i <= $count} {incr i} {
-                if {$error < 0} {
-                    branch_buffer clock_delay_${group}_r${round}_$i $clock_branch_buffer \
-                        [pin_centre [dict get $groups $group]] [$input getNet] [list $input]
-                    incr changed
-                } else {
-                    set delay [net_driver [$input getNet]]
-                    if {$delay eq "" || ![string match clock_delay_${group}_* [$delay getName]]} break
-                    set inner [[$delay findITerm A] getNet]
-                    set outer [$input getNet]
-                    $input disconnect
-                    odb::dbInst_destroy $delay
-                    odb::dbNet_destroy $outer
-                    $input connect $inner
-                    incr changed -1
-                }
+    set errors [dict map {group iterms} $groups {
+        expr {[group_arrival $iterms] - ($mean - [group_lead $group])}
+    }]
+    set off [dict filter $errors script {group error} { expr {abs($error) > $deadband} }]
+    puts [format "clock branches: mean %.1f ps on routed wires, %d groups off plan" $mean [dict size $off]]
+    dict for {group error} $off {
+        set leaf [$block findInst clock_leaf_$group]
+        set input [$leaf findITerm A]
+        set count [expr {max(1, round(abs($error) / $clock_delay_buffer_ps))}]
+        set changed 0
+        for {set i 1} {$i <= $count} {incr i} {
+            if {$error < 0} {
+                branch_buffer clock_delay_${group}_routed_$i $clock_branch_buffer \
+                    [pin_centre [dict get $groups $group]] [$input getNet] [list $input]
+                incr changed
+            } else {
+                set delay [net_driver [$input getNet]]
+                if {$delay eq "" || ![string match clock_delay_${group}_* [$delay getName]]} break
+                set inner [[$delay findITerm A] getNet]
+                set outer [$input getNet]
+                $input disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $outer
+                $input connect $inner
+                incr changed -1
             }
-            puts [format "clock branches: %s %.1f ps off plan on routed wires, %+d delay buffers" $group $error $changed]
         }
-        detailed_placement
-        global_route -end_incremental
+        puts [format "clock branches: %s %.1f ps off plan on routed wires, %+d delay buffers" $group $error $changed]
     }
+    detailed_placement
+}
 
+# Leaf sizes against routed wires
+# A size swap keeps the leaf's wires, so each size is judged on the same route; the caller legalizes the leaves.
+proc size_scheduled_leaves {} {
+    global scheduled_clock clock_leaf_sizes
+    set groups [scheduled_groups]
+    if {![dict size $groups]} { return }
+    set block [ord::get_db_block]
+    estimate_parasitics -global_routing
+    set mean [mean_clock_arrival $scheduled_clock ss]
     set best {}
     foreach size $clock_leaf_sizes {
         dict for {group iterms} $groups {
@@ -330,17 +333,14 @@ proc retune_scheduled_branches {} {
             }
         }
     }
-    global_route -start_incremental
     dict for {group choice} $best {
         lassign $choice error size
         [$block findInst clock_leaf_$group] swapMaster [[ord::get_db] findMaster $size]
         puts [format "clock branches: %s leaf %s, %.1f ps from plan on routed wires" $group $size $error]
     }
-    detailed_placement
-    global_route -end_incremental
 
-    # A full estimate from global route leaves the nets of these edits marked stale, and the repair that follows
-    # then stops (EST-0104). The placement estimate clears them.
+    # A full estimate from global route leaves the nets of the swapped leaves marked stale, and the repair that
+    # follows then stops (EST-0104). The placement estimate clears them.
     estimate_parasitics -placement
     estimate_parasitics -global_routing
 }

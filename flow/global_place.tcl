@@ -33,6 +33,63 @@ if {[llength $placement_guides]} {
             }
         }
     }
+
+    # Logic that serves one group
+    # A gate or buffer joins a port's group when its loads in the group reach at least eight of the group's
+    # registers for each load outside it, and so on back towards the partition. This takes in the word rotation
+    # and its start-bank adder, which also feeds the entry fields that the bank schedule reads: left free, the
+    # adder of u_port3 was placed 170 um west of its staging registers, and its fanout tree cost 51 ps at the
+    # tree (release run 2). The entry fields themselves stay free, since held over the partitions they put the
+    # retire select 197 ps over its budget.
+    set member [dict create]
+    set weight [dict create]
+    dict for {port insts} $guided {
+        foreach inst $insts {
+            dict set member $inst $port
+            dict set weight $inst 1
+        }
+    }
+    set served {}
+    set frontier [dict keys $member]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set port [dict get $member $inst]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                foreach driver [$net getITerms] {
+                    set candidate [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $member $candidate]} continue
+                    if {[[$candidate getMaster] isSequential] || [[$candidate getMaster] getType] ne "CORE"} continue
+                    set inside 0
+                    set outside 0
+                    foreach output [$candidate getITerms] {
+                        if {![$output isOutputSignal]} continue
+                        if {[$output getNet] eq "NULL"} continue
+                        incr outside [llength [[$output getNet] getBTerms]]
+                        foreach load [[$output getNet] getITerms] {
+                            set owner [$load getInst]
+                            if {$owner eq $candidate} continue
+                            if {[dict exists $member $owner] && [dict get $member $owner] == $port} {
+                                incr inside [dict get $weight $owner]
+                            } else {
+                                incr outside
+                            }
+                        }
+                    }
+                    if {$inside && $inside >= 8 * $outside} {
+                        dict set member $candidate $port
+                        dict set weight $candidate $inside
+                        lappend served $candidate
+                        lappend next $candidate
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+
     dict for {port insts} $guided {
         set box [[$block findInst u_port$port] getBBox]
         set x_low [expr {[$box xMin] + $dbu}]
@@ -56,6 +113,39 @@ if {[llength $placement_guides]} {
             $inst setPlacementStatus FIRM
         }
         puts "placement guides: [llength $insts] cells over u_port$port"
+    }
+
+    # Each serving cell goes to the middle of its loads in the group, nearest the registers first, and is held
+    # with them.
+    foreach inst $served {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal]} continue
+            foreach load [[$output getNet] getITerms] {
+                if {![dict exists $member [$load getInst]] || [$load getInst] eq $inst} continue
+                lassign [[$load getInst] getLocation] load_x load_y
+                set x [expr {$x + $load_x}]
+                set y [expr {$y + $load_y}]
+                incr count
+            }
+        }
+        if {!$count} continue
+        $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+        dict lappend guided [dict get $member $inst] $inst
+    }
+    puts "placement guides: [llength $served] cells that serve one group"
+
+    # The design is legalized once with the groups in their new places, so that no two held cells overlap.
+    # Overlapping held cells set a floor under the overflow that the next pass cannot reach (0.148 against its
+    # target of 0.1, with 9,182 serving cells stacked at their loads).
+    dict for {port insts} $guided {
+        foreach inst $insts { $inst setPlacementStatus PLACED }
+    }
+    detailed_placement
+    dict for {port insts} $guided {
+        foreach inst $insts { $inst setPlacementStatus FIRM }
     }
     # An incremental pass leaves the rest where it was, so the rest is placed afresh around the held groups.
     global_placement -density $place_density -timing_driven

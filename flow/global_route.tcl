@@ -1,28 +1,20 @@
 # Global route, with repair against global-route parasitics
 
 source flow/load.tcl
-read_db $build/5_cts.odb
+# A level with scheduled branches comes from their tuning stage.
+read_db $build/[expr {[info exists scheduled_clock] ? "5_1_tune" : "5_cts"}].odb
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_dont_use $dont_use
-
-# Routing resources
-# Most of M2 and M3 go to pin access under the standard cells, so they count at reduced capacity.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose
+set route_step grt
+source flow/route_setup.tcl
 
 # Scheduled branches on routed wires
+# The delay buffers were set by the tuning stage, so this route is the first to carry them.
 if {[info exists scheduled_clock]} {
     source flow/clock_branches.tcl
     source $partition_latency_file
-    retune_scheduled_branches
+    size_scheduled_leaves
     report_scheduled_branches [scheduled_groups] $reports/grt_schedule.txt
 }
 set parasitics_source global_routing
@@ -39,6 +31,11 @@ if {$route_repair} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {[info exists scheduled_clock]} {
+    # The resized leaves still need legal places.
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
 }
 
 # Antennas

@@ -117,3 +117,10 @@ scan_stitch_2,2026-12-25,33dc088,rxb_top,global placement of the synthesized top
 rel1_leaf_probe,2026-12-25,3e54cf9,rxb_top,the late-leaf rule after 3e54cf9 measured on the release run's route extraction at 2 threads without edits (12 of 13 late leaves to level-3 to level-5 tree buffers predicted 0.2 to 18.1 ps from the mean; one left),,,,,,,,release_1.rst
 rel1_eco_1,2026-12-25,3e54cf9,rxb_top,release run 1 ECO round 1 at 12 threads (12 groups retimed; 13 late leaves moved to earlier tree buffers including the root; incremental route; measure only),-251.2,-139089.2,-112.4,,,,,release_1.rst
 rel1_eco_2,2026-12-25,3e54cf9,rxb_top,release run 1 ECO round 2 at 12 threads (5 leaves 135 to 157 ps early and 32 late from round 1's moves; 37 flops behind partition outputs held to 26 ps; full reroute 0 DRC; banks 6 and 7 17 to 18 ps late; run stopped in round 3),-127.6,-85333.2,-8.8,0,0,10007.0,77054,release_1.rst
+rel2_grt,2026-12-25,3e54cf9,rxb_top,release run 2 (clean clone of d7cbf3d at 12 threads) to global route with repair (branch tuning in four rounds with incremental routes; groups 6.4 to 34.6 ps off plan as read after them; detailed route stopped at the session's end),-95.8,-101296.8,2.0,0,,9950.6,76584,release_2.rst
+rel2_cts_probe,2026-12-26,3e54cf9,rxb_top,failing endpoints by class on release run 2's tree database with placement estimates at 3 threads (u_port3 cell_ptr into staging 982 at -51.5 through the start-bank adder at x = 202 um; write picks 1735 at -49.1; host_ready 337; lane_select 261),-51.5,,,,,,,release_2.rst
+rel2_route_probe,2026-12-26,3e54cf9,rxb_top,clock estimate of release run 2's tree database in three states of one session at 4 threads (first global route mean 554.5 ps; second global route in the session with missing routes; one delay buffer and an incremental route mean 572.6 ps and untouched groups -12.8 to +32.9 ps),,,,,,,,release_2.rst
+rel2_tune_probe,2026-12-26,3e54cf9,rxb_top,the tuning stage and a fresh global-route stage on release run 2's tree database at 4 threads (groups 0.2 to 13.2 ps off plan; -108.9 ps before repair; first try stopped by EST-0104 after the leaf swaps),-55.0,-47952.2,1.8,0,,9953.5,76573,release_2.rst
+guide_trial_1,2026-12-26,3e54cf9,rxb_top,global placement of release run 2's synthesized top with cells whose loads are all in one group held stacked at their loads at 8 threads (9182 cells; adder not taken in; second pass stuck at overflow 0.148; stopped),,,,,,,,release_2.rst
+guide_trial_2,2026-12-26,3e54cf9,rxb_top,placement with the entry fields guided as well at 8 threads (retire select 197 ps over; stopped after placement),-198.0,-95244.0,1.2,,,,,release_2.rst
+guide_trial_3,2026-12-26,3e54cf9,rxb_top,placement and tree with the serving-cell guides (eight group registers a load outside; 9220 cells held; legalized once) at 8 threads (placement -17.4 ps on 49; tree and repair -47.3 ps TNS -58.6 ns on 2779; u_port3 cell_ptr class gone; u_port2 279 at -39.5),-47.3,-58572.3,-1.9,,,9155.1,67036,release_2.rst
