@@ -70,11 +70,18 @@ the table are still those of `top_final_5`.
 Run 1 showed three faults of the flow, now fixed. The scan entry flops were fed through repeaters that placement
 had left on the port's old wire to the partition (`scan_in[4]`: -43 ps before the ECO); the stitch now removes
 them (`3306204`). The first ECO round moved late register leaves onto the tree's root, 135 to 157 ps early in the
-next round; the rule now aims each move at the mean (`06806e8`). The branch tuning at global route read the
-register mean 31 ps late after its incremental routes and emptied the delay chains of banks 6 and 7; the mean is
-now read once (`d7cbf3d`), but run 2 shows that the groups' own arrivals move as much after an incremental route,
-so the tuning's later rounds still need a fresh route, which is not yet done. Release run 2, `make THREADS=12 signoff` in a clean clone of `d7cbf3d`, began at
-22:21 UTC on 2026-12-25 and had not finished when this README was written.
+next round; the rule now aims each move at the mean (`06806e8`). The branch tuning at global route misread the
+clock after its own incremental routes and emptied the delay chains of banks 6 and 7.
+
+Release run 2, `make THREADS=12 signoff` in a clean clone of `d7cbf3d`, reached detailed route and was stopped by
+the session's end. It was not resumed, because it came out at -95.8 ps after repair at global route, against
+-33.4 ps for `top_grt_15` (`runs/release_2.rst`). Its databases showed two causes, both fixed in `a286062`. An
+incremental global route moves every clock arrival by up to 33 ps, so the tuning is now a stage of its own on
+one fresh route, and the global-route stage routes again in a new session (on run 2's tree: every group within
+13.2 ps of plan and -55.0 ps after repair). And the start-bank adder of `u_port3`'s word rotation stood 170 um
+from its gates, so the placement guides now also hold the cells that serve one staging group (placement -17.4
+ps against -68.8). Release run 3, `make THREADS=12 signoff` in a clean clone of `a286062`, began at 01:45 UTC
+on 2026-12-26.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
