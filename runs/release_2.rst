@@ -175,4 +175,64 @@ tree alone.
 Release run 3
 -------------
 
-(written when it starts)
+Release run 3 is ``make THREADS=12 signoff`` in a clean clone of ``a286062``, begun at 01:45 UTC on 2026-12-26.
+The partition's stages ended at 02:20, and its ``6_final.def`` equals ``port_final_3``'s but for the header lines.
+The top's placement and tree equal ``guide_trial_3``'s figures exactly (8 threads there, 12 here). The top's
+stages to global route, by their own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps), TNS (ns), failing
+     - hold at FF (ps)
+   * - placement (ideal clocks)
+     - -17.4, -0.4, 49
+     - +1.2
+   * - tree and repair
+     - -47.3, -58.6, 2,779
+     - -1.9
+   * - global route, before repair
+     - -183.2, -166.7, 4,749
+     - -49.1
+   * - global route, after repair (read after the repair's incremental route)
+     - -118.1, -53.1, 2,728
+     - -11.8
+
+The tuning stage read the mean at 563.4 ps and moved 13 groups by one to three delay buffers. The global-route
+stage's fresh route read it at 573.9 ps, with the banks, the link and the order queues within 7.9 ps of plan
+after the leaf sizing, but partitions 0, 1 and 3 20.8 to 25.3 ps late: their two added delay buffers moved them
+by about twice the 16 ps that the tuning counts a buffer, and no leaf size brings them back. The ECO rounds
+measure the groups again on extracted wires.
+
+A fresh global route of the stage's database in a session of its own (``rel3_grt_probe``, 3 threads) reads the
+register mean at 573.5 ps and these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst (ps)
+   * - bank schedule write picks into the bank macros
+     - 1,478
+     - -171.2
+   * - staging data registers into the bank macros
+     - 126
+     - -132.1
+   * - ``host_ready`` into the host data registers
+     - 422
+     - -54.5
+   * - ``u_port1/cell_ptr`` and ``u_port0/cell_ptr`` into the staging data registers
+     - 254
+     - -56.0
+   * - ``lane_select`` into the skid and host data registers
+     - 200
+     - -50.4
+
+The worst write pick launches at 613.7 ps, 40 ps after the mean, from a leaf under ``clkbuf_5_7_0_core_clk_regs``
+again (13 loads), and bank 1 captures 110 ps before the mean as planned. Between them, the bus wire from the tap
+of port 2 (x = 326 um) to that of port 1 (x = 184 um) carries 41.3 fF behind a BUFx6f and costs 252.2 ps at the
+next tap. The earlier top had the same two taps 164 um apart. The global route thus did not meet the rule of
+setup within about 5% of the period; the run was left to go on into detailed route, since the ECO rounds repair
+on extracted wires and no other layout could be made in the session's time.

@@ -124,3 +124,6 @@ rel2_tune_probe,2026-12-26,3e54cf9,rxb_top,the tuning stage and a fresh global-r
 guide_trial_1,2026-12-26,3e54cf9,rxb_top,global placement of release run 2's synthesized top with cells whose loads are all in one group held stacked at their loads at 8 threads (9182 cells; adder not taken in; second pass stuck at overflow 0.148; stopped),,,,,,,,release_2.rst
 guide_trial_2,2026-12-26,3e54cf9,rxb_top,placement with the entry fields guided as well at 8 threads (retire select 197 ps over; stopped after placement),-198.0,-95244.0,1.2,,,,,release_2.rst
 guide_trial_3,2026-12-26,3e54cf9,rxb_top,placement and tree with the serving-cell guides (eight group registers a load outside; 9220 cells held; legalized once) at 8 threads (placement -17.4 ps on 49; tree and repair -47.3 ps TNS -58.6 ns on 2779; u_port3 cell_ptr class gone; u_port2 279 at -39.5),-47.3,-58572.3,-1.9,,,9155.1,67036,release_2.rst
+rel3_port,2026-12-26,3e54cf9,rxb_port,release run 3 (clean clone of a286062 at 12 threads) partition to its views (35 min; 6_final.def equal to port_final_3's but for its header),,,,,,,,release_2.rst
+rel3_grt,2026-12-26,3e54cf9,rxb_top,release run 3 top to global route with repair (placement -17.4 ps; tree -47.3 ps; tuning stage mean 563.4 ps and 13 groups moved; fresh route mean 573.9 ps with banks link and order within 7.9 ps and partitions 0 1 3 20.8 to 25.3 ps late; figures read after the repair's incremental route),-118.1,-53140.7,-11.8,0,,,,release_2.rst
+rel3_grt_probe,2026-12-26,3e54cf9,rxb_top,fresh global route of release run 3's 5_1_grt in a session of its own at 3 threads (mean 573.5 ps; write picks into banks 1478 at -171.2 through a 41.3 fF bus wire between the taps of ports 2 and 1; host_ready 422 at -54.5; cell_ptr 254 at -56.0; lane_select 200 at -50.4),-171.2,,,0,,,,release_2.rst

@@ -81,7 +81,9 @@ one fresh route, and the global-route stage routes again in a new session (on ru
 13.2 ps of plan and -55.0 ps after repair). And the start-bank adder of `u_port3`'s word rotation stood 170 um
 from its gates, so the placement guides now also hold the cells that serve one staging group (placement -17.4
 ps against -68.8). Release run 3, `make THREADS=12 signoff` in a clean clone of `a286062`, began at 01:45 UTC
-on 2026-12-26.
+on 2026-12-26. Its partition equals `port_final_3`; its top placed at -17.4 ps, but its global route came out at
+-118.1 ps after repair (-171.2 ps on a fresh route, the write picks into the banks), and it went on into detailed
+route and the ECO rounds, which had not ended when this README was written.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -150,7 +152,8 @@ and for `make model` the Debian package rumur.
     make ci                                   # the test command: what CI runs
 
 The stages write `build/<level>/`: `1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, `4_1_gplace.odb`, `4_place.odb`,
-`5_1_tree.odb` (trees, scheduled branches, chains reordered), `5_cts.odb`, `5_1_grt.odb`, `5_2_route.odb` and its
+`5_1_tree.odb` (trees, scheduled branches, chains reordered), `5_cts.odb`, `5_1_tune.odb` (branches tuned on a
+global route), `5_1_grt.odb`, `5_2_route.odb` and its
 SPEF, at the top the three routed ECO rounds `5_2_1_clock`, `5_2_2_repair` and `5_2_3_repair` with their SPEF,
 `5_3_eco.odb` (Vt swaps), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
 `constraints/<level>.func.sdc` and `.shift.sdc`. `make signoff` runs `scripts/signoff.sh`, which runs the signoff
