@@ -236,3 +236,32 @@ of port 2 (x = 326 um) to that of port 1 (x = 184 um) carries 41.3 fF behind a B
 next tap. The earlier top had the same two taps 164 um apart. The global route thus did not meet the rule of
 setup within about 5% of the period; the run was left to go on into detailed route, since the ECO rounds repair
 on extracted wires and no other layout could be made in the session's time.
+
+The detailed route ran from 03:13 to 04:24 UTC (71 min at 12 threads) and ended with no DRC or antenna violation.
+Extracted, before any ECO (the first round's own report):
+
+::
+
+    core_clk   setup ss  wns -142.2  tns -160365.7  failing 4948
+    core_clk   hold  ff  wns -24.5  tns -3163.3  failing 357
+    rx_clk2    hold  ff  wns -22.8  tns -22.8  failing 1
+
+against -129.8 ps on 4,676 endpoints for release run 1 and -90.2 ps on 2,293 for ``top_route_3``. The worst paths
+are again the partitions' ``cell_ptr`` into the staging registers, because every scheduled group now arrives 23.8
+to 62.2 ps later than its plan against the register mean (the partitions 38.7 to 62.2 ps), and the first round
+takes two to four delay buffers out of twelve of them:
+
+::
+
+    clock eco: bank0 40.9 ps from plan, -2 delay buffers of 17.4 ps
+    clock eco: u_port0 62.2 ps from plan, -4 delay buffers of 16.9 ps
+    clock eco: 2 groups split, 12 groups retimed, 0 early and 0 late leaves, 0 slow clock pins
+
+Release run 1 showed the same 27 to 62 ps, which its record put down to the tuning's late mean. With the tuning
+now on a fresh route, the offset stays, so it is a bias of the global-route estimate itself: it reads the
+register tree about 40 ps slower than extraction does (release run 1: a mean of 561.4 ps on a fresh route
+against 521.7 ps extracted) and the branches, which run on
+the M5 to M7 trunk and spurs, much less so. The tuning at global route therefore aims the groups about 40 ps too
+late. Not yet changed: the tuning stage could aim each group at its plan plus this bias, measured once on a
+routed and extracted top, or the branches could be tuned against an estimate that matches extraction. The one hold
+miss on ``rx_clk2`` is ``scan_in[5]`` into ``u_port2``'s rx chain, which is left to the second round's hold repair.

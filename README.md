@@ -83,7 +83,9 @@ from its gates, so the placement guides now also hold the cells that serve one s
 ps against -68.8). Release run 3, `make THREADS=12 signoff` in a clean clone of `a286062`, began at 01:45 UTC
 on 2026-12-26. Its partition equals `port_final_3`; its top placed at -17.4 ps, but its global route came out at
 -118.1 ps after repair (-171.2 ps on a fresh route, the write picks into the banks), and it went on into detailed
-route and the ECO rounds, which had not ended when this README was written.
+route (no DRC or antenna violation; -142.2 ps extracted, with every scheduled group 24 to 62 ps late, a bias of
+the global-route clock estimate that the tuning does not yet allow for) and the ECO rounds, which had not ended
+when this README was written. Its figures are not expected to beat `top_final_5`'s.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
