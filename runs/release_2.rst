@@ -265,3 +265,18 @@ the M5 to M7 trunk and spurs, much less so. The tuning at global route therefore
 late. Not yet changed: the tuning stage could aim each group at its plan plus this bias, measured once on a
 routed and extracted top, or the branches could be tuned against an estimate that matches extraction. The one hold
 miss on ``rx_clk2`` is ``scan_in[5]`` into ``u_port2``'s rx chain, which is left to the second round's hold repair.
+
+After the first round, measured on its own incremental route as designed:
+
+::
+
+    core_clk   setup ss  wns -108.5  tns -86366.7  failing 3287
+    core_clk   hold  ff  wns -3.3  tns -7.3  failing 5
+    mean register arrival of core_clk at SS: 524.5 ps
+
+Banks 0 to 5 and the partitions are within 9.4 ps of plan. The split order and link groups lead by 49.0 and 77.3
+ps more than planned, the overshoot that the second round takes back in earlier runs. Banks 6 and 7 stay 23.6
+and 24.2 ps late with no delay buffer left in their chains, as in release run 1: the tuning at global route took
+their last buffer out on the biased estimate, and no round can make a branch faster than its bare leaf. The
+register mean of 524.5 ps on extracted wires against 573.9 ps on the global route is the bias described above.
+The run was in its second ECO round when this record was written.

@@ -128,3 +128,4 @@ rel3_port,2026-12-26,3e54cf9,rxb_port,release run 3 (clean clone of a286062 at 1
 rel3_grt,2026-12-26,3e54cf9,rxb_top,release run 3 top to global route with repair (placement -17.4 ps; tree -47.3 ps; tuning stage mean 563.4 ps and 13 groups moved; fresh route mean 573.9 ps with banks link and order within 7.9 ps and partitions 0 1 3 20.8 to 25.3 ps late; figures read after the repair's incremental route),-118.1,-53140.7,-11.8,0,,,,release_2.rst
 rel3_grt_probe,2026-12-26,3e54cf9,rxb_top,fresh global route of release run 3's 5_1_grt in a session of its own at 3 threads (mean 573.5 ps; write picks into banks 1478 at -171.2 through a 41.3 fF bus wire between the taps of ports 2 and 1; host_ready 422 at -54.5; cell_ptr 254 at -56.0; lane_select 200 at -50.4),-171.2,,,0,,,,release_2.rst
 rel3_route,2026-12-26,3e54cf9,rxb_top,release run 3 detailed route at 12 threads (71 min; 0 DRC; 0 antenna) extracted before any ECO (groups 23.8 to 62.2 ps late against the register mean; partitions cell_ptr into staging worst; scan_in[5] hold into u_port2 -22.8 ps on rx_clk2),-142.2,-160365.7,-24.5,,0,10076.1,77776,release_2.rst
+rel3_eco_1,2026-12-26,3e54cf9,rxb_top,release run 3 ECO round 1 at 12 threads (12 groups retimed; order and link split; incremental route; measure only; banks 6 and 7 23.6 and 24.2 ps late with empty chains; register mean 524.5 ps),-108.5,-86366.7,-3.3,,,,,release_2.rst
