@@ -499,8 +499,14 @@ measure the clock on the extracted parasitics of the round before and edit it by
 - a group whose pins spread more than 10 ps gets one buffer a macro beside its clock pins, fed from its leaf;
 - a group off its plan by more than half a delay buffer gains or loses delay buffers in front of its leaf, by the
   delay of one buffer read off its own chain (16.5 to 18.6 ps at SS);
-- a register leaf more than 40 ps before the mean gets delay buffers, and one more than 40 ps after it moves to the
-  nearest tree buffer that arrives earlier than its own driver;
+- a register leaf more than 40 ps before the mean gets delay buffers, and one more than 40 ps after it moves to
+  the tree buffer within 150 um on which it is predicted to land nearest the mean. The prediction joins the new
+  wire to the buffer's net at its pin nearest the leaf, takes that pin's measured arrival, adds the wire's Elmore
+  delay on M5 and the buffer's slowdown by its drive resistance at SS (read from its Liberty table) times the wire
+  and pin it gains, and keeps the leaf's own delay from its input pin on. A buffer takes at most two moved leaves
+  a round and slows by at most 5 ps (a third of the 15 ps path tolerance), since everything it already drives
+  slows with it. Release run 4 had left the load out: its moves were predicted within 12 ps of the mean and came
+  out up to 67 ps late, and the leaves of a buffer that had taken a leaf 110 um away came out 43 to 50 ps late;
 - a register leaf between 15 and 40 ps from the mean is moved the same way when its offset costs a failing path
   its slack (a late leaf that launches one, an early leaf that captures one), as far as the paths on its other
   side keep 10 ps of setup slack and hold slack for 0.6 of the move;

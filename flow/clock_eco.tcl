@@ -26,6 +26,117 @@ proc clock_buffer_before {name master loads} {
     return [branch_buffer $name $master [pin_centre $loads] $driver_net $loads]
 }
 
+# Load model for a leaf moved to another tree buffer
+# A moved leaf lands at the new buffer's output time, plus the wire to it, plus its own cell and output net. The
+# new wire and the leaf's input load the new buffer, whose own sinks then come out later by its drive resistance
+# times that load. Release run 4's first round left both out: clkbuf_leaf_292 went onto clkbuf_4_9_0 about 124 um
+# away, predicted 4.6 ps from the mean, and came out 50.7 ps late; clkbuf_leaf_197 went onto clkbuf_5_17_0, whose
+# own leaves then came out 43 to 50 ps late. At SS a 124 um M5 wire is about 25 ps by Elmore and loads the
+# buffer with 21 fF, about 10 ps on a BUFx12f. The wire is taken as straight and on M5, the layer whose RC the
+# clock's estimates use (set_wire_rc -clock -layer M5).
+set clock_eco_wire_layer M5
+
+# Resistance and capacitance per um of the clock's wire layer, in kohm and fF, from the platform's RC table
+set clock_wire_rc_cache {}
+proc clock_wire_rc {} {
+    global platform clock_eco_wire_layer clock_wire_rc_cache
+    if {[llength $clock_wire_rc_cache]} { return $clock_wire_rc_cache }
+    set file [open $platform/setRC.tcl]
+    set text [read $file]
+    close $file
+    if {![regexp "set_layer_rc\\s+-layer\\s+$clock_eco_wire_layer\\s+-resistance\\s+(\\S+)\\s+-capacitance\\s+(\\S+)" \
+            $text -> resistance capacitance]} {
+        error "clock eco: no RC for $clock_eco_wire_layer in $platform/setRC.tcl"
+    }
+    set clock_wire_rc_cache [list [expr {double($resistance)}] [expr {double($capacitance)}]]
+    return $clock_wire_rc_cache
+}
+
+# Drive resistance of a cell at SS, in kohm (ps per fF): the slope of its first cell_rise table between the
+# second and fifth load, on the input-slew row nearest 40 ps, from the SS Liberty that holds the cell
+set drive_resistance_cache [dict create]
+proc drive_resistance {master} {
+    global lib_dir drive_resistance_cache
+    if {[dict exists $drive_resistance_cache $master]} { return [dict get $drive_resistance_cache $master] }
+    set found ""
+    foreach path [lsort [glob $lib_dir/*_SS_nldm_*.lib]] {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        set start [string first "cell ($master)" $text]
+        if {$start >= 0} {
+            set found $path
+            break
+        }
+    }
+    if {$found eq ""} { error "clock eco: no SS Liberty holds $master" }
+    set rise [string first "cell_rise" $text $start]
+    set end [string first "\}" $text $rise]
+    if {$rise < 0 || $end < 0} { error "clock eco: no cell_rise table for $master in $found" }
+    set table [string range $text $rise $end]
+    if {![regexp {index_1\s*\("([^"]+)"\)} $table -> slews] || ![regexp {index_2\s*\("([^"]+)"\)} $table -> loads] ||
+            ![regexp {values\s*\((.*)\)} $table -> values]} {
+        error "clock eco: unparsed cell_rise table for $master in $found"
+    }
+    set slews [lmap value [split $slews ,] { string trim $value }]
+    set loads [lmap value [split $loads ,] { string trim $value }]
+    set rows [regexp -all -inline {"[^"]+"} $values]
+    if {[llength $loads] < 5 || [llength $rows] != [llength $slews]} {
+        error "clock eco: cell_rise table of $master in $found has [llength $loads] loads and [llength $rows] rows"
+    }
+    set row 0
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+        if {abs([lindex $slews $i] - 40.0) < abs([lindex $slews $row] - 40.0)} { set row $i }
+    }
+    set delays [lmap value [split [string trim [lindex $rows $row] {"}] ,] { string trim $value }]
+    set resistance [expr {([lindex $delays 4] - [lindex $delays 1]) / ([lindex $loads 4] - [lindex $loads 1])}]
+    if {$resistance <= 0} { error "clock eco: drive resistance of $master read as $resistance" }
+    dict set drive_resistance_cache $master $resistance
+    return $resistance
+}
+
+# Input capacitance of a cell's pin, in fF
+proc pin_capacitance {master pin} {
+    set lib_pins [get_lib_pins -quiet */$master/$pin]
+    if {![llength $lib_pins]} { error "clock eco: no Liberty pin $master/$pin" }
+    return [get_property [lindex $lib_pins 0] capacitance]
+}
+
+# Elmore delay of a straight wire of the given length that ends in the given load, in ps
+proc wire_elmore {length load} {
+    lassign [clock_wire_rc] resistance capacitance
+    return [expr {$resistance * $length * ($capacitance * $length / 2.0 + $load)}]
+}
+
+# Where a leaf moved to a tree buffer would be driven from: the new wire joins the buffer's net at the pin nearest
+# the leaf (taps: x, y and arrival of the buffer's output and of its loads), and arrives there later by the net's
+# own delay, measured, and by the wire's Elmore delay. Release run 4's third round showed why the net counts: a
+# leaf 27 um from its buffer read 16 ps after the buffer's output, where a lone 27 um wire is 2 ps. The buffer
+# slows down by its drive resistance times the wire and pin it gains (prior: load already added this round), for
+# the moved leaf and for everything it already drives, and the joining point further by the wire's resistance up
+# to it. Returns the new wire's length in um, the load added in fF, the buffer's slowdown and the arrival at the
+# leaf's input, in ps.
+proc leaf_move_estimate {node taps leaf_x leaf_y input_cap prior} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [clock_wire_rc] wire_r wire_c
+    lassign [$node getLocation] node_x node_y
+    set distance ""
+    foreach tap $taps {
+        lassign $tap tap_x tap_y tap_arrival
+        set length [expr {(abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)) / double($dbu)}]
+        if {$distance eq "" || $length < $distance} {
+            set distance $length
+            set join_arrival $tap_arrival
+            set upstream [expr {(abs($tap_x - $node_x) + abs($tap_y - $node_y)) / double($dbu)}]
+        }
+    }
+    set added [expr {$input_cap + $wire_c * $distance + $prior}]
+    set drive [drive_resistance [[$node getMaster] getName]]
+    set slowdown [expr {$drive * $added}]
+    set arrival [expr {$join_arrival + ($drive + $wire_r * $upstream) * $added + [wire_elmore $distance $input_cap]}]
+    return [list $distance $added $slowdown $arrival]
+}
+
 # Measurement
 # Everything is measured before anything is edited, because an edited net has no extracted parasitics left and
 # would move the arrivals read after it.
@@ -100,8 +211,19 @@ proc measure_clock_corrections {groups} {
         if {[string match clkbuf_leaf_* $name]} { lappend leaves $inst } else { lappend nodes $inst }
     }
     set node_arrival [dict create]
+    set node_taps [dict create]
     foreach node $nodes {
         dict set node_arrival $node [pin_arrival_ss [inst_pin $node Y]]
+        # The pins on a tree buffer's net, with their arrivals, are where a moved leaf's wire can join it.
+        set output [$node findITerm Y]
+        set taps {}
+        foreach iterm [concat [list $output] [net_loads [$output getNet]]] {
+            set box [$iterm getBBox]
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend taps [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] \
+                [pin_arrival_ss $pin]]
+        }
+        dict set node_taps $node $taps
     }
     # A leaf inside the tolerance can still cost a failing path its slack. A late leaf shortens the paths that its
     # registers launch, and an early one those that they capture (release run 3 after two rounds: the write picks
@@ -111,6 +233,7 @@ proc measure_clock_corrections {groups} {
     set path_tolerance 15.0
     set path_margin 10.0
     set taken [dict create]
+    set added_load [dict create]
     foreach leaf $leaves {
         set registers [lmap iterm [net_loads [[$leaf findITerm Y] getNet]] {
             if {[string match clkload* [[$iterm getInst] getName]]} continue
@@ -153,16 +276,23 @@ proc measure_clock_corrections {groups} {
                     [$leaf getName] $offset]
                 continue
             }
-            set own [expr {$offset + $mean - $driver_arrival}]
+            # The leaf's own part runs from its input pin to its registers; the wire before it is replaced.
+            set leaf_input [pin_arrival_ss [inst_pin $leaf A]]
+            set own [expr {$offset + $mean - $leaf_input}]
+            set input_cap [pin_capacitance [[$leaf getMaster] getName] A]
+            lassign [clock_wire_rc] wire_r wire_c
             lassign [$leaf getLocation] leaf_x leaf_y
+            lassign [$driver getLocation] driver_x driver_y
+            set old_length [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
             set best ""
             set best_error 0
             foreach node $nodes {
                 if {$node eq $driver || [dict exists $taken $node] && [dict get $taken $node] >= 2} continue
-                lassign [$node getLocation] node_x node_y
-                set distance [expr {(abs($node_x - $leaf_x) + abs($node_y - $leaf_y)) / double($dbu)}]
-                if {$distance > $clock_retap_radius} continue
-                set landing [expr {[dict get $node_arrival $node] + $own - $mean}]
+                lassign [leaf_move_estimate $node [dict get $node_taps $node] $leaf_x $leaf_y $input_cap \
+                    [expr {[dict exists $added_load $node] ? [dict get $added_load $node] : 0.0}]] \
+                    distance added slowdown arrival
+                if {$distance > $clock_retap_radius || $slowdown > $path_tolerance / 3.0} continue
+                set landing [expr {$arrival + $own - $mean}]
                 set error [expr {abs($landing)}]
                 if {$error > ($for_paths ? $path_tolerance : $clock_eco_leaf_tolerance / 2.0)} continue
                 if {$for_paths} {
@@ -173,18 +303,29 @@ proc measure_clock_corrections {groups} {
                 if {$best eq "" || $error < $best_error} {
                     set best $node
                     set best_error $error
+                    set best_landing $landing
+                    set best_distance $distance
+                    set best_slowdown $slowdown
+                    set best_added $added
                 }
             }
             if {$best eq ""} {
-                puts [format "clock eco: %s %.1f ps after the mean%s, no tree buffer within %.0f um lands it near the mean" \
-                    [$leaf getName] $offset [expr {$for_paths ? " on failing paths" : ""}] $clock_retap_radius]
+                puts [format "clock eco: %s %.1f ps after the mean%s, no tree buffer within %.0f um lands it near the mean\
+                    and slows by %.1f ps or less" [$leaf getName] $offset [expr {$for_paths ? " on failing paths" : ""}] \
+                    $clock_retap_radius [expr {$path_tolerance / 3.0}]]
                 continue
             }
             dict incr taken $best
+            dict set added_load $best $best_added
             dict set plan late $leaf $best
-            puts [format "clock eco: %s %.1f ps after the mean%s, to move from %s to %s, predicted %.1f ps from the mean" \
+            puts [format "clock eco: %s %.1f ps after the mean%s, to move from %s to %s, predicted %+.1f ps from the mean" \
                 [$leaf getName] $offset [expr {$for_paths ? " on failing paths" : ""}] [$driver getName] [$best getName] \
-                $best_error]
+                $best_landing]
+            # The wire figures are printed so that later rounds can set the model against what the route gave.
+            puts [format "clock eco:   wire %.0f um was %.1f ps measured (%.1f ps by the model), now %.0f um %.1f ps;\
+                %s slows by %.1f ps" $old_length [expr {$leaf_input - $driver_arrival}] \
+                [wire_elmore $old_length $input_cap] $best_distance [wire_elmore $best_distance $input_cap] \
+                [$best getName] $best_slowdown]
         }
     }
 
