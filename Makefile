@@ -175,8 +175,9 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/detail_route.tcl flow/rxb_top.sett
 
 $(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
 
-# Two rerouted ECO rounds on extracted wires: the clock alone, then the clock again with slew, setup and hold
-# repair. The Vt swaps then need no new wire.
+# Three rerouted ECO rounds on extracted wires: the clock alone, then the clock again with slew, setup and hold
+# repair, then the repair alone on the clock as the round before left it, so that the last repair reads every clock
+# net extracted. The Vt swaps then need no new wire.
 ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_finish.tcl flow/clock_eco.tcl flow/clock_branches.tcl flow/report.tcl \
     flow/rxb_top.settings.tcl
 # The repair rounds route every signal net again, from a fresh global route in a session of their own.
@@ -200,7 +201,8 @@ $(TOP)/5_2_2_repair.spef: $(TOP)/5_2_2_repair.odb
 
 $(TOP)/5_2_3_repair_edit.odb: $(TOP)/5_2_2_repair.odb $(TOP)/5_2_2_repair.spef $(ECO_ROUTE_FILES)
 	$(TOP_ENV) ECO_INPUT=5_2_2_repair ECO_OUTPUT=5_2_3_repair ECO_TAG=e3 ECO_REPAIR=1 ECO_REROUTE=all \
-	    ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=40 $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair_edit.log flow/eco_route.tcl
+	    ECO_CLOCK=0 ECO_SETUP_MARGIN=25 ECO_SLEW_MARGIN=40 $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair_edit.log \
+	    flow/eco_route.tcl
 
 $(TOP)/5_2_3_repair.odb: $(TOP)/5_2_3_repair_edit.odb $(ECO_REROUTE_FILES)
 	$(TOP_ENV) ECO_OUTPUT=5_2_3_repair $(RUN_OPENROAD) -log $(TOP)/logs/5_2_3_repair.log flow/eco_reroute.tcl

@@ -515,8 +515,12 @@ measure the clock on the extracted parasitics of the round before and edit it by
 
 The first round edits the clock alone and reroutes only the nets whose pins changed. Its route keeps about 100
 violations, because the router will not move the old wires that the new ones run into, so it serves only to
-measure. The second and third rounds measure again, correct what the round before left, repair slew, setup and
-hold, and route every net again. The third repairs with 25 ps of setup margin and 40% of slew margin, because
+measure. The second and third rounds measure again, repair slew, setup and hold, and route every net again; the
+second also corrects the clock that the first left, and the third only measures it. A clock net that a round edits
+loses its extracted parasitics, and the round's repair then reads it with no wire at all (on release run 4's
+round-2 database a leaf moved to clkbuf_3_5_0 read 101 ps earlier at its input than before the move), so the last
+repair must see a clock that it has not edited: run 4's third round, which still moved leaves, ended its repair
+at +2.0 ps of hold, and its extraction read -43.2 ps. The third repairs with 25 ps of setup margin and 40% of slew margin, because
 the changed nets are timed on global-route estimates, which came out optimistic against their extraction. A
 round that routes every net again writes its edited database without the wires of its signal nets and routes it
 in a session of its own from a fresh global route (``flow/eco_reroute.tcl``). The clock nets whose pins did not

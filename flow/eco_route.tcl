@@ -1,8 +1,8 @@
 # Routed-database ECO: clock corrections on extracted wires, then, in the repair round, slew, setup and hold
 # repair, with a reroute
 #
-# ECO_INPUT and ECO_OUTPUT name the databases, ECO_TAG names the round's new cells, and ECO_REPAIR is 1 for the
-# round that repairs timing as well. The input's SPEF, extracted after its route, gives the parasitics.
+# ECO_INPUT and ECO_OUTPUT name the databases, ECO_TAG names the round's new cells, ECO_CLOCK is 0 for a round that
+# measures the clock without editing it, and ECO_REPAIR is 1 for a round that repairs timing as well. The input's SPEF, extracted after its route, gives the parasitics.
 # ECO_REROUTE is "changed" to route only the nets whose pins changed, or "all" to route every signal net again from
 # its guide. The router leaves violations in an incremental route on this top (top_eco_3: 100, most of them
 # between new clock wires and old ones that it may not move), so the first round's route serves only to measure
@@ -63,7 +63,17 @@ source flow/clock_eco.tcl
 source $partition_latency_file
 sta::worst_slack_cmd max
 set clock_plan [measure_clock_corrections [scheduled_groups]]
-apply_clock_corrections $clock_plan $tag
+# ECO_CLOCK 0 measures the clock and edits nothing of it. The last repair round runs so, because a clock net that a
+# round edits loses its extracted parasitics and the round's own repair reads it with no wire (OpenROAD's EST-0027,
+# wire load models): on release run 4's round-2 database, clkbuf_leaf_292 moved to clkbuf_3_5_0 read 441.8 ps at
+# its input, the buffer's own output time, where it had read 542.8 ps before the move. That round's repair ended
+# at +2.0 ps of hold and its extraction read -43.2 ps on 103 endpoints, and no later stage repairs hold on wires.
+# The rounds before it are measured and repaired again by the round after them.
+if {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK)} {
+    apply_clock_corrections $clock_plan $tag
+} else {
+    puts "clock eco: measured only, no clock edits in this round (ECO_CLOCK 0)"
+}
 
 # Repair
 # Both modes are repaired, as at global route. The slew repair runs first, because the setup and hold repair

@@ -65,3 +65,23 @@ The clock ECO now predicts with the new model, counts the load that a buffer has
 refuses a buffer that would slow by more than 5 ps (a third of the 15 ps path tolerance). On ``5_2_2_repair`` it
 chose 17 moves, all to buffers 3 to 55 um away, where the old rule had chosen 19, several over 90 um; 19 late leaves
 found no buffer under the new limits and stay where they are. Release run 5's rounds are the first to use it.
+
+What a round's repair reads of an edited clock net
+--------------------------------------------------
+
+Three more probes at 4 threads on ``5_2_2_repair`` with its extraction read (the database that run 4's third round
+started from), moving clkbuf_leaf_292 onto clkbuf_3_5_0 by hand as the new rule would:
+
+- before the move the leaf's input read 542.8 ps at SS (latest rise); after it, 441.8 ps, the buffer's own output
+  time: the edited net has no wire in the session, and the repair that follows in a round reads it so
+  (``EST-0027 no estimated parasitics. Using wire load models`` in every repair round's log);
+- ``est::set_parasitics_src placement`` with ``est::estimate_parasitic_net`` on the two edited nets left the
+  input at 441.8 ps; with ``estimate_parasitics -placement`` before the SPEF was read, the next ``repair_design``
+  stopped with ``EST-0104 inconsistent parasitics state``; ``set_annotated_delay`` is not a command of this
+  OpenROAD build. No way to give the edited nets an estimate while the others keep their extraction was found.
+
+Run 4's third round had moved 19 leaves and then repaired against that view: its repair reported hold at +2.0 ps,
+its extraction -43.2 ps on 103 endpoints, scan hops such as u_apb.counts[999] into u_apb.counts[807] with 94 ps
+between their clock arrivals at FF. The last repair round therefore now measures the clock and edits none of it
+(``ECO_CLOCK=0``), so that it repairs against a clock that is all extracted; the clock is corrected in the first
+two rounds only.

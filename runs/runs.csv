@@ -157,3 +157,4 @@ rel5_grt,2026-12-26,3e54cf9,rxb_top,release run 5 tuning and global-route stage 
 rel4_eco_3,2026-12-26,3e54cf9,rxb_top,release run 4 ECO round 3 restarted at 21fcdce at 12 threads (1175 cells; clock wires kept; 84514 nets routed from a resistance-aware global route; 81 min detailed route; 0 violations; register mean 502.5 ps and every group 20.5 to 52.2 ps short),-128.3,-18799.2,-43.2,0,0,10301.2,79649,release_4.rst
 rel4_vt,2026-12-26,3e54cf9,rxb_top,release run 4 Vt-swap stage on round 3 (495 swaps; no wire touched); stopped at 17:28 in the final stage,-83.8,-888.9,-43.2,,0,,,release_4.rst
 leaf_move_1,2026-12-26,3e54cf9,rxb_top,probe at 4 threads of the clock ECO leaf-move prediction on release run 4 round 3 (19 moves: old prediction within 12 ps; outcome -106 to +67 ps; new load model follows the outcome in sign for 13, correlation 0.78 against 0.28, RMS error 24.7 against 40.8 ps),,,,,,,,leaf_move_1.rst
+clock_parasitics_probe,2026-12-26,3e54cf9,rxb_top,probes at 4 threads on release run 4 round-2 database: an edited clock net reads with no wire in the round that edits it (clkbuf_leaf_292 moved: input 542.8 -> 441.8 ps); no per-net estimate could be given; the last repair round now edits no clock,,,,,,,,leaf_move_1.rst
