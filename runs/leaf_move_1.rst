@@ -19,29 +19,29 @@ slope of its Liberty table) times the wire and pin it gains.
 Figures (ps from the register mean at SS; the round's mean fell from 528.2 to 502.5 ps)
 ---------------------------------------------------------------------------------------
 
-=================  ============  =========  ==========  =======
-leaf               to            old model  new model   outcome
-=================  ============  =========  ==========  =======
-clkbuf_leaf_39     clkbuf_5_8_0       -0.3        +3.1     +8.9
-clkbuf_leaf_40     clkbuf_5_8_0       +0.6        +2.5     +9.1
-clkbuf_leaf_41     clkbuf_5_3_0       +1.0       -11.1    +13.4
-clkbuf_leaf_92     clkbuf_5_17_0     +11.8       +36.7    +33.0
-clkbuf_leaf_195    clkbuf_5_12_0      +8.6       +75.9    +29.7
-clkbuf_leaf_292    clkbuf_1_0_1       +0.5       -59.6   -106.2
-clkbuf_leaf_299    clkbuf_5_13_0      -1.8       +32.6    +37.0
-clkbuf_leaf_303    clkbuf_5_13_0      -1.2       +20.0    +36.2
-clkbuf_leaf_305    clkbuf_5_3_0       +1.3       +16.4    +41.0
-clkbuf_leaf_309    clkbuf_5_17_0      +7.7       +31.0    +30.6
-clkbuf_leaf_314    clkbuf_5_15_0      +1.1       +34.9    +67.4
-clkbuf_leaf_316    clkbuf_5_9_0       +2.2       +37.6    +55.5
-clkbuf_leaf_319    clkbuf_4_8_0       -3.8        +8.1    -10.6
-clkbuf_leaf_320    clkbuf_5_16_0      +1.7       +63.6    +41.6
-clkbuf_leaf_321    clkbuf_4_3_0       -1.0       +17.5    -22.1
-clkbuf_leaf_323    clkbuf_5_15_0      +0.7       +79.3    +60.9
-clkbuf_leaf_326    clkbuf_4_3_0       -3.1        +0.8    -31.7
-clkbuf_leaf_331    clkbuf_5_9_0       +2.4        -0.3    +18.7
-clkbuf_leaf_332    clkbuf_5_0_0       +4.3        -4.4     +7.9
-=================  ============  =========  ==========  =======
+=================  ==============  =========  =========  =======
+leaf               to              old model  new model  outcome
+=================  ==============  =========  =========  =======
+clkbuf_leaf_39     clkbuf_5_8_0         -0.3       +3.1     +8.9
+clkbuf_leaf_40     clkbuf_5_8_0         +0.6       +2.5     +9.1
+clkbuf_leaf_41     clkbuf_5_3_0         +1.0      -11.1    +13.4
+clkbuf_leaf_92     clkbuf_5_17_0       +11.8      +36.7    +33.0
+clkbuf_leaf_195    clkbuf_5_12_0        +8.6      +75.9    +29.7
+clkbuf_leaf_292    clkbuf_1_0_1         +0.5      -59.6   -106.2
+clkbuf_leaf_299    clkbuf_5_13_0        -1.8      +32.6    +37.0
+clkbuf_leaf_303    clkbuf_5_13_0        -1.2      +20.0    +36.2
+clkbuf_leaf_305    clkbuf_5_3_0         +1.3      +16.4    +41.0
+clkbuf_leaf_309    clkbuf_5_17_0        +7.7      +31.0    +30.6
+clkbuf_leaf_314    clkbuf_5_15_0        +1.1      +34.9    +67.4
+clkbuf_leaf_316    clkbuf_5_9_0         +2.2      +37.6    +55.5
+clkbuf_leaf_319    clkbuf_4_8_0         -3.8       +8.1    -10.6
+clkbuf_leaf_320    clkbuf_5_16_0        +1.7      +63.6    +41.6
+clkbuf_leaf_321    clkbuf_4_3_0         -1.0      +17.5    -22.1
+clkbuf_leaf_323    clkbuf_5_15_0        +0.7      +79.3    +60.9
+clkbuf_leaf_326    clkbuf_4_3_0         -3.1       +0.8    -31.7
+clkbuf_leaf_331    clkbuf_5_9_0         +2.4       -0.3    +18.7
+clkbuf_leaf_332    clkbuf_5_0_0         +4.3       -4.4     +7.9
+=================  ==============  =========  =========  =======
 
 Diagnosis
 ---------
