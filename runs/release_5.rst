@@ -38,3 +38,43 @@ route began at 17:16 and was stopped at 17:17 for the end of the session, becaus
 If the resistance-aware route reads the clock as extraction does, as the trial's register mean suggests, the
 groups will come out about 50 ps early after detailed route, and the first ECO round will add the delay buffers
 back. That is the side the ECO can always correct; the bias will be set again from this run's first extraction.
+
+Resumed on 2026-12-26 at 17:45 UTC
+----------------------------------
+
+The run was fast-forwarded to ``4fc3d32`` (records only after ``21fcdce``) and resumed with the same command, not
+niced, at 12 threads. During detailed route it was moved to ``89519d1`` (the clock ECO's leaf-move load model,
+``runs/leaf_move_1.rst``) and ``f1dd7c9`` (the last repair round edits no clock); both change only the ECO
+rounds, which had not begun. Make had read the Makefile of ``4fc3d32``, so ``/var/cache`` holds a watcher that
+stops make when round 3 begins and starts it again, so that round 3 runs with ``ECO_CLOCK=0``.
+
+Detailed route took 70 min (peak 30.7 GB) and ended with 0 violations and 0 antenna violations. Extracted:
+
+::
+
+    core_clk   setup ss  wns -283.5  tns -161755.8  failing 4111
+    core_clk   hold  ff  wns -6.6  tns -26.6  failing 10
+
+The worst paths run from ``u_port1/cell_ptr[3]`` through ``place20235`` (a BUFx24 that placement put in, 124 loads,
+132 fF, over 80 by 33 um) into the entry data registers; its loads' inputs see 1,010 ps of slew (limit 320 ps).
+The net read 697 ps at global route after the stage's repair and fresh route, and under 445 ps before the repair,
+when no pin of the top was over 446 ps, so the fresh route after the repair laid it out much slower; which layers
+it was given was not read. The repair rounds buffer it.
+
+Against plan, extracted, before any ECO: banks 0 and 1, order, link and ``u_port0`` led 40 to 47 ps more than
+planned, banks 2, 3 and ``u_port1`` 16 to 24 ps more, and banks 4 to 7 and ``u_port2``/``u_port3`` were within
+12 ps. So the tuning's bias of 50 ps was about right for the far banks and too large for the near groups on the
+resistance-aware route. Round 1 (24 min edit and route of the changed nets, 450 violations left by design) added
+1 to 3 delay buffers to ten groups, 18 early leaves got a delay buffer, and four late leaves moved with the new
+prediction (predicted +3.7 to +8.8 ps from the mean). Its extraction, register mean 509.6 ps:
+
+::
+
+    core_clk   setup ss  wns -299.6  tns -154454.1  failing 4086
+    core_clk   hold  ff  wns -7.6  tns -37.1  failing 13
+
+with every scheduled group within 13.0 ps of plan (banks within 9.2 ps). None of the four moved leaves is among
+those that the second round's measurement lists as late. The leaves of clkbuf_5_7_0, 18 to 20 ps late before the
+round, came out 50 to 58 ps late, with 36 to 43 ps between the buffer's output and their inputs where the wire
+model gives 4 to 7 ps: that buffer's net was routed again in the round, because a clock pin beside it got a
+buffer of its own, and its new route is slow. Round 2 began at 19:24.
