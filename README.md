@@ -126,6 +126,17 @@ ended; that commit changed only the ECO rounds, so the run is one of `21fcdce`. 
 of its aim, and -88.7 ps (TNS -36.5 ns) with hold -3.2 ps after the repair was routed afresh; it was stopped at
 the start of detailed route for the end of the session and resumes there (`runs/release_5.rst`).
 
+Run 5 was resumed on 2026-12-26 at 17:45 UTC and moved, before its ECO rounds began, to two ECO changes from
+probes of run 4's databases (`runs/leaf_move_1.rst`). A late register leaf that moves to another tree buffer is
+now predicted with its wire and the load it adds (joined at the nearest pin of the buffer's net, Elmore delay on
+M5, the buffer's drive resistance from its Liberty table), and a buffer may slow by at most 5 ps: on run 4's
+third-round moves the old prediction's figures correlated with the outcome at 0.28, the new at 0.78 (`89519d1`).
+And the last repair round measures the clock without editing it (`f1dd7c9`), because an edited clock net has no
+wire in the session that edits it, so that round's repair had read hold at +2.0 ps where its extraction read
+-43.2 ps. Run 5's detailed route took 70 min with no violation and came out at -283.5 ps, most of it one
+124-load net at 1,010 ps of slew that the global-route stage's fresh route had laid out slowly; its first ECO
+round put every scheduled group within 13.0 ps of plan (register mean 509.6 ps) (`runs/release_5.rst`).
+
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
 and the record of the routed ECO `runs/eco_top_1.rst`. The ECO rounds of `top_final_5` were run stage by stage at
