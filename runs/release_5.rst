@@ -78,3 +78,24 @@ those that the second round's measurement lists as late. The leaves of clkbuf_5_
 round, came out 50 to 58 ps late, with 36 to 43 ps between the buffer's output and their inputs where the wire
 model gives 4 to 7 ps: that buffer's net was routed again in the round, because a clock pin beside it got a
 buffer of its own, and its new route is slow. Round 2 began at 19:24.
+
+Round 2 (19:24 to 21:08) retimed order, link and ``u_port0`` to ``u_port2`` by one delay buffer each, gave one
+early leaf a delay buffer, and moved four late leaves off clkbuf_5_7_0 (predicted -3.4 to +19.6 ps from the
+mean). Its repair, timed with no wire on the edited nets, added 8 slew buffers and 37 hold buffers, resized 2,028
+cells (1,724 of them Vt swaps) and read -2.2 ps of setup at its end. Every signal net and every edited clock net
+was routed again from a fresh global route; detailed route took 66 min (peak 32.8 GB) and ended with 0 violations
+and 0 antenna violations. Extracted, register mean 507.3 ps:
+
+::
+
+    core_clk   setup ss  wns -83.4  tns -15673.7  failing 1147
+    core_clk   hold  ff  wns -2.0  tns -3.1  failing 2
+
+Every scheduled group is within 11.6 ps of plan (banks -4.8 to +10.1 ps, order and link -11.0 and -11.6,
+partitions -5.6 to +10.9). The worst paths are the write picks into the bank macros (-74 to -83 ps); 93 pins
+are over the slew limit, at most 413.5 ps, among them the entry data gates' scan enables.
+
+Round 3 began at 21:08 with the Makefile of ``f1dd7c9`` (the watcher restarted make at the start of the round).
+It measured the clock and edited none of it; its repair, with 25 ps of setup margin and 40% of slew margin, added
+782 slew buffers in 676 nets and 3 hold buffers, resized 1,655 cells, and read +9.5 ps of setup at its end. Its
+reroute began at 21:13.

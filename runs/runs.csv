@@ -160,3 +160,4 @@ leaf_move_1,2026-12-26,3e54cf9,rxb_top,probe at 4 threads of the clock ECO leaf-
 clock_parasitics_probe,2026-12-26,3e54cf9,rxb_top,probes at 4 threads on release run 4 round-2 database: an edited clock net reads with no wire in the round that edits it (clkbuf_leaf_292 moved: input 542.8 -> 441.8 ps); no per-net estimate could be given; the last repair round now edits no clock,,,,,,,,leaf_move_1.rst
 rel5_route,2026-12-26,3e54cf9,rxb_top,release run 5 detailed route at 12 threads (70 min; 0 violations; 0 antenna; one 124-load net at 1010 ps slew),-283.5,-161755.8,-6.6,,0,,,release_5.rst
 rel5_eco_1,2026-12-26,3e54cf9,rxb_top,release run 5 ECO round 1 at 89519d1 (clock only; 10 groups retimed; 18 early and 4 late leaves; 450 violations left by design; every group within 13.0 ps of plan; register mean 509.6 ps),-299.6,-154454.1,-7.6,,450,,,release_5.rst
+rel5_eco_2,2026-12-26,3e54cf9,rxb_top,release run 5 ECO round 2 at 12 threads (5 groups retimed; 4 leaves moved; 45 buffers; 2028 resized; 82452 nets routed from a fresh global route; 66 min detailed route; 0 violations; every group within 11.6 ps of plan; register mean 507.3 ps),-83.4,-15673.7,-2.0,0,0,,,release_5.rst
