@@ -99,3 +99,36 @@ Round 3 began at 21:08 with the Makefile of ``f1dd7c9`` (the watcher restarted m
 It measured the clock and edited none of it; its repair, with 25 ps of setup margin and 40% of slew margin, added
 782 slew buffers in 676 nets and 3 hold buffers, resized 1,655 cells, and read +9.5 ps of setup at its end. Its
 reroute began at 21:13.
+
+Round 3's detailed route took 69 min (peak 32.7 GB) and ended with 0 violations and 0 antenna violations.
+Extracted, register mean 504.7 ps:
+
+::
+
+    core_clk   setup ss  wns -214.2  tns -21277.8  failing 952
+    core_clk   hold  ff  wns 1.2  tns 0.0  failing 0
+
+Hold is met at FF, where run 4's third round, which still edited the clock, had ended at -43.2 ps. Setup is worse
+than round 2's -83.4 ps. The worst paths are ``u_port3/cell_valid`` into the clock-gate enables of entry data
+gates 7 and 6 (-214.2 ps) and the write picks into bank 1 (-143.9 ps). Both now run through chains of BUFx2
+repeaters that the round's slew repair put on long wires (``wire54891`` drives 30 fF at 149 ps of slew in the
+write-bus path, and ``u_port3/cell_valid`` reaches the gate through eight buffers, five of them BUFx2 from this
+round). The repair timed each new net with no wire (EST-0027), so it read those chains as fast and its setup
+repair ended at +9.5 ps; this is the same missing estimate as for the edited clock nets, now on the repair's own
+buffers. No clock net was edited in the round, yet banks 4 and 5 came out 17.8 and 15.7 ps from plan (10.5 ps
+and below in round 2's extraction, 9.5 and 4.0 ps) and u_port3 14.0 ps; the other eleven groups are within
+10.6 ps. The clock's wires were kept, so the move comes from the cells and wires around them, not read further.
+
+The Vt-swap stage (629 swaps, no wire touched, 84,057 wires kept) and the final stage (22:43 to 22:45, including
+extraction, GDS and reports) then read:
+
+::
+
+    core_clk   setup ss  wns -121.0  tns -364.7  failing 18
+    core_clk   hold  ff  wns 1.2  tns 0.0  failing 0
+
+with no slew, capacitance or fanout violation (``final_electrical.txt`` lists none), 78,417 cells, 10,182.3 um2
+of cell area, utilisation 54.0% and 14.7% SLVT cells. The 18 endpoints are the two clock-gate enables behind
+``u_port3/cell_valid`` (-121.0 and -68.6 ps) and write picks into bank 1 (-23.3 ps and less). This is the first
+top of a ``make signoff`` run to reach a final database. The three abstracts were written by 22:48 and
+``scripts/signoff.sh`` began at 22:48; its results were not read in this session.
