@@ -135,7 +135,16 @@ And the last repair round measures the clock without editing it (`f1dd7c9`), bec
 wire in the session that edits it, so that round's repair had read hold at +2.0 ps where its extraction read
 -43.2 ps. Run 5's detailed route took 70 min with no violation and came out at -283.5 ps, most of it one
 124-load net at 1,010 ps of slew that the global-route stage's fresh route had laid out slowly; its first ECO
-round put every scheduled group within 13.0 ps of plan (register mean 509.6 ps) (`runs/release_5.rst`).
+round put every scheduled group within 13.0 ps of plan (register mean 509.6 ps). The second round, with repair and
+a full reroute, stood at -83.4 ps (TNS -15.7 ns) and hold -2.0 ps, every group within 11.6 ps. The third round,
+which no longer edits the clock, met hold at FF (+1.2 ps, where run 4's third round had ended at -43.2 ps), but
+its slew repair, which times its new nets with no wire, put chains of BUFx2 repeaters on the write-bus and
+clock-gate enable paths, and it came out at -214.2 ps. After the Vt swaps run 5's final database reads -121.0 ps
+on 18 endpoints (TNS -0.36 ns): `u_port3/cell_valid` into two entry data gates' clock-gate enables, and write
+picks into bank 1. It has no slew, capacitance or fanout violation, 14.7% SLVT cells, and banks 4 and 5 are
+17.8 and 15.7 ps from plan on the ECO's reading. It is the first `make signoff` top to reach a final database,
+but not from one clean checkout (resumed and moved across commits, `runs/release_5.rst`); its sign-off run began
+at 22:48 UTC and its results have not been read, so the table above still quotes `top_final_5`.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
