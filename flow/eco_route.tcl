@@ -25,6 +25,16 @@ set_dont_use $dont_use
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A repair round that edits no clock first estimates every net from placement and then reads the extraction over
+# it, so that the nets its repair creates or changes are estimated from placement rather than read with no wire
+# (OpenROAD's EST-0027, wire load models). Release run 5's third round repaired on the bare view: its slew repair put
+# chains of BUFx2 repeaters on long write-bus and clock-gate enable wires, its setup repair ended at +9.5 ps and its
+# extraction read -214.2 ps. A probe of the same start with the estimate first read -83.4 ps, the extraction's
+# figure, before the repair and -75.5 ps after its slew repair, with no EST-0027 (runs/release_5.rst). A round that
+# edits the clock cannot do so: the estimator then sees the edits made outside the repair and stops it with EST-0104.
+if {$repair && [info exists ::env(ECO_CLOCK)] && !$::env(ECO_CLOCK)} {
+    estimate_parasitics -placement
+}
 foreach corner $corners {
     read_spef -corner $corner $build/$input.spef
 }

@@ -132,3 +132,15 @@ of cell area, utilisation 54.0% and 14.7% SLVT cells. The 18 endpoints are the t
 ``u_port3/cell_valid`` (-121.0 and -68.6 ps) and write picks into bank 1 (-23.3 ps and less). This is the first
 top of a ``make signoff`` run to reach a final database. The three abstracts were written by 22:48 and
 ``scripts/signoff.sh`` began at 22:48; its results were not read in this session.
+
+Probes after the final stage (4 threads, niced, on round 3's input ``5_2_2_repair``)
+------------------------------------------------------------------------------------
+
+With ``estimate_parasitics -placement`` before the extraction was read, the session read -83.4 ps, the
+extraction's own figure, so the extraction still covers every net; a slew repair with round 3's margins then
+inserted 751 buffers in 640 nets (round 3: 782 in 676) and read -75.5 ps with placement estimates on the new nets,
+with no EST-0027 warning. The whole edit session of round 3 was then run again with that change (``flow/eco_route.tcl``
+of the following commit, ``ECO_CLOCK=0``, output into a folder of its own): no EST-0027 or EST-0104, the setup
+repair added 113 buffers and resized 1,356 cells and ended at -15.7 ps in its own view (round 3 on the bare view:
+no buffer, 1,655 resized, +9.5 ps), and the hold repair added 14 buffers. Its reroute and extraction were not
+run, so what the change gains after routing is not known.
