@@ -520,7 +520,10 @@ second also corrects the clock that the first left, and the third only measures 
 loses its extracted parasitics, and the round's repair then reads it with no wire at all (on release run 4's
 round-2 database a leaf moved to clkbuf_3_5_0 read 101 ps earlier at its input than before the move), so the last
 repair must see a clock that it has not edited: run 4's third round, which still moved leaves, ended its repair
-at +2.0 ps of hold, and its extraction read -43.2 ps. The third repairs with 25 ps of setup margin and 40% of slew margin, because
+at +2.0 ps of hold, and its extraction read -43.2 ps. Since no edit precedes its repair, the third round also
+estimates every net from placement before it reads the extraction over them, so that the nets its repair creates
+are estimated rather than read with no wire (release run 5's third round, on the bare view, put BUFx2 chains on
+long wires, read +9.5 ps and was extracted at -214.2 ps). The third repairs with 25 ps of setup margin and 40% of slew margin, because
 the changed nets are timed on global-route estimates, which came out optimistic against their extraction. A
 round that routes every net again writes its edited database without the wires of its signal nets and routes it
 in a session of its own from a fresh global route (``flow/eco_reroute.tcl``). The clock nets whose pins did not

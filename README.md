@@ -145,6 +145,10 @@ picks into bank 1. It has no slew, capacitance or fanout violation, 14.7% SLVT c
 17.8 and 15.7 ps from plan on the ECO's reading. It is the first `make signoff` top to reach a final database,
 but not from one clean checkout (resumed and moved across commits, `runs/release_5.rst`); its sign-off run began
 at 22:48 UTC and its results have not been read, so the table above still quotes `top_final_5`.
+From `76282d7` the third round, which edits no clock, estimates every net from placement before reading the
+extraction over them, so that its repair no longer reads its own new nets with no wire; a rerun of that round's
+edit session on run 5's database read the extraction's -83.4 ps and ended its setup repair at -15.7 ps in its own
+view, and its reroute has not been run.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
