@@ -144,3 +144,10 @@ of the following commit, ``ECO_CLOCK=0``, output into a folder of its own): no E
 repair added 113 buffers and resized 1,356 cells and ended at -15.7 ps in its own view (round 3 on the bare view:
 no buffer, 1,655 resized, +9.5 ps), and the hold repair added 14 buffers. Its reroute and extraction were not
 run, so what the change gains after routing is not known.
+
+Sign-off run, as far as read
+----------------------------
+
+``scripts/signoff.sh`` at 12 threads began at 22:48. ``signoff run signoff/rxb_port.toml`` on run 5's partition
+gave verdict PASS (387 s; ``report.json`` of signoff 1.6d). The top's run was still going at 23:12 and was not read
+in this session.
