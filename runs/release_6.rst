@@ -69,5 +69,38 @@ against run 5's -283.5 ps (TNS -161.8 ns) and -6.6 ps, and found every scheduled
 plan (run 5: banks 0 and 1, order, link and u_port0 about 45 ps short, banks 4 to 7 within 12 ps). On the
 global-route stage's fresh route the same groups had read 36.5 to 59.3 ps ahead, so extraction reads each lead
 about 95 ps shorter than that route, where run 5's banks 0 and 1 had shown 101 ps and its banks 4 to 7 about
-55 ps. The round adds two or three delay buffers to every group. It began at 05:23 and was still running when
-this record was written (05:35).
+55 ps. The round adds two or three delay buffers to every group. It began at 05:23 and was stopped with the session at
+05:30; make began it again at 05:48.
+
+ECO round 1
+-----------
+
+The round added 2 or 3 delay buffers to each of the 14 groups, one delay buffer in front of four early leaves, moved
+one late leaf (``clkbuf_leaf_329``, from ``clkbuf_5_4_0`` to ``clkbuf_4_4_0``) and buffered one slow clock pin, 45
+cells in all. Nine more leaves, 15 to 23 ps after the mean on failing paths, found no tree buffer within its
+limits; five of them (``clkbuf_leaf_297``, ``299``, ``318``, ``319``, ``320``) clock the write picks and bank rows
+just south of the bank band. Its incremental route stopped once on a pin without access (DRT-1231), freed that net
+and ran again, and its detailed route took 57 min (peak 35.3 GB) and left 137 violations, which the next round's
+full reroute removes. Extracted, register mean 489.6 ps:
+
+::
+
+    core_clk   setup ss  wns -169.3  tns -118720.7  failing 3463
+    core_clk   hold  ff  wns -18.6  tns -152.8  failing 21
+
+Every scheduled group came within 7 ps of plan but ``link`` (15.9 ps early). The incremental route laid the net of
+``clkbuf_5_4_0`` (the APB counters by the west column), which had lost one leaf, about 22 ps slower: its leaves'
+input wires read 32 to 38 ps where the detailed route had given 13 to 17 ps (read by a probe at 2 threads on
+``5_2_route`` and ``5_2_1_clock``). The second round therefore found six of those leaves about 40 ps late and
+moved them to level-4 buffers, on a slowness that its full reroute would have taken away in any case. This is the
+weakness noted before run 6, that the first round's incremental route treats new and changed clock nets
+differently from the full reroutes; here it cost moved leaves, not slack.
+
+ECO round 2
+-----------
+
+The second round's measurement retimed ``link`` by one delay buffer and moved seven late leaves, six of them off
+``clkbuf_5_4_0``. Its repair, timed on the extraction with the new nets read with no wire, inserted 18 slew
+buffers, resized 1,507 cells (1,308 of them Vt swaps), cloned 5 and ended at -1.4 ps in its own view
+(-144.9 ps at its start), then inserted 35 hold buffers. Every signal net was routed again from a fresh global
+route, which began at 07:08.

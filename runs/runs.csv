@@ -167,3 +167,4 @@ rel5_signoff,2026-12-26,3e54cf9,rxb_top,release run 5 sign-off run signoff run s
 rel6_place,2026-12-27,d0f59a2,rxb_top,release run 6 placement at db9ed20 in a clean clone at 12 threads (enable cells within 1 um of their clock gates; entry flops by their pins),-13.5,-63.5,1.6,,,9171.2,67354,release_6.rst
 rel6_grt,2026-12-27,d0f59a2,rxb_top,release run 6 global-route stage after the repair was routed afresh (clock spacing rule on 224 nets; no overflow; groups 36.5 to 59.3 ps ahead of plan),-49.4,-14882.6,-11.4,0,,10060.2,77816,release_6.rst
 rel6_route,2026-12-27,d0f59a2,rxb_top,release run 6 detailed route (124 min at 12 threads; peak 31.5 GB) as read at ECO round 1's start on extracted wires (groups 37.4 to 61.7 ps short of plan),-174.9,-102779.7,-19.8,,0,10060.2,77816,release_6.rst
+rel6_eco1,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 1 (2 or 3 delay buffers a group; incremental route left 137 violations for round 2; every group within 7 ps of plan but link 15.9 ps),-169.3,-118720.7,-18.6,,137,10071.9,77861,release_6.rst
