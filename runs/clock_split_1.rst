@@ -16,7 +16,7 @@ East of x = 160 um no register-tree buffer of levels 2 to 5 stands south of the 
 the tree builder places its branch points by the sinks' geometry, and moves a point that falls on the macros out
 to the band's north edge. A leaf beside its parent reads 2 ps of wire.
 
-We tried three changes to the tree stage alone, on run 6's placement (``4_place.odb`` of ``db9ed20``), at 3 or 4
+We tried four changes to the tree stage alone, on run 6's placement (``4_place.odb`` of ``db9ed20``), at 3 or 4
 threads, and read the leaves with placement estimates after the stage (offsets from the mean arrival of all
 registers, gated ones included). None was routed.
 
@@ -43,6 +43,12 @@ registers, gated ones included). None was routed.
      - +4.2, +15.7, +54.4 ps
      - +6.0, +21.1, +44.8 ps
      - 20 of 341
+   * - as the last, the south cut into four parts from west to east, each with its root at its sinks' centre, and
+       each leaf moved only within its own side's tree
+     - 581.0 ps
+     - +22.5, +40.2, +44.2 ps
+     - -10.6, +4.1, +11.2 ps
+     - 43 of 341
 
 Lowering the leaf-move tolerance from 30 to 15 ps on the unsplit tree took 50 leaves into the move and brought
 23 of them within 15 ps, but leaves that stayed behind a loaded tree buffer came out later (``clkbuf_leaf_299``
@@ -52,6 +58,9 @@ The split takes the south band's leaves near the mean and needs no delay buffers
 the mean arrival comes about 37 ps earlier. It does not yet serve: the south tree spans about 400 by 50 um, and its branch points
 leave the east end of the band far from any buffer (``clkbuf_leaf_110`` 82 ps late before the move, 145 um from its
 parent), and the leaf move, free to take any register-tree buffer, moved four north leaves onto south buffers and
-one south leaf back across the band. A next attempt should hold each move to its own side's tree and build the
-south tree in parts along the band, or from a root at its sinks' centre, and be judged at global route. The flow is
+one south leaf back across the band. With the moves held to each side's tree, the north tree came out tight
+(latest leaf +11.2 ps). The south band cut into four parts, each rooted at its sinks' centre, was worse: the parts'
+roots hang on long wires from the clock pin, the tree builder balanced them with 40 delay buffers, and the mean
+arrival rose to 581.0 ps. A next attempt could keep the north tree with side-bound moves and feed the south parts
+from taps on a trunk along the band, as the scheduled branches are fed, and be judged at global route. The flow is
 unchanged.
