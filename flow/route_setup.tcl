@@ -24,29 +24,33 @@ if {[info exists scheduled_clock]} {
             -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
             -spacing {M2 0.018 M3 0.018 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
     }
+    # The loop's variables carry a prefix, because this file is sourced at the top level of its callers and
+    # flow/eco_reroute.tcl keeps its database name in "output".
     set clock_queue [list [[$route_block findBTerm $scheduled_clock] getNet]]
     set clock_rule_nets 0
     while {[llength $clock_queue]} {
-        set net [lindex $clock_queue 0]
+        set rule_net [lindex $clock_queue 0]
         set clock_queue [lrange $clock_queue 1 end]
-        set next {}
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] eq "BLOCK"} continue
-            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        set rule_next {}
+        set rule_leaf 0
+        foreach rule_iterm [$rule_net getITerms] {
+            if {[$rule_iterm isOutputSignal]} continue
+            set rule_inst [$rule_iterm getInst]
+            if {[[$rule_inst getMaster] getType] eq "BLOCK"} continue
+            if {[regexp {^(BUF|INV|ICG)} [[$rule_inst getMaster] getName]] && [[$rule_iterm getMTerm] getName] in {A CLK}} {
+                foreach rule_output [$rule_inst getITerms] {
+                    if {[$rule_output isOutputSignal] && [$rule_output getNet] ne "NULL"} {
+                        lappend rule_next [$rule_output getNet]
+                    }
                 }
             } else {
-                set leaf 1
+                set rule_leaf 1
             }
         }
-        if {$leaf} continue
-        $net setNonDefaultRule [$route_block findNonDefaultRule clock_spacing]
+        if {$rule_leaf} continue
+        $rule_net setNonDefaultRule [$route_block findNonDefaultRule clock_spacing]
         incr clock_rule_nets
-        lappend clock_queue {*}$next
+        lappend clock_queue {*}$rule_next
     }
     puts "clock spacing rule on $clock_rule_nets nets"
 }
