@@ -103,4 +103,30 @@ The second round's measurement retimed ``link`` by one delay buffer and moved se
 ``clkbuf_5_4_0``. Its repair, timed on the extraction with the new nets read with no wire, inserted 18 slew
 buffers, resized 1,507 cells (1,308 of them Vt swaps), cloned 5 and ended at -1.4 ps in its own view
 (-144.9 ps at its start), then inserted 35 hold buffers. Every signal net was routed again from a fresh global
-route, which began at 07:08.
+route, which began at 07:08: the spacing rule went on 270 nets, the global route needed extra iterations and
+ended with no overflow, and detailed route took 141 min (24.2 h of CPU at 12 threads, peak 33.0 GB) and ended with
+0 violations. It took about 2.2 times the CPU of run 5's second round for about the same violations after
+each iteration (24.2 h against 10.9 h; the first iteration 6.7 h against 3.1 h). The spacing rule is the one change to the route between the
+two runs, but that was not separated from a slower host. Extracted, register mean 488.2 ps:
+
+::
+
+    core_clk   setup ss  wns -101.1  tns -22614.2  failing 1108
+    core_clk   hold  ff  wns -2.0  tns -2.0  failing 1
+
+Every scheduled group is within 6.6 ps of plan (banks -5.0 to +6.6 ps, order -0.2, link -3.8, partitions -6.0 to
+-2.6). The worst paths are write picks into bank 1 (``write_pick[12]`` launched 18.6 ps after the mean, 651 ps
+of data path through a BUFx4 clone driving 14 taps, 140 ps, and 130 ps from one bus segment to the next tap), then
+``retire_slot`` into ``rd_start`` (-88.8 ps). 25 pins are over the slew limit, up to 395.8 ps. Run 5's second round
+had read -83.4 ps.
+
+The round wrote its database, SPEF and reports under the name ``_e0e18c1d6e550000_p_odb__dbITerm``, and round 3
+stopped at its start on a missing ``5_2_2_repair.odb``. The clock spacing rule's loop in
+``flow/route_setup.tcl`` (``db9ed20``) used ``output`` as its loop variable at the top level of the scripts that
+source it, and ``flow/eco_reroute.tcl`` keeps its database name in that variable, so the name became the last pin
+handle of the loop. Make went on past the reroute because its recipe ended without error. ``e23c9c5`` gives the
+loop's variables a prefix. The run's checkout was moved to ``e23c9c5`` (records, the probe record
+``runs/clock_split_1.rst`` and that fix), the three files and six reports were renamed to ``5_2_2_repair``, and
+every target up to ``5_2_2_repair.spef`` was marked up to date with ``make -t``, since the fix changes no command of
+the stages before it; the names are not written inside the database or the SPEF. Make resumed with round 3 at
+09:54.
