@@ -72,7 +72,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 3 | `a286062` | ECO round 3, stopped | -136.1 ps after round 2, hold +1.9 ps | `runs/release_2.rst` |
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
-| 6 | `db9ed20` | ECO round 1, running | -49.4 ps at global route after repair; detailed route 0 violations, -174.9 ps extracted | `runs/release_6.rst` |
+| 6 | `db9ed20`, resumed on `e23c9c5` | ECO round 3, stopped | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -96,7 +96,14 @@ What each run led to, with the commits that fixed it:
   are routed at twice the minimum spacing (`db9ed20`).
 - Run 6, so far: its partition equals run 5's byte for byte; its top placed at -13.5 ps (run 5 -17.4 ps) with
   every new enable cell within 1 um of its clock gate, came out of global route at -49.4 ps after repair (run 5
-  -88.7 ps) with no overflow, and routed with no violation in 124 min (run 5 70 min).
+  -88.7 ps) with no overflow, and read -101.1 ps after its second ECO round (run 5 -83.4 ps), on write picks into
+  bank 1 that launch about 19 ps after the mean. Each of its full routes took
+  about twice the time of run 5's (141 min for round 2), which we put down to the clock spacing rule without having
+  separated it from the host. Round 2 wrote its database under a pin handle's name, because the spacing rule's
+  loop overwrote `eco_reroute.tcl`'s `output` variable (`e23c9c5`); the files were renamed and the run resumed at
+  round 3, which was still running at the end of the session. Probes of a register tree split by side of the bank
+  band (`runs/clock_split_1.rst`) brought the south leaves to the mean at the tree stage but left a late east end;
+  the flow is unchanged.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -120,6 +127,13 @@ Open (the rows of `signoff/pending` are named first):
   final top, with round 3's 40% margin (`3e54cf9`), has none at any corner, so the pending row was removed.
 - The clock check and the schedule table of release run 5 fail on banks 4 and 5 (18.1 and 15.9 ps from plan);
   these have no pending row, so `make signoff` fails on them until a run shows the spacing rule of `db9ed20`.
+  Release run 6, with the rule, has them at -4.6 and -5.0 ps after its second ECO round.
+- The register leaves of the write picks and bank rows come 10 to 23 ps after the mean on routed wires: some are
+  fed from level-5 buffers inside or north of the bank band, others from a loaded level-5 buffer south of it, and
+  the ECO's leaf move finds no tree buffer within its limits. A tree split by side of the band was probed at the
+  tree stage only (`runs/clock_split_1.rst`).
+- Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
+  min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
 - A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
   64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
