@@ -65,7 +65,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set old_insts [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# The incremental global route serves only a round that routes its changed nets in this session. A round that
+# routes everything again does so from a fresh global route in a session of its own, and in release run 6's third
+# round the incremental router stopped the setup repair with GRT-0703 (a pin without a route segment).
+if {$reroute eq "changed"} {
+    global_route -start_incremental
+}
 
 # Clock
 source flow/clock_branches.tcl
