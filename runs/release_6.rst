@@ -130,3 +130,27 @@ loop's variables a prefix. The run's checkout was moved to ``e23c9c5`` (records,
 every target up to ``5_2_2_repair.spef`` was marked up to date with ``make -t``, since the fix changes no command of
 the stages before it; the names are not written inside the database or the SPEF. Make resumed with round 3 at
 09:54.
+
+ECO round 3
+-----------
+
+Round 3 measures the clock and edits none of it. Every group stood within 6.6 ps of plan, and four late leaves on
+failing paths (``clkbuf_leaf_297``, ``299``, ``319``, ``320``, 16 to 23 ps after the mean) again found no tree
+buffer within reach. Its slew repair (40% margin) inserted 749 buffers in 643 nets and resized 175 cells. Four
+minutes into its setup repair it stopped:
+
+::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco_route.tcl, 115 GRT-0703
+
+``flow/eco_route.tcl`` started an incremental global route in every round, although only a round that routes its
+changed nets in the same session (round 1) ends it; the full-reroute rounds write their database without wires
+and route it afresh in a session of their own. Run 5's third round, and a probe of this round's estimate on run 5's
+database, had passed the same point. ``317087a`` starts the incremental route only where it is ended. The checkout
+was moved to ``317087a`` and the targets up to ``5_2_2_repair.spef`` marked up to date again, since rounds 1 and 2
+edit nothing through the incremental route and round 2 never ended it. The round then ran through: its setup repair
+(25 ps margin, placement estimates for the new nets) went from -101.1 ps to +7.0 ps in its own view with 91
+buffers, 1,444 resized cells (1,167 Vt swaps) and 5 clones, and its hold repair inserted 4 buffers, 847 cells in
+all. The reroute of 83,600 nets began at 10:43 and was stopped with the session; it begins again from
+``5_2_3_repair_edit.odb`` when make is run in the same folder.

@@ -169,3 +169,4 @@ rel6_grt,2026-12-27,d0f59a2,rxb_top,release run 6 global-route stage after the r
 rel6_route,2026-12-27,d0f59a2,rxb_top,release run 6 detailed route (124 min at 12 threads; peak 31.5 GB) as read at ECO round 1's start on extracted wires (groups 37.4 to 61.7 ps short of plan),-174.9,-102779.7,-19.8,,0,10060.2,77816,release_6.rst
 rel6_eco1,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 1 (2 or 3 delay buffers a group; incremental route left 137 violations for round 2; every group within 7 ps of plan but link 15.9 ps),-169.3,-118720.7,-18.6,,137,10071.9,77861,release_6.rst
 rel6_eco2,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 2 after its full reroute (141 min; every group within 6.6 ps of plan; written under a wrong name and renamed),-101.1,-22614.2,-2.0,,0,10084.1,77920,release_6.rst
+rel6_eco3_edit,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 3 edit on 317087a (repair in its own view with placement estimates for new nets; reroute stopped with the session),7.0,0.0,2.3,,,,,release_6.rst

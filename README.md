@@ -72,7 +72,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 3 | `a286062` | ECO round 3, stopped | -136.1 ps after round 2, hold +1.9 ps | `runs/release_2.rst` |
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
-| 6 | `db9ed20`, resumed on `e23c9c5` | ECO round 3, stopped | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
+| 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -101,7 +101,9 @@ What each run led to, with the commits that fixed it:
   about twice the time of run 5's (141 min for round 2), which we put down to the clock spacing rule without having
   separated it from the host. Round 2 wrote its database under a pin handle's name, because the spacing rule's
   loop overwrote `eco_reroute.tcl`'s `output` variable (`e23c9c5`); the files were renamed and the run resumed at
-  round 3, which was still running at the end of the session. Probes of a register tree split by side of the bank
+  round 3. Its setup repair then stopped with GRT-0703 inside an incremental global route that the full-reroute
+  rounds never use (`317087a`); resumed again, the round's repair ended at +7.0 ps in its own view, and its reroute
+  was running at the end of the session. Probes of a register tree split by side of the bank
   band (`runs/clock_split_1.rst`) brought the south leaves to the mean at the tree stage but left a late east end;
   the flow is unchanged.
 
