@@ -156,7 +156,7 @@ rel5_cts,2026-12-26,3e54cf9,rxb_top,release run 5 top to the tree and its repair
 rel5_grt,2026-12-26,3e54cf9,rxb_top,release run 5 tuning and global-route stage with resistance-aware routing (tuning mean 521.4 ps; 1 to 4 delay buffers out of every group; before repair -64.1 ps with every group within 6.4 ps of plan + 50; after repair routed afresh with no overflow); stopped at the start of detailed route,-88.7,-36454.8,-3.2,0,,,,release_5.rst
 rel4_eco_3,2026-12-26,3e54cf9,rxb_top,release run 4 ECO round 3 restarted at 21fcdce at 12 threads (1175 cells; clock wires kept; 84514 nets routed from a resistance-aware global route; 81 min detailed route; 0 violations; register mean 502.5 ps and every group 20.5 to 52.2 ps short),-128.3,-18799.2,-43.2,0,0,10301.2,79649,release_4.rst
 rel4_vt,2026-12-26,3e54cf9,rxb_top,release run 4 Vt-swap stage on round 3 (495 swaps; no wire touched); stopped at 17:28 in the final stage,-83.8,-888.9,-43.2,,0,,,release_4.rst
-leaf_move_1,2026-12-26,3e54cf9,rxb_top,probe at 4 threads of the clock ECO leaf-move prediction on release run 4 round 3 (19 moves: old prediction within 12 ps; outcome -106 to +67 ps; new load model follows the outcome in sign for 13, correlation 0.78 against 0.28, RMS error 24.7 against 40.8 ps),,,,,,,,leaf_move_1.rst
+leaf_move_1,2026-12-26,3e54cf9,rxb_top,"probe at 4 threads of the clock ECO leaf-move prediction on release run 4 round 3 (19 moves: old prediction within 12 ps; outcome -106 to +67 ps; new load model follows the outcome in sign for 13, correlation 0.78 against 0.28, RMS error 24.7 against 40.8 ps)",,,,,,,,leaf_move_1.rst
 clock_parasitics_probe,2026-12-26,3e54cf9,rxb_top,probes at 4 threads on release run 4 round-2 database: an edited clock net reads with no wire in the round that edits it (clkbuf_leaf_292 moved: input 542.8 -> 441.8 ps); no per-net estimate could be given; the last repair round now edits no clock,,,,,,,,leaf_move_1.rst
 rel5_route,2026-12-26,3e54cf9,rxb_top,release run 5 detailed route at 12 threads (70 min; 0 violations; 0 antenna; one 124-load net at 1010 ps slew),-283.5,-161755.8,-6.6,,0,,,release_5.rst
 rel5_eco_1,2026-12-26,3e54cf9,rxb_top,release run 5 ECO round 1 at 89519d1 (clock only; 10 groups retimed; 18 early and 4 late leaves; 450 violations left by design; every group within 13.0 ps of plan; register mean 509.6 ps),-299.6,-154454.1,-7.6,,450,,,release_5.rst
