@@ -223,9 +223,9 @@ APB3 (``apb_``, on ``pclk``)
      - error, valid with ``pready``
 
 The slave follows APB3: a setup phase with ``psel`` high and ``penable`` low, then an access phase with both high
-that lasts until ``pready`` is high. Registers in the ``pclk`` domain answer with no wait state. Counter and
-``FREE_CELLS`` accesses cross into the core domain and take at most 16 ``pclk`` cycles. ``prdata`` is 0 outside a
-read's completing cycle.
+that lasts until ``pready`` is high. Registers in the ``pclk`` domain answer with no wait state, as does an access
+to no register. Counter and ``FREE_CELLS`` accesses cross into the core domain and take at most 16 ``pclk`` cycles
+from the setup phase to the completing edge. ``prdata`` is 0 outside a read's completing cycle.
 
 Registers
 =========
@@ -250,7 +250,7 @@ Addresses are byte addresses. An address with ``paddr[1:0]`` other than 0, or on
      - ``CTRL``
      - RW
      - 0x0000_000F
-     - bits 3:0 ``enable``, one a port; other bits read 0
+     - bits 3:0 ``enable``, one a port; other bits are ignored on write and read 0
    * - 0x008
      - ``MAX_LEN``
      - RW
@@ -271,8 +271,8 @@ Addresses are byte addresses. An address with ``paddr[1:0]`` other than 0, or on
 A write to ``ID`` or ``FREE_CELLS`` completes with ``pslverr`` high. A write of any value to a counter clears it.
 
 ``FREE_CELLS`` counts the cells that the fresh-pointer counter has not handed out plus the cells on the free list.
-After a core reset it rises from 1,024 as nothing is taken and settles at 1,024 - 4 x 8 = 992 once every cache is
-full. With every frame delivered and the block idle it reads 992 again, so every cell is accounted for.
+After a core reset it reads 1,024 and falls to 992 (1,024 - 4 x 8) as the caches fill. With every frame delivered
+and the block idle it reads 992 again, so every cell is accounted for.
 
 .. list-table:: Event counters (index c)
    :header-rows: 1
@@ -312,8 +312,10 @@ beat found the FIFO full while an earlier frame's overflow close was still waiti
 ``OVERFLOW`` count a frame only when that is its final status or the cause of its drop by rule 2. A frame dropped at
 its start, or already cut, adds no count when it later overflows or ends.
 
-Settings take effect in the core domain within 100 ns of the write's completion. ``MAX_LEN`` and ``enable`` are
-sampled by each port when a frame's start beat is read on the core side, so a change never splits a frame.
+Settings take effect in the core domain within 100 ns of the write's completion. A core reset leaves the settings in
+force: frames after it use the APB register values, and a write that completes during the core reset takes effect
+within 100 ns of its end. ``MAX_LEN`` and ``enable`` are sampled by each port when a frame's start beat is read on
+the core side, so a change never splits a frame.
 
 Frame status
 ============
@@ -376,7 +378,9 @@ Each port decides a frame's fate on the core side, when the frame's beats are re
 5. **Overflow.** A beat that finds the rx FIFO full is lost, the port's overflow flag is set, and beats are dropped
    up to the next start. As soon as an entry is free the open frame is closed with a beat of 0 bytes and status
    OVERFLOW. The frame is stored if its first cell had been sent, else dropped by rule 2. Frames that start while
-   the FIFO is still full are lost whole and counted nowhere (see Event counters).
+   the FIFO is still full are lost whole and counted nowhere (see Event counters). At the stated clocks the FIFO
+   does not fill. Rule 5 applies when ``core_clk`` runs slower, or an ``rx_clk`` faster, than stated, and the other
+   rules hold then too.
 6. **rx reset.** An rx reset of port k closes port k's open frame with status RESET. If the frame's first cell had
    been sent, the bytes already read from the FIFO are stored as its last cell, which may hold 0 bytes; else it is
    dropped by rule 2. Beats of the frame still in the FIFO are lost.
@@ -398,13 +402,14 @@ the 1,024. A port holds at most 32 frames, counted from the storing of a frame's
 its last beat and the frame is freed.
 
 **Lossless sizes.** With ``host_ready`` held high and ``MAX_LEN`` at 1,518 or more, four ports of back-to-back
-frames of any one length from 64 bytes up lose no frame at 8 to 10 banks. The worst lengths are 81 to 96 bytes,
-whose second cell holds two words: they need 0.926 host beats, 0.926 link writes and 5.56 of the 8 bank accesses a
-cycle. The cycle model of the bank schedule records 64, 65, 96, 128 and 1,518 bytes and every length from 64 to
-200 bytes.
+frames of any one length from 64 bytes up lose no frame at 8 to 10 banks, whatever traffic ran before. The worst
+lengths are 81 to 96 bytes, whose second cell holds two words: they need 0.926 host beats, 0.926 link writes and
+5.56 of the 8 bank accesses a cycle. The cycle model of the bank schedule records 64, 65, 96, 128 and 1,518 bytes
+and every length from 64 to 200 bytes.
 
-**Latency.** With no other traffic, the first beat of a frame leaves on the host stream at most 18.35 ns after the
-MAC's launch edge of its first beat (three rx cycles plus twelve core cycles).
+**Latency.** With no other traffic, the first beat of a frame reaches the host at most 18.35 ns after the MAC's
+launch edge of its first beat, counted to the ``core_clk`` edge at which the host takes it (three rx cycles plus
+twelve core cycles).
 
 Order and collision rules
 =========================
@@ -468,15 +473,16 @@ Resets
        100 ns) and any access in flight
      - the core and rx domains and the counters
 
-Each minimum covers at least four cycles of every clock the reset must clear, its synchronizer's two stages, and
+Each minimum covers at least two cycles of every clock the reset must clear, its synchronizer's two stages, and
 the handshake to the other side of each crossing it flushes. Shorter pulses are outside this specification.
 
 After a reset ends, its domain needs three cycles of its own clock before it acts. A start beat sampled by one of
-the first three rising edges of ``rx_clkK`` after ``rx_rst_nK`` rises is ignored, and the frame it starts is
-dropped without a count; one sampled by the fourth edge is taken. ``host_valid`` is low from the sixth core cycle
-after ``core_rst_n`` falls and stays low for at least three core cycles after it rises, and every port takes a frame
-whose start beat comes 40 ns or more after ``core_rst_n`` rises. An APB access that starts in the first three
-``pclk`` cycles after ``presetn`` rises is held with ``pready`` low until the slave is out of reset, and
+the first three rising edges of ``rx_clkK`` after ``rx_rst_nK`` rises is ignored, and the frame it starts is dropped
+without a count; one sampled by the fourth edge is taken. ``host_valid`` is low from the sixth rising ``core_clk``
+edge after ``core_rst_n`` falls and stays low for at least three core cycles after it rises, and every port takes a
+frame whose start beat comes 40 ns or more after ``core_rst_n`` rises, and an earlier one may be taken, dropped
+without a count, or dropped by rule 1. An APB access that starts in the first three ``pclk`` cycles after
+``presetn`` rises is held with ``pready`` low up to the second rising ``pclk`` edge after ``presetn`` rises, and
 then completes normally. Resets may be asserted together in any order; each domain then behaves as if it alone had
 been reset, and the later release decides when traffic resumes.
 
