@@ -295,7 +295,7 @@ $(METRICS)/%/rxb_top.v: $(TOP)/%.odb scripts/flat_sta.tcl | $(LIBS)
 	LIB_DIR=$(LIB_DIR) $(METRICS_ENV) EXPORT_DB=$< EXPORT_TO=$(@D)/rxb_top $(OPENROAD) -threads $(METRICS_THREADS) -no_init -exit \
 	    scripts/flat_sta.tcl > $(@D)/rxb_top_export.log 2>&1
 
-# Flat setup at SS and hold at FF in both modes, one session a mode and corner
+# Flat setup and hold at SS and FF in both modes, one session a mode and corner
 flat-sta: $(FLAT_INPUTS) | $(LIBS)
 	$(TOP_ENV) $(METRICS_ENV) $(FLAT_FILES) EXTRA_SDC="$(FLAT_SDC)" $(STA) -no_init -exit scripts/flat_sta.tcl
 
@@ -341,6 +341,9 @@ metrics-selftest: | $(LIBS)
 	@LIB_DIR=$(LIB_DIR) OUT=$(SELFTEST) THREADS=$(METRICS_THREADS) $(FLAT_CASE) SDC=tests/cases/metrics_flat_bad.sdc \
 	    $(STA) -no_init -exit scripts/flat_sta.tcl > $(SELFTEST)/flat_sta.log 2>&1; \
 	$(call expect_failure,flat_sta,$(SELFTEST)/flat_sta.log,tests/cases/metrics_flat_bad.expect)
+	@LIB_DIR=$(LIB_DIR) OUT=$(SELFTEST)/flat_hold_ss THREADS=$(METRICS_THREADS) $(FLAT_CASE) \
+	    SDC=tests/cases/metrics_flat_hold_ss.sdc $(STA) -no_init -exit scripts/flat_sta.tcl > $(SELFTEST)/flat_sta_hold_ss.log 2>&1; \
+	$(call expect_failure,flat_sta_hold_ss,$(SELFTEST)/flat_sta_hold_ss.log,tests/cases/metrics_flat_hold_ss.expect)
 	@LEVEL=rxb_top FLAT=1 MODE=func LIB_DIR=$(LIB_DIR) OUT=$(SELFTEST) THREADS=$(METRICS_THREADS) $(FLAT_CASE) \
 	    SDC=tests/cases/metrics_clock_bad.sdc $(STA) -no_init -exit scripts/clock_check.tcl > $(SELFTEST)/clock_check.log 2>&1; \
 	$(call expect_failure,clock_check,$(SELFTEST)/clock_check.log,tests/cases/metrics_clock_bad.expect)

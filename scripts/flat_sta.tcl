@@ -25,18 +25,31 @@ if {[info exists ::env(EXPORT_DB)]} {
 }
 
 # All modes and corners
-# Without MODE and CORNER, the script runs itself once for each pair and sums up.
+# Without MODE and CORNER, the script runs itself once for each pair, then lists the setup and hold figures of
+# each and gives one verdict. A side whose figures are missing from its session's log fails, even if the session
+# exited clean.
 if {![info exists ::env(MODE)] && ![info exists ::env(CORNER)]} {
     set sta [expr {[info exists ::env(STA)] ? $::env(STA) : "sta"}]
     set failed 0
+    set figures {}
     foreach mode {func shift} {
         foreach corner {ss ff} {
             set log $out/flat_${mode}_$corner.log
             set ::env(MODE) $mode
             set ::env(CORNER) $corner
             set status [catch { exec $sta -no_init -exit [info script] >& $log }]
-            set lines [regexp -all -inline -line {^(?:PASS|FAIL|INFO) .*$} [exec cat $log]]
-            puts [join $lines \n]
+            set lines {}
+            if {![catch { open $log } channel]} {
+                set lines [regexp -all -inline -line {^(?:PASS|FAIL|INFO) .*$} [read $channel]]
+                close $channel
+            }
+            foreach check {setup hold} {
+                set figure [lsearch -inline -regexp $lines "^(PASS|FAIL) $check/$mode/$corner: "]
+                if {$figure eq ""} { set figure "FAIL $check/$mode/$corner: no figures, see $log" }
+                lappend figures $figure
+            }
+            set details [lsearch -all -inline -regexp -not $lines {^(PASS|FAIL) (setup|hold)/[a-z]+/[a-z]+: }]
+            if {[llength $details]} { puts [join $details \n] }
             if {$status} {
                 incr failed
                 if {![llength [lsearch -all $lines FAIL*]]} {
@@ -45,8 +58,16 @@ if {![info exists ::env(MODE)] && ![info exists ::env(CORNER)]} {
             }
         }
     }
-    puts "flat timing: [expr {$failed ? "$failed of 4 sessions failed" : "all 4 sessions clean"}]"
-    exit [expr {$failed ? 1 : 0}]
+
+    # Summary
+    puts [join $figures \n]
+    set missed [llength [lsearch -all $figures FAIL*]]
+    if {$missed || $failed} {
+        puts "flat timing: failed, setup or hold missed or unmeasured in $missed of 8, $failed of 4 sessions failed"
+    } else {
+        puts "flat timing: clean, setup and hold met in all 8, all 4 sessions clean"
+    }
+    exit [expr {$missed || $failed ? 1 : 0}]
 }
 
 set mode $::env(MODE)
@@ -198,35 +219,60 @@ if {[info exists flat_session_only]} {
 }
 
 # Slack by path group
-# Setup at the slow corner and hold at the fast one.
-set side [expr {$corner eq "ss" ? "max" : "min"}]
-set check [expr {$corner eq "ss" ? "setup" : "hold"}]
-report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1 \
-    > $out/flat_${mode}_${corner}_paths.txt
-set groups [lsort -unique [concat [lmap clock [all_clocks] { get_name $clock }] [sta::path_group_names]]]
-foreach group $groups {
-    # Each call of find_timing_paths frees the paths of the one before.
-    set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
-    if {![llength $worst]} {
-        puts "INFO $check/$mode/$corner/$group: no paths"
+# Setup and hold at both corners. The top's sign-off reads each partition through a view that is optimistic for
+# hold on the partition's outputs, so a hold miss across the boundary at SS shows up only here.
+foreach {side check} {max setup min hold} {
+    report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+        > $out/flat_${mode}_${corner}_$check.txt
+    set groups [lsort -unique [concat [lmap clock [all_clocks] { get_name $clock }] [sta::path_group_names]]]
+    set endpoints {}
+    set worst_slack ""
+    foreach group $groups {
+        # Each call of find_timing_paths frees the paths of the one before.
+        set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
+        if {![llength $worst]} {
+            puts "INFO $check/$mode/$corner/$group: no paths"
+            continue
+        }
+        set wns [get_property [lindex $worst 0] slack]
+        if {$worst_slack eq "" || $wns < $worst_slack} {
+            set worst_slack $wns
+            set worst_path "[get_full_name [get_property [lindex $worst 0] startpoint]] ->\
+                [get_full_name [get_property [lindex $worst 0] endpoint]]"
+        }
+        set ends [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        set total 0.0
+        set failing 0
+        foreach path $ends {
+            set slack [get_property $path slack]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+                set pin [get_full_name [get_property $path endpoint]]
+                if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+                    dict set endpoints $pin $slack
+                }
+            }
+        }
+        puts [format "%s %s/%s/%s/%s: wns %.1f ps, tns %.1f ps, %d failing endpoints" [expr {$failing ? "FAIL" : "PASS"}] \
+            $check $mode $corner $group $wns $total $failing]
+        if {$failing} { incr failed }
+    }
+
+    # Figures of the side
+    # An endpoint captured by more than one clock counts once, at its worst slack. A side without a single timed
+    # path fails, because then the constraints did not reach the netlist.
+    if {$worst_slack eq ""} {
+        puts "FAIL $check/$mode/$corner: no timed paths"
+        incr failed
         continue
     }
-    set wns [get_property [lindex $worst 0] slack]
-    set ends [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    set total 0.0
-    set failing 0
-    foreach path $ends {
-        set slack [get_property $path slack]
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-        }
-    }
-    puts [format "%s %s/%s/%s/%s: wns %.1f ps, tns %.1f ps, %d failing endpoints" [expr {$failing ? "FAIL" : "PASS"}] \
-        $check $mode $corner $group $wns $total $failing]
-    if {$failing} { incr failed }
+    set total [tcl::mathop::+ 0.0 {*}[dict values $endpoints]]
+    set failing [dict size $endpoints]
+    puts [format "%s %s/%s/%s: wns %.1f ps, tns %.1f ps, %d failing endpoints, worst %s" \
+        [expr {$failing ? "FAIL" : "PASS"}] $check $mode $corner $worst_slack $total $failing $worst_path]
 }
 
-puts "flat $check $mode $corner: [expr {$failed ? "$failed items failed" : "clean"}]"
+puts "flat $mode $corner: [expr {$failed ? "$failed items failed" : "clean"}]"
 exit [expr {$failed ? 1 : 0}]

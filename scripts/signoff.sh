@@ -28,7 +28,7 @@ check() {
         unlisted=$((unlisted + 1))
         echo "FAIL $key ($((SECONDS - start)) s), not listed in signoff/pending; last lines of $log:"
     fi
-    tail -8 "$log" | sed 's/^/    /'
+    tail -10 "$log" | sed 's/^/    /'
 }
 
 # The sign-off command, whole, on each level: the partition first, since the top reads its report.
