@@ -22,6 +22,7 @@ module rxb_tb;
   localparam realtime CFG_SETTLE = 110.0;
   localparam int APB_LIMIT = 16;
   localparam int QUIET_CYCLES = 200;
+  localparam realtime LOSSLESS_LIMIT = 5000.0;
 
   // Clocks, resets and test pins
   logic core_clk = 1'b0;
@@ -39,6 +40,7 @@ module rxb_tb;
   realtime pclk_period = 10.0;
   realtime rx_period [4];
   realtime rx_phase [4];
+  realtime rx_realign [4];
   realtime core_phase;
   realtime pclk_phase;
   realtime last_rx_rise [4];
@@ -196,6 +198,7 @@ module rxb_tb;
   realtime worst_latency = 0.0;
   realtime best_latency = 1.0e9;
   int latency_samples = 0;
+  realtime delivery_limit = 0.0;
 
   // ------------------------------------------------------------------
   // Failures and random numbers
@@ -265,6 +268,13 @@ module rxb_tb;
       wait (setup_done);
       t = $realtime + rx_phase[k];
       forever begin
+        if (rx_realign[k] >= 0.0) begin
+          if (rx_realign[k] < t) begin
+            fail($sformatf("rx clock %0d realigned to %0.3f ns, before its next edge", k, rx_realign[k]));
+          end
+          t = rx_realign[k];
+          rx_realign[k] = -1.0;
+        end
         if (t > $realtime) begin
           #(t - $realtime);
         end
@@ -484,29 +494,31 @@ module rxb_tb;
     beats_taken++;
     if (snap_first) begin
       if (open_frame[p]) begin
-        fail($sformatf("port %0d: first beat inside an open frame", p));
+        fail($sformatf("port %0d: first beat inside an open frame, expecting %s", p, expected_text(p)));
       end
       open_frame[p] = 1'b1;
       got_bytes[p].delete();
       got_beats[p] = 0;
       got_first_time[p] = $realtime;
     end else if (!open_frame[p]) begin
-      fail($sformatf("port %0d: beat without a first beat", p));
+      fail($sformatf("port %0d: beat without a first beat, expecting %s", p, expected_text(p)));
     end
     got_beats[p]++;
     if (!snap_last) begin
       if (count != 64) begin
-        fail($sformatf("port %0d: %0d bytes on a beat that is not last", p, count));
+        fail($sformatf("port %0d: %0d bytes on a beat that is not last, expecting %s", p, count, expected_text(p)));
       end
       if (snap_status != 3'd0) begin
-        fail($sformatf("port %0d: status %0d on a beat that is not last", p, snap_status));
+        fail($sformatf("port %0d: status %0d on a beat that is not last, expecting %s", p, snap_status,
+                       expected_text(p)));
       end
     end else begin
       if (count > 64) begin
-        fail($sformatf("port %0d: %0d bytes on a last beat", p, count));
+        fail($sformatf("port %0d: %0d bytes on a last beat, expecting %s", p, count, expected_text(p)));
       end
       if (count == 0 && snap_status == 3'd0) begin
-        fail($sformatf("port %0d: 0 bytes on the last beat of an OK frame", p));
+        fail($sformatf("port %0d: 0 bytes on the last beat of an OK frame after %0d beats, expecting %s", p,
+                       got_beats[p], expected_text(p)));
       end
     end
     for (int i = 0; i < count && i < 64; i++) begin
@@ -519,6 +531,41 @@ module rxb_tb;
       finish_frame(p, int'(snap_status), count);
       open_frame[p] = 1'b0;
     end
+  endfunction
+
+  function automatic string count_text(int n, string noun);
+    if (n == 1) begin
+      return {"1 ", noun};
+    end
+    return $sformatf("%0d %ss", n, noun);
+  endfunction
+
+  function automatic string expected_text(int p);
+    if (exp_q[p].size() == 0) begin
+      return "no frame";
+    end
+    return exp_q[p][0].describe();
+  endfunction
+
+  // A delivered frame that matches one further back in the queue shows that the frames ahead of it
+  // were lost
+  function automatic string lost_text(int p, int status, int last_bytes);
+    int missing;
+    missing = 1;
+    for (int i = 1; i < exp_q[p].size(); i++) begin
+      if (!exp_q[p][i].started) begin
+        break;
+      end
+      if (exp_q[p][i].fate != FATE_STORE) begin
+        continue;
+      end
+      if (exp_q[p][i].match(got_bytes[p], got_beats[p], last_bytes, status) == "") begin
+        return $sformatf("port %0d: %s lost, %s missing before frame %0d arrived", p, exp_q[p][0].describe(),
+                         count_text(missing, "frame"), exp_q[p][i].id);
+      end
+      missing++;
+    end
+    return "";
   endfunction
 
   function automatic void finish_frame(int p, int status, int last_bytes);
@@ -577,10 +624,12 @@ module rxb_tb;
         return;
       end
       if (first_message == "") begin
-        first_message = $sformatf("port %0d: %s: %s", p, frame.describe(), message);
+        first_message = $sformatf("port %0d: %s: %s (%0d bytes in %s, status %s)", p, frame.describe(), message,
+                                  got_bytes[p].size(), count_text(got_beats[p], "beat"), status_name(status));
       end
       if (!frame.may_vanish()) begin
-        fail(first_message);
+        message = lost_text(p, status, last_bytes);
+        fail(message != "" ? message : first_message);
         return;
       end
       frame.count_drop(counts[p]);
@@ -2067,6 +2116,144 @@ module rxb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Lossless sizes
+
+  function automatic string counter_name(int c);
+    case (c)
+      C_STORED: return "STORED";
+      C_ABORTED: return "ABORTED";
+      C_DROP_SHORT: return "DROP_SHORT";
+      C_DROP_NOBUF: return "DROP_NOBUF";
+      C_OVERFLOW: return "OVERFLOW";
+      C_CRC_ERR: return "CRC_ERR";
+      C_HOST_FRAMES: return "HOST_FRAMES";
+      C_OVERSIZE: return "OVERSIZE";
+      default: return "?";
+    endcase
+  endfunction
+
+  function automatic string phase_text();
+    string text;
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      text = {text, $sformatf(" %0.3f", rx_phase[k])};
+    end
+    return text;
+  endfunction
+
+  // Moves the rx clocks to new phases while the MACs are idle. Each clock stretches one low phase to
+  // reach its new edge, so no rx cycle is shorter than the stated period.
+  task automatic realign_rx(input bit lock_step);
+    realtime base;
+    realtime common;
+    if (!tx_idle()) begin
+      fail("rx clocks realigned while a MAC was sending");
+    end
+    base = ($floor($realtime / RX_PERIOD) + 3) * RX_PERIOD;
+    common = random_range(0, 2559) / 1000.0;
+    for (int k = 0; k < 4; k++) begin
+      rx_phase[k] = lock_step ? common : random_range(0, 2559) / 1000.0;
+      rx_realign[k] = base + rx_phase[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      while (rx_realign[k] >= 0.0) begin
+        #1;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_rx_cycles(k, 4);
+    end
+  endtask
+
+  // Back-to-back frames of one length on all four ports for at least the given time, then every
+  // frame delivered and the host stream quiet
+  task automatic lossless_part(input int length, input realtime duration);
+    int count;
+    count = int'($ceil(duration / (RX_PERIOD * ((length + 31) / 32))));
+    $display("rxb_tb: %0.3f ns: %0d back-to-back %0d-byte frames a port, rx phases%s ns", $realtime, count, length,
+             phase_text());
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        void'(send_new(k, length));
+      end
+    end
+    wait_tx_idle(2.0 * duration + 1000.0);
+    drain(LOSSLESS_LIMIT);
+  endtask
+
+  task automatic lossless_check();
+    int lossless_counters [3] = '{C_DROP_NOBUF, C_DROP_SHORT, C_OVERFLOW};
+    longint value;
+    foreach (lossless_counters[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        read_counter(k, lossless_counters[i], value);
+        if (value != 0) begin
+          fail($sformatf("port %0d: %s reads %0d, expected 0", k, counter_name(lossless_counters[i]), value));
+        end
+      end
+    end
+    check_counters(4'hF);
+    expect_free_cells(IDLE_FREE_CELLS);
+  endtask
+
+  // A port that stops delivering shows no gap in its order, so a frame overdue under lossless traffic
+  // fails the run while the traffic still runs
+  initial begin : delivery_monitor
+    rxb_frame frame;
+    wait (setup_done);
+    forever begin
+      #100;
+      if (delivery_limit > 0.0) begin
+        for (int k = 0; k < 4; k++) begin
+          if (exp_q[k].size() != 0) begin
+            frame = exp_q[k][0];
+            if (frame.ended && frame.fate == FATE_STORE && !frame.may_vanish() &&
+                $realtime - frame.end_launch > delivery_limit) begin
+              fail($sformatf("port %0d: %s not delivered within %0.0f ns of its last beat", k, frame.describe(),
+                             delivery_limit));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic test_lossless_a();
+    expect_read(12'h004, 32'h0000_000F);
+    expect_read(12'h008, 32'd1518);
+    delivery_limit = LOSSLESS_LIMIT;
+    lossless_part(93, 100000.0);
+    lossless_check();
+  endtask
+
+  task automatic test_lossless_b();
+    delivery_limit = LOSSLESS_LIMIT;
+    realign_rx(1'b1);
+    lossless_part(64, 10000.0);
+    lossless_part(93, 30000.0);
+    lossless_check();
+  endtask
+
+  task automatic jumbo_part();
+    set_config(4'hF, 9600);
+    delivery_limit = LOSSLESS_LIMIT;
+    lossless_part(9600, 4000.0);
+  endtask
+
+  task automatic test_lossless_c();
+    jumbo_part();
+    lossless_part(65, 25000.0);
+    lossless_check();
+  endtask
+
+  task automatic test_lossless_d();
+    jumbo_part();
+    realign_rx(1'b1);
+    lossless_part(64, 80000.0);
+    lossless_check();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin : watchdog
@@ -2090,6 +2277,10 @@ module rxb_tb;
       "reset_min": test_reset_min();
       "overflow": test_overflow();
       "collide": test_collide();
+      "lossless_a": test_lossless_a();
+      "lossless_b": test_lossless_b();
+      "lossless_c": test_lossless_c();
+      "lossless_d": test_lossless_d();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2109,6 +2300,7 @@ module rxb_tb;
       counts[k] = new();
       cfg_enable[k] = 1'b1;
       rx_period[k] = RX_PERIOD;
+      rx_realign[k] = -1.0;
       rx_cycle[k] = 0;
       start_block[k] = 0;
       port_delivered[k] = 0;
