@@ -55,14 +55,18 @@ set core [at_mean_arrival core_clk]
 set rx [at_mean_arrival rx_clk]
 # The top reaches each core_clk port from or to a flop over one wire and a buffer, allowed 300 ps, and adds about
 # 100 ps of buffer and wire to the 1,150 ps at its own MAC pins.
+# The staging credit is the exception: the top drives cell_stage_free from its retire logic with no flop, so that a
+# freed staging register can be refilled one cycle sooner, and allows it 550 ps.
 if {$sdc_mode eq "func"} {
     set mac_input 1250
     set core_input 300
     set core_output 300
+    set credit_input 550
 } else {
     set mac_input 4000
     set core_input 4000
     set core_output 4000
+    set credit_input 4000
 }
 
 # MAC stream, south edge
@@ -71,10 +75,12 @@ set_input_delay {*}$rx -max $mac_input $mac_ports
 set_input_delay {*}$rx -min 0 $mac_ports
 
 # Top interface, north edge
-set top_inputs [get_ports {core_rst_n cell_stage_free cell_desc_free fp_valid fp_ptr* cfg_enable cfg_max_len*}]
+set top_inputs [get_ports {core_rst_n cell_desc_free fp_valid fp_ptr* cfg_enable cfg_max_len*}]
 set top_outputs [get_ports {cell_valid cell_ptr* cell_data* cell_first cell_last cell_bytes* cell_status* stat_*}]
 set_input_delay {*}$core -max $core_input $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
+set_input_delay {*}$core -max $credit_input [get_ports cell_stage_free]
+set_input_delay {*}$core -min 0 [get_ports cell_stage_free]
 set_output_delay {*}$core -max $core_output $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 

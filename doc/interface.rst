@@ -489,8 +489,8 @@ been reset, and the later release decides when traffic resumes.
 Port partition ``rxb_port``
 ===========================
 
-The partition is placed four times. Its ports are flop to flop with the top, so each crosses the boundary in one
-cycle.
+The partition is placed four times. Every port crosses the boundary in one cycle. Each is flop to flop with the
+top, except ``cell_stage_free``, which the top drives from its retire logic.
 
 .. list-table::
    :header-rows: 1

@@ -141,8 +141,9 @@ Top units
 ``top_cell_stage``
    Two staging registers per port. A staged cell is written word by word as banks come free, and only the words
    that hold bytes are written (a 65-byte frame's second cell is one word). Each port retires its cells strictly in
-   order, and a staging register is released, with a ``cell_stage_free`` pulse to the partition, once its cell is
-   retired.
+   order, and a staging register is released, with a ``cell_stage_free`` pulse to the partition, in the cycle its
+   cell retires. The builder spends a credit in the cycle it arrives, so one staging register carries a cell every
+   four cycles when its words are written at once.
 
 ``top_bank_sched``
    Grants, each cycle, at most one cell read (the banks of the words that the cell holds) and one word write in
@@ -216,16 +217,25 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
   edge after it is issued, so both link reads forward the write issued at their edge and the write the macros take at
   it, the newer first.
 
-**Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + q) mod N. Word k (0
-to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, so this is a
-bijection and no two cells share a bank row. At N = 8, q = p[9:3] and s = p[2:0] + p[5:3] with the carry dropped.
-The capacity is min(1,024, 128N) cells.
+**Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + h(q)) mod N. Word k
+(0 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, whatever h
+is, so this is a bijection and no two cells share a bank row. At N = 8, q = p[9:3] and s = p[2:0] + p[5:3] + p[8:6]
++ 4 p[9], the sum of the pointer's 3-bit digits, with the carries dropped. At 6, 7, 9 and 10 banks h(q) = q. The
+capacity is min(1,024, 128N) cells.
 
 The start bank is hashed with the row group, not taken as p mod N alone, because the fresh counter hands out
 pointers round robin over four caches. With s = p mod N each port would get pointers k, k + 4, k + 8 and so on,
 whose cells start in only two banks, and the cycle model shows 64-pop windows in which 97% of the cells use one
-bank in the first passes through the buffer. The hashed start bank keeps the worst such window at 81% and removes
-the upper limit on W (run record "Start bank placement").
+bank in the first passes through the buffer (run record "Start bank placement").
+
+Long frames reorder the free list in the same way. While four ports take pointers in turn, each frame's chain holds
+about every fourth pointer of the list, and the chains go back onto the list whole, so each round of long frames
+spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, pointers
+16 apart start in two banks and pointers 64 apart in one, so after 9,600-byte frames consecutive cells of a port
+meet the reads on the same banks, and 64-byte traffic then keeps that order. Summing every 3-bit digit of the
+pointer moves the start bank by one or more for each of these distances. The cycle model loses frames after long
+frames with either this placement or the short staging loop alone, and none with both (run record "Cycle model of
+the bank schedule").
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
@@ -260,14 +270,13 @@ when its append has been written. The staging register stays occupied until its 
 of its queue as already aborted. The frame's chain, head to tail, is then spliced onto the free-list tail with one
 link write, link[free tail] = head, and the free tail moves to the chain's tail when that write issues. No pointer
 goes straight back to a cache. Every pointer therefore passes through the free list in first-in first-out order,
-which keeps the start banks of the cells in flight mixed as the counter first handed them out. A design that
+and the start bank above keeps the cells in flight mixed over the orders that traffic leaves there. A design that
 returns freed pointers straight to the caches keeps circulating one set of about 40 pointers; after a host stall
 that set can hold 30 pointers that start in banks 0 to 3, and bank 3 then needs 1.04 accesses a cycle.
 
 The free list keeps the order it is given and does not repair a skewed one. The cycle model shows that a free
-list whose first 512 entries all start in banks 0 to 3 loses 22% of 64-byte frames for as long as it runs. No
-traffic tried in the model builds such an order: over 400 runs with lock-step and random phases, mixed lengths and
-host stalls, no 256-pop window had more than 66% of its cells on one bank, against 75% for the failing case.
+list whose first 512 entries all start in banks 0 to 3 loses frames for as long as it runs. Such a list is built
+by hand in the model; the orders that traffic leaves, among them those after 9,600-byte frames, are lossless.
 
 **Pops.** Pointers are handed out by a fresh-pointer counter (0 up to the capacity) until it is spent, and after
 that by popping the free-list head, one a cycle, round robin over the caches that are not full. A pop reads
@@ -862,7 +871,9 @@ puts its choices into a queue of two requests, one cycle ahead of the schedule.
    one-hot source, are registered together, so no granted write is ever cancelled.
 4. A word's pending bit clears at the edge at which its write is granted, and the write happens in the next cycle.
    A staging register whose mask is empty retires in that cycle, so its last words are written at the edge that
-   releases it.
+   releases it. Its ``cell_stage_free`` pulse leaves in the same cycle without a flop, the partition registers it,
+   and the builder may send the port's next cell in the cycle after, so a staging register that is written at once
+   is loaded again four cycles after it was last loaded.
 
 Word k of the cell in a staging register goes to bank (s + k) mod N, row 4q + k. With N a multiple of four, word k
 is held in slot (s + k) mod 4 of the staging register, so bank b always reads slot b mod 4 and each bit of its write
@@ -966,6 +977,11 @@ um of M4 to M5 wire about 60 ps with its driver, a staging load mux about 30 ps 
 side therefore needs about 180 ps with 5% OCV, and we allow 300 ps, which also covers a second repeater. Every
 ``core_clk`` input and output of the partition gets 300 ps of outside delay (minimum 0), and the partition keeps
 888.8 - 27 - 300 = 561.8 ps for its own flop, buffer and wire, which need about 110 ps.
+
+``cell_stage_free`` is the one exception. The top drives it straight from the retire logic of the staging
+registers, without a flop, so that a freed staging register takes the port's next cell one cycle sooner (see the
+bank schedule). Its top side is a flop, the oldest-slot select, the completion and link-ready terms and the wire,
+about 300 ps, and we allow 550 ps. The partition keeps 311.8 ps for one buffer and its input flop.
 
 The MAC inputs come straight from the top's pins at 1,150 ps, and the partition sits on the south edge over them,
 so the top adds one input buffer and a few microns of wire. We allow 100 ps, giving 1,250 ps and leaving 2,560 - 75

@@ -40,9 +40,14 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 
 [[timing.port]]
-name = ["core_rst_n", "cell_stage_free", "cell_desc_free", "fp_*", "cfg_*"]
+name = ["core_rst_n", "cell_desc_free", "fp_*", "cfg_*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["cell_stage_free"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["cell_*", "stat_*"]

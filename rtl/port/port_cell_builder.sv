@@ -131,7 +131,8 @@ module port_cell_builder (
     end
 
     // Beat and frame checks
-    assign stage_ready = stage_credits != 2'd0;
+    // A credit arriving now is spent at once
+    assign stage_ready = (stage_credits != 2'd0) || stage_free_q;
     assign accept = enable_q && (desc_credits != 6'd0) && (cache_count >= 4'd2);
     assign held_bytes = half ? 7'd32 : 7'd0;
     assign beat_bytes = fifo_end ? fifo_bytes : 6'd32;

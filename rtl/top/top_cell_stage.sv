@@ -3,11 +3,11 @@
 // clears the mask bank by bank as it grants the writes. With N a multiple of four the words are rotated on the way in, word k to slot (s + k) mod 4, so
 // that each bank's write bus reads one fixed slot. Each port retires its slots strictly in order once every word is
 // granted and the port's link queue entry is empty: a first cell writes its descriptor head, a later cell queues its
-// append, and a last cell closes the descriptor. The slot is then free and its credit goes back one cycle later.
+// append, and a last cell closes the descriptor. The slot is then free and its credit goes back in the same cycle.
 
 module top_cell_stage #(
     parameter int NUM_BANKS = 8,
-    parameter int WAIT_LIMIT = 6
+    parameter int WAIT_LIMIT = 7
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -51,11 +51,13 @@ module top_cell_stage #(
 
     localparam int ENTRIES = 8;
 
-    // Start bank s = (p mod N + p div N) mod N
+    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the sum of every 3-bit digit of p
+    // At eight banks a free list that long frames have reordered hands each port pointers 16 or 64 apart, which the
+    // row group alone maps to two start banks or one, so the higher digits are summed in too.
     function automatic logic [3:0] start_bank(input logic [9:0] ptr);
         logic [10:0] sum;
         if (NUM_BANKS == 8) begin
-            return {1'b0, ptr[2:0] + ptr[5:3]};
+            return {1'b0, ptr[2:0] + ptr[5:3] + ptr[8:6] + {ptr[9], 2'b00}};
         end
         sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
         return 4'(sum % 11'(NUM_BANKS));
@@ -234,7 +236,6 @@ module top_cell_stage #(
                 retire_slot <= 1'b0;
                 previous <= '0;
                 length <= '0;
-                cell_stage_free[p] <= 1'b0;
             end else begin
                 if (cell_valid[p]) begin
                     load_slot <= ~load_slot;
@@ -244,9 +245,12 @@ module top_cell_stage #(
                     previous <= ptr;
                     length <= total;
                 end
-                cell_stage_free[p] <= retiring;
             end
         end
+
+        // The credit leaves with no flop here, because the partition registers it on arrival and the staging loop
+        // has no cycle to spare for 81 to 96-byte frames
+        assign cell_stage_free[p] = retiring;
 
         assign oldest_first[p] = occupied[oldest] & first[oldest];
         assign oldest_last[p] = last[oldest];
