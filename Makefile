@@ -398,7 +398,7 @@ formal-selftest:
 # Own sign-off checks
 # ---------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest signoff
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest lossless signoff
 
 # Every chain of both levels shifted through the final netlists
 scan-sim: $(PORT)/6_final.v $(TOP)/6_final.v
@@ -416,6 +416,10 @@ xcheck: $(PORT)/1_synth.v $(TOP)/1_synth.v | $(LIBS)
 # The check must fail, naming the output, on a copy of the RTL with one register's reset removed
 xcheck-selftest:
 	BUILD=$(BUILD) scripts/xcheck.sh --selftest
+
+# The lossless-size runs of the bench after earlier traffic, too long for the sign-off command's list
+lossless:
+	THREADS=$(THREADS) scripts/lossless.sh $(BUILD)/lossless
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and the project's own checks
 signoff: all

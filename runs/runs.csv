@@ -170,3 +170,4 @@ rel6_route,2026-12-27,d0f59a2,rxb_top,release run 6 detailed route (124 min at 1
 rel6_eco1,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 1 (2 or 3 delay buffers a group; incremental route left 137 violations for round 2; every group within 7 ps of plan but link 15.9 ps),-169.3,-118720.7,-18.6,,137,10071.9,77861,release_6.rst
 rel6_eco2,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 2 after its full reroute (141 min; every group within 6.6 ps of plan; written under a wrong name and renamed),-101.1,-22614.2,-2.0,,0,10084.1,77920,release_6.rst
 rel6_eco3_edit,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 3 edit on 317087a (repair in its own view with placement estimates for new nets; reroute stopped with the session),7.0,0.0,2.3,,,,,release_6.rst
+lossless_1,2026-12-27,6ad39be,rxb_top,"bench runs lossless_a to lossless_d at eight banks: 8df1c46 RTL loses frames in all four (rx FIFO overflow; lost 64-byte frame after 9,600-byte frames); 6ad39be RTL passes seeds 1 to 8 of each, lossless_b 1 to 12, lossless_d 1 to 36",,,,,,,,lossless_1.rst

@@ -41,6 +41,7 @@ done
 check scan_shift/rxb_port scripts/scan_shift.sh rxb_port build/rxb_port/6_final.v
 check scan_shift/rxb_top scripts/scan_shift.sh rxb_top build/rxb_top/6_final.v build/rxb_port/6_final.v
 check xcheck scripts/xcheck.sh
+check lossless make lossless
 check metrics/levels make level-metrics
 check metrics/hold_table make hold-table
 check metrics/clocks make clock-check
