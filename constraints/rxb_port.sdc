@@ -56,12 +56,12 @@ set rx [at_mean_arrival rx_clk]
 # The top reaches each core_clk port from or to a flop over one wire and a buffer, allowed 300 ps, and adds about
 # 100 ps of buffer and wire to the 1,150 ps at its own MAC pins.
 # The staging credit is the exception: the top drives cell_stage_free from its retire logic with no flop, so that a
-# freed staging register can be refilled one cycle sooner, and allows it 550 ps.
+# freed staging register can be refilled one cycle sooner, and allows it 700 ps.
 if {$sdc_mode eq "func"} {
     set mac_input 1250
     set core_input 300
     set core_output 300
-    set credit_input 550
+    set credit_input 700
 } else {
     set mac_input 4000
     set core_input 4000

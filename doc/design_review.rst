@@ -5,7 +5,9 @@ Filigree-RXB design review
 The plan was reviewed before design work by readers who had only the requirements and the plan. They worked
 concrete cases through it and reported the faults that they could show. A second reading of the plan added cases
 C1 to C4, and writing the specification added F1 and F2. Each row gives the failing case, its severity, the fix in
-the plan or the reason for none, and the test or run that covers it. Bench runs are named as in the test plan of
+the plan or the reason for none, and the test or run that covers it. The change that made the lossless sizes hold
+after earlier traffic (a staging credit sent without a flop, the start bank summed over every pointer digit at
+eight banks, and ``W`` = 7) was reviewed the same way and added L1 to L4. Bench runs are named as in the test plan of
 the testbench (``+test=NAME``).
 
 .. list-table::
@@ -149,3 +151,32 @@ the testbench (``+test=NAME``).
      - minor
      - The oversize cut is made in the builder, on the core clock, where the frame's bytes are counted anyway.
      - bench ``mixed`` (oversize frames)
+   * - L1
+     - ``cell_stage_free`` leaves the top from logic: the completion of the staging registers over partition 3,
+       the oldest-slot select and the link-ready term from ``top_link`` in the west column, then back to the
+       partition's north edge. That is up to about 430 um of wire and about 560 ps, over the 550 ps first allowed.
+     - serious
+     - The partition allows the input 700 ps and keeps 161.8 ps for the buffer and input flop beside its pin (about
+       60 ps). The top's sign-off and the flat timing time the whole path.
+     - partition sign-off with the 700 ps budget; top sign-off and flat timing of release run 7
+   * - L2
+     - The start bank p[2:0] + p[5:3] + p[8:6] + 4 p[9] is not the digit sum that the plan names, and gives one
+       start bank to 256 of the 768 pointer pairs that are 256 apart.
+     - minor
+     - p[9] is added with weight 1, the sum of the digits in base 8. No pair of pointers 4, 16, 64, 256 or 512
+       apart then shares a start bank.
+     - cycle model group ``history``; bench ``lossless_a`` to ``lossless_d``
+   * - L3
+     - At 9 and 10 banks the start bank keeps h(q) = q, which gives one start bank to 784 of 1,008 pointer pairs
+       16 apart (N = 9) and 576 of 960 pairs 64 apart (N = 10), the orders that long frames leave.
+     - minor
+     - None: the ninth and tenth banks carry the load, and the cycle model's runs after long frames are lossless at
+       9 and 10 banks. The bench cannot set ``NUM_BANKS``, so this rests on the model alone.
+     - cycle model groups ``history`` and ``after_sizes`` at 9 and 10 banks
+   * - L4
+     - The plan still gave ``W`` = 6 with a window of 4 to 9, and the interface specification uses ``W`` without
+       a value.
+     - minor
+     - The plan gives ``W`` = 7 with the windows measured after earlier traffic, and the interface specification
+       gives its value.
+     - cycle model record

@@ -432,8 +432,8 @@ These are the outcomes wherever two requests meet on one address or resource.
    * - a pop of the free list's only cell while a splice is queued
      - the pop waits until the splice has been written
    * - a bank read against a waiting write
-     - the read goes first, unless a word of a staged cell has waited ``W`` cycles in a bank that the read needs;
-       then the read waits one cycle
+     - the read goes first, unless a word of a staged cell has waited ``W`` = 7 cycles in a bank that the read
+       needs; then the read waits one cycle
    * - the host reader against a frame still being built
      - the reader delivers cut-through up to the port's last appended cell and waits there; a frame's last beat
        leaves only after its last cell is stored and its status known

@@ -128,8 +128,9 @@ Partition units
    Eight free pointers, refilled by the top one at a time over ``fp_valid`` and ``fp_ptr``. The top counts the
    cache's occupancy itself from the pointers it sent and the cells it received, so the cache needs no level output.
 
-The partition's outputs are all driven by flops and its inputs all land on flops, so its port budgets are one wire
-and a buffer each way.
+The partition's outputs are all driven by flops and its inputs all land on flops. Every port but one is flop to
+flop with the top, so its budget is one wire and a buffer each way; the top drives ``cell_stage_free`` from logic
+(Partition port budgets).
 
 Top units
 =========
@@ -220,7 +221,7 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
 **Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + h(q)) mod N. Word k
 (0 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, whatever h
 is, so this is a bijection and no two cells share a bank row. At N = 8, q = p[9:3] and s = p[2:0] + p[5:3] + p[8:6]
-+ 4 p[9], the sum of the pointer's 3-bit digits, with the carries dropped. At 6, 7, 9 and 10 banks h(q) = q. The
++ p[9], the sum of the pointer's digits in base 8, with the carries dropped. At 6, 7, 9 and 10 banks h(q) = q. The
 capacity is min(1,024, 128N) cells.
 
 The start bank is hashed with the row group, not taken as p mod N alone, because the fresh counter hands out
@@ -230,10 +231,12 @@ bank in the first passes through the buffer (run record "Start bank placement").
 
 Long frames reorder the free list in the same way. While four ports take pointers in turn, each frame's chain holds
 about every fourth pointer of the list, and the chains go back onto the list whole, so each round of long frames
-spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, pointers
-16 apart start in two banks and pointers 64 apart in one, so after 9,600-byte frames consecutive cells of a port
-meet the reads on the same banks, and 64-byte traffic then keeps that order. Summing every 3-bit digit of the
-pointer moves the start bank by one or more for each of these distances. The cycle model loses frames after long
+spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, the start
+bank of pointers 16 apart steps by two, so consecutive cells share two banks, and pointers 64 apart all start in one
+bank. After 9,600-byte frames consecutive cells of a port then meet the reads on the same banks, and 64-byte traffic
+keeps that order. The digit sum moves the start bank by one or more for pointers 4, 16, 64, 256 or 512 apart. At 9
+and 10 banks h(q) = q still maps some such distances to one start bank, but the extra bank carries the load, and the
+cycle model's runs after long frames are lossless there. The cycle model loses frames after long
 frames with either this placement or the short staging loop alone, and none with both (run record "Cycle model of
 the bank schedule").
 
@@ -971,7 +974,7 @@ The macro wrappers:
 Partition port budgets
 ======================
 
-Every ``core_clk`` port of ``rxb_port`` runs flop to flop through the top over one wire and one buffer, so its
+Every ``core_clk`` port of ``rxb_port`` but one runs flop to flop through the top over one wire and one buffer, so its
 budget is the period less the top's side. At SS a DFFHQNx1 clock-to-output is about 60 ps, a BUFx4 about 25 ps, 150
 um of M4 to M5 wire about 60 ps with its driver, a staging load mux about 30 ps and a setup about 25 ps. The top's
 side therefore needs about 180 ps with 5% OCV, and we allow 300 ps, which also covers a second repeater. Every
@@ -980,8 +983,11 @@ side therefore needs about 180 ps with 5% OCV, and we allow 300 ps, which also c
 
 ``cell_stage_free`` is the one exception. The top drives it straight from the retire logic of the staging
 registers, without a flop, so that a freed staging register takes the port's next cell one cycle sooner (see the
-bank schedule). Its top side is a flop, the oldest-slot select, the completion and link-ready terms and the wire,
-about 300 ps, and we allow 550 ps. The partition keeps 311.8 ps for one buffer and its input flop.
+bank schedule). Its top side is a flop, the completion of the port's staging registers over the partition, the
+oldest-slot select and the link-ready term from ``top_link``, and the wire back to the partition's north edge. For
+port 3 that is up to about 430 um of wire from the link logic in the west column, about 560 ps with the buffers, so
+we allow 700 ps. The partition keeps 888.8 - 27 - 700 = 161.8 ps for one buffer and its input flop beside the pin,
+which need about 60 ps.
 
 The MAC inputs come straight from the top's pins at 1,150 ps, and the partition sits on the south edge over them,
 so the top adds one input buffer and a few microns of wire. We allow 100 ps, giving 1,250 ps and leaving 2,560 - 75

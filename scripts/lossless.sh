@@ -35,7 +35,11 @@ failed=0
 for test in $tests; do
     phases=""
     kept=kept_$test
-    for seed in $(seq 1 "$seeds") ${!kept:-}; do
+    extra=${!kept:-}
+    if [ -n "$extra" ] && [ "$extra" -le "$seeds" ]; then
+        extra=""
+    fi
+    for seed in $(seq 1 "$seeds") $extra; do
         log=$out/${test}_seed$seed.log
         start=$SECONDS
         "$bench" +test=$test +seed=$seed +period_ns=0.8888 > "$log" 2>&1

@@ -47,7 +47,7 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = ["cell_stage_free"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["cell_*", "stat_*"]

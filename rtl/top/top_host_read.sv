@@ -66,13 +66,13 @@ module top_host_read #(
     output logic [8*NUM_BANKS-1:0] lane_select
 );
 
-    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the sum of every 3-bit digit of p
-    // At eight banks a free list that long frames have reordered hands each port pointers 16 or 64 apart, which the
-    // row group alone maps to two start banks or one, so the higher digits are summed in too.
+    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the sum of the digits of p in base 8
+    // At eight banks a free list that long frames have reordered hands each port pointers 16 or 64 apart, whose start
+    // banks the row group alone moves by two or not at all, so the higher digits are summed in too.
     function automatic logic [3:0] start_bank(input logic [9:0] ptr);
         logic [10:0] sum;
         if (NUM_BANKS == 8) begin
-            return {1'b0, ptr[2:0] + ptr[5:3] + ptr[8:6] + {ptr[9], 2'b00}};
+            return {1'b0, ptr[2:0] + ptr[5:3] + ptr[8:6] + {2'b00, ptr[9]}};
         end
         sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
         return 4'(sum % 11'(NUM_BANKS));
