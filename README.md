@@ -16,7 +16,13 @@ global route `runs/rxb_top_congestion.png` (the same placement and route as `top
 
 ## Status
 
-The partition is signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3`
+The RTL changed in `6ad39be`, after every layout figure below: the staging credit loop is two cycles shorter, the
+start bank at eight banks sums every digit of the pointer, and `W` is 7, so that four ports of back-to-back frames
+lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7, under way; until it
+is signed off, the layout figures below are those of the older RTL named in each row, and neither level of
+`6ad39be` is signed off.
+
+On the RTL before `6ad39be` the partition was signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3`
 (`port_signoff_6`, with the shift-mode constraints of `5f903ad`). **The top is not signed off.** Its best routed
 database is the fifth routed pass, `top_final_5`: the third route of `top_route_3`'s placement and tree after
 three ECO rounds on the routed database (flow of `f3e11ff`, RTL of `33dc088`). The whole sign-off run on it
@@ -29,15 +35,16 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS, both modes, SS and FF, extracted | `port_signoff_6` on `port_final_3` (`5f903ad`) |
 | sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
-| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` on the RTL (`33dc088`) |
-| frames lost in that workload | 0 | 0 | bench `workload` |
-| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` on the RTL of `6ad39be` |
+| frames lost in that workload | 0 | 0 | bench `workload` (`6ad39be`) |
+| frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in every run of `scripts/lossless.sh` and in seeds up to 12 and 36; the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`6ad39be`), `runs/lossless_1.rst` |
+| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`6ad39be`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
 | lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_6`, `top_signoff_6` |
 | partition setup at SS / hold at FF | met | +1.9 ps / +1.1 ps, both modes | `port_signoff_6` |
 | top setup at SS / hold at FF, routed and extracted | met | -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
-| flat setup at SS / hold at FF, every partition inside | met | -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) / -7.8 ps on 3 (func and shift) | `metrics/flat` on `top_final_5`, `port_final_3` |
+| flat setup and hold at SS and FF, both modes, every partition inside | met | not yet run on a layout since hold at SS was added (`694dcbb`); before it, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
 | `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
 | `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 255.9 ps, 22.8 ps | `metrics/clocks` on `top_final_5` |
@@ -72,7 +79,8 @@ than a session, so most were resumed in their folders and some moved across comm
 | 3 | `a286062` | ECO round 3, stopped | -136.1 ps after round 2, hold +1.9 ps | `runs/release_2.rst` |
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
-| 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
+| 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
+| 7 | `f1492e3` (the lossless RTL) | under way | | `runs/release_7.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -105,7 +113,9 @@ What each run led to, with the commits that fixed it:
   rounds never use (`317087a`); resumed again, the round's repair ended at +7.0 ps in its own view, and its reroute
   was running at the end of the session. Probes of a register tree split by side of the bank
   band (`runs/clock_split_1.rst`) brought the south leaves to the mean at the tree stage but left a late east end;
-  the flow is unchanged.
+  the flow is unchanged. The run's folder did not survive the move to a new machine, so it ends there.
+- Run 7 lays out the RTL that keeps the lossless sizes after earlier traffic (`6ad39be`, `f1492e3`), with the flat
+  timing that checks hold at SS (`694dcbb`) and the lossless runs among the own checks (`1df2828`).
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -136,8 +146,14 @@ Open (the rows of `signoff/pending` are named first):
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
   min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
-- A free list whose order is already skewed towards a few start banks keeps losing frames (cycle model: 22% of
-  64-byte frames); no traffic tried builds such an order (`runs/start_bank.rst`).
+- Neither level of the lossless RTL (`f1492e3`) is laid out or signed off yet: release run 7 was at its partition
+  when this was written. Its partition must pass sign-off again with the new `cell_stage_free` budget of 700 ps,
+  and the top's path from the staging retire logic to each partition's pin is new.
+- Flat hold at SS, now part of `metrics/flat`, has not been measured on any layout.
+- The lossless sizes at 9 and 10 banks, and after traffic other than the four bench runs, rest on the cycle model;
+  the bench cannot set `NUM_BANKS`, and it changes length only after a quiet host stream. A free list whose order
+  is built skewed by hand still loses frames in the model (`runs/cycle_model.rst`).
+- `make lossless` takes about 12 minutes with its bench build, so it runs in `make signoff` and not in CI.
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
 
 ## RTL freeze
@@ -149,7 +165,9 @@ reset (`96c811c`, a finding, with a proof that fails on the frozen RTL), the cro
 (`33dc088`, from the congestion report `runs/grt_top_3.rst`; the logic is unchanged), and the host data register's
 select split so that `host_ready` passes one gate (`3e54cf9`, from the setup report of `top_signoff_6`; proved
 equal to the old module), and, from release run 5's sign-off report, the scan entry flops and an enable cell beside
-each staging register's clock gate.
+each staging register's clock gate. The bench runs `lossless_a` to `lossless_d` (`8df1c46`) then failed, and
+`6ad39be` and `f1492e3` changed the function for them: the staging credit leaves the top without a flop and is
+spent on arrival, the start bank at eight banks is the base-8 digit sum of the pointer, and `W` is 7.
 
 ## Layout of the repository
 
