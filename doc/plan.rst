@@ -234,11 +234,11 @@ about every fourth pointer of the list, and the chains go back onto the list who
 spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, the start
 bank of pointers 16 apart steps by two, so consecutive cells share two banks, and pointers 64 apart all start in one
 bank. After 9,600-byte frames consecutive cells of a port then meet the reads on the same banks, and 64-byte traffic
-keeps that order. The digit sum moves the start bank by one or more for pointers 4, 16, 64, 256 or 512 apart. At 9
+keeps that order. The digit sum moves the start bank by one or more for pointers 4, 16, 64, 256 or 512 apart. In
+the cycle model the short staging loop alone still loses frames after 9,600-byte frames, the digit sum alone loses
+93-byte frames from reset, and with both nothing is lost (run record "Cycle model of the bank schedule"). At 9
 and 10 banks h(q) = q still maps some such distances to one start bank, but the extra bank carries the load, and the
-cycle model's runs after long frames are lossless there. The cycle model loses frames after long
-frames with either this placement or the short staging loop alone, and none with both (run record "Cycle model of
-the bank schedule").
+cycle model's runs after long frames are lossless there.
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
@@ -310,15 +310,18 @@ the 8 bank accesses a cycle (69%). A 65-byte frame is 5 + 5 word accesses, so fo
 the host needs 0.926 of its 1.0 beats a cycle. W, the rx FIFO depth and the lossless frame sizes come from the cycle
 model of ``top_bank_sched`` (``model/bank_sched``), whose record is in ``runs/``.
 
-The model sets W to 6. At eight banks every frame length is lossless for W from 4 to 9. Below that window reads
-starve, because writes take banks that a waiting read needs, and the host falls behind. Above it writes starve on
-1,518-byte frames and the rx FIFO fills. The FIFO peaks at 5 entries at W = 6, of which about 4 are the round trip
-through the synchronizers, so 16 entries leave 11 in hand. Six and seven banks lose frames of 81 to 96 bytes,
-whose second cell holds two words and which need 5.56 bank accesses a cycle at the host rate of 0.926 beats, so
+The model sets W to 7. W is chosen over runs that start after 9,600-byte, 1,518-byte or 64-byte traffic as well as
+from reset, because after long frames more words wait their full W. Every length is then lossless for W of 6 and
+more at eight banks, 5 to 9 at nine and 6 and more at ten, and 7 lies in all three windows. Below the window reads
+starve, because writes take banks that a waiting read needs, the host falls behind and the order queues fill. Above
+it, at nine banks, writes starve during 9,600-byte frames and the rx FIFO fills. The FIFO peaks at 10 entries (mixed
+lengths at eight banks, 81 to 96-byte frames after 9,600-byte ones at ten), of which about 4 are the round trip
+through the synchronizers, so 16 entries leave 6 in hand. Six and seven banks lose frames of 81 to 96 bytes, whose
+second cell holds two words and which need 5.56 bank accesses a cycle at the host rate of 0.926 beats, so
 ``NUM_BANKS`` is 8 to 10.
 
-The cycle model counts the host registers' space at the bank read grant with an output register and two skid
-registers; the RTL grants reads a cycle ahead and so counts one beat more in flight, with three skid registers (see
+The cycle model is timed from the RTL cycle for cycle: the staging credit loop of four cycles, retirement in the
+cycle after the last grant, and the host registers' space counted at the read grant with four beats in flight (see
 Bank schedule rule).
 
 Latency

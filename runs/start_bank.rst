@@ -10,6 +10,11 @@ first laps after reset give each port cells in only two start banks, which pushe
 uses the cycle model of the bank schedule (``model/bank_sched``) at eight banks, ``W`` = 6 and 16 rx FIFO entries
 unless stated, and its rows are in ``runs/cycle_model.csv`` with the placement in their own column.
 
+The figures of this record came from the cycle model as first committed (commit e608627). The model has since been
+timed cycle for cycle from the RTL and its runs regenerated, so the table no longer holds these rows. The placement
+chosen here, the hashed start bank, has been replaced at eight banks by the base-8 digit sum of the pointer (run
+record "Cycle model of the bank schedule"). It remains the start bank at 6, 7, 9 and 10 banks.
+
 Placements
 ==========
 

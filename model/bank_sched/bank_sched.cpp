@@ -5,19 +5,11 @@ void BankSchedule::init(int banks, int wait_limit, Placement placement)
 {
     banks_ = banks;
     wait_limit_ = wait_limit;
-    placement_ = placement;
     for (int bank = 0; bank < 16; bank++)
         last_served_[bank] = kStages - 1;
-}
-
-int BankSchedule::word_in_bank(const StageView& stage, int bank) const
-{
-    if (!stage.valid)
-        return -1;
-    int word = (bank - start_of(stage.pointer) + banks_) % banks_;
-    if (word >= kWordsPerCell || !(stage.pending & (1u << word)))
-        return -1;
-    return word;
+    starts_.resize(kPointerSpace);
+    for (int pointer = 0; pointer < kPointerSpace; pointer++)
+        starts_[pointer] = static_cast<uint8_t>(start_bank(pointer, banks, placement));
 }
 
 Grants BankSchedule::decide(const ReadRequest& read, const StageView* stages)
@@ -28,20 +20,35 @@ Grants BankSchedule::decide(const ReadRequest& read, const StageView* stages)
         grants.bank_word[bank] = -1;
     }
 
+    // registers with a word pending in each bank, and which word
+    unsigned wanting[16] = {};
+    int word_of[kStages][16];
+    unsigned aged_mask = 0;
+    for (int stage = 0; stage < kStages; stage++) {
+        const StageView& view = stages[stage];
+        if (!view.valid || view.pending == 0)
+            continue;
+        int bank = starts_[view.pointer];
+        for (int word = 0; word < kWordsPerCell; word++, bank = bank + 1 == banks_ ? 0 : bank + 1) {
+            if (view.pending >> word & 1) {
+                wanting[bank] |= 1u << stage;
+                word_of[stage][bank] = word;
+            }
+        }
+        if (aged(view))
+            aged_mask |= 1u << stage;
+    }
+
     // read, unless an aged word waits in one of its banks
     int read_banks = 0;
     if (read.valid) {
         for (int word = 0; word < read.words; word++)
-            read_banks |= 1 << ((start_of(read.pointer) + word) % banks_);
+            read_banks |= 1 << ((starts_[read.pointer] + word) % banks_);
         bool blocked = false;
-        for (int stage = 0; stage < kStages; stage++) {
-            if (!aged(stages[stage]))
-                continue;
-            for (int bank = 0; bank < banks_; bank++)
-                if ((read_banks >> bank & 1) && word_in_bank(stages[stage], bank) >= 0)
-                    blocked = true;
-        }
+        for (int bank = 0; bank < banks_; bank++)
+            blocked = blocked || ((read_banks >> bank & 1) && (wanting[bank] & aged_mask));
         grants.read = !blocked;
+        grants.read_blocked = blocked;
     }
     if (!grants.read)
         read_banks = 0;
@@ -49,24 +56,19 @@ Grants BankSchedule::decide(const ReadRequest& read, const StageView* stages)
 
     // one word write in every other bank, aged registers first, round robin in each class
     for (int bank = 0; bank < banks_; bank++) {
-        if (read_banks >> bank & 1)
+        unsigned candidates = wanting[bank];
+        if ((read_banks >> bank & 1) || candidates == 0)
             continue;
-        int chosen = -1;
-        for (int pass = 0; pass < 2 && chosen < 0; pass++) {
-            for (int step = 1; step <= kStages; step++) {
-                int stage = (last_served_[bank] + step) % kStages;
-                if (word_in_bank(stages[stage], bank) < 0)
-                    continue;
-                if (pass == 0 && !aged(stages[stage]))
-                    continue;
-                chosen = stage;
-                break;
-            }
-        }
-        if (chosen < 0)
-            continue;
+        if (candidates & aged_mask)
+            candidates &= aged_mask;
+        int chosen = last_served_[bank];
+        do
+            chosen = (chosen + 1) % kStages;
+        while (!(candidates >> chosen & 1));
+        if (aged_mask >> chosen & 1)
+            grants.aged_words++;
         grants.bank_stage[bank] = chosen;
-        grants.bank_word[bank] = word_in_bank(stages[chosen], bank);
+        grants.bank_word[bank] = word_of[chosen][bank];
         last_served_[bank] = chosen;
     }
     return grants;

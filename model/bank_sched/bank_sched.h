@@ -2,14 +2,27 @@
 #pragma once
 
 #include <cstdint>
+#include <vector>
 
 #include "config.h"
 
 inline int start_bank(int pointer, int banks, Placement placement)
 {
+    if (placement == Placement::rtl)
+        placement = rtl_placement(banks);
     int bank = pointer % banks;
     if (placement == Placement::hashed)
         bank = (bank + pointer / banks) % banks;
+    if (placement == Placement::digits || placement == Placement::digits_half) {
+        // base-N digit sum; the half variant weighs digit 3 by N / 2, p[9] x 4 at eight banks
+        int rest = pointer / banks;
+        for (int digit = 1; rest > 0; digit++) {
+            int weight = digit == 3 && placement == Placement::digits_half ? banks / 2 : 1;
+            bank += weight * (rest % banks);
+            rest /= banks;
+        }
+        bank %= banks;
+    }
     return bank;
 }
 
@@ -33,6 +46,8 @@ struct ReadRequest {
 
 struct Grants {
     bool read = false;
+    bool read_blocked = false;
+    int aged_words = 0;
     int read_banks = 0;
     int bank_stage[16];
     int bank_word[16];
@@ -45,13 +60,14 @@ public:
     Grants decide(const ReadRequest& read, const StageView* stages);
 
     int banks() const { return banks_; }
-    int start_of(int pointer) const { return start_bank(pointer, banks_, placement_); }
+    int start_of(int pointer) const { return starts_[pointer]; }
     bool aged(const StageView& stage) const { return wait_limit_ >= 0 && stage.age >= wait_limit_; }
-    int word_in_bank(const StageView& stage, int bank) const;
 
 private:
     int banks_ = 8;
     int wait_limit_ = 8;
-    Placement placement_ = Placement::plain;
     int last_served_[16];
+
+    // start bank of every pointer, decoded once a run
+    std::vector<uint8_t> starts_;
 };

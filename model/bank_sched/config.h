@@ -3,6 +3,7 @@
 
 #include <cstdint>
 #include <string>
+#include <vector>
 
 constexpr int kPorts = 4;
 constexpr int kStagesPerPort = 2;
@@ -11,7 +12,8 @@ constexpr int kWordsPerCell = 4;
 constexpr int kCacheSize = 8;
 constexpr int kDescriptors = 32;
 constexpr int kSpliceFifo = 4;
-constexpr int kHostRegisters = 3;
+constexpr int kHostRegisters = 4;
+constexpr int kPointerSpace = 1024;
 constexpr double kCorePeriodPs = 888.8;
 constexpr double kRxPeriodPs = 2560.0;
 
@@ -25,10 +27,37 @@ enum class PointerSet {
     circulating,    // freed pointers go straight back to the caches, from a skewed set of 40
 };
 
-// start bank of a pointer, the plan's p mod N or that plus the row group
+// start bank of a pointer: p mod N, that plus the row group, or plus every base-N digit of it
 enum class Placement {
+    rtl,            // what top_cell_stage decodes at the run's bank count
     plain,
     hashed,
+    digits,
+    digits_half,
+};
+
+// The RTL sums every octal digit at eight banks and adds the row group at any other count.
+inline Placement rtl_placement(int banks)
+{
+    return banks == 8 ? Placement::digits : Placement::hashed;
+}
+
+// staging credit loop, builder emit to the next emit on the same credit
+enum class CreditLoop {
+    four,   // cell_stage_free straight from retiring, stage_ready also on stage_free_q
+    rtl6,   // the earlier RTL, cell_stage_free flopped in the top and again in stage_free_q
+};
+
+// which cache a free-list pop goes to
+enum class FillOrder {
+    round_robin,    // one pointer to each cache below eight in turn
+    burst,          // stay on a cache until it is full, start one only at or below the low mark
+};
+
+// where a delivered chain joins the free list
+enum class SpliceEnd {
+    tail,
+    head,
 };
 
 enum class RxPhase {
@@ -37,11 +66,19 @@ enum class RxPhase {
     quarter,    // lock step, port k a quarter rx cycle behind port k - 1
 };
 
+// traffic of one phase of a run; a run of several phases idles until the host stream is quiet between them
+struct Phase {
+    int port_bytes[kPorts] = {64, 64, 64, 64};
+    int max_len = 1518;
+    RxPhase rx_phase = RxPhase::random;
+    int64_t cycles = 0;
+};
+
 struct RunConfig {
     std::string group;
     int banks = 8;
-    int wait_limit = 8;
-    Placement placement = Placement::plain;
+    int wait_limit = 7;
+    Placement placement = Placement::rtl;
     int frame_bytes = 64;
     int port_bytes[kPorts] = {0, 0, 0, 0};
     uint64_t seed = 1;
@@ -57,9 +94,15 @@ struct RunConfig {
     int gap_beats = 0;
     int64_t warmup_cycles = 20000;
     int64_t measure_cycles = 200000;
+    CreditLoop credit_loop = CreditLoop::four;
+    FillOrder fill_order = FillOrder::round_robin;
+    int fill_low_mark = 4;
+    SpliceEnd splice_end = SpliceEnd::tail;
+    std::vector<Phase> phases;
 
     // a port_bytes entry of 0 takes frame_bytes
     int bytes_of(int port) const { return port_bytes[port] ? port_bytes[port] : frame_bytes; }
+    Placement start_placement() const { return placement == Placement::rtl ? rtl_placement(banks) : placement; }
     bool mixed() const;
     bool stalled(int64_t cycle) const
     {
@@ -97,7 +140,15 @@ struct RunResult {
     int long_skew_max = 0;
     int64_t last_skewed_cycle = -1;
     int64_t latest_loss_after_stall = -1;
+    int peak_frames_held = 0;
+    int64_t stage_stays = 0;
+    int64_t stage_stay_cycles = 0;
+    int64_t aged_writes = 0;
+    int64_t reads_blocked = 0;
+    int64_t cycles_run = 0;
     std::string check_failure;
+
+    double mean_stage_stay() const { return stage_stays ? double(stage_stay_cycles) / stage_stays : 0.0; }
 
     int64_t frames_lost() const { return frames_overflow + frames_drop_nobuf + frames_cut_nobuf; }
     int peak_fifo_max() const;

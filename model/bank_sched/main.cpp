@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <stdexcept>
 #include <string>
 #include <thread>
 #include <vector>
@@ -12,12 +13,12 @@
 
 namespace {
 
-constexpr int kChosenWait = 6;
+constexpr int kChosenWait = 7;
+constexpr int kEarlierWait = 6;
 constexpr int kChosenDepth = 16;
 constexpr int kMeasureDepth = 64;
 constexpr int kThreads = 4;
 constexpr int kSearchTrials = 200;
-constexpr Placement kPlacements[] = {Placement::plain, Placement::hashed};
 
 std::string wait_name(int wait_limit)
 {
@@ -64,6 +65,17 @@ std::string stall_name(const RunConfig& config)
            std::to_string(config.stall_start);
 }
 
+std::vector<Phase> phases_of(const std::string& text);
+
+// the RTL's start bank and, where it differs, the earlier hashed one
+std::vector<Placement> placements_at(int banks)
+{
+    std::vector<Placement> placements = {rtl_placement(banks)};
+    if (rtl_placement(banks) != Placement::hashed)
+        placements.push_back(Placement::hashed);
+    return placements;
+}
+
 std::vector<RunConfig> run_list()
 {
     std::vector<RunConfig> runs;
@@ -83,7 +95,7 @@ std::vector<RunConfig> run_list()
         }
     }
 
-    // the same at eight banks with the hashed start bank
+    // the same at eight banks with the earlier hashed start bank
     for (int bytes : {64, 65, 96, 128, 1518}) {
         for (int wait_limit : waits) {
             for (uint64_t seed = 1; seed <= 3; seed++) {
@@ -97,8 +109,8 @@ std::vector<RunConfig> run_list()
     }
 
     // every bank count at the chosen W and depth
-    for (Placement placement : kPlacements) {
-        for (int banks = 6; banks <= 10; banks++) {
+    for (int banks = 6; banks <= 10; banks++) {
+        for (Placement placement : placements_at(banks)) {
             for (int bytes : {64, 65, 96, 128, 1518}) {
                 for (uint64_t seed = 1; seed <= 4; seed++) {
                     RunConfig config = base("main", banks, bytes, seed);
@@ -110,10 +122,8 @@ std::vector<RunConfig> run_list()
     }
 
     // frame size sweep
-    for (Placement placement : kPlacements) {
-        for (int banks = 7; banks <= 10; banks++) {
-            if (placement == Placement::hashed && banks != 8)
-                continue;
+    for (int banks = 7; banks <= 10; banks++) {
+        for (Placement placement : placements_at(banks)) {
             for (int bytes = 64; bytes <= 200; bytes++) {
                 for (uint64_t seed = 1; seed <= 2; seed++) {
                     RunConfig config = base("size_sweep", banks, bytes, seed);
@@ -125,7 +135,7 @@ std::vector<RunConfig> run_list()
     }
 
     // rx clocks in lock step
-    for (Placement placement : kPlacements) {
+    for (Placement placement : placements_at(8)) {
         for (RxPhase phase : {RxPhase::equal, RxPhase::quarter}) {
             for (int bytes : {64, 65, 96, 128, 1518}) {
                 for (uint64_t seed = 1; seed <= 4; seed++) {
@@ -139,7 +149,7 @@ std::vector<RunConfig> run_list()
     }
 
     // a fixed length a port, every assignment of the four lengths
-    for (Placement placement : kPlacements) {
+    for (Placement placement : placements_at(8)) {
         int lengths[kPorts] = {64, 65, 128, 1518};
         do {
             for (uint64_t seed = 1; seed <= 2; seed++) {
@@ -152,7 +162,7 @@ std::vector<RunConfig> run_list()
     }
 
     // host stalls that fill the buffer, then drain it
-    for (Placement placement : kPlacements) {
+    for (Placement placement : placements_at(8)) {
         for (int bytes : {64, 1518}) {
             for (uint64_t seed = 1; seed <= 4; seed++) {
                 RunConfig config = base("host_stall", 8, bytes, seed);
@@ -174,7 +184,7 @@ std::vector<RunConfig> run_list()
         }
     }
 
-    // random lengths, phases and stalls, each combination with both placements
+    // random lengths, phases and stalls, each combination with both placements at eight banks
     Rng search(2024);
     for (int trial = 0; trial < kSearchTrials; trial++) {
         RunConfig config = base("search", 8, 0, 100 + trial);
@@ -187,7 +197,7 @@ std::vector<RunConfig> run_list()
             int64_t cycles = 100 + static_cast<int64_t>(search.next() % 3901);
             stall(config, period, std::min(cycles, period / 2), static_cast<int64_t>(search.next() % period));
         }
-        for (Placement placement : kPlacements) {
+        for (Placement placement : placements_at(8)) {
             config.placement = placement;
             runs.push_back(config);
         }
@@ -203,8 +213,8 @@ std::vector<RunConfig> run_list()
     }
 
     // free list that starts with long runs of start banks 0 to 3
-    for (Placement placement : kPlacements) {
-        for (int banks = 6; banks <= 10; banks++) {
+    for (int banks = 6; banks <= 10; banks++) {
+        for (Placement placement : placements_at(banks)) {
             for (int bytes : {64, 65}) {
                 for (uint64_t seed = 1; seed <= 2; seed++) {
                     RunConfig config = base("skewed", banks, bytes, seed);
@@ -216,18 +226,17 @@ std::vector<RunConfig> run_list()
         }
     }
 
-    // the plain placement's skewed order under the hashed one
+    // the plain placement's skewed order under the RTL's
     for (int bytes : {64, 65}) {
         for (uint64_t seed = 1; seed <= 2; seed++) {
             RunConfig config = base("skewed", 8, bytes, seed);
-            config.placement = Placement::hashed;
             config.pointers = PointerSet::skewed_mod;
             runs.push_back(config);
         }
     }
 
     // the same, long enough to see whether the order ever recovers
-    for (Placement placement : kPlacements) {
+    for (Placement placement : placements_at(8)) {
         for (int bytes : {64, 65}) {
             RunConfig config = base("skewed_long", 8, bytes, 1);
             config.placement = placement;
@@ -255,6 +264,79 @@ std::vector<RunConfig> run_list()
         }
     }
 
+    // Inputs a) to d) of the lossless sizes. The earlier RTL and each of its two mends run at its W of 6,
+    // and the RTL as it now is at the chosen W.
+    const char* inputs[] = {
+        "93/1518/random/112500",
+        "64/1518/equal/11250+93/1518/equal/33750",
+        "9600/9600/random/4500+65/9600/random/28125",
+        "9600/9600/random/4500+65/9600/random/28125+64/9600/equal/90000",
+    };
+    for (int banks = 8; banks <= 10; banks++) {
+        struct Variant {
+            CreditLoop loop;
+            Placement placement;
+            int wait_limit;
+        };
+        std::vector<Variant> variants;
+        for (Placement placement : placements_at(banks)) {
+            for (CreditLoop loop : {CreditLoop::rtl6, CreditLoop::four})
+                variants.push_back({loop, placement, kEarlierWait});
+        }
+        variants.push_back({CreditLoop::four, Placement::rtl, kChosenWait});
+        // the first form of the digit sum, with p[9] weighed 4
+        if (banks == 8)
+            variants.push_back({CreditLoop::four, Placement::digits_half, kChosenWait});
+        for (const Variant& variant : variants) {
+            for (int input = 0; input < 4; input++) {
+                for (uint64_t seed = 1; seed <= (input == 0 ? 16u : 8u); seed++) {
+                    RunConfig config = base("history", banks, 0, seed);
+                    config.credit_loop = variant.loop;
+                    config.placement = variant.placement;
+                    config.wait_limit = variant.wait_limit;
+                    config.phases = phases_of(inputs[input]);
+                    config.warmup_cycles = 0;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // W and the lossless sizes, each length after other traffic
+    const char* before[] = {"", "9600/9600/random/4500+", "1518/1518/random/11250+", "64/1518/equal/11250+"};
+    const int after_lengths[] = {64, 65, 93, 96, 128, 1518};
+    for (int banks = 8; banks <= 10; banks++) {
+        for (int wait_limit : {2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16, kNoWaitLimit}) {
+            for (const char* prefix : before) {
+                for (int bytes : after_lengths) {
+                    for (uint64_t seed = 1; seed <= 2; seed++) {
+                        RunConfig config = base("after_wait", banks, 0, seed);
+                        config.wait_limit = wait_limit;
+                        int max_len = std::strncmp(prefix, "9600", 4) == 0 ? 9600 : 1518;
+                        config.phases = phases_of(std::string(prefix) + std::to_string(bytes) + "/" +
+                                                  std::to_string(max_len) + "/random/56250");
+                        config.warmup_cycles = 0;
+                        runs.push_back(config);
+                    }
+                }
+            }
+        }
+    }
+    for (int banks = 8; banks <= 10; banks++) {
+        for (const char* prefix : {"9600/9600/random/4500+", "1518/1518/random/11250+"}) {
+            int max_len = std::strncmp(prefix, "9600", 4) == 0 ? 9600 : 1518;
+            for (int bytes = 64; bytes <= 200; bytes++) {
+                for (uint64_t seed = 1; seed <= 2; seed++) {
+                    RunConfig config = base("after_sizes", banks, 0, seed);
+                    config.phases = phases_of(std::string(prefix) + std::to_string(bytes) + "/" +
+                                              std::to_string(max_len) + "/random/33750");
+                    config.warmup_cycles = 0;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
     // one frame at a time on one port for the latency
     for (int banks : {6, 8, 10}) {
         for (int bytes : {64, 65, 1518}) {
@@ -278,15 +360,17 @@ void write_header(FILE* out)
                       "last_loss_cycle,peak_fifo_0,peak_fifo_1,peak_fifo_2,peak_fifo_3,peak_fifo_cycle,"
                       "host_beats_per_cycle,link_writes_per_cycle,longest_word_wait,longest_read_wait,latency_min_ns,"
                       "latency_max_ns,free_list_pops,skew_max_run,skew_max_run_cycle,skew_max,skew_p999,skew_max_256,last_skewed_cycle,"
-                      "latest_loss_after_stall,check\n");
+                      "latest_loss_after_stall,credit_loop,fill_order,phases,peak_frames_held,mean_stage_stay,"
+                      "aged_writes_per_cycle,reads_blocked_share,check\n");
 }
 
 void write_row(FILE* out, const RunConfig& config, const RunResult& result)
 {
     double cycles = static_cast<double>(result.measured_cycles);
     std::fprintf(out, "%s,%d,%s,%s,%s,%s,%llu,%d,%s,%.2f,%s,%.0f,%s,%d,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,"
-                      "%d,%d,%d,%d,%lld,%.4f,%.4f,%d,%d,%.2f,%.2f,%lld,%.4f,%lld,%.4f,%.4f,%.4f,%lld,%lld,%s\n",
-                 config.group.c_str(), config.banks, placement_name(config.placement).c_str(),
+                      "%d,%d,%d,%d,%lld,%.4f,%.4f,%d,%d,%.2f,%.2f,%lld,%.4f,%lld,%.4f,%.4f,%.4f,%lld,%lld,"
+                      "%s,%s,%s,%d,%.3f,%.4f,%.4f,%s\n",
+                 config.group.c_str(), config.banks, placement_name(config.start_placement()).c_str(),
                  wait_name(config.wait_limit).c_str(), bytes_name(config).c_str(), port_bytes_name(config).c_str(),
                  static_cast<unsigned long long>(config.seed), config.fifo_depth,
                  pointer_set_name(config.pointers).c_str(), config.host_ready_rate, stall_name(config).c_str(),
@@ -305,12 +389,29 @@ void write_row(FILE* out, const RunConfig& config, const RunResult& result)
                  result.skew_percentile(0.999) / double(kSkewWindow),
                  result.long_skew_max / double(kLongSkewWindow), static_cast<long long>(result.last_skewed_cycle),
                  static_cast<long long>(result.latest_loss_after_stall),
+                 credit_loop_name(config.credit_loop).c_str(), fill_order_name(config).c_str(),
+                 phases_name(config).c_str(), result.peak_frames_held, result.mean_stage_stay(),
+                 result.aged_writes / cycles, result.reads_blocked / cycles,
                  result.check_failure.empty() ? "pass" : result.check_failure.c_str());
 }
 
-int run_table(const char* path)
+bool apply_option(RunConfig& config, const std::string& key, const char* value);
+
+// every run of the list, or of the groups named in --groups, with the other options applied to each
+int run_table(const char* path, int argc, char** argv)
 {
-    std::vector<RunConfig> runs = run_list();
+    std::vector<RunConfig> runs;
+    std::string groups;
+    for (RunConfig config : run_list()) {
+        for (int arg = 3; arg + 1 < argc; arg += 2) {
+            if (std::strcmp(argv[arg], "--groups") == 0)
+                groups = std::string(",") + argv[arg + 1] + ",";
+            else if (!apply_option(config, argv[arg], argv[arg + 1]))
+                throw std::runtime_error(std::string("unknown option ") + argv[arg]);
+        }
+        if (groups.empty() || groups.find("," + config.group + ",") != std::string::npos)
+            runs.push_back(config);
+    }
     std::vector<RunResult> results(runs.size());
     std::atomic<size_t> next{0};
 
@@ -341,56 +442,131 @@ int run_table(const char* path)
     return failures ? 1 : 0;
 }
 
+Placement placement_of(const char* value)
+{
+    for (Placement placement : {Placement::rtl, Placement::plain, Placement::hashed, Placement::digits,
+                                Placement::digits_half}) {
+        if (placement_name(placement) == value)
+            return placement;
+    }
+    throw std::runtime_error(std::string("unknown placement ") + value);
+}
+
+CreditLoop credit_loop_of(const char* value)
+{
+    for (CreditLoop loop : {CreditLoop::four, CreditLoop::rtl6}) {
+        if (credit_loop_name(loop) == value)
+            return loop;
+    }
+    throw std::runtime_error(std::string("unknown credit loop ") + value);
+}
+
+RxPhase rx_phase_of(const char* value)
+{
+    if (std::strcmp(value, "equal") == 0)
+        return RxPhase::equal;
+    if (std::strcmp(value, "quarter") == 0)
+        return RxPhase::quarter;
+    return RxPhase::random;
+}
+
+// bytes/MAX_LEN/rx phase/cycles, phases joined by '+', bytes one length or four joined by ':'
+std::vector<Phase> phases_of(const std::string& text)
+{
+    std::vector<Phase> phases;
+    size_t begin = 0;
+    while (begin < text.size()) {
+        size_t end = text.find('+', begin);
+        if (end == std::string::npos)
+            end = text.size();
+        std::string part = text.substr(begin, end - begin);
+        Phase phase;
+        char bytes[64] = {};
+        char mode[16] = {};
+        long long cycles = 0;
+        if (std::sscanf(part.c_str(), "%63[0-9:]/%d/%15[a-z]/%lld", bytes, &phase.max_len, mode, &cycles) != 4)
+            throw std::runtime_error("bad phase " + part);
+        int count = std::sscanf(bytes, "%d:%d:%d:%d", &phase.port_bytes[0], &phase.port_bytes[1],
+                                &phase.port_bytes[2], &phase.port_bytes[3]);
+        for (int port = count; port < kPorts; port++)
+            phase.port_bytes[port] = phase.port_bytes[0];
+        phase.rx_phase = rx_phase_of(mode);
+        phase.cycles = cycles;
+        phases.push_back(phase);
+        begin = end + 1;
+    }
+    return phases;
+}
+
+// false for an unknown option
+bool apply_option(RunConfig& config, const std::string& key, const char* value)
+{
+    if (key == "--banks")
+        config.banks = std::atoi(value);
+    else if (key == "--wait")
+        config.wait_limit = std::strcmp(value, "none") == 0 ? kNoWaitLimit : std::atoi(value);
+    else if (key == "--bytes")
+        config.frame_bytes = std::atoi(value);
+    else if (key == "--seed")
+        config.seed = std::strtoull(value, nullptr, 10);
+    else if (key == "--depth")
+        config.fifo_depth = std::atoi(value);
+    else if (key == "--pointers")
+        config.pointers = std::strcmp(value, "skewed") == 0        ? PointerSet::skewed
+                          : std::strcmp(value, "skewed_mod") == 0  ? PointerSet::skewed_mod
+                          : std::strcmp(value, "circulating") == 0 ? PointerSet::circulating
+                                                                   : PointerSet::counter;
+    else if (key == "--placement")
+        config.placement = placement_of(value);
+    else if (key == "--phase")
+        config.rx_phase = rx_phase_of(value);
+    else if (key == "--port-bytes")
+        std::sscanf(value, "%d:%d:%d:%d", &config.port_bytes[0], &config.port_bytes[1], &config.port_bytes[2],
+                    &config.port_bytes[3]);
+    else if (key == "--stall") {
+        long long cycles = 0;
+        long long period = 0;
+        long long start = 0;
+        std::sscanf(value, "%lld/%lld@%lld", &cycles, &period, &start);
+        stall(config, period, cycles, start);
+    }
+    else if (key == "--ready")
+        config.host_ready_rate = std::atof(value);
+    else if (key == "--ppm")
+        config.ppm_spread = std::atof(value);
+    else if (key == "--ports")
+        config.active_ports = std::atoi(value);
+    else if (key == "--gap")
+        config.gap_beats = std::atoi(value);
+    else if (key == "--cycles")
+        config.measure_cycles = std::atoll(value);
+    else if (key == "--warmup")
+        config.warmup_cycles = std::atoll(value);
+    else if (key == "--credit-loop")
+        config.credit_loop = credit_loop_of(value);
+    else if (key == "--fill") {
+        config.fill_order = std::strncmp(value, "burst", 5) == 0 ? FillOrder::burst : FillOrder::round_robin;
+        if (config.fill_order == FillOrder::burst && value[5])
+            config.fill_low_mark = std::atoi(value + 5);
+    }
+    else if (key == "--splice")
+        config.splice_end = std::strcmp(value, "head") == 0 ? SpliceEnd::head : SpliceEnd::tail;
+    else if (key == "--phases") {
+        config.phases = phases_of(value);
+        config.warmup_cycles = 0;
+    }
+    else
+        return false;
+    return true;
+}
+
 // one run from the command line, for exploring
 int run_one(int argc, char** argv)
 {
     RunConfig config = base("single", 8, 64, 1);
     for (int arg = 1; arg + 1 < argc; arg += 2) {
-        std::string key = argv[arg];
-        const char* value = argv[arg + 1];
-        if (key == "--banks")
-            config.banks = std::atoi(value);
-        else if (key == "--wait")
-            config.wait_limit = std::strcmp(value, "none") == 0 ? kNoWaitLimit : std::atoi(value);
-        else if (key == "--bytes")
-            config.frame_bytes = std::atoi(value);
-        else if (key == "--seed")
-            config.seed = std::strtoull(value, nullptr, 10);
-        else if (key == "--depth")
-            config.fifo_depth = std::atoi(value);
-        else if (key == "--pointers")
-            config.pointers = std::strcmp(value, "skewed") == 0        ? PointerSet::skewed
-                              : std::strcmp(value, "skewed_mod") == 0  ? PointerSet::skewed_mod
-                              : std::strcmp(value, "circulating") == 0 ? PointerSet::circulating
-                                                                       : PointerSet::counter;
-        else if (key == "--placement")
-            config.placement = std::strcmp(value, "hashed") == 0 ? Placement::hashed : Placement::plain;
-        else if (key == "--phase")
-            config.rx_phase = std::strcmp(value, "equal") == 0     ? RxPhase::equal
-                              : std::strcmp(value, "quarter") == 0 ? RxPhase::quarter
-                                                                   : RxPhase::random;
-        else if (key == "--port-bytes")
-            std::sscanf(value, "%d:%d:%d:%d", &config.port_bytes[0], &config.port_bytes[1], &config.port_bytes[2],
-                        &config.port_bytes[3]);
-        else if (key == "--stall") {
-            long long cycles = 0;
-            long long period = 0;
-            long long start = 0;
-            std::sscanf(value, "%lld/%lld@%lld", &cycles, &period, &start);
-            stall(config, period, cycles, start);
-        }
-        else if (key == "--ready")
-            config.host_ready_rate = std::atof(value);
-        else if (key == "--ppm")
-            config.ppm_spread = std::atof(value);
-        else if (key == "--ports")
-            config.active_ports = std::atoi(value);
-        else if (key == "--gap")
-            config.gap_beats = std::atoi(value);
-        else if (key == "--cycles")
-            config.measure_cycles = std::atoll(value);
-        else {
-            std::fprintf(stderr, "unknown option %s\n", key.c_str());
+        if (!apply_option(config, argv[arg], argv[arg + 1])) {
+            std::fprintf(stderr, "unknown option %s\n", argv[arg]);
             return 2;
         }
     }
@@ -404,7 +580,12 @@ int run_one(int argc, char** argv)
 
 int main(int argc, char** argv)
 {
-    if (argc == 3 && std::strcmp(argv[1], "--table") == 0)
-        return run_table(argv[2]);
-    return run_one(argc, argv);
+    try {
+        if (argc >= 3 && std::strcmp(argv[1], "--table") == 0)
+            return run_table(argv[2], argc, argv);
+        return run_one(argc, argv);
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "%s\n", error.what());
+        return 2;
+    }
 }

@@ -2,6 +2,7 @@
 #include "model.h"
 
 #include <algorithm>
+#include <cmath>
 #include <stdexcept>
 
 namespace {
@@ -9,10 +10,11 @@ namespace {
 // The older design draws on the free list only when a cache is below this mark.
 constexpr int kOldCacheLowMark = 2;
 
-// Cycles from the top's decision until the partition can use it, through a flop at the top, a flop
-// at the partition input and, for a pointer, the cache write.
+// A pop reaches the cache through fp_valid in the top, fill_valid in the partition and the slot write.
 constexpr int kPointerDelay = 3;
-constexpr int kCreditDelay = 2;
+
+// Longest idle between two phases before the run is called stuck
+constexpr int64_t kQuietLimit = 400000;
 
 int words_of(int bytes)
 {
@@ -61,7 +63,57 @@ int RunResult::skew_percentile(double share) const
 
 std::string placement_name(Placement placement)
 {
-    return placement == Placement::hashed ? "hashed" : "plain";
+    switch (placement) {
+    case Placement::rtl:
+        return "rtl";
+    case Placement::plain:
+        return "plain";
+    case Placement::hashed:
+        return "hashed";
+    case Placement::digits:
+        return "digits";
+    case Placement::digits_half:
+        return "digits_half";
+    }
+    return "unknown";
+}
+
+std::string credit_loop_name(CreditLoop loop)
+{
+    return loop == CreditLoop::four ? "4" : "rtl6";
+}
+
+std::string fill_order_name(const RunConfig& config)
+{
+    std::string name = config.fill_order == FillOrder::burst ? "burst" + std::to_string(config.fill_low_mark)
+                                                             : "round_robin";
+    if (config.splice_end == SpliceEnd::head)
+        name += "+splice_head";
+    return name;
+}
+
+// one phase as bytes/MAX_LEN/rx phase/cycles, phases joined by '+'
+std::string phases_name(const RunConfig& config)
+{
+    if (config.phases.empty())
+        return "none";
+    std::string name;
+    for (const Phase& phase : config.phases) {
+        if (!name.empty())
+            name += "+";
+        bool same = true;
+        for (int port = 1; port < kPorts; port++)
+            same = same && phase.port_bytes[port] == phase.port_bytes[0];
+        if (same) {
+            name += std::to_string(phase.port_bytes[0]);
+        } else {
+            for (int port = 0; port < kPorts; port++)
+                name += (port ? ":" : "") + std::to_string(phase.port_bytes[port]);
+        }
+        name += "/" + std::to_string(phase.max_len) + "/" + rx_phase_name(phase.rx_phase) + "/" +
+                std::to_string(phase.cycles);
+    }
+    return name;
 }
 
 std::string rx_phase_name(RxPhase phase)
@@ -95,7 +147,7 @@ std::string pointer_set_name(PointerSet set)
 Model::Model(const RunConfig& config) : config_(config), rng_(config.seed)
 {
     capacity_ = std::min(1024, 128 * config.banks);
-    schedule_.init(config.banks, config.wait_limit, config.placement);
+    schedule_.init(config.banks, config.wait_limit, config.start_placement());
     for (int port = 0; port < kPorts; port++)
         rx_[port].init(port, config, rng_);
 
@@ -104,6 +156,14 @@ Model::Model(const RunConfig& config) : config_(config), rng_(config.seed)
         double step = config.rx_phase == RxPhase::quarter ? kRxPeriodPs / 4.0 : 0.0;
         for (int port = 1; port < kPorts; port++)
             rx_[port].set_phase(rx_[0].phase_ps() + port * step);
+    }
+    for (int port = 0; port < kPorts; port++)
+        current_bytes_[port] = config.bytes_of(port);
+    phased_ = !config.phases.empty();
+    if (phased_) {
+        config_.warmup_cycles = 0;
+        for (int port = 0; port < kPorts; port++)
+            current_bytes_[port] = config.phases[0].port_bytes[port];
     }
     owner_.assign(capacity_, Owner::free_pool);
     written_words_.assign(capacity_, 0);
@@ -242,10 +302,25 @@ void Model::record_loss(int64_t cycle)
 RunResult Model::run()
 {
     int64_t total = config_.warmup_cycles + config_.measure_cycles;
+    int64_t cycle = 0;
     try {
         check_placement();
-        for (int64_t cycle = 0; cycle < total; cycle++)
-            cycle_step(cycle);
+        if (phased_) {
+            int64_t limit = 0;
+            for (const Phase& phase : config_.phases)
+                limit += phase.cycles + kQuietLimit;
+            for (; cycle < limit; cycle++) {
+                phase_control(cycle);
+                if (phase_index_ == config_.phases.size() && quiet())
+                    break;
+                cycle_step(cycle);
+            }
+            if (cycle == limit)
+                fail("host stream never quiet");
+        } else {
+            for (; cycle < total; cycle++)
+                cycle_step(cycle);
+        }
 
         // every pointer accounted for
         int64_t pool = std::count(owner_.begin(), owner_.end(), Owner::free_pool);
@@ -259,18 +334,61 @@ RunResult Model::run()
     } catch (const std::exception& error) {
         result_.check_failure = error.what();
     }
-    result_.measured_cycles = config_.measure_cycles;
+    result_.cycles_run = cycle;
+    result_.measured_cycles = phased_ ? std::max<int64_t>(cycle, 1) : config_.measure_cycles;
     return result_;
+}
+
+bool Model::quiet() const
+{
+    for (int port = 0; port < kPorts; port++) {
+        const Builder& builder = builders_[port];
+        if (!rx_[port].quiet() || builder.open || builder.out_valid || builder.out_next_valid ||
+            !staged_order_[port].empty() || append_valid_[port])
+            return false;
+    }
+    return frames_.empty() && host_queue_.empty() && requests_.empty() && !granted_valid_ && !beat_valid_ &&
+           splice_fifo_.empty();
+}
+
+// start each phase once the one before has stopped and the host stream is quiet
+void Model::phase_control(int64_t cycle)
+{
+    if (phase_running_ && cycle >= phase_end_) {
+        phase_running_ = false;
+        phase_index_++;
+    }
+    if (phase_running_ || phase_index_ >= config_.phases.size() || (phase_index_ > 0 && !quiet()))
+        return;
+
+    const Phase& phase = config_.phases[phase_index_];
+    double start_ps = cycle * kCorePeriodPs;
+    double first = rng_.uniform() * kRxPeriodPs;
+    for (int port = 0; port < kPorts; port++) {
+        if (phase.port_bytes[port] > phase.max_len)
+            fail("frame longer than MAX_LEN");
+        double offset = first;
+        if (phase.rx_phase == RxPhase::random && port > 0)
+            offset = rng_.uniform() * kRxPeriodPs;
+        else if (phase.rx_phase == RxPhase::quarter)
+            offset = std::fmod(first + port * kRxPeriodPs / 4.0, kRxPeriodPs);
+        current_bytes_[port] = phase.port_bytes[port];
+        rx_[port].begin_phase(start_ps, phase.port_bytes[port], offset);
+        rx_[port].stop((cycle + phase.cycles) * kCorePeriodPs);
+    }
+    phase_running_ = true;
+    phase_end_ = cycle + phase.cycles;
 }
 
 void Model::cycle_step(int64_t cycle)
 {
     measuring_ = cycle >= config_.warmup_cycles;
+    bool splice_mode = config_.pointers != PointerSet::circulating;
 
     for (int port = 0; port < kPorts; port++)
         rx_[port].advance((cycle + 1) * kCorePeriodPs, cycle, result_);
 
-    // pointers and credits that reach the partitions
+    // pointers that reach the caches
     for (int port = 0; port < kPorts; port++) {
         Builder& builder = builders_[port];
         while (!builder.cache_arrivals.empty() && builder.cache_arrivals.front().first <= cycle) {
@@ -281,41 +399,57 @@ void Model::cycle_step(int64_t cycle)
             if (builder.cache.size() > kCacheSize)
                 fail("ninth pointer sent to a cache");
         }
-        while (!builder.stage_credit_returns.empty() && builder.stage_credit_returns.front() <= cycle) {
-            builder.stage_credit_returns.pop_front();
-            builder.stage_credits++;
-        }
-        while (!builder.descriptor_returns.empty() && builder.descriptor_returns.front() <= cycle) {
-            builder.descriptor_returns.pop_front();
-            builder.descriptor_credits++;
-        }
     }
 
-    // The read is offered only while the held beats, the beat in flight and this one fit the three
-    // host registers. Counting at the grant rather than at the reader's choice sustains a beat a cycle.
-    ReadRequest offered = request_;
-    int host_held = static_cast<int>(host_queue_.size()) + (in_flight_valid_ ? 1 : 0);
-    if (host_held + 1 > kHostRegisters)
+    // The oldest slot of a port retires once the registered mask is clear and the port's link queue
+    // entry is empty, so a cell retires in the cycle after its last grant.
+    bool retiring[kPorts] = {};
+    bool head_we[kPorts] = {};
+    for (int port = 0; port < kPorts; port++) {
+        if (staged_order_[port].empty())
+            continue;
+        const Stage& stage = stages_[staged_order_[port].front()];
+        retiring[port] = stage.view.pending == 0 && !append_valid_[port];
+        head_we[port] = retiring[port] && stage.first;
+    }
+
+    // read at the head of the request queue
+    ReadRequest offered;
+    const Request* head = requests_.empty() ? nullptr : &requests_.front();
+    if (head) {
+        int level = static_cast<int>(splice_fifo_.size());
+        bool splice_room = (granted_valid_ && granted_.last) ? level <= kSpliceFifo - 2 : level <= kSpliceFifo - 1;
+        offered.valid = (!head->early || head_we[head->beat.port]) && (!head->beat.last || !splice_mode || splice_room);
+        offered.pointer = head->pointer;
+        offered.words = head->words;
+    }
+    bool read_wanted = offered.valid;
+    if (!host_room_)
         offered.valid = false;
     StageView views[kStages];
     for (int stage = 0; stage < kStages; stage++)
         views[stage] = stages_[stage].view;
     Grants grants = schedule_.decide(offered, views);
+    if (measuring_) {
+        result_.aged_writes += grants.aged_words;
+        if (read_wanted && grants.read_blocked)
+            result_.reads_blocked++;
+    }
 
     bool read_granted = offered.valid && grants.read;
     HostBeat granted_beat;
     if (read_granted) {
-        int pointer = request_.pointer;
-        if (owner_[pointer] != Owner::stored)
+        int pointer = head->pointer;
+        bool retiring_now = owner_[pointer] == Owner::staged && head_we[head->beat.port];
+        if (owner_[pointer] != Owner::stored && !retiring_now)
             fail("read of a cell that is not stored");
-        if (written_words_[pointer] != (1 << request_.words) - 1)
+        if (written_words_[pointer] != (1 << head->words) - 1)
             fail("read of an incomplete cell");
-        granted_beat = request_beat_;
-        result_.longest_read_wait = std::max(result_.longest_read_wait, static_cast<int>(cycle - request_since_));
-        request_.valid = false;
+        granted_beat = head->beat;
+        result_.longest_read_wait = std::max(result_.longest_read_wait, static_cast<int>(cycle - head->since));
     }
 
-    // word writes
+    // word writes, granted now and leaving the masks at the edge
     for (int bank = 0; bank < config_.banks; bank++) {
         int stage = grants.bank_stage[bank];
         if (stage < 0)
@@ -330,7 +464,7 @@ void Model::cycle_step(int64_t cycle)
         result_.longest_word_wait = std::max(result_.longest_word_wait, wait);
     }
 
-    // link write of this cycle, chosen from the registered queue
+    // link write of this cycle, from the registered queue
     int issue_port = -1;
     for (int step = 1; step <= kPorts; step++) {
         int port = (append_last_port_ + step) % kPorts;
@@ -339,62 +473,119 @@ void Model::cycle_step(int64_t cycle)
             break;
         }
     }
-    bool issue_splice = issue_port < 0 && !splice_fifo_.empty();
+    bool issue_splice = splice_mode && issue_port < 0 && !splice_fifo_.empty();
 
-    // retirement, then the reader sees cells retired in this cycle
-    for (int port = 0; port < kPorts; port++)
-        retire(port, cycle);
-
-    reader_choice(cycle, !request_.valid);
+    // reader choice against the registered queue count, then the queue moves
+    reader_choice(cycle, head_we);
+    if (read_granted) {
+        requests_.pop_front();
+    }
 
     refill(cycle);
 
-    // host output, then the beat granted last cycle lands
+    // host output
+    bool last_taken[kPorts] = {};
     bool ready = rng_.chance(config_.host_ready_rate) && !config_.stalled(cycle);
-    if (ready && !host_queue_.empty()) {
+    bool taken = ready && !host_queue_.empty();
+    if (taken) {
         HostBeat beat = host_queue_.front();
         host_queue_.pop_front();
         if (measuring_)
             result_.host_beats++;
         Frame& frame = frames_.at(beat.frame);
-        if (config_.pointers == PointerSet::circulating) {
+        if (!splice_mode) {
             int pointer = frame.cells[beat.index];
             move(pointer, Owner::stored, Owner::free_pool);
             returned_.push_back(pointer);
         }
-        if (beat.last) {
-            int port = frame.port;
-            if (order_[port].empty() || order_[port].front() != beat.frame)
-                fail("frame delivered out of order");
-            order_[port].pop_front();
-            if (frame.sequence <= last_delivered_[port])
-                fail("frame sequence out of order");
-            last_delivered_[port] = frame.sequence;
-            int expected_cells = (config_.bytes_of(port) + 63) / 64;
-            if (frame.ok && static_cast<int>(frame.cells.size()) == expected_cells)
-                result_.frames_delivered++;
-            builders_[port].descriptor_returns.push_back(cycle + kCreditDelay);
-            if (config_.pointers == PointerSet::circulating)
-                frames_.erase(beat.frame);
-            else
-                splice_fifo_.push_back(beat.frame);
-        }
-    }
-    if (in_flight_valid_)
-        host_queue_.push_back(in_flight_);
-    if (static_cast<int>(host_queue_.size()) > kHostRegisters)
-        fail("host output registers overrun");
-    in_flight_valid_ = read_granted;
-    in_flight_ = granted_beat;
-    if (!host_queue_.empty() && host_queue_.front().first) {
-        Frame& frame = frames_.at(host_queue_.front().frame);
-        if (!frame.first_beat_out) {
-            frame.first_beat_out = true;
+        if (beat.first) {
             double latency = ((cycle + 1) * kCorePeriodPs - frame.launch_ps) / 1000.0;
             result_.latency_max_ns = std::max(result_.latency_max_ns, latency);
             result_.latency_min_ns = std::min(result_.latency_min_ns, latency);
             result_.latency_frames++;
         }
+        if (beat.last) {
+            int port = frame.port;
+            if (host_order_[port].empty() || host_order_[port].front() != beat.frame)
+                fail("frame delivered out of order");
+            host_order_[port].pop_front();
+            if (frame.sequence <= last_delivered_[port])
+                fail("frame sequence out of order");
+            last_delivered_[port] = frame.sequence;
+            if (frame.ok && static_cast<int>(frame.cells.size()) == frame.expected_cells)
+                result_.frames_delivered++;
+            last_taken[port] = true;
+            frame.delivered = true;
+            release_frame(beat.frame);
+        }
+    }
+
+    // Room at the next edge: held beats, the beat on the read buses, the read on the banks and a new
+    // one fit in the four host registers.
+    int held_next = static_cast<int>(host_queue_.size()) + (beat_valid_ ? 1 : 0);
+    int coming = held_next + (granted_valid_ ? 1 : 0);
+    bool room_next = read_granted ? coming <= kHostRegisters - 2 : coming <= kHostRegisters - 1;
+
+    for (int port = 0; port < kPorts; port++)
+        builder_step(port, cycle);
+
+    // retirement takes effect at the edge
+    for (int port = 0; port < kPorts; port++) {
+        if (!retiring[port])
+            continue;
+        int index = staged_order_[port].front();
+        Stage& stage = stages_[index];
+        Frame& frame = frames_.at(stage.frame);
+        if (stage.first) {
+            order_[port].push_back(stage.frame);
+            newest_[port] = stage.frame;
+            host_order_[port].push_back(stage.frame);
+        } else {
+            append_valid_[port] = true;
+            append_frame_[port] = stage.frame;
+            append_index_[port] = stage.index;
+        }
+        if (stage.last)
+            frame.closed = true;
+        move(stage.view.pointer, Owner::staged, Owner::stored);
+        stage.view.valid = false;
+        staged_order_[port].pop_front();
+        if (measuring_) {
+            result_.stage_stays++;
+            result_.stage_stay_cycles += cycle + 1 - stage.load_cycle;
+        }
+    }
+
+    // Order queue flags for the next cycle. After an advance the macro needs a cycle, unless the new
+    // head is the newest entry, which sits in a register.
+    for (int port = 0; port < kPorts; port++) {
+        if (desc_advance_[port]) {
+            if (order_[port].empty())
+                fail("order queue advanced while empty");
+            order_[port].pop_front();
+        }
+        desc_empty_[port] = order_[port].empty();
+        desc_valid_[port] = !order_[port].empty() && (!desc_advance_[port] || order_[port].front() == newest_[port]);
+    }
+
+    // credit returns: rtl6 flops cell_stage_free in the top and stage_free_q in the partition
+    for (int port = 0; port < kPorts; port++) {
+        Builder& builder = builders_[port];
+        builder.stage_credits += builder.stage_free_q ? 1 : 0;
+        if (config_.credit_loop == CreditLoop::rtl6) {
+            builder.stage_free_q = builder.stage_free_top;
+            builder.stage_free_top = retiring[port];
+        } else {
+            builder.stage_free_q = retiring[port];
+        }
+        if (builder.stage_credits < 0 || builder.stage_credits > kStagesPerPort)
+            fail("staging credits out of range");
+        builder.descriptor_credits += builder.descriptor_free_q ? 1 : 0;
+        builder.descriptor_free_q = builder.descriptor_free_top;
+        builder.descriptor_free_top = last_taken[port];
+        if (builder.descriptor_credits > kDescriptors)
+            fail("descriptor credits out of range");
+        result_.peak_frames_held = std::max(result_.peak_frames_held, kDescriptors - builder.descriptor_credits);
     }
 
     // link write takes effect at the edge
@@ -411,108 +602,163 @@ void Model::cycle_step(int64_t cycle)
         Frame& frame = frames_.at(id);
         if (!free_list_.empty() && measuring_)
             result_.link_writes++;
-        for (int pointer : frame.cells) {
+        for (int pointer : frame.cells)
             move(pointer, Owner::stored, Owner::free_pool);
-            free_list_.push_back(pointer);
-        }
-        splice_reserved_--;
-        frames_.erase(id);
+        if (config_.splice_end == SpliceEnd::head)
+            free_list_.insert(free_list_.begin(), frame.cells.begin(), frame.cells.end());
+        else
+            free_list_.insert(free_list_.end(), frame.cells.begin(), frame.cells.end());
+        frame.spliced = true;
+        release_frame(id);
     }
 
-    for (int port = 0; port < kPorts; port++)
-        builder_step(port, cycle);
+    // read pipeline: a last cell's splice enters the FIFO the cycle after its grant
+    if (splice_mode && granted_valid_ && granted_.last) {
+        splice_fifo_.push_back(granted_.frame);
+        if (static_cast<int>(splice_fifo_.size()) > kSpliceFifo)
+            fail("splice FIFO overrun");
+    }
+    if (beat_valid_)
+        host_queue_.push_back(beat_);
+    if (static_cast<int>(host_queue_.size()) > kHostRegisters)
+        fail("host output registers overrun");
+    beat_valid_ = granted_valid_;
+    beat_ = granted_;
+    granted_valid_ = read_granted;
+    granted_ = granted_beat;
+    host_room_ = room_next;
 
     end_of_cycle(cycle);
 }
 
-void Model::retire(int port, int64_t cycle)
+void Model::release_frame(int64_t id)
 {
-    if (staged_order_[port].empty())
-        return;
-    int index = staged_order_[port].front();
-    Stage& stage = stages_[index];
-    if (stage.view.pending != 0)
-        return;
-
-    // one append entry a port, so this also holds a first cell behind the port's earlier append
-    if (append_valid_[port])
-        return;
-
-    Frame& frame = frames_.at(stage.frame);
-    if (stage.index == 0) {
-        order_[port].push_back(stage.frame);
-        to_read_[port].push_back(stage.frame);
-    } else {
-        append_valid_[port] = true;
-        append_frame_[port] = stage.frame;
-        append_index_[port] = stage.index;
-    }
-    if (stage.last)
-        frame.closed = true;
-
-    move(stage.view.pointer, Owner::staged, Owner::stored);
-    stage.view.valid = false;
-    staged_order_[port].pop_front();
-    builders_[port].stage_credit_returns.push_back(cycle + kCreditDelay);
+    Frame& frame = frames_.at(id);
+    bool splice_mode = config_.pointers != PointerSet::circulating;
+    if (frame.delivered && (frame.spliced || !splice_mode))
+        frames_.erase(id);
 }
 
-void Model::reader_choice(int64_t cycle, bool request_free)
+// Round robin over ports with a readable cell: the next cell of the frame in progress once appended,
+// or the head of the order queue. Only when none is readable does an idle port start from its
+// oldest staging register, with the read held until that cell retires.
+void Model::reader_choice(int64_t cycle, const bool* head_we)
 {
-    if (!request_free)
-        return;
-    bool splice_mode = config_.pointers != PointerSet::circulating;
-
-    for (int step = 1; step <= kPorts; step++) {
-        int port = (reader_last_port_ + step) % kPorts;
-        if (to_read_[port].empty())
-            continue;
-        Frame& frame = frames_.at(to_read_[port].front());
-        int index = frame.cells_read;
-        if (index >= static_cast<int>(frame.cells.size()))
-            continue;
-        if (index > 0 && !frame.appended[index])
-            continue;
-        bool last = frame.closed && index == static_cast<int>(frame.cells.size()) - 1;
-        if (last && splice_mode && splice_reserved_ >= kSpliceFifo)
-            continue;
-
-        request_.valid = true;
-        request_.pointer = frame.cells[index];
-        request_.words = frame.words[index];
-        request_beat_.frame = to_read_[port].front();
-        request_beat_.index = index;
-        request_beat_.first = index == 0;
-        request_beat_.last = last;
-        request_since_ = cycle + 1;
-        frame.cells_read++;
-        if (last) {
-            to_read_[port].pop_front();
-            if (splice_mode)
-                splice_reserved_++;
+    bool early[kPorts] = {};
+    bool staged[kPorts] = {};
+    bool any_early = false;
+    bool any_staged = false;
+    for (int port = 0; port < kPorts; port++) {
+        if (active_[port]) {
+            const Frame& frame = frames_.at(reading_frame_[port]);
+            int index = next_index_[port];
+            early[port] = !unretired_[port] && index < static_cast<int>(frame.cells.size()) && frame.appended[index];
+        } else {
+            early[port] = desc_valid_[port];
+            if (!unretired_[port] && desc_empty_[port] && !staged_order_[port].empty()) {
+                const Stage& stage = stages_[staged_order_[port].front()];
+                staged[port] = stage.first;
+            }
         }
-        reader_last_port_ = port;
-        return;
+        any_early = any_early || early[port];
+        any_staged = any_staged || staged[port];
     }
+
+    int chosen = -1;
+    bool send = (any_early || any_staged) && requests_.size() < 2;
+    if (send) {
+        for (int step = 1; step <= kPorts; step++) {
+            int port = (reader_last_port_ + step) % kPorts;
+            if (any_early ? early[port] : staged[port]) {
+                chosen = port;
+                break;
+            }
+        }
+    }
+
+    bool advance[kPorts] = {};
+    bool owed_before[kPorts];
+    std::copy(owed_, owed_ + kPorts, owed_before);
+    if (chosen >= 0) {
+        int port = chosen;
+        int64_t id = 0;
+        int index = 0;
+        if (active_[port]) {
+            id = reading_frame_[port];
+            index = next_index_[port];
+        } else if (any_early) {
+            id = order_[port].front();
+        } else {
+            id = stages_[staged_order_[port].front()].frame;
+        }
+        Frame& frame = frames_.at(id);
+        bool last = index == frame.last_index;
+
+        Request request;
+        request.beat.port = port;
+        request.beat.frame = id;
+        request.beat.index = index;
+        request.beat.first = index == 0;
+        request.beat.last = last;
+        request.pointer = frame.cells[index];
+        request.words = frame.words[index];
+        request.early = !any_early && !head_we[port];
+        request.since = cycle + 1;
+        requests_.push_back(request);
+
+        active_[port] = !last;
+        reading_frame_[port] = id;
+        next_index_[port] = index + 1;
+        if (!any_early && !head_we[port]) {
+            unretired_[port] = true;
+            owed_[port] = last;
+        }
+        advance[port] = last && (any_early || head_we[port]);
+        reader_last_port_ = port;
+    }
+
+    // a start from staging owes its order queue step until its first cell retires
+    for (int port = 0; port < kPorts; port++) {
+        if (head_we[port]) {
+            unretired_[port] = false;
+            owed_[port] = false;
+        }
+        desc_advance_[port] = advance[port] || (owed_before[port] && head_we[port]);
+    }
+
+    // early marks clear as their cells retire
+    for (Request& request : requests_) {
+        if (head_we[request.beat.port])
+            request.early = false;
+    }
+}
+
+// cache for this cycle's pop, from the levels the top counts
+int Model::refill_pick() const
+{
+    bool circulating = config_.pointers == PointerSet::circulating;
+    int below = circulating && returned_.empty() ? kOldCacheLowMark : kCacheSize;
+    if (config_.fill_order == FillOrder::burst && !circulating) {
+        if (top_cache_count_[refill_last_port_] < kCacheSize)
+            return refill_last_port_;
+        below = config_.fill_low_mark + 1;
+    }
+    for (int step = 1; step <= kPorts; step++) {
+        int port = (refill_last_port_ + step) % kPorts;
+        if (top_cache_count_[port] < below)
+            return port;
+    }
+    return -1;
 }
 
 void Model::refill(int64_t cycle)
 {
     bool circulating = config_.pointers == PointerSet::circulating;
     int pointer = -1;
-    int target = -1;
-
-    auto pick_cache = [&](int below) {
-        for (int step = 1; step <= kPorts; step++) {
-            int port = (refill_last_port_ + step) % kPorts;
-            if (top_cache_count_[port] < below)
-                return port;
-        }
-        return -1;
-    };
+    int target = refill_pick();
 
     if (circulating && !returned_.empty()) {
         // older design: a freed pointer goes straight to a cache below its high mark
-        target = pick_cache(kCacheSize);
         pointer = returned_.front();
         returned_.pop_front();
         if (target < 0) {
@@ -522,7 +768,6 @@ void Model::refill(int64_t cycle)
             return;
         }
     } else {
-        target = pick_cache(circulating ? kOldCacheLowMark : kCacheSize);
         if (target < 0)
             return;
         if (!circulating && fresh_next_ < capacity_) {
@@ -548,6 +793,11 @@ void Model::refill(int64_t cycle)
     refill_last_port_ = target;
 }
 
+bool Model::stage_ready(const Builder& builder) const
+{
+    return builder.stage_credits > 0 || (config_.credit_loop == CreditLoop::four && builder.stage_free_q);
+}
+
 void Model::send_cell(int port, int64_t cycle, bool last, bool cut)
 {
     Builder& builder = builders_[port];
@@ -569,6 +819,8 @@ void Model::send_cell(int port, int64_t cycle, bool last, bool cut)
     frame.cells.push_back(pointer);
     frame.words.push_back(words_of(builder.cell_bytes));
     frame.appended.push_back(0);
+    if (last)
+        frame.last_index = builder.cells_sent;
 
     builder.out_next_valid = true;
     builder.out_next.pointer = pointer;
@@ -600,7 +852,7 @@ void Model::builder_step(int port, int64_t cycle)
                 frames_.erase(builder.frame);
                 builder.open = false;
             } else {
-                if (builder.stage_credits == 0)
+                if (!stage_ready(builder))
                     return;
                 frames_.at(builder.frame).ok = false;
                 send_cell(port, cycle, true, false);
@@ -633,6 +885,7 @@ void Model::builder_step(int port, int64_t cycle)
         frame.port = port;
         frame.sequence = entry.frame;
         frame.launch_ps = entry.launch_ps;
+        frame.expected_cells = (current_bytes_[port] + 63) / 64;
         builder.frame = next_frame_id_++;
         frames_.emplace(builder.frame, frame);
         builder.open = true;
@@ -647,7 +900,7 @@ void Model::builder_step(int port, int64_t cycle)
 
     // the beat that completes a cell needs a staging credit
     bool completes = builder.cell_beats == 1 || entry.end;
-    if (completes && builder.stage_credits == 0)
+    if (completes && !stage_ready(builder))
         return;
     bool end = entry.end;
     builder.cell_bytes += entry.bytes;
@@ -705,6 +958,7 @@ void Model::end_of_cycle(int64_t cycle)
             stage.view.age = 0;
             stage.frame = builder.out.frame;
             stage.index = builder.out.index;
+            stage.first = builder.out.index == 0;
             stage.last = builder.out.last;
             stage.load_cycle = cycle + 1;
             staged_order_[port].push_back(slot);

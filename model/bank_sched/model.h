@@ -17,10 +17,12 @@ struct Frame {
     int port = 0;
     int64_t sequence = 0;
     double launch_ps = 0.0;
+    int expected_cells = 0;
     bool ok = true;
     bool closed = false;
-    bool first_beat_out = false;
-    int cells_read = 0;
+    bool delivered = false;
+    bool spliced = false;
+    int last_index = -1;
     std::vector<int> cells;
     std::vector<int> words;
     std::vector<char> appended;
@@ -45,10 +47,14 @@ struct Builder {
 
     std::deque<int> cache;
     std::deque<std::pair<int64_t, int>> cache_arrivals;
+
+    // credit counters and the flops that bring their returns in
     int stage_credits = kStagesPerPort;
-    std::deque<int64_t> stage_credit_returns;
+    bool stage_free_top = false;
+    bool stage_free_q = false;
     int descriptor_credits = kDescriptors;
-    std::deque<int64_t> descriptor_returns;
+    bool descriptor_free_top = false;
+    bool descriptor_free_q = false;
 
     bool out_valid = false;
     CellOut out;
@@ -60,15 +66,26 @@ struct Stage {
     StageView view;
     int64_t frame = 0;
     int index = 0;
+    bool first = false;
     bool last = false;
     int64_t load_cycle = 0;
 };
 
 struct HostBeat {
+    int port = 0;
     int64_t frame = 0;
     int index = 0;
     bool first = false;
     bool last = false;
+};
+
+// entry of the reader's two-entry request queue
+struct Request {
+    HostBeat beat;
+    int pointer = 0;
+    int words = 0;
+    bool early = false;
+    int64_t since = 0;
 };
 
 // start banks of the last pops and, for each bank, the cells among them whose stripe covers it
@@ -95,14 +112,17 @@ private:
     void check_placement();
     void count_pop(int pointer, int64_t cycle);
     void cycle_step(int64_t cycle);
+    void phase_control(int64_t cycle);
+    bool quiet() const;
 
+    bool stage_ready(const Builder& builder) const;
     void builder_step(int port, int64_t cycle);
     void send_cell(int port, int64_t cycle, bool last, bool cut);
-    void retire(int port, int64_t cycle);
-    void reader_choice(int64_t cycle, bool request_free);
+    void reader_choice(int64_t cycle, const bool* head_we);
+    int refill_pick() const;
     void refill(int64_t cycle);
-    void host_side(int64_t cycle);
     void end_of_cycle(int64_t cycle);
+    void release_frame(int64_t id);
 
     void record_loss(int64_t cycle);
     void fail(const std::string& what);
@@ -116,6 +136,14 @@ private:
     bool measuring_ = false;
     int64_t losses_seen_ = 0;
 
+    // phases
+    bool phased_ = false;
+    size_t phase_index_ = 0;
+    bool phase_running_ = false;
+    int64_t phase_end_ = 0;
+    int64_t last_cycle_ = 0;
+    int current_bytes_[kPorts] = {0, 0, 0, 0};
+
     SkewMeter short_skew_{kSkewWindow};
     SkewMeter long_skew_{kLongSkewWindow};
 
@@ -128,8 +156,14 @@ private:
     std::unordered_map<int64_t, Frame> frames_;
     int64_t next_frame_id_ = 0;
     int64_t last_delivered_[kPorts] = {-1, -1, -1, -1};
+
+    // order queues: frames whose head is written, up to the reader's advance
     std::deque<int64_t> order_[kPorts];
-    std::deque<int64_t> to_read_[kPorts];
+    int64_t newest_[kPorts] = {-1, -1, -1, -1};
+    bool desc_valid_[kPorts] = {false, false, false, false};
+    bool desc_empty_[kPorts] = {true, true, true, true};
+    bool desc_advance_[kPorts] = {false, false, false, false};
+    std::deque<int64_t> host_order_[kPorts];
 
     // link write queue
     bool append_valid_[kPorts] = {false, false, false, false};
@@ -137,7 +171,6 @@ private:
     int append_index_[kPorts] = {0, 0, 0, 0};
     int append_last_port_ = kPorts - 1;
     std::deque<int64_t> splice_fifo_;
-    int splice_reserved_ = 0;
 
     // free pointers
     int fresh_next_ = 0;
@@ -147,17 +180,28 @@ private:
     std::vector<Owner> owner_;
     std::vector<uint8_t> written_words_;
 
-    // reader and host output
-    ReadRequest request_;
-    HostBeat request_beat_;
-    int64_t request_since_ = 0;
+    // reader
+    bool active_[kPorts] = {false, false, false, false};
+    bool unretired_[kPorts] = {false, false, false, false};
+    bool owed_[kPorts] = {false, false, false, false};
+    int64_t reading_frame_[kPorts] = {-1, -1, -1, -1};
+    int next_index_[kPorts] = {0, 0, 0, 0};
     int reader_last_port_ = kPorts - 1;
-    bool in_flight_valid_ = false;
-    HostBeat in_flight_;
+    std::deque<Request> requests_;
+
+    // read pipeline: granted, beat on the read buses, host registers
+    bool granted_valid_ = false;
+    HostBeat granted_;
+    bool beat_valid_ = false;
+    HostBeat beat_;
+    bool host_room_ = true;
     std::deque<HostBeat> host_queue_;
 };
 
 RunResult run_model(const RunConfig& config);
 std::string pointer_set_name(PointerSet set);
 std::string placement_name(Placement placement);
+std::string credit_loop_name(CreditLoop loop);
+std::string fill_order_name(const RunConfig& config);
+std::string phases_name(const RunConfig& config);
 std::string rx_phase_name(RxPhase phase);

@@ -1,6 +1,7 @@
 // MAC stream and rx FIFO of one port
 #include "rx_port.h"
 
+#include <algorithm>
 #include <cmath>
 
 void RxPort::init(int port, const RunConfig& config, Rng& rng)
@@ -16,6 +17,25 @@ void RxPort::init(int port, const RunConfig& config, Rng& rng)
     double ppm = (2.0 * rng.uniform() - 1.0) * config.ppm_spread;
     period_ps_ = kRxPeriodPs * (1.0 + ppm * 1e-6);
     phase_ps_ = rng.uniform() * period_ps_;
+}
+
+void RxPort::begin_phase(double start_ps, int bytes, double offset_ps)
+{
+    if (stop_frame_ != INT64_MAX)
+        sequence_base_ += stop_frame_;
+    frame_beats_ = (bytes + 31) / 32;
+    last_bytes_ = bytes - 32 * (frame_beats_ - 1);
+    phase_ps_ = start_ps + offset_ps;
+    edge_ = 0;
+    stop_frame_ = INT64_MAX;
+    active_ = true;
+}
+
+void RxPort::stop(double stop_ps)
+{
+    int64_t span = frame_beats_ + gap_beats_;
+    int64_t stop_edge = static_cast<int64_t>(std::ceil((stop_ps - phase_ps_) / period_ps_));
+    stop_frame_ = std::max<int64_t>(0, (stop_edge + span - 1) / span);
 }
 
 void RxPort::advance(double until_ps, int64_t cycle, RunResult& result)
@@ -38,10 +58,10 @@ void RxPort::advance(double until_ps, int64_t cycle, RunResult& result)
 
         int64_t span = frame_beats_ + gap_beats_;
         int offset = static_cast<int>(launch_edge % span);
-        bool present = offset < frame_beats_;
+        bool present = offset < frame_beats_ && launch_edge / span < stop_frame_;
 
         RxEntry beat;
-        beat.frame = launch_edge / span;
+        beat.frame = sequence_base_ + launch_edge / span;
         beat.beat = offset;
         beat.start = offset == 0;
         beat.end = offset == frame_beats_ - 1;
@@ -93,7 +113,9 @@ void RxPort::advance(double until_ps, int64_t cycle, RunResult& result)
 
 void RxPort::write(const RxEntry& entry, int64_t cycle, RunResult& result)
 {
+    // write pointer through two core flops, read on the next edge
     entries_.push_back(entry);
+    entries_.back().readable_cycle = static_cast<int64_t>(std::floor(entry.write_ps / kCorePeriodPs)) + 2;
     writes_++;
     int occupancy = static_cast<int>(writes_ - reads_seen_);
     if (occupancy > result.peak_fifo_max())
@@ -112,10 +134,7 @@ void RxPort::lose_frame(int64_t cycle, RunResult& result)
 
 bool RxPort::readable(int64_t cycle) const
 {
-    if (entries_.empty())
-        return false;
-    int64_t first_sync_edge = static_cast<int64_t>(std::floor(entries_.front().write_ps / kCorePeriodPs)) + 1;
-    return cycle >= first_sync_edge + 1;
+    return !entries_.empty() && cycle >= entries_.front().readable_cycle;
 }
 
 void RxPort::pop(double read_ps)

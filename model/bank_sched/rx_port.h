@@ -16,6 +16,7 @@ struct RxEntry {
     bool closes_open_frame = false;
     double write_ps = 0.0;
     double launch_ps = 0.0;
+    int64_t readable_cycle = 0;
 };
 
 class RxPort {
@@ -23,6 +24,11 @@ public:
     void init(int port, const RunConfig& config, Rng& rng);
     double phase_ps() const { return phase_ps_; }
     void set_phase(double phase_ps) { phase_ps_ = phase_ps; }
+
+    // phases of a run: frames of one length from start_ps, none begun at or after stop_ps
+    void begin_phase(double start_ps, int bytes, double offset_ps);
+    void stop(double stop_ps);
+    bool quiet() const { return entries_.empty() && !close_pending_; }
 
     // rx edges up to and including until_ps, with the write-side full check
     void advance(double until_ps, int64_t cycle, RunResult& result);
@@ -45,6 +51,8 @@ private:
     double period_ps_ = kRxPeriodPs;
     double phase_ps_ = 0.0;
     int64_t edge_ = 0;
+    int64_t sequence_base_ = 0;
+    int64_t stop_frame_ = INT64_MAX;
 
     std::deque<RxEntry> entries_;
     std::deque<double> read_times_;
