@@ -40,7 +40,7 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 | frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in every run of `scripts/lossless.sh` and in seeds up to 12 and 36; the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`6ad39be`), `runs/lossless_1.rst` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`6ad39be`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
-| lossless frame sizes at eight banks | every length | 64 to 200 bytes and 1,518 lossless | `runs/cycle_model.rst` |
+| lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `2622502`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_6`, `top_signoff_6` |
 | partition setup at SS / hold at FF | met | +1.9 ps / +1.1 ps, both modes | `port_signoff_6` |
 | top setup at SS / hold at FF, routed and extracted | met | -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
