@@ -6,7 +6,7 @@ The plan was reviewed before design work by readers who had only the requirement
 concrete cases through it and reported the faults that they could show. A second reading of the plan added cases
 C1 to C4, and writing the specification added F1 and F2. Each row gives the failing case, its severity, the fix in
 the plan or the reason for none, and the test or run that covers it. The change that made the lossless sizes hold
-after earlier traffic (a staging credit sent without a flop, the start bank summed over every pointer digit at
+after earlier traffic (a staging credit sent without a flop, a start bank over every octal digit of the pointer at
 eight banks, and ``W`` = 7) was reviewed the same way and added L1 to L4. Bench runs are named as in the test plan of
 the testbench (``+test=NAME``).
 
@@ -163,8 +163,9 @@ the testbench (``+test=NAME``).
      - The start bank p[2:0] + p[5:3] + p[8:6] + 4 p[9] is not the digit sum that the plan names, and gives one
        start bank to 256 of the 768 pointer pairs that are 256 apart.
      - minor
-     - p[9] is added with weight 1, the sum of the digits in base 8. No pair of pointers 4, 16, 64, 256 or 512
-       apart then shares a start bank.
+     - Every digit goes in with weight 1. The start bank is now their XOR, p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9], because
+       the four-term sum cost about 60 ps on the staging load and the reader's request at placement. No pair 64,
+       256 or 512 apart shares a start bank, and 16 of about a thousand pairs 4 or 16 apart do.
      - cycle model group ``history``; bench ``lossless_a`` to ``lossless_d``
    * - L3
      - At 9 and 10 banks the start bank keeps h(q) = q, which gives one start bank to 784 of 1,008 pointer pairs

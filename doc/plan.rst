@@ -218,10 +218,10 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
   edge after it is issued, so both link reads forward the write issued at their edge and the write the macros take at
   it, the newer first.
 
-**Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + h(q)) mod N. Word k
-(0 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, s takes every value once, whatever h
-is, so this is a bijection and no two cells share a bank row. At N = 8, q = p[9:3] and s = p[2:0] + p[5:3] + p[8:6]
-+ p[9], the sum of the pointer's digits in base 8, with the carries dropped. At 6, 7, 9 and 10 banks h(q) = q. The
+**Cell placement.** Pointer p (10 bits) has row group q = p div N. At 6, 7, 9 and 10 banks its start bank is s = (p
+mod N + q) mod N, and at eight banks s = p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9], the XOR of the pointer's octal digits.
+Word k (0 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, both forms take every start
+bank once as p mod N runs through its values, so this is a bijection and no two cells share a bank row. The
 capacity is min(1,024, 128N) cells.
 
 The start bank is hashed with the row group, not taken as p mod N alone, because the fresh counter hands out
@@ -234,9 +234,12 @@ about every fourth pointer of the list, and the chains go back onto the list who
 spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, the start
 bank of pointers 16 apart steps by two, so consecutive cells share two banks, and pointers 64 apart all start in one
 bank. After 9,600-byte frames consecutive cells of a port then meet the reads on the same banks, and 64-byte traffic
-keeps that order. The digit sum moves the start bank by one or more for pointers 4, 16, 64, 256 or 512 apart. In
-the cycle model the short staging loop alone still loses frames after 9,600-byte frames, the digit sum alone loses
-93-byte frames from reset, and with both nothing is lost (run record "Cycle model of the bank schedule"). At 9
+keeps that order. With every octal digit in the start bank, pointers 64, 256 or 512 apart never share a start
+bank, and 16 of about a thousand pairs 4 or 16 apart do. The digits are XORed rather than summed,
+because the start bank lies on the staging load from the partition's ``cell_ptr`` and on the reader's request
+after the chain follow, where a four-term sum cost about 60 ps at placement (release run 7). In the cycle model the
+short staging loop alone still loses frames after 9,600-byte frames, the new start bank alone loses 93-byte frames
+from reset, and with both nothing is lost (run record "Cycle model of the bank schedule"). At 9
 and 10 banks h(q) = q still maps some such distances to one start bank, but the extra bank carries the load, and the
 cycle model's runs after long frames are lossless there.
 

@@ -66,13 +66,14 @@ module top_host_read #(
     output logic [8*NUM_BANKS-1:0] lane_select
 );
 
-    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the sum of the digits of p in base 8
+    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the XOR of the octal digits of p
     // At eight banks a free list that long frames have reordered hands each port pointers 16 or 64 apart, whose start
-    // banks the row group alone moves by two or not at all, so the higher digits are summed in too.
+    // banks the row group alone moves by two or not at all, so every digit goes in. XOR rather than a sum keeps the
+    // start bank off the carry chain on the staging load and the reader's request paths.
     function automatic logic [3:0] start_bank(input logic [9:0] ptr);
         logic [10:0] sum;
         if (NUM_BANKS == 8) begin
-            return {1'b0, ptr[2:0] + ptr[5:3] + ptr[8:6] + {2'b00, ptr[9]}};
+            return {1'b0, ptr[2:0] ^ ptr[5:3] ^ ptr[8:6] ^ {2'b00, ptr[9]}};
         end
         sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
         return 4'(sum % 11'(NUM_BANKS));

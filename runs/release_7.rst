@@ -1,0 +1,55 @@
+Release run 7: make signoff of the lossless RTL
+===============================================
+
+``make THREADS=12 signoff`` in a fresh clone of ``f1492e3``, begun at 19:33 UTC on 2026-12-27 on a new machine
+(release run 6's folder did not survive the move). Against run 6 it carries the RTL that keeps the lossless sizes
+after earlier traffic (``6ad39be``, ``f1492e3``): the staging credit leaves the top without a flop and the builder
+spends it on arrival, the start bank at eight banks is the base-8 digit sum of the pointer, and ``W`` is 7. The
+partition allows ``cell_stage_free`` 700 ps of outside delay. The flat timing now checks hold at SS as well
+(``694dcbb``), and the lossless bench runs are among the own checks (``1df2828``). The flow is run 6's. A first
+start at 18:53 on ``6ad39be`` was stopped at the partition's detailed route when the review of the change moved the
+budget and the start bank. This record gives the stages in the order they finished.
+
+Partition
+---------
+
+The partition's stages ran from 19:34 to 20:45 UTC. Detailed route took 51 min at 12 threads (release run 6's
+whole partition took 42 min) and ended with 0 violations. Synthesis gave 18,577 cells. The final stage's report:
+
+::
+
+    core_clk   setup ss  wns 6.9  tns 0.0  failing 0
+    core_clk   hold  ff  wns -1.9  tns -1.9  failing 1
+    rx_clk     setup ss  wns 812.3  tns 0.0  failing 0
+    rx_clk     hold  ff  wns -1.9  tns -2.0  failing 2
+    cells 20567, cell area 3803.5 um2, macro area 0.0 um2, core 6147.1 um2, utilisation 61.9%
+
+against +1.9 ps and +1.1 ps for ``port_final_3``. Its sign-off run (``signoff run signoff/rxb_port.toml -j 3``,
+begun at 20:49 while the top placed) passed every check it had finished by 21:20 but ``slack``:
+
+::
+
+    fail hold/func/FF: -0.003476 ns (at least 0), scan_in[0] to cell_data[30]_reg/SI; 3 of 11301 endpoints miss,
+    by 0.005484 ns in all
+
+The three are ``scan_in[0]`` into the first chain flop (-3.5 ps), whose clock arrives 13 ps after the mean at which
+the input delay counts, and two scan links of the rx FIFO (-1.9 and -0.2 ps). The repair at global route holds
+such paths 3 ps over their limit on estimated wires, and nothing repaired hold after the route. The new
+``cell_stage_free`` budget is not among them: its input flop meets setup and hold.
+
+Top placement on the digit sum
+------------------------------
+
+The top's synthesis gave 57,376 cells (run 6: 56,111). Its placement, finished at 21:25, read
+
+::
+
+    core_clk   setup ss  wns -69.9  tns -19652.7  failing 1253
+    core_clk   hold  ff  wns 1.5  tns 0.0  failing 0
+
+against -13.5 ps on 9 endpoints in run 6. The worst path ran from ``u_link.follow_reg`` through the chain follow's
+forward compare into the reader's request fields, and ended in four XNOR stages of the new start bank before the
+bank mask decode. A probe of the same placement with ideal clocks listed the order-queue macros into the request
+fields (40 endpoints), ``u_port3/cell_ptr`` into the rotated staging data (816 endpoints) and the pending masks,
+all through the four-term sum. The start bank therefore became the XOR of the octal digits, one or two gate levels
+like the old two-term sum, and the run was stopped at 21:30 to lay out that RTL.

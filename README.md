@@ -17,7 +17,7 @@ global route `runs/rxb_top_congestion.png` (the same placement and route as `top
 ## Status
 
 The RTL changed in `6ad39be`, after every layout figure below: the staging credit loop is two cycles shorter, the
-start bank at eight banks sums every digit of the pointer, and `W` is 7, so that four ports of back-to-back frames
+start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that four ports of back-to-back frames
 lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7, under way; until it
 is signed off, the layout figures below are those of the older RTL named in each row, and neither level of
 `6ad39be` is signed off.
@@ -167,7 +167,7 @@ select split so that `host_ready` passes one gate (`3e54cf9`, from the setup rep
 equal to the old module), and, from release run 5's sign-off report, the scan entry flops and an enable cell beside
 each staging register's clock gate. The bench runs `lossless_a` to `lossless_d` (`8df1c46`) then failed, and
 `6ad39be` and `f1492e3` changed the function for them: the staging credit leaves the top without a flop and is
-spent on arrival, the start bank at eight banks is the base-8 digit sum of the pointer, and `W` is 7.
+spent on arrival, the start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7.
 
 ## Layout of the repository
 
@@ -203,7 +203,8 @@ The stages write `build/<level>/`: `1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, 
 global route), `5_1_grt.odb` (at the top from `5_1_grt_repaired.odb`, the repair at global route without wires,
 routed afresh), `5_2_route.odb` and its SPEF, at the top the three routed ECO rounds `5_2_1_clock`, `5_2_2_repair` and `5_2_3_repair` with their SPEF
 (the last two each from its edited database without wires, `5_2_2_repair_edit` and `5_2_3_repair_edit`),
-`5_3_eco.odb` (Vt swaps), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
+`5_3_eco.odb` (Vt swaps), in the partition `5_4_hold.odb` (hold repair on the extracted wires, with the changed
+nets routed again), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
 `constraints/<level>.func.sdc` and `.shift.sdc`. `make signoff` runs `scripts/signoff.sh`, which runs the signoff
 command on each level and the project's own checks (`scan-sim`, `xcheck`, `level-metrics`, `hold-table`,
 `clock-check`, `clock-schedule-table`, `flat-sta`, the floorplan check) and fails on any miss without a row in
