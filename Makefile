@@ -106,8 +106,14 @@ $(PORT)/5_2_route.spef: $(PORT)/5_2_route.odb
 $(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb $(PORT)/5_2_route.spef flow/eco.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_3_eco.log flow/eco.tcl
 
-$(PORT)/6_final.odb: $(PORT)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_port.settings.tcl
-	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/6_final.log flow/final.tcl
+$(PORT)/5_4_hold.odb: $(PORT)/5_3_eco.odb $(PORT)/5_2_route.spef flow/hold_eco.tcl flow/eco_finish.tcl flow/report.tcl \
+        flow/rxb_port.settings.tcl
+	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_4_hold.log flow/hold_eco.tcl
+
+$(PORT)/5_4_hold.spef: $(PORT)/5_4_hold.odb
+
+$(PORT)/6_final.odb: $(PORT)/5_4_hold.odb flow/final.tcl flow/report.tcl flow/rxb_port.settings.tcl
+	$(PORT_ENV) FINAL_INPUT=5_4_hold $(RUN_OPENROAD) -log $(PORT)/logs/6_final.log flow/final.tcl
 
 $(PORT)/6_final.def $(PORT)/6_final.v $(PORT)/6_final.spef: $(PORT)/6_final.odb
 

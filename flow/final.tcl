@@ -1,7 +1,8 @@
 # Fill, extraction, final reports and the netlist, DEF and SPEF hand-off views
 
 source flow/load.tcl
-read_db $build/5_3_eco.odb
+# The partition's last ECO is its hold repair, named by FINAL_INPUT
+read_db $build/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_eco"}].odb
 set ::clock_tree_built 1
 read_constraints constraints/$design.func.sdc
 
