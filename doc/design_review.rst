@@ -165,7 +165,7 @@ the testbench (``+test=NAME``).
      - minor
      - Every digit goes in with weight 1. The start bank is now their XOR, p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9], because
        the four-term sum cost about 60 ps on the staging load and the reader's request at placement. No pair 64,
-       256 or 512 apart shares a start bank, and 16 of about a thousand pairs 4 or 16 apart do.
+       256 or 512 apart shares a start bank, and 16 of about a thousand pairs at each of 4 and 16 apart do.
      - cycle model group ``history``; bench ``lossless_a`` to ``lossless_d``
    * - L3
      - At 9 and 10 banks the start bank keeps h(q) = q, which gives one start bank to 784 of 1,008 pointer pairs

@@ -234,14 +234,14 @@ about every fourth pointer of the list, and the chains go back onto the list who
 spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, the start
 bank of pointers 16 apart steps by two, so consecutive cells share two banks, and pointers 64 apart all start in one
 bank. After 9,600-byte frames consecutive cells of a port then meet the reads on the same banks, and 64-byte traffic
-keeps that order. With every octal digit in the start bank, pointers 64, 256 or 512 apart never share a start
-bank, and 16 of about a thousand pairs 4 or 16 apart do. The digits are XORed rather than summed,
-because the start bank lies on the staging load from the partition's ``cell_ptr`` and on the reader's request
-after the chain follow, where a four-term sum cost about 60 ps at placement (release run 7). In the cycle model the
-short staging loop alone still loses frames after 9,600-byte frames, the new start bank alone loses 93-byte frames
-from reset, and with both nothing is lost (run record "Cycle model of the bank schedule"). At 9
-and 10 banks h(q) = q still maps some such distances to one start bank, but the extra bank carries the load, and the
-cycle model's runs after long frames are lossless there.
+keeps that order. With every octal digit in the start bank, pointers 64, 256 or 512 apart never share a start bank,
+and 16 of about a thousand pairs at each of 4 and 16 apart do. The digits are XORed rather than summed, because the
+start bank lies on the staging load from the partition's ``cell_ptr`` and on the reader's request after the chain
+follow, where a four-term sum cost about 60 ps at placement (release run 7). In the cycle model the short staging
+loop alone still loses frames after 9,600-byte frames, the new start bank alone loses 93-byte frames from reset, and
+with both nothing is lost (run record "Cycle model of the bank schedule"). At 9 and 10 banks h(q) = q still maps
+some such distances to one start bank, but the extra bank carries the load, and the cycle model's runs after long
+frames are lossless there.
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.

@@ -5,18 +5,19 @@ Cycle model of the bank schedule
 The model in ``model/bank_sched`` runs the receive store one core cycle (888.8 ps) at a time, from the MAC pins of
 four ports to the host stream. It applies the bank schedule rule of the design plan with the cycle counts of the
 RTL, and we use it to set ``W``, the rx FIFO depth and the range of ``NUM_BANKS``. Its defaults are the RTL as it now
-is: a staging credit loop of four cycles, the start bank that sums every 3-bit digit of the pointer at eight banks
-and (p mod N + p div N) mod N at any other count, and ``W`` = 7. The earlier RTL stays reachable with
-``--credit-loop rtl6``, ``--placement hashed`` and ``--wait 6``. ``--placement digits_half`` gives the first form of
-the digit sum, which weighed p[9] by 4 instead of 1, and ``--placement plain`` gives p mod N alone.
+is: a staging credit loop of four cycles, the start bank that XORs every 3-bit digit of the pointer at eight banks
+(p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9]) and (p mod N + p div N) mod N at any other count, and ``W`` = 7. The earlier RTL
+stays reachable with ``--credit-loop rtl6``, ``--placement hashed`` and ``--wait 6``. ``--placement digits`` gives
+the sum of the octal digits that the RTL used before the XOR, ``--placement digits_half`` the first form of that sum,
+which weighed p[9] by 4 instead of 1, and ``--placement plain`` gives p mod N alone.
 
-``make -C model/bank_sched run`` builds the model with ``g++ -O2`` and writes all 7,560 runs to
-``runs/cycle_model.csv``. On four threads of a machine that other jobs shared this took about 11 minutes while the
-machine was heavily loaded and 8 min 6 s, build included, in a second run. The earlier set of 7,520 runs took 8 to 9
-minutes. Each run is deterministic for its seed, and the two runs gave identical files. Every row names its placement,
-credit loop and ``W``. The runs described here use the RTL's placement (``digits`` at eight banks, ``hashed`` at the
-others) unless stated. The rows with the hashed placement at eight banks repeat a run with the earlier start bank, and
-the ``digits_half`` rows a run with the first form of the digit sum.
+``make -C model/bank_sched run`` builds the model with ``g++ -O2`` and writes all 7,600 runs to
+``runs/cycle_model.csv``. On four threads of a loaded machine that other jobs shared this took about 8 minutes. The
+earlier set of 7,560 runs took 8 to 11 minutes. Each run is deterministic for its seed, and a second run with three
+worker threads took 11 minutes and gave an identical file. Every row names its placement, credit loop and ``W``. The
+runs described here use the RTL's placement (``digits_xor`` at eight banks, ``hashed`` at the others) unless stated.
+The rows with the hashed placement at eight banks repeat a run with the earlier start bank, and the ``digits`` and
+``digits_half`` rows a run with one of the two digit sums that came before the XOR.
 
 Outcome
 =======
@@ -87,7 +88,7 @@ after its launch. The core side is timed as follows.
 The model checks itself. A run stops and is marked failed when a pointer changes owner out of turn, two cells share
 a bank row, a cell is read before all its words are written, a bank is read and written in one cycle, the host
 registers or the splice FIFO overrun, a credit count leaves its range, a frame leaves out of order, a cache would
-get a ninth pointer, a pointer is lost, or a phased run never drains. All 7,560 runs passed.
+get a ninth pointer, a pointer is lost, or a phased run never drains. All 7,600 runs passed.
 
 A run of one traffic lasts 220,000 cycles, 20,000 of warm-up and 200,000 measured (2,020,000 for ``skewed_long``).
 Frames lost and FIFO peaks count over the whole run, start-up included, and rates count over the measured part. A
@@ -145,9 +146,9 @@ grant. Frames held are the descriptors that one port has in use.
      - 4
    * - ``history``
      - N = 8 to 10, inputs a to d, the earlier RTL, each mend alone and both at W = 6, the RTL at W = 7, and at
-       eight banks the first form of the digit sum at W = 7
+       eight banks the two digit sums at W = 7
      - 16 for a, 8 for b to d
-     - 480
+     - 520
    * - ``after_wait``
      - N = 8 to 10, W from 2 to 16 and without aging, 64, 65, 93, 96, 128 and 1,518 bytes for 56,250 cycles, from
        reset or after 4,500 cycles of 9,600 bytes, 11,250 cycles of 1,518 bytes or 11,250 cycles of 64 bytes in
@@ -183,11 +184,11 @@ N   bytes  W = 2    3        4        5        6         7           8          
 7   96     4/59489  4/45738  5/29928  6/17489  9/3597    18/178      full/66     35          full/200    full/74     full/65
 7   128    4/25748  4/9855   4        4        4         4           4           5           5           6           6
 7   1518   4/3038   4/1578   4        4        4         5           6           9           11          13          12
-8   64     4/1154   4        4        4        4         4           4           4           4           4           4
-8   65     4/8815   4        4        4        5         5           5           5           5           5           5
-8   96     4/41544  4/21582  4        5        5         5           5           6           6           6           6
-8   128    4/756    4        4        4        4         4           4           4           4           4           4
-8   1518   4/1135   4        4        4        4         4           5           6           6           7           7
+8   64     4/2842   4        4        4        4         4           4           4           4           4           4
+8   65     4/7876   4        4        4        5         4           5           5           5           5           5
+8   96     4/41858  4/21002  4        4        5         5           5           6           6           6           6
+8   128    4        4        4        4        4         4           4           4           4           4           4
+8   1518   4/1208   4        4        4        4         4           5           6           6           7           8
 9   96     4/26280  4        4        4        5         5           5           5           5           6           6
 9   1518   4        4        4        4        4         5           6           7           10          11          10
 10  96     4/16652  4        4        4        5         5           5           5           5           5           5
@@ -198,13 +199,13 @@ From reset, eight banks are lossless within 16 entries for every ``W`` from 4 up
 Traffic that runs first narrows this. The second table gives the highest occupancy and the frames lost over the 48
 runs of ``after_wait`` at each point, with 16 entries.
 
-==  =======  =======  =======  ======  =  ==  =  ==  ====  =====  ====  ====
-N   W = 2    3        4        5       6  7   8  9   10    12     16    none
-==  =======  =======  =======  ======  =  ==  =  ==  ====  =====  ====  ====
-8   4/78629  4/30916  5/10552  5/1572  8  9   9  9   9     11     11    11
-9   4/39849  4/10242  5/1154   5       6  6   7  14  16/6  16/26  16/6  16/6
-10  4/24884  4/7216   5/1728   5/82    7  10  9  11  10    11     14    12
-==  =======  =======  =======  ======  =  ==  =  ==  ====  =====  ====  ====
+==  =======  =======  =======  ======  =  ==  ==  ==  ====  =====  ====  ====
+N   W = 2    3        4        5       6  7   8   9   10    12     16    none
+==  =======  =======  =======  ======  =  ==  ==  ==  ====  =====  ====  ====
+8   4/84729  4/33422  5/9670   5/1660  7  8   10  10  9     9      11    11
+9   4/39849  4/10242  5/1154   5       6  6   7   14  16/6  16/26  16/6  16/6
+10  4/24884  4/7216   5/1728   5/82    7  10  9   11  10    11     14    12
+==  =======  =======  =======  ======  =  ==  ==  ==  ====  =====  ====  ====
 
 A small ``W`` costs reads. An aged word blocks every read that needs its bank, so the reader falls behind the
 builders, one port comes to hold all 32 of its frames and new frames are dropped at their start for lack of
@@ -241,10 +242,10 @@ N   bytes  offered  lost    FIFO peak  host beats  link writes  word wait  read 
 7   128    305,520  0       4          0.694       0.694        10         6
 7   1,518  25,472   0       5          0.694       0.694        11         8
 8   64     611,031  0       4          0.694       0.694        8          5
-8   65     407,360  0       5          0.926       0.926        8          4
+8   65     407,360  0       4          0.926       0.926        8          4
 8   96     407,360  0       5          0.926       0.926        9          5
 8   128    305,520  0       4          0.694       0.694        9          4
-8   1,518  25,472   0       4          0.694       0.694        11         6
+8   1,518  25,472   0       4          0.694       0.694        11         7
 9   64     611,031  0       4          0.694       0.694        8          4
 9   65     407,360  0       4          0.926       0.926        8          3
 9   96     407,360  0       5          0.926       0.926        8          4
@@ -259,17 +260,17 @@ N   bytes  offered  lost    FIFO peak  host beats  link writes  word wait  read 
 
 In every lossless run the host carries the offered cell rate, and the link writes equal it (0.694 a cycle at 64
 bytes, 0.926 at 65 and 96 bytes), as the plan predicts. The hashed start bank gives the same figures at eight banks
-in every column. Two lines of the record:
+except a FIFO peak of 5 at 65 bytes and a read wait of 6 at 1,518 bytes. Two lines of the record:
 
 .. code-block:: text
 
-   main,8,digits,7,65,65:65:65:65,1,16,counter,1.00,none,0,random,4,20000,200000,101840,101832,0,0,0,-1,-1,4,5,5,...
+   main,8,digits_xor,7,65,65:65:65:65,1,16,counter,1.00,none,0,random,4,20000,200000,101840,101831,0,0,0,-1,-1,4,...
    history,8,hashed,6,0,0:0:0:0,14,16,counter,1.00,none,0,random,4,0,112555,52080,51928,152,0,0,47487,106015,16,16,16,...
 
 The second is the earlier RTL on input a, which lost 152 of 52,080 frames to FIFO overflow.
 
 The placement groups at eight banks lose nothing in lock step, with a fixed length a port or in the 80 search draws
-without stalls, with either start bank. With the RTL's the FIFO peak there is 10 and no port holds more than 6
+without stalls, with either start bank. With the RTL's the FIFO peak there is 9 and no port holds more than 5
 frames. Runs with host stalls lose the frames of a full buffer, the same with both start banks to within 0.1%, and
 none of these losses is an rx FIFO overflow.
 
@@ -282,7 +283,7 @@ The sweep over every length from 64 to 200 bytes finds lossy lengths only at sev
 N   lossy sizes  lost   FIFO peak  word wait
 ==  ===========  =====  =========  =========
 7   81 to 96     2,960  16         12
-8   none         0      6          11
+8   none         0      7          11
 9   none         0      6          10
 10  none         0      5          10
 ==  ===========  =====  =========  =========
@@ -291,20 +292,21 @@ A frame of 81 to 96 bytes is three beats and two cells, 64 bytes and then 17 to 
 beats and 0.926 link writes a cycle as a 65-byte frame. Its second cell holds two words instead of one, so it also
 needs 12 bank accesses a frame instead of 10, which is 5.56 accesses a cycle, as much as 64-byte frames. No other
 length loads the host and the banks that heavily at once. At seven banks these lengths lose 0.09% of their frames at
-``W`` = 7, and no ``W`` makes 96-byte frames lossless within 16 entries. At eight banks the highest peak is 6 (at
-129 to 160 bytes) and the longest word wait is 11 cycles (at 145 to 160 bytes).
+``W`` = 7, and no ``W`` makes 96-byte frames lossless within 16 entries. At eight banks the highest peak is 7 (at
+145 to 160 bytes) and the longest word wait is 11 cycles (at 193 to 200 bytes).
 
 After other traffic, ``after_sizes`` runs the same lengths at eight to ten banks.
 
 ==  ===================  ===================
 N   after 9,600 bytes    after 1,518 bytes
 ==  ===================  ===================
-8   0 lost, peak 9, 10   0 lost, peak 7, 11
+8   0 lost, peak 8, 10   0 lost, peak 8, 11
 9   0 lost, peak 6, 10   0 lost, peak 6, 10
 10  0 lost, peak 10, 11  0 lost, peak 6, 10
 ==  ===================  ===================
 
-The last figure of each cell is the longest word wait. The peaks of 7, 9 and 10 fall on 81 to 96 bytes.
+The last figure of each cell is the longest word wait. The peaks of 8 at eight banks and of 10 at ten banks fall on
+81 to 96 bytes.
 
 Bank count
 ----------
@@ -316,12 +318,12 @@ at 96 bytes. ``NUM_BANKS`` should therefore be chosen from 8, 9 and 10, the only
 rx FIFO depth
 =============
 
-At ``W`` = 7 the write side never sees more than 10 entries at eight banks (with a fixed length a port and in the
-search), 6 at nine and 10 at ten (81 to 96-byte frames after 9,600-byte frames). About 4 of these are the round trip
-itself, because an entry counts from its write until the read pointer is back through the two rx flops. Sixteen
-entries leave 6 spare at the worst point. They also hold the 11 and 14 entries that ``after_wait`` reaches at eight
-and ten banks with a larger ``W``, so a ``W`` set a few steps off stays safe at those counts. At nine banks the FIFO
-itself sets the upper edge of the window. Eight entries would not hold the peaks at ``W`` = 7. We keep 16.
+At ``W`` = 7 the write side never sees more than 9 entries at eight banks (in the search), 6 at nine and 10 at ten (81
+to 96-byte frames after 9,600-byte frames). About 4 of these are the round trip itself, because an entry counts from
+its write until the read pointer is back through the two rx flops. Sixteen entries leave 6 spare at the worst point.
+They also hold the 11 and 14 entries that ``after_wait`` reaches at eight and ten banks with a larger ``W``, so a
+``W`` set a few steps off stays safe at those counts. At nine banks the FIFO itself sets the upper edge of the window.
+Eight entries would not hold the peaks at ``W`` = 7. We keep 16.
 
 Latency
 =======
@@ -335,7 +337,7 @@ of the 18.35 ns limit.
 The model samples the write pointer on the first core edge after the write with no setup time. A write that lands
 within a flop's setup time of that edge, or that leaves the first flop metastable, is seen one edge later, so a real
 crossing can add up to the setup time to the worst case. Under full load on four ports at eight banks the first beat
-takes up to 28.85 ns at 64 bytes, 30.04 ns at 96 bytes and 37.44 ns at 1,518 bytes (``main``), and up to 44.35 ns
+takes up to 29.64 ns at 64 bytes, 30.40 ns at 96 bytes and 33.32 ns at 1,518 bytes (``main``), and up to 45.23 ns
 with a fixed length a port (``mixed``). The limit applies only without contention.
 
 Skewed pointer order
@@ -366,10 +368,10 @@ the mean of the two seeds.
      - 4.0%
      - 0.896
    * - 8
-     - 21.6%
-     - 0.544
-     - 6.6%
-     - 0.884
+     - 21.5%
+     - 0.545
+     - 6.0%
+     - 0.887
    * - 9
      - 13.3%
      - 0.602
@@ -385,12 +387,12 @@ A 4-word cell that starts in bank 0 to 3 always uses bank 3, so at 64 bytes bank
 The reader falls behind, one port comes to hold all 32 of its frames and new frames are dropped at their start. At 65
 bytes some frames are also lost to FIFO overflow. The free list hands pointers back in the order the host took their
 frames, which is the order they were handed out up to a local shuffle of a few dozen places, so a long run of one
-start-bank range survives every lap. In the 2,020,000-cycle runs at eight banks the loss is 21.1% at 64 bytes, to the
-last cycles of the run, and 0.8% at 65 bytes, the last of it at cycle 1,360,871. The 256-pop share is still at 0.75
+start-bank range survives every lap. In the 2,020,000-cycle runs at eight banks the loss is 21.0% at 64 bytes, to the
+last cycles of the run, and 1.5% at 65 bytes, the last of it at cycle 1,443,734. The 256-pop share is still at 0.75
 or more at the end of both. The first-in first-out order therefore keeps the counter's mix but does not repair a bad
 one, and the design relies on the counter's order after each core reset. The order that is skewed under the plain
-placement (p mod 8 below 4 first) is harmless under the RTL's, with no loss and shares of at most 0.656 over 64 pops
-and 0.539 over 256.
+placement (p mod 8 below 4 first) is harmless under the RTL's, with no loss and shares of at most 0.750 over 64 pops
+and 0.562 over 256.
 
 Older design
 ============
@@ -409,28 +411,29 @@ below two. The caches start full with 32 pointers of a set of 40, 30 of which st
      - free-list pops
    * - 64
      - 1
-     - 69
-     - 4,828
+     - 1,072
+     - 219,863
      - 12
    * - 64
      - 2
-     - 54
-     - 5,779
-     - 11
+     - 65
+     - 7,248
+     - 12
    * - 65
      - 1
-     - 3
-     - 167,306
+     - 0
+     - none
      - 0
    * - 65
      - 2
      - 4
-     - 182,905
+     - 162,115
      - 0
 
-The same traffic from the fresh counter with the free list loses nothing. At 64 bytes the losses end within the
-first 5,800 cycles, after 11 or 12 pointers have joined from the free list. At 65 bytes no pointer joins, and 3 or 4
-frames are lost as late as cycle 182,905.
+The same traffic from the fresh counter with the free list loses nothing. Every loss here is a frame dropped at its
+start. At 64 bytes 12 pointers join from the free list in both seeds. The losses of one seed then end at cycle 7,248,
+but the other seed loses frames until 137 cycles before the end of its run. At 65 bytes no pointer joins. One seed
+loses nothing and the other loses 4 frames, the last at cycle 162,115.
 
 Host ready and clock offset
 ===========================
@@ -453,22 +456,28 @@ loop   start bank   W   a, 16 seeds   b, 8 seeds  c, 8 seeds  d, 8 seeds
 =====  ===========  ==  ============  ==========  ==========  ==========
 rtl6   hashed       6   15, 476       8, 129      5, 197      5, 197
 4      hashed       6   none          none        1, 21       1, 21
-rtl6   digits       6   16, 378       5, 48       none        none
-4      digits       6   none          none        none        none
-4      digits       7   none          none        none        none
+rtl6   digits_xor   6   15, 387       2, 15       none        none
+4      digits_xor   6   none          none        none        none
+4      digits_xor   7   none          none        none        none
 4      digits_half  7   none          none        none        none
+4      digits       7   none          none        none        none
 =====  ===========  ==  ============  ==========  ==========  ==========
 
 The earlier RTL loses frames to rx FIFO overflow on every input. On c it loses them between cycles 5,472 and 13,718,
 just after the 9,600-byte frames, and d adds no loss to c. The four-cycle loop alone removes the overflow, but after
-the 9,600-byte frames one seed drops 21 frames at their start once a port holds all 32 of its frames. The digit sum
-alone removes the losses after long frames but still overflows on 93-byte frames, in every seed of a and five of the
-eight seeds of b. With both mends no seed loses a frame, at ``W`` = 6 and at 7, and the FIFO peak is 8 at most.
+the 9,600-byte frames one seed drops 21 frames at their start once a port holds all 32 of its frames. The new start
+bank alone removes the losses after long frames but still overflows on 93-byte frames, in 15 of the 16 seeds of a and
+two of the eight seeds of b. With both mends no seed loses a frame, at ``W`` = 6 and at 7, and the FIFO peak is 8 at
+most.
 
-The last row is the first form of the digit sum, p[2:0] + p[5:3] + p[8:6] + 4 p[9] mod 8, with the four-cycle loop at
-``W`` = 7. It loses no frame on these inputs either, and its FIFO peak is also 8 at most, so these runs do not tell
-the two forms apart. The first form was replaced because it gives both pointers the same start bank in 256 of the 768
-pairs 256 apart. The base-8 digit sum gives no pair 4, 16, 64, 256 or 512 apart the same start bank.
+The last two rows are the two earlier forms of the new start bank, each with the four-cycle loop at ``W`` = 7. The
+first, p[2:0] + p[5:3] + p[8:6] + 4 p[9] mod 8, gives both pointers the same start bank in 256 of the 768 pairs 256
+apart, and it was replaced by the sum with p[9] weighed 1, which gives no pair 4, 16, 64, 256 or 512 apart the same
+start bank. Neither loses a frame on these inputs, and the FIFO peak is 8 at most in both, as with the XOR, so these
+runs do not tell the three forms apart. The XOR replaced the sum because the sum's four-term adder cost about 60 ps at
+placement on the staging load and on the reader's request after the chain follow (run record "Release run 7"). The XOR
+is still a bijection and gives no pair 64, 256 or 512 apart the same start bank, but 16 of the 1,020 pairs 4 apart and
+16 of the 1,008 pairs 16 apart share one.
 
 At nine and ten banks the earlier RTL is already lossless on all four inputs, with FIFO peaks up to 8, and the
 four-cycle loop brings them down to 6 at most.

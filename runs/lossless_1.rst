@@ -5,7 +5,8 @@ Lossless sizes after earlier traffic
 The interface specification promises that four ports of back-to-back frames of any one length from 64 bytes up lose
 no frame at 8 to 10 banks, whatever traffic ran before. Four bench runs test that at eight banks, with the clocks at
 their stated rates, ``CTRL`` = 0xF and ``host_ready`` high throughout. The RTL of ``8df1c46`` failed all four. This
-record gives the failures, the two causes and the change in ``6ad39be`` and ``f1492e3`` that mends them.
+record gives the failures, the two causes and the change in ``6ad39be``, ``f1492e3`` and ``a34e514`` that mends
+them.
 
 Runs
 ====
@@ -84,11 +85,13 @@ Change
 
 In ``6ad39be`` the top drives ``cell_stage_free`` straight from its retire logic, and the builder spends a credit in
 the cycle that its input flop registers it, so the loop is four cycles. The partition allows that input 550 ps of
-outside delay instead of 300 (700 from ``f1492e3``). At eight banks the start bank became p[2:0] + p[5:3] +
-p[8:6] + 4 p[9], and in ``f1492e3`` p[2:0] + p[5:3] + p[8:6] + p[9], the sum of the pointer's digits in base 8,
-with the carries dropped. The first form still gave one start bank to 256 of the 768 pointer pairs 256 apart; the
-second gives no pair 4, 16, 64, 256 or 512 apart the same start bank, and both keep the placement a bijection.
-``W`` goes from 6 to 7, inside the lossless window at 8, 9 and 10 banks after earlier traffic in the cycle model.
+outside delay instead of 300 (700 from ``f1492e3``). At eight banks the start bank became p[2:0] + p[5:3] + p[8:6] +
+4 p[9], in ``f1492e3`` p[2:0] + p[5:3] + p[8:6] + p[9], the sum of the pointer's octal digits, and in ``a34e514``
+their XOR, p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9]. The first form still gave one start bank to 256 of the 768 pointer pairs
+256 apart. The sum put about 60 ps on the staging load and the reader's request at the top's placement (run record
+"Release run 7"), which the XOR does not. With the XOR no pair 64, 256 or 512 apart shares a start bank and 16 of
+about a thousand pairs at each of 4 and 16 apart do; every form keeps the placement a bijection. ``W`` goes from 6
+to 7, inside the lossless window at 8, 9 and 10 banks after earlier traffic in the cycle model.
 
 After the change
 ================
@@ -100,26 +103,32 @@ After the change
      - ``8df1c46``
      - ``6ad39be``
      - ``f1492e3``
+     - ``a34e514``
    * - ``lossless_a``
      - 4 of 4 seeds fail
      - seeds 1 to 8 pass
      - seeds 1 to 8 pass
+     - seeds 1 to 4 pass
    * - ``lossless_b``
      - seed 5 fails
      - seeds 1 to 12 pass
      - seeds 1 to 8 pass
+     - seeds 1 to 5 pass
    * - ``lossless_c``
      - 2 of 4 fail
      - seeds 1 to 8 pass
      - seeds 1 to 8 pass
+     - seeds 1 to 4 pass
    * - ``lossless_d``
      - seed 23 fails
      - seeds 1 to 36 pass
      - seeds 1 to 8 and 23 pass
+     - seeds 1 to 4 and 23 pass
    * - sign-off list (12 runs)
      - pass
      - pass; workload 399.9 Gb/s with no frame lost, latency 18.197 ns
      - pass; workload 400.0 Gb/s with no frame lost, latency 18.197 ns
+     - pass; workload 400.1 Gb/s with no frame lost, latency 18.197 ns
 
 Not run and weak spots
 ======================
@@ -129,4 +138,4 @@ Not run and weak spots
 - On the old RTL ``lossless_b`` and ``lossless_d`` lost frames on one draw each (of 12 and 36), so they would catch
   a return of the old start bank only on the kept seeds.
 - The change of length happens only after a quiet host stream, never mid-stream.
-- The layout of ``f1492e3`` is release run 7 (run record "Release run 7").
+- The layout of ``a34e514`` is release run 7, resumed (run record "Release run 7").

@@ -171,3 +171,5 @@ rel6_eco1,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 1 (2 or 3 delay buf
 rel6_eco2,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 2 after its full reroute (141 min; every group within 6.6 ps of plan; written under a wrong name and renamed),-101.1,-22614.2,-2.0,,0,10084.1,77920,release_6.rst
 rel6_eco3_edit,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 3 edit on 317087a (repair in its own view with placement estimates for new nets; reroute stopped with the session),7.0,0.0,2.3,,,,,release_6.rst
 lossless_1,2026-12-27,6ad39be,rxb_top,"bench runs lossless_a to lossless_d at eight banks: 8df1c46 RTL loses frames in all four (rx FIFO overflow; lost 64-byte frame after 9,600-byte frames); 6ad39be RTL passes seeds 1 to 8 of each, lossless_b 1 to 12, lossless_d 1 to 36",,,,,,,,lossless_1.rst
+rel7_port,2026-12-27,f1492e3,rxb_port,"release run 7 partition final stage at 12 threads (route 51 min, 0 violations); sign-off -j 3: SIGNOFF FAIL on slack alone, hold at FF -3.5 ps from scan_in[0] and two rx FIFO scan links",6.9,0.0,-1.9,,0,3803.5,20567,release_7.rst
+rel7_place_sum,2026-12-27,f1492e3,rxb_top,"release run 7 top placement with the four-term digit sum start bank (57376 cells at synthesis; worst paths through the sum on the chain follow, order-queue reads and staging load); stopped",-69.9,-19652.7,1.5,,,9445.7,69657,release_7.rst

@@ -23,6 +23,12 @@ inline int start_bank(int pointer, int banks, Placement placement)
         }
         bank %= banks;
     }
+    if (placement == Placement::digits_xor) {
+        // every octal digit XORed in, eight banks only
+        int rest = pointer / banks;
+        for (; rest > 0; rest /= banks)
+            bank ^= rest % banks;
+    }
     return bank;
 }
 

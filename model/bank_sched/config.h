@@ -34,12 +34,13 @@ enum class Placement {
     hashed,
     digits,
     digits_half,
+    digits_xor,
 };
 
-// The RTL sums every octal digit at eight banks and adds the row group at any other count.
+// The RTL XORs every octal digit at eight banks and adds the row group at any other count.
 inline Placement rtl_placement(int banks)
 {
-    return banks == 8 ? Placement::digits : Placement::hashed;
+    return banks == 8 ? Placement::digits_xor : Placement::hashed;
 }
 
 // staging credit loop, builder emit to the next emit on the same credit

@@ -284,9 +284,11 @@ std::vector<RunConfig> run_list()
                 variants.push_back({loop, placement, kEarlierWait});
         }
         variants.push_back({CreditLoop::four, Placement::rtl, kChosenWait});
-        // the first form of the digit sum, with p[9] weighed 4
-        if (banks == 8)
+        // the digit sums tried before the XOR, with p[9] weighed 4 and 1
+        if (banks == 8) {
             variants.push_back({CreditLoop::four, Placement::digits_half, kChosenWait});
+            variants.push_back({CreditLoop::four, Placement::digits, kChosenWait});
+        }
         for (const Variant& variant : variants) {
             for (int input = 0; input < 4; input++) {
                 for (uint64_t seed = 1; seed <= (input == 0 ? 16u : 8u); seed++) {
@@ -445,7 +447,7 @@ int run_table(const char* path, int argc, char** argv)
 Placement placement_of(const char* value)
 {
     for (Placement placement : {Placement::rtl, Placement::plain, Placement::hashed, Placement::digits,
-                                Placement::digits_half}) {
+                                Placement::digits_half, Placement::digits_xor}) {
         if (placement_name(placement) == value)
             return placement;
     }

@@ -74,6 +74,8 @@ std::string placement_name(Placement placement)
         return "digits";
     case Placement::digits_half:
         return "digits_half";
+    case Placement::digits_xor:
+        return "digits_xor";
     }
     return "unknown";
 }
