@@ -49,7 +49,7 @@ set before [net_pins]
 # Both modes, as at global route: the scan enable and test mode are left free.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalisation of the new cells alone
@@ -84,4 +84,13 @@ set added [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_inst
 puts "hold eco: $added cells added, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
+# A clean partition is written as it is, because a detailed route of a routed database runs over the whole die
+# even with no net to route (about 20 min at 12 threads in release run 7), and more when a pin loses its access.
+if {$rerouted == 0} {
+    write_db $build/$output.odb
+    file copy -force $build/5_2_route.spef $build/$output.spef
+    set stage_name $output
+    source flow/report.tcl
+    exit
+}
 source flow/eco_finish.tcl

@@ -38,9 +38,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 25
-# Most scan links join flops on different leaves of the tree and sit within a few ps of their hold limit, so a
-# wide margin would buffer nearly every one of them. The 3 ps covers part of what flat timing adds.
-set hold_margin 3
+# The detailed route takes up to 5 ps of hold from the scan links and input-port paths that the repair at global
+# route leaves just over their limit, and sign-off read 1.6 ps less again on the worst of them (release run 7:
+# scan_in[0] into the first chain flop at -3.5 ps after a 3 ps margin). Only about 115 endpoints of the routed
+# partition sit within 10 ps of their limit, so the wider margin costs about a hundred buffers.
+set hold_margin 10
+# The hold repair on the routed database reads extracted wires and needs only the 1.6 ps by which sign-off reads
+# lower, with some room.
+set eco_hold_margin 3
 set hold_buffer_percent 20
 
 # Global route

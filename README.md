@@ -16,11 +16,13 @@ global route `runs/rxb_top_congestion.png` (the same placement and route as `top
 
 ## Status
 
-The RTL changed in `6ad39be`, after every layout figure below: the staging credit loop is two cycles shorter, the
-start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that four ports of back-to-back frames
-lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7, under way; until it
-is signed off, the layout figures below are those of the older RTL named in each row, and neither level of
-`6ad39be` is signed off.
+The RTL changed in `6ad39be`, `f1492e3` and `a34e514`, after every layout figure below: the staging credit loop is
+two cycles shorter, the start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that
+four ports of back-to-back frames lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL
+is release run 7 (`runs/release_7.rst`), under way. Its partition on `f1492e3` passed every sign-off check but
+hold, which missed by 3.5 ps at FF on three scan and input paths; the partition now repairs hold on its routed
+database (`cbc5152`). Until run 7 is signed off, the layout figures below are those of the older RTL named in each
+row, and neither level of the current RTL is signed off.
 
 On the RTL before `6ad39be` the partition was signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3`
 (`port_signoff_6`, with the shift-mode constraints of `5f903ad`). **The top is not signed off.** Its best routed
@@ -80,7 +82,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3` (the lossless RTL) | under way | | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152` (XOR start bank, partition hold repair) | partition's hold repair, under way | partition SIGNOFF FAIL on hold alone (-3.5 ps at FF) before the repair; top placed at -69.9 ps on the four-term sum, then restarted | `runs/release_7.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -115,7 +117,11 @@ What each run led to, with the commits that fixed it:
   band (`runs/clock_split_1.rst`) brought the south leaves to the mean at the tree stage but left a late east end;
   the flow is unchanged. The run's folder did not survive the move to a new machine, so it ends there.
 - Run 7 lays out the RTL that keeps the lossless sizes after earlier traffic (`6ad39be`, `f1492e3`), with the flat
-  timing that checks hold at SS (`694dcbb`) and the lossless runs among the own checks (`1df2828`).
+  timing that checks hold at SS (`694dcbb`) and the lossless runs among the own checks (`1df2828`). Its partition
+  passed every sign-off check but hold, where the route had left three scan and input paths up to 3.5 ps short,
+  so the partition now repairs hold on its routed database (`cbc5152`). Its top placed at -69.9 ps on 1,253
+  endpoints, because the four-term start-bank sum lay on the chain follow, the order-queue reads and the staging
+  load; the start bank became the XOR of the octal digits (`a34e514`) and the run was resumed on that RTL.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
