@@ -53,3 +53,29 @@ bank mask decode. A probe of the same placement with ideal clocks listed the ord
 fields (40 endpoints), ``u_port3/cell_ptr`` into the rotated staging data (816 endpoints) and the pending masks,
 all through the four-term sum. The start bank therefore became the XOR of the octal digits, one or two gate levels
 like the old two-term sum, and the run was stopped at 21:30 to lay out that RTL.
+
+Partition hold repair on the routed database
+--------------------------------------------
+
+The run was resumed at 21:41 on ``cbc5152``, which repairs hold on the routed and Vt-swapped partition against the
+route's own SPEF (``flow/hold_eco.tcl``). Make kept the partition's stages up to the Vt swaps, whose inputs had not
+changed, and started the new stage. Its report before the repair matched the final stage's (-1.9 ps at FF). The
+repair found 9 endpoints under its 3 ps margin and added 9 buffers on 18 nets. The detailed route of those nets,
+which the router runs over the whole die, then stopped three times on scan-enable pins without an access point:
+
+::
+
+    [ERROR DRT-1231] Pin u_fifo.entry_value\[348\]_reg/SE does not have access point
+    eco: route attempt 1 stopped at u_fifo.entry_value\[348\]_reg/SE, the wires of net2025 are routed again
+    [ERROR DRT-1231] Pin stage_data\[140\]_reg/SE does not have access point
+    eco: route attempt 2 stopped at stage_data\[140\]_reg/SE, the wires of net2004 are routed again
+
+Each attempt took about 12 minutes, and the third began with 430 violations after its first pass, against 279 in
+the first, so the stage was stopped at 22:24. On the Vt-swapped partition with the route's SPEF only 9 endpoints
+lie within 3 ps of their hold limit, 56 within 7 ps and 115 within 10 ps. ``01e1894`` therefore repairs hold
+with 10 ps of margin after the tree and at global route, where a buffer costs no reroute, and keeps the stage on
+the routed database at 3 ps, writing the database unchanged when it finds nothing.
+
+The run was resumed again at 22:25 on ``01e1894``. The partition's stages up to the tree were marked up to date
+with ``make -t``, because the only change in their inputs is the hold margin, which they do not read; make then
+began at the tree repair. The top restarts from synthesis on the XOR start bank once the partition's views exist.

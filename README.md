@@ -35,7 +35,7 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
-| sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS, both modes, SS and FF, extracted | `port_signoff_6` on `port_final_3` (`5f903ad`) |
+| sign-off, `rxb_port` | SIGNOFF PASS | on the current RTL: SIGNOFF FAIL on `slack` alone, hold at FF -3.5 ps on 3 endpoints, every other check passed; on the RTL before `6ad39be`: SIGNOFF PASS | release run 7's partition (`f1492e3`); `port_signoff_6` on `port_final_3` (`5f903ad`) |
 | sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` on the RTL of `6ad39be` |
 | frames lost in that workload | 0 | 0 | bench `workload` (`6ad39be`) |
@@ -82,7 +82,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3`, resumed at `cbc5152` (XOR start bank, partition hold repair) | partition's hold repair, under way | partition SIGNOFF FAIL on hold alone (-3.5 ps at FF) before the repair; top placed at -69.9 ps on the four-term sum, then restarted | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152` and `01e1894` | partition's route with the 10 ps hold margin, under way | partition SIGNOFF FAIL on hold alone (-3.5 ps at FF); top placed at -69.9 ps on the four-term sum, then restarted | `runs/release_7.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -134,6 +134,11 @@ and on the top the skew, the clock slew and the hold misses.
 
 Open (the rows of `signoff/pending` are named first):
 
+- `rxb_port:slack`: release run 7's partition on the current RTL misses hold at FF by 3.5 ps on three scan and
+  input paths, which the route took below the 3 ps that the repair before it had left. `01e1894` repairs with
+  10 ps there and adds a hold repair on the routed database; that stage's own route stopped three times on
+  scan-enable pins without access when it had nine buffers to place (`runs/release_7.rst`), so it is left to run
+  only when needed.
 - `rxb_top:slack`: setup of the routed top misses. On `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
   `host_ready` into the host data registers (eight stages where the input delay leaves room for fewer) and
   `scan_in[6]` into `u_port3`; both paths were changed at their cause in `3e54cf9`. Release run 5, the first
@@ -152,9 +157,9 @@ Open (the rows of `signoff/pending` are named first):
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
   min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
-- Neither level of the lossless RTL (`f1492e3`) is laid out or signed off yet: release run 7 was at its partition
-  when this was written. Its partition must pass sign-off again with the new `cell_stage_free` budget of 700 ps,
-  and the top's path from the staging retire logic to each partition's pin is new.
+- The top of the current RTL (`a34e514`) is not laid out yet; release run 7 was routing its partition again at the
+  end of this session. The top's path from the staging retire logic to each partition's `cell_stage_free` pin is
+  new, and the first placement (on the four-term sum) read 15 ps short on it with ideal clocks.
 - Flat hold at SS, now part of `metrics/flat`, has not been measured on any layout.
 - The lossless sizes at 9 and 10 banks, and after traffic other than the four bench runs, rest on the cycle model;
   the bench cannot set `NUM_BANKS`, and it changes length only after a quiet host stream. A free list whose order
@@ -172,7 +177,7 @@ reset (`96c811c`, a finding, with a proof that fails on the frozen RTL), the cro
 select split so that `host_ready` passes one gate (`3e54cf9`, from the setup report of `top_signoff_6`; proved
 equal to the old module), and, from release run 5's sign-off report, the scan entry flops and an enable cell beside
 each staging register's clock gate. The bench runs `lossless_a` to `lossless_d` (`8df1c46`) then failed, and
-`6ad39be` and `f1492e3` changed the function for them: the staging credit leaves the top without a flop and is
+`6ad39be`, `f1492e3` and `a34e514` changed the function for them: the staging credit leaves the top without a flop and is
 spent on arrival, the start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7.
 
 ## Layout of the repository
