@@ -79,3 +79,17 @@ the routed database at 3 ps, writing the database unchanged when it finds nothin
 The run was resumed again at 22:25 on ``01e1894``. The partition's stages up to the tree were marked up to date
 with ``make -t``, because the only change in their inputs is the hold margin, which they do not read; make then
 began at the tree repair. The top restarts from synthesis on the XOR start bank once the partition's views exist.
+
+With the 10 ps margin the tree repair inserted 1,178 hold buffers (139 cells and 11 um2 more than with 3 ps, at
+62.0% utilisation) and read +10.0 ps of hold at FF. The global-route stage's repair found 22 endpoints under the
+margin and buffered them, but after its incremental route three rx FIFO scan links read below zero again:
+
+::
+
+    core_clk   setup ss  wns 6.6  tns 0.0  failing 0
+    core_clk   hold  ff  wns 8.4  tns 0.0  failing 0
+    rx_clk     hold  ff  wns -6.3  tns -12.5  failing 4
+
+(``u_fifo.entry_value[2914]_reg`` to ``[2376]``, -6.3 ps). The route moves these links by more than the margin, so
+the routed-database repair is likely to be needed on them. The detailed route began at 22:31 and was running
+when the session ended.

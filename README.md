@@ -138,7 +138,8 @@ Open (the rows of `signoff/pending` are named first):
   input paths, which the route took below the 3 ps that the repair before it had left. `01e1894` repairs with
   10 ps there and adds a hold repair on the routed database; that stage's own route stopped three times on
   scan-enable pins without access when it had nine buffers to place (`runs/release_7.rst`), so it is left to run
-  only when needed.
+  only when needed. With the 10 ps margin the global-route stage still read -6.3 ps on three rx FIFO scan links
+  after its own route, so that repair will probably be needed.
 - `rxb_top:slack`: setup of the routed top misses. On `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
   `host_ready` into the host data registers (eight stages where the input delay leaves room for fewer) and
   `scan_in[6]` into `u_port3`; both paths were changed at their cause in `3e54cf9`. Release run 5, the first
