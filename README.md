@@ -37,14 +37,14 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | on the current RTL: SIGNOFF FAIL on `slack` alone, hold at FF -3.5 ps on 3 endpoints, every other check passed; on the RTL before `6ad39be`: SIGNOFF PASS | release run 7's partition (`f1492e3`); `port_signoff_6` on `port_final_3` (`5f903ad`) |
 | sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
-| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 399.9 Gb/s | bench `workload` on the RTL of `6ad39be` |
-| frames lost in that workload | 0 | 0 | bench `workload` (`6ad39be`) |
-| frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in every run of `scripts/lossless.sh` and in seeds up to 12 and 36; the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`6ad39be`), `runs/lossless_1.rst` |
-| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`6ad39be`) |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.1 Gb/s | bench `workload` on the RTL of `a34e514` |
+| frames lost in that workload | 0 | 0 | bench `workload` (`a34e514`) |
+| frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in all 18 runs of `scripts/lossless.sh` (and on `6ad39be` in seeds up to 12 and 36); the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`a34e514`), `runs/lossless_1.rst` |
+| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`a34e514`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
-| lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `2622502`, `runs/cycle_model.rst` |
+| lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_6`, `top_signoff_6` |
-| partition setup at SS / hold at FF | met | +1.9 ps / +1.1 ps, both modes | `port_signoff_6` |
+| partition setup at SS / hold at FF | met | current RTL: +6.9 ps / -3.5 ps on 3 endpoints, both modes; before `6ad39be`: +1.9 ps / +1.1 ps | release run 7's partition (`f1492e3`); `port_signoff_6` |
 | top setup at SS / hold at FF, routed and extracted | met | -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
 | flat setup and hold at SS and FF, both modes, every partition inside | met | not yet run on a layout since hold at SS was added (`694dcbb`); before it, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
