@@ -5,10 +5,14 @@
 # Detailed route of the changed nets, and antennas as after the first route
 # The router can rip up an untouched net beside a changed one and then find no access point on one of its pins
 # (DRT-1231). That net loses its wires too and the route starts again. The pin is read from the router's own
-# messages, because the error itself carries only its number.
+# messages, because the error itself carries only its number. In release run 7 the partition's hold repair stopped so
+# three times in a row, each on another scan-enable pin and with more violations after the first pass than before,
+# so after three such stops every signal net loses its wires and the whole design is routed again along its global
+# routes, which the router then starts from clean pin access.
 proc route_changed_nets {} {
     global build output reports
-    for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    set targeted 3
+    for {set attempt 1} {$attempt <= $targeted + 1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $reports/${output}_drc.rpt -output_maze $build/${output}_maze.log \
             -verbose 1} message]
@@ -17,6 +21,21 @@ proc route_changed_nets {} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
         if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
         set pin [lindex $pins end]
+        if {$attempt > $targeted} {
+            error "eco: the full route stopped on a pin without access ($pin)"
+        }
+        if {$attempt == $targeted} {
+            set destroyed 0
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire eq "NULL"} continue
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+            puts "eco: route attempt $attempt stopped at $pin, the wires of all $destroyed signal nets are routed again"
+            continue
+        }
         set inst [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]
         if {$inst eq "NULL"} { error "eco: no instance for $pin" }
         set net [[$inst findITerm [string range $pin [string last / $pin]+1 end]] getNet]
@@ -25,7 +44,6 @@ proc route_changed_nets {} {
         odb::dbWire_destroy $wire
         puts "eco: route attempt $attempt stopped at $pin, the wires of [$net getName] are routed again"
     }
-    error "eco: the route stopped on a pin without access ten times"
 }
 route_changed_nets
 set rounds 0

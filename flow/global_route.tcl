@@ -38,6 +38,25 @@ if {$route_repair} {
         exit
     }
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
+    # Hold on the new routes
+    # The incremental route moves the wires of the repaired nets and their neighbours, clock nets among them: in
+    # release run 7 the partition's rx FIFO scan links, left at the margin by the repair, read -6.3 ps after it.
+    # Up to two more rounds repair hold on the new routes while any endpoint lies 2 ps or more under the margin.
+    for {set round 1} {$round <= 2} {incr round} {
+        estimate_parasitics -global_routing
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+        puts [format "grt: hold round %d, worst hold %.1f ps in both modes" $round $worst_hold]
+        if {$worst_hold >= $hold_margin - 2} {
+            set_case_analysis 0 [get_ports {scan_en test_mode}]
+            break
+        }
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+        detailed_placement
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold_$round.rpt
+    }
 } elseif {[info exists scheduled_clock]} {
     # The resized leaves still need legal places.
     global_route -start_incremental
