@@ -91,5 +91,48 @@ margin and buffered them, but after its incremental route three rx FIFO scan lin
     rx_clk     hold  ff  wns -6.3  tns -12.5  failing 4
 
 (``u_fifo.entry_value[2914]_reg`` to ``[2376]``, -6.3 ps). The route moves these links by more than the margin, so
-the routed-database repair is likely to be needed on them. The detailed route began at 22:31 and was running
-when the session ended.
+the routed-database repair is likely to be needed on them. The detailed route began at 22:31 and was stopped with
+the session.
+
+Partition on 5f0d41c: hold repaired again after the incremental route
+---------------------------------------------------------------------
+
+The next session resumed the run at 23:38 UTC on ``5f0d41c``, whose global-route stage measures hold in both modes
+after its incremental route and repairs it again, up to two rounds, while any endpoint lies 2 ps or more under the
+10 ps margin. The same commit bounds a routed ECO's retries on pins without access at three, then routes every
+signal net again along its global routes. Make began at the global-route stage, whose script had changed. Its
+first measurement read the -6.3 ps of before; one more repair round and incremental route left
+
+::
+
+    grt: hold round 1, worst hold -6.3 ps in both modes
+    grt: hold round 2, worst hold 10.3 ps in both modes
+    core_clk   setup ss  wns 6.6  tns 0.0  failing 0
+    core_clk   hold  ff  wns 10.3  tns 0.0  failing 0
+    rx_clk     hold  ff  wns 10.6  tns 0.0  failing 0
+    cells 20741, cell area 3816.2 um2, macro area 0.0 um2, core 6147.1 um2, utilisation 62.1%
+
+Detailed route took 54 min at 12 threads (peak 13.0 GB) and ended with 0 violations. On its extraction the
+partition read +16.7 ps of setup at SS and +9.4 ps (core) and +8.4 ps (rx) of hold at FF; the Vt swaps found
+nothing to swap, and the routed-database hold repair found no endpoint under its 3 ps margin, so it wrote the
+database unchanged and its route did not run. The final stage (00:34) read the same figures, with 20,741 cells,
+3,816.2 um2 and 62.1% utilisation. Its LEF is byte for byte that of the partition on ``f1492e3``; its clock
+insertion for the top is 90.2 ps (91.2 ps before).
+
+Top placement probe on the partition views of ``f1492e3``
+---------------------------------------------------------
+
+While the partition routed, a second clone of ``5f0d41c`` ran the top's synthesis and placement at 3 threads on
+the views of the partition on ``f1492e3`` (same LEF, insertion 1 ps longer). Synthesis gave 57,272 cells (the
+four-term sum 57,376), and placement read
+
+::
+
+    core_clk   setup ss  wns -22.6  tns -264.1  failing 34
+    core_clk   hold  ff  wns 1.3  tns 0.0  failing 0
+    cells 67871, cell area 9207.4 um2, macro area 49971.6 um2, core 111746.7 um2, utilisation 53.0%
+
+against -69.9 ps on 1,253 endpoints with the four-term sum and -13.5 ps on 9 in run 6. The failing endpoints are
+the reader's request fields (``u_host_read.fields``), from ``u_host_read.write_entry`` and from the staging retire
+flops ``u_cell_stage.g_port[0].retire_slot``, with ideal clocks. The probe was stopped in its tree stage when the
+partition's views were written; its synthesis netlist is byte for byte the release run's.

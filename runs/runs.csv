@@ -173,3 +173,5 @@ rel6_eco3_edit,2026-12-27,d0f59a2,rxb_top,release run 6 ECO round 3 edit on 3170
 lossless_1,2026-12-27,6ad39be,rxb_top,"bench runs lossless_a to lossless_d at eight banks: 8df1c46 RTL loses frames in all four (rx FIFO overflow; lost 64-byte frame after 9,600-byte frames); 6ad39be RTL passes seeds 1 to 8 of each, lossless_b 1 to 12, lossless_d 1 to 36",,,,,,,,lossless_1.rst
 rel7_port,2026-12-27,f1492e3,rxb_port,"release run 7 partition final stage at 12 threads (route 51 min, 0 violations); sign-off -j 3: SIGNOFF FAIL on slack alone, hold at FF -3.5 ps from scan_in[0] and two rx FIFO scan links",6.9,0.0,-1.9,,0,3803.5,20567,release_7.rst
 rel7_place_sum,2026-12-27,f1492e3,rxb_top,"release run 7 top placement with the four-term digit sum start bank (57376 cells at synthesis; worst paths through the sum on the chain follow, order-queue reads and staging load); stopped",-69.9,-19652.7,1.5,,,9445.7,69657,release_7.rst
+rel7_port2,2026-12-28,5f0d41c,rxb_port,"release run 7 partition final stage on 5f0d41c (hold repaired again after the global-route stage's incremental route; route 54 min at 12 threads, 0 violations; routed-database hold repair found nothing)",16.7,0.0,8.4,,0,3816.2,20741,release_7.rst
+rel7_probe_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement probe at 3 threads on the f1492e3 partition views (XOR start bank; 57272 cells at synthesis; worst into u_host_read.fields from write_entry and retire_slot, ideal clocks); stopped at the tree",-22.6,-264.1,1.3,,,9207.4,67871,release_7.rst
