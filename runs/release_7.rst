@@ -97,7 +97,7 @@ the session.
 Partition on 5f0d41c: hold repaired again after the incremental route
 ---------------------------------------------------------------------
 
-The next session resumed the run at 23:38 UTC on ``5f0d41c``, whose global-route stage measures hold in both modes
+The next session resumed the run at 23:29 UTC on ``5f0d41c``, whose global-route stage measures hold in both modes
 after its incremental route and repairs it again, up to two rounds, while any endpoint lies 2 ps or more under the
 10 ps margin. The same commit bounds a routed ECO's retries on pins without access at three, then routes every
 signal net again along its global routes. Make began at the global-route stage, whose script had changed. Its
