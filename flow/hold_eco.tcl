@@ -1,9 +1,11 @@
-# Partition hold repair on extracted wires, after the Vt swaps
+# Partition repair on extracted wires, after the Vt swaps: slew and capacitance, then hold
 #
 # The repair at global route holds the scan links and the input ports a few ps over their limit on estimated wires,
 # and the detailed route moves some of them under it: release run 7's partition read -3.5 ps at FF at sign-off from
-# scan_in[0] into its first chain flop, and -1.9 ps on a scan link of the rx FIFO. This stage repairs hold against
-# the route's own extraction and routes only the nets that the repair changed.
+# scan_in[0] into its first chain flop, and -1.9 ps on a scan link of the rx FIFO. The route can also lengthen a
+# high-fanout net past the slew limit that global route's estimate met (25 loads of one buffered net, up to 8.4 ps
+# over at FF, in the same run on 5f0d41c). This stage repairs both against the route's own extraction and routes
+# only the nets that the repairs changed.
 
 source flow/load.tcl
 set output 5_4_hold
@@ -46,8 +48,10 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair
-# Both modes, as at global route: the scan enable and test mode are left free.
+# Electrical limits first, since their buffers change the hold paths; then hold in both modes, as at global route,
+# with the scan enable and test mode left free. New nets read estimated wires (EST-0027), hence the slew margin.
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
