@@ -5,10 +5,9 @@
 # Detailed route of the changed nets, and antennas as after the first route
 # The router can rip up an untouched net beside a changed one and then find no access point on one of its pins
 # (DRT-1231). That net loses its wires too and the route starts again. The pin is read from the router's own
-# messages, because the error itself carries only its number. In release run 7 the partition's hold repair stopped so
-# three times in a row, each on another scan-enable pin and with more violations after the first pass than before,
-# so after three such stops every signal net loses its wires and the whole design is routed again along its global
-# routes, which the router then starts from clean pin access.
+# messages, because the error itself carries only its number. A stop on a new pin after each such attempt, with more
+# violations after the first pass each time, means the partial route is not converging, so after three stops every
+# signal net loses its wires and the whole design is routed again along its global routes, from clean pin access.
 proc route_changed_nets {} {
     global build output reports
     set targeted 3

@@ -39,9 +39,9 @@ if {$route_repair} {
     }
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repaired.rpt
     # Hold on the new routes
-    # The incremental route moves the wires of the repaired nets and their neighbours, clock nets among them: in
-    # release run 7 the partition's rx FIFO scan links, left at the margin by the repair, read -6.3 ps after it.
-    # Up to two more rounds repair hold on the new routes while any endpoint lies 2 ps or more under the margin.
+    # The incremental route moves the wires of the repaired nets and their neighbours, clock nets among them, by more
+    # than the margin on some scan links. Up to two more rounds repair hold on the new routes while any endpoint lies
+    # 2 ps or more under the margin.
     for {set round 1} {$round <= 2} {incr round} {
         estimate_parasitics -global_routing
         unset_case_analysis [get_ports {scan_en test_mode}]

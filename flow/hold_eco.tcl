@@ -2,10 +2,9 @@
 #
 # The repair at global route holds the scan links and the input ports a few ps over their limit on estimated wires,
 # and the detailed route moves some of them under it: release run 7's partition read -3.5 ps at FF at sign-off from
-# scan_in[0] into its first chain flop, and -1.9 ps on a scan link of the rx FIFO. The route can also lengthen a
-# high-fanout net past the slew limit that global route's estimate met (25 loads of one buffered net, up to 8.4 ps
-# over at FF, in the same run on 5f0d41c). This stage repairs both against the route's own extraction and routes
-# only the nets that the repairs changed.
+# scan_in[0] into its first chain flop, and -1.9 ps on a scan link of the rx FIFO. The route can also take a
+# high-fanout net past the slew limit that global route's estimate met. This stage repairs both against the route's
+# own extraction and routes only the nets that the repairs changed.
 
 source flow/load.tcl
 set output 5_4_hold

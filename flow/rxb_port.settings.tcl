@@ -46,9 +46,8 @@ set hold_margin 10
 # The hold repair on the routed database reads extracted wires and needs only the 1.6 ps by which sign-off reads
 # lower, with some room.
 set eco_hold_margin 3
-# The same stage repairs slew and capacitance on extracted wires. Release run 7's routed partition (5f0d41c) had 25
-# loads of one 104-pin buffered net up to 8.4 ps over the 320 ps slew limit at FF, where global route had estimated
-# none; the margin keeps the repaired nets under the limit after their own route.
+# The same stage repairs slew and capacitance on extracted wires, since the route can take a high-fanout net past a
+# limit that the estimates at global route met; the margin keeps the repaired nets under it after their own route.
 set eco_slew_margin 10
 set hold_buffer_percent 20
 

@@ -64,6 +64,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 25
+# The scan reorder at the tree joins each chain's new last flop to its scan output through the port's own buffer
+# alone (flow/scan_reorder.tcl). The partition leaves this off: its chain 0 would lose one buffer, and its signed-off
+# layout of release run 7 was made without it.
+set scan_collapse_tails 1
 set hold_margin 2
 set hold_buffer_percent 20
 

@@ -88,6 +88,37 @@ proc scan_remove_idle_buffers {nets keep} {
     return $removed
 }
 
+# The buffers between a chain's last flop and its scan output were placed for the old last flop. Where they form a
+# chain of their own (each net with one load), the port's own buffer takes the new last flop's output and the rest
+# go, so that the repair after the tree buffers the new wire along its own way instead of through the old one.
+proc scan_collapse_tail {name} {
+    set bterm [$::scan_block findBTerm $name]
+    set net [$bterm getNet]
+    set port_buffer "NULL"
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} break
+        if {![scan_is_buffer $inst]} { return 0 }
+        if {[llength [$net getBTerms]] + [llength [$net getITerms]] != 2} { return 0 }
+        if {$port_buffer eq "NULL"} {
+            set port_buffer $inst
+        }
+        set net [[scan_input_of $inst] getNet]
+    }
+    if {$port_buffer eq "NULL"} { return 0 }
+    set input [scan_input_of $port_buffer]
+    set old [$input getNet]
+    if {$old eq $net} { return 0 }
+    $input disconnect
+    $input connect $net
+    return [scan_remove_idle_buffers [list $old] {}]
+}
+
 # Leaf-grouped order
 # Leaves are visited nearest first from the scan input, and each leaf's flops nearest first from where the chain
 # stands.
@@ -174,8 +205,11 @@ dict for {clock chains} [scan_chain_plan $level] {
         set tail [lindex $tails $part]
         $tail disconnect
         $tail connect $net
+        set collapsed [expr {[info exists scan_collapse_tails] && $scan_collapse_tails ? \
+            [scan_collapse_tail "scan_out\[$chain\]"] : 0}]
         incr scan_links $crossings
-        puts "scan reorder: chain $chain, [llength $members] flops on $clock, $crossings links between leaves"
+        puts "scan reorder: chain $chain, [llength $members] flops on $clock, $crossings links between leaves,\
+            $collapsed buffers before scan_out removed"
     }
     puts "scan reorder: $clock has $leaves leaves, $removed buffers that fed only scan inputs removed"
 }
