@@ -136,3 +136,68 @@ against -69.9 ps on 1,253 endpoints with the four-term sum and -13.5 ps on 9 in 
 the reader's request fields (``u_host_read.fields``), from ``u_host_read.write_entry`` and from the staging retire
 flops ``u_cell_stage.g_port[0].retire_slot``, with ideal clocks. The probe was stopped in its tree stage when the
 partition's views were written; its synthesis netlist is byte for byte the release run's.
+
+Partition sign-off on 5f0d41c, and the slew repair of c46e718
+-------------------------------------------------------------
+
+``signoff run signoff/rxb_port.toml -j 3`` on the partition of ``5f0d41c`` (00:41 to 01:50) met hold and setup
+(+7.8 ps at FF, +16.7 ps at SS, so the pending row ``rxb_port:slack`` had to go) but failed ``electrical``:
+
+::
+
+    fail slew/func/FF: 25 pins over; worst _22682_/A 0.3284 ns (at most 0.32), _22678_/A 0.3284 ns (at most 0.32)
+
+All 25 are loads of ``net669``, one 104-load net driven by ``place669`` (BUFx10). The flow's own reports show it
+first on the route's extraction: every report up to global route had no slew miss. ``c46e718`` makes the routed
+partition's repair stage repair slew and capacitance with a 10% margin before hold. The stage ran in a third clone
+(``/var/cache`` folder ``port8``) on a copy of the partition's databases, with the stages before it marked up to
+date by ``make -t`` (their inputs changed only in the new setting, which they do not read), at 4 threads beside
+the top: ``repair_design`` found the one net and added one buffer, hold needed nothing, and the route of the two
+changed nets ended with 0 violations and no pin-access stop. Final stage:
+
+::
+
+    core_clk   setup ss  wns 16.5  tns 0.0  failing 0
+    core_clk   hold  ff  wns 9.4  tns 0.0  failing 0
+    rx_clk     hold  ff  wns 8.4  tns 0.0  failing 0
+    cells 20742, cell area 3816.5 um2, macro area 0.0 um2, core 6147.1 um2, utilisation 62.1%
+
+Its sign-off run (``-j 3``, 02:00 to 02:40, ``signoff/pending`` without the partition's row):
+
+::
+
+    SIGNOFF PASS rxb_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... setup_slack_ns=0.016499 hold_slack_ns=0.007842 power_mw=5.808 cell_area_um2=3816.5 ...
+
+``lock`` is not applicable in a folder outside the project; ``signoff run signoff/rxb_port.toml --only lock`` in the
+project passed. This partition (``port_final_7``, sign-off run ``port_signoff_7``) is the partition of the current
+RTL. Its files were copied into the release run's folder for the top, and ``runs/signoff.csv`` and
+``runs/rxb_port_final.png`` are from it.
+
+Top on 5f0d41c, stopped at global route
+---------------------------------------
+
+The top restarted from floorplan at 00:39 on the partition of ``5f0d41c`` at 12 threads. Its placement read
+-75.3 ps on 88 endpoints (TNS -1,244.7 ps), against the probe's -22.6 ps on 34 at 3 threads on the same netlist:
+``lane_select[2]_reg`` drives an INVx1 at 128.6 ps of slew into three BUFx5 stages towards the read crossbar and
+``u_host_out.skid_data``. The tree repair stage read -166.8 ps (TNS -92.8 ns, 3,482 endpoints; run 6 -51.0 ps).
+Its worst path was ``entry_data[2884]_reg`` to ``scan_out[10]``: after the scan reorder at the tree, chain 10's
+new last flop at (262, 112) um reached the port at (0, 126) through 14 buffers laid out for the old last flop.
+The next group was ``lane_select[63]`` into ``u_host_out.skid_data`` (-65.3 ps). Flat timing of this tree
+database with the partition's final netlist (placement parasitics, so an estimate):
+
+::
+
+    FAIL setup/func/ss/core_clk: wns -175.6 ps, tns -73336.4 ps, 2673 failing endpoints   (scan_out[10])
+    PASS hold/func/ss/core_clk: wns 7.2 ps
+    PASS setup/func/ff/core_clk: wns 20.3 ps
+    FAIL hold/func/ff/core_clk: wns -11.1 ps, tns -160.8 ps, 29 failing endpoints         (u_port0/cell_status[0] into u_cell_stage.status)
+    PASS hold/shift/ss/core_clk: wns 7.2 ps
+
+so hold at SS was measured for the first time across the partition boundary, with 7.2 ps to spare in both modes
+before the top's hold repair at global route. ``fad408c`` makes the top's scan reorder join each chain's new last
+flop to its port buffer directly and removes the old branch (9 buffers on chain 10, none on the other chains); on
+this tree database the path went from -397.0 ps to +112.2 ps with ``repair_design`` and the same clocks. The run
+was stopped at 02:22 in its global-route repair and restarted at 02:25 from synthesis on ``fad408c`` (the top's
+settings changed) with the partition of ``c46e718`` copied in; the partition's stages were marked up to date with
+``make -t``, since ``fad408c`` changes only comments and a setting of the top in their inputs.

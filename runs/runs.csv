@@ -175,3 +175,6 @@ rel7_port,2026-12-27,f1492e3,rxb_port,"release run 7 partition final stage at 12
 rel7_place_sum,2026-12-27,f1492e3,rxb_top,"release run 7 top placement with the four-term digit sum start bank (57376 cells at synthesis; worst paths through the sum on the chain follow, order-queue reads and staging load); stopped",-69.9,-19652.7,1.5,,,9445.7,69657,release_7.rst
 rel7_port2,2026-12-28,5f0d41c,rxb_port,"release run 7 partition final stage on 5f0d41c (hold repaired again after the global-route stage's incremental route; route 54 min at 12 threads, 0 violations; routed-database hold repair found nothing)",16.7,0.0,8.4,,0,3816.2,20741,release_7.rst
 rel7_probe_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement probe at 3 threads on the f1492e3 partition views (XOR start bank; 57272 cells at synthesis; worst into u_host_read.fields from write_entry and retire_slot, ideal clocks); stopped at the tree",-22.6,-264.1,1.3,,,9207.4,67871,release_7.rst
+port_final_7,2026-12-28,c46e718,rxb_port,"release run 7 partition after the routed-database slew repair (1 buffer on net669; route of 2 nets clean); sign-off port_signoff_7: SIGNOFF PASS, 27 passed",16.5,0.0,7.8,,0,3816.5,20742,release_7.rst
+rel7_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement at 12 threads on the 5f0d41c partition (worst lane_select[2] into u_host_out.skid_data through an INVx1 at 128.6 ps slew)",-75.3,-1244.7,1.6,,,9195.8,67684,release_7.rst
+rel7_cts,2026-12-28,5f0d41c,rxb_top,"release run 7 top tree repair stage (worst entry_data[2884] to scan_out[10] through the old tail's 14 buffers, then lane_select[63] at -65.3); flat at this stage: hold at SS +7.2 ps, hold at FF -11.1 ps on 29 (estimate); stopped in global route",-166.8,-92806.3,1.6,,,10068.7,77878,release_7.rst

@@ -1,21 +1,21 @@
 name,figure,value
 rxb_port,bench_cycles,9925
 rxb_port,bench_latency_ns,18.197
-rxb_port,bench_workload_gbps,399.9
+rxb_port,bench_workload_gbps,400.1
 rxb_port,bench_workload_lost_frames,0
-rxb_port,cell_area_um2,3798.38
-rxb_port,core_area_um2,6193.61
-rxb_port,die_area_um2,6539.68
+rxb_port,cell_area_um2,3816.5
+rxb_port,core_area_um2,6147.1
+rxb_port,die_area_um2,6491.9
 rxb_port,excepted_endpoints,2464
 rxb_port,exceptions,11
-rxb_port,hold_slack_ns,0.001067
-rxb_port,max_delays_ns,13.4488
+rxb_port,hold_slack_ns,0.007842
+rxb_port,max_delays_ns,13.449
 rxb_port,period_ns,0.8888
-rxb_port,power_mw,5.85677
-rxb_port,setup_slack_ns,0.001927
-rxb_port,synth_cells,18556
+rxb_port,power_mw,5.808
+rxb_port,setup_slack_ns,0.016499
+rxb_port,synth_cells,18577
 rxb_port,timed_endpoints,23719
-rxb_port,wire_length_um,149326
+rxb_port,wire_length_um,1.5115e+05
 rxb_top,bench_cycles,9925
 rxb_top,bench_latency_ns,18.197
 rxb_top,bench_workload_gbps,399.9
