@@ -16,37 +16,38 @@ global route `runs/rxb_top_congestion.png` (the same placement and route as `top
 
 ## Status
 
-The RTL changed in `6ad39be`, `f1492e3` and `a34e514`, after every layout figure below: the staging credit loop is
-two cycles shorter, the start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that
-four ports of back-to-back frames lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL
-is release run 7 (`runs/release_7.rst`), under way. Its partition on `f1492e3` passed every sign-off check but
-hold, which missed by 3.5 ps at FF on three scan and input paths; the partition now repairs hold on its routed
-database (`cbc5152`). Until run 7 is signed off, the layout figures below are those of the older RTL named in each
-row, and neither level of the current RTL is signed off.
+The RTL changed in `6ad39be`, `f1492e3` and `a34e514`: the staging credit loop is two cycles shorter, the start bank
+at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that four ports of back-to-back frames
+lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7
+(`runs/release_7.rst`). **The partition of the current RTL is signed off**: `signoff run signoff/rxb_port.toml`
+gives SIGNOFF PASS on `port_final_7` (`port_signoff_7`, flow of `c46e718`, 27 checks passed, the lock passed in the
+project). **The top of the current RTL is not laid out to the route yet**: release run 7's top was restarted from
+synthesis on `fad408c` and was in its global-route stages at the end of this session; its figures below are from
+its placement and tree stages on `5f0d41c` and are estimates. The top's routed figures below are those of the RTL
+before `6ad39be`, named in each row.
 
-On the RTL before `6ad39be` the partition was signed off: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_3`
-(`port_signoff_6`, with the shift-mode constraints of `5f903ad`). **The top is not signed off.** Its best routed
-database is the fifth routed pass, `top_final_5`: the third route of `top_route_3`'s placement and tree after
-three ECO rounds on the routed database (flow of `f3e11ff`, RTL of `33dc088`). The whole sign-off run on it
-(`top_signoff_6`, with `--record`) gives SIGNOFF OPEN, with every check passed but two: functional setup at SS misses by 35.2 ps on 259
-endpoints, 256 of them `host_ready` into the host data registers, and the slew limit fails on 39 pins. Hold passes
-at FF and SS in both modes, the clocks check passes (clock slew at TT and port-register skew), and the project's
-own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
+On the RTL before `6ad39be` the top's best routed database is the fifth routed pass, `top_final_5`: the third
+route of `top_route_3`'s placement and tree after three ECO rounds on the routed database (flow of `f3e11ff`, RTL
+of `33dc088`). The whole sign-off run on it (`top_signoff_6`, with `--record`) gives SIGNOFF OPEN, with every check
+passed but two: functional setup at SS misses by 35.2 ps on 259 endpoints, 256 of them `host_ready` into the host
+data registers, and the slew limit fails on 39 pins. Hold passes at FF and SS in both modes, the clocks check
+passes (clock slew at TT and port-register skew), and the project's own clock checks pass: every scheduled group
+within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
-| sign-off, `rxb_port` | SIGNOFF PASS | on the current RTL: SIGNOFF FAIL on `slack` alone, hold at FF -3.5 ps on 3 endpoints, every other check passed; on the RTL before `6ad39be`: SIGNOFF PASS | release run 7's partition (`f1492e3`); `port_signoff_6` on `port_final_3` (`5f903ad`) |
-| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
+| sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS on the current RTL (27 checks passed) | `port_signoff_7` on `port_final_7` (RTL `a34e514`, flow `c46e718`), `runs/release_7.rst` |
+| sign-off, `rxb_top`, whole run | SIGNOFF PASS | current RTL: not routed yet; RTL before `6ad39be`: SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.1 Gb/s | bench `workload` on the RTL of `a34e514` |
 | frames lost in that workload | 0 | 0 | bench `workload` (`a34e514`) |
 | frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in all 18 runs of `scripts/lossless.sh` (and on `6ad39be` in seeds up to 12 and 36); the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`a34e514`), `runs/lossless_1.rst` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`a34e514`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
 | lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_6`, `top_signoff_6` |
-| partition setup at SS / hold at FF | met | current RTL: +6.9 ps / -3.5 ps on 3 endpoints, both modes; before `6ad39be`: +1.9 ps / +1.1 ps | release run 7's partition (`f1492e3`); `port_signoff_6` |
-| top setup at SS / hold at FF, routed and extracted | met | -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
-| flat setup and hold at SS and FF, both modes, every partition inside | met | not yet run on a layout since hold at SS was added (`694dcbb`); before it, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `metrics/flat` on `top_final_5`, `port_final_3` |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `top_signoff_6` |
+| partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
+| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at its tree stage on `5f0d41c` -166.8 ps (an old scan-out branch, fixed in `fad408c`) and -65.3 ps on the reader's lane selects, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
+| flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`5f0d41c`, placement parasitics, an estimate): hold at SS +7.2 ps in both modes, hold at FF -11.1 ps on 29 (partition outputs, before the top's hold repair), setup at SS -175.6 ps (`scan_out[10]`, the same old branch); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
 | `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
 | `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 255.9 ps, 22.8 ps | `metrics/clocks` on `top_final_5` |
@@ -59,11 +60,11 @@ own clock checks pass: every scheduled group within 8.7 ps of plan, skew 65.6 ps
 | staging band, busiest cut, route guides over tracks | about 80% a row | 2,004 of 2,731 (73%); 23 of 91 rows at x = 160 um fill their M4 tracks | `top_grt_14`, `runs/grt_top_4.rst` |
 | top detailed route, DRC and antenna violations | 0 | 0 and 0 after each full reroute (58 min at 12 threads); the command's DRC, LVS and routing checks pass | `top_eco_5`, `top_signoff_6` |
 | hold-buffer area | under 8% partition, 10% top | 2.02% partition; 7.13% top (9,639 buffers, 702.7 um2) | `doc/hold_buffers_table.rst` (`top_final_5`) |
-| SLVT share | at most 28% | 15.9% partition, 13.4% top | `port_final_3`, `top_final_5` |
-| static IR drop, partition | 1% (its share of 3%) | passes | `port_signoff_6` |
+| SLVT share | at most 28% | 12.7% partition, 13.4% top | `port_final_7`, `top_final_5` |
+| static IR drop, partition | 1% (its share of 3%) | passes | `port_signoff_7` |
 | static IR drop, top | 2% (its share) | 1.02% at worst (7.2 mV) (12.9% and 11.9% on the first routed top) | `top_signoff_6` on `top_final_5` |
-| cells at synthesis | the size corrected from the first count | 56,111 at the top (limit 147,000), 18,556 a partition | `top_signoff_6` |
-| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 (four ending on a retiming flop) on their final netlists | `scan_shift.sh` on `port_final_3`, `top_final_5` |
+| cells at synthesis | the size corrected from the first count | 57,272 at the top (limit 147,000), 18,577 a partition | release run 7 (`a34e514`), `port_signoff_7` |
+| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 (four ending on a retiming flop) on their final netlists | `scan_shift.sh` on `port_final_7`, `top_final_5` |
 | untimed clock pins in shift mode | 0 | 0 at both levels and flat (4,304, 4,096 and 21,312 before) | `metrics/clocks` |
 | control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
@@ -82,7 +83,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3`, resumed at `cbc5152` and `01e1894` | partition's route with the 10 ps hold margin, under way | partition SIGNOFF FAIL on hold alone (-3.5 ps at FF); top placed at -69.9 ps on the four-term sum, then restarted | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top in global route, under way | tree stage -166.8 ps on `5f0d41c` (old scan-out branch), then restarted from synthesis | `runs/release_7.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -117,11 +118,15 @@ What each run led to, with the commits that fixed it:
   band (`runs/clock_split_1.rst`) brought the south leaves to the mean at the tree stage but left a late east end;
   the flow is unchanged. The run's folder did not survive the move to a new machine, so it ends there.
 - Run 7 lays out the RTL that keeps the lossless sizes after earlier traffic (`6ad39be`, `f1492e3`), with the flat
-  timing that checks hold at SS (`694dcbb`) and the lossless runs among the own checks (`1df2828`). Its partition
-  passed every sign-off check but hold, where the route had left three scan and input paths up to 3.5 ps short,
-  so the partition now repairs hold on its routed database (`cbc5152`). Its top placed at -69.9 ps on 1,253
-  endpoints, because the four-term start-bank sum lay on the chain follow, the order-queue reads and the staging
-  load; the start bank became the XOR of the octal digits (`a34e514`) and the run was resumed on that RTL.
+  timing that checks hold at SS (`694dcbb`) and the lossless runs among the own checks (`1df2828`). Its first
+  partition missed hold by 3.5 ps after the route, so the partition repairs hold with a 10 ps margin before the
+  route (`01e1894`), again after the global-route stage's own incremental route, which had moved rx FIFO scan links
+  6.3 ps under zero (`5f0d41c`), and repairs slew and hold on its routed database (`cbc5152`, `c46e718`), where one
+  104-load net came out 8.4 ps over the slew limit; that partition is signed off. Its top placed at -69.9 ps on
+  1,253 endpoints, because the four-term start-bank sum lay on the chain follow, the order-queue reads and the
+  staging load, so the start bank became the XOR of the octal digits (`a34e514`); on that RTL the tree stage read
+  -166.8 ps on a scan output that the reorder had left behind the old last flop's buffers, which the top's reorder
+  now removes (`fad408c`).
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -134,19 +139,15 @@ and on the top the skew, the clock slew and the hold misses.
 
 Open (the rows of `signoff/pending` are named first):
 
-- `rxb_port:slack`: release run 7's partition on the current RTL misses hold at FF by 3.5 ps on three scan and
-  input paths, which the route took below the 3 ps that the repair before it had left. `01e1894` repairs with
-  10 ps there and adds a hold repair on the routed database; that stage's own route stopped three times on
-  scan-enable pins without access when it had nine buffers to place (`runs/release_7.rst`), so it is left to run
-  only when needed. With the 10 ps margin the global-route stage still read -6.3 ps on three rx FIFO scan links
-  after its own route, so that repair will probably be needed.
 - `rxb_top:slack`: setup of the routed top misses. On `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
   `host_ready` into the host data registers (eight stages where the input delay leaves room for fewer) and
   `scan_in[6]` into `u_port3`; both paths were changed at their cause in `3e54cf9`. Release run 5, the first
   `make signoff` top to reach sign-off, misses by 121.0 ps on 19 endpoints (the clock-gate enables, fixed in
   `d0f59a2`, and write picks into bank 1 from a leaf about 70 ps late, -23.3 ps).
 - `metrics/flat`: flat timing of release run 5 misses setup on the same paths (-95.6 ps); its flat hold passes,
-  where `top_final_5` missed by 7.8 ps on three partition outputs.
+  where `top_final_5` missed by 7.8 ps on three partition outputs. On the current RTL flat timing has run only at
+  the top's tree stage, on placement parasitics: hold at SS +7.2 ps in both modes, hold at FF -11.1 ps on 29
+  partition outputs into the top before its hold repair.
 - Slew on `top_final_5`: 39 pins over 320 ps at SS on the write-bus taps of bank 4 at port 1. Release run 5's
   final top, with round 3's 40% margin (`3e54cf9`), has none at any corner, so the pending row was removed.
 - The clock check and the schedule table of release run 5 fail on banks 4 and 5 (18.1 and 15.9 ps from plan);
@@ -158,10 +159,19 @@ Open (the rows of `signoff/pending` are named first):
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
   min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
-- The top of the current RTL (`a34e514`) is not laid out yet; release run 7 was routing its partition again at the
-  end of this session. The top's path from the staging retire logic to each partition's `cell_stage_free` pin is
-  new, and the first placement (on the four-term sum) read 15 ps short on it with ideal clocks.
-- Flat hold at SS, now part of `metrics/flat`, has not been measured on any layout.
+- The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `5f0d41c` placed at -75.3 ps on
+  88 endpoints, where a probe of the same netlist at 3 threads read -22.6 ps on 34: at 12 threads `lane_select[2]`
+  drives an INVx1 at 128.6 ps of slew into the read crossbar towards `u_host_out.skid_data`. The tree stage read
+  -65.3 ps on those paths after its repair. The new path from the staging retire logic to each partition's
+  `cell_stage_free` pin has not been reported on its own on this RTL.
+- The scan reorder splits one walk over all leaves into equal chains, so a chain may end far from its scan output
+  and begin far from its scan input; the top now drops the old branch before the output (`fad408c`), but the input
+  side keeps the buffers placed for the old first flop, and that was not examined. The partition leaves the tail
+  change off, since its signed-off layout was made without it (its chain 0 would lose one buffer).
+- Flat hold at SS on routed layouts of both levels has not been measured; the tree-stage figure above is an
+  estimate.
+- A CI run on `5f0d41c` failed `formal_selftest` by its 300 s time-out, at `nice 19` beside a partition route and a
+  top flow (5 s of CPU in 301 s); alone it passed in 13 s. A time-out counts as a failure, and it was left so.
 - The lossless sizes at 9 and 10 banks, and after traffic other than the four bench runs, rest on the cycle model;
   the bench cannot set `NUM_BANKS`, and it changes length only after a quiet host stream. A free list whose order
   is built skewed by hand still loses frames in the model (`runs/cycle_model.rst`).
