@@ -201,3 +201,22 @@ this tree database the path went from -397.0 ps to +112.2 ps with ``repair_desig
 was stopped at 02:22 in its global-route repair and restarted at 02:25 from synthesis on ``fad408c`` (the top's
 settings changed) with the partition of ``c46e718`` copied in; the partition's stages were marked up to date with
 ``make -t``, since ``fad408c`` changes only comments and a setting of the top in their inputs.
+
+Top on fad408c with the partition of c46e718
+--------------------------------------------
+
+Synthesis gave 57,272 cells again. Placement (02:54) read -32.8 ps on 59 endpoints (TNS -547.1 ps), all from
+``lane_select[48]_reg`` through an INVx1 and a three-stage buffer tree (61 loads on the last) into the read
+crossbar and ``u_host_out.skid_data`` and ``host_data``. The first 12-thread placement on the partition of
+``5f0d41c`` had read -75.3 ps on the same kind of path; the two differ in the partition's views (up to 0.1 ps on
+some arcs) and so in the timing-driven placement. The tree stage removed 4 buffers from chain 10's old branch and
+none elsewhere. The tree repair stage (03:26) read
+
+::
+
+    core_clk   setup ss  wns -68.8  tns -73943.6  failing 3268
+    core_clk   hold  ff  wns 1.0  tns 0.0  failing 0
+    cells 78158, cell area 10100.8 um2, macro area 49971.6 um2, core 111746.7 um2, utilisation 53.8%
+
+with write picks (``u_bank_sched.write_pick[30]_reg``) into bank 3's macros worst, as in run 6 at this stage
+(-51.0 ps); ``scan_out[10]`` is no longer among the worst paths.

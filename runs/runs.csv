@@ -178,3 +178,5 @@ rel7_probe_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement probe a
 port_final_7,2026-12-28,c46e718,rxb_port,"release run 7 partition after the routed-database slew repair (1 buffer on net669; route of 2 nets clean); sign-off port_signoff_7: SIGNOFF PASS, 27 passed",16.5,0.0,7.8,,0,3816.5,20742,release_7.rst
 rel7_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement at 12 threads on the 5f0d41c partition (worst lane_select[2] into u_host_out.skid_data through an INVx1 at 128.6 ps slew)",-75.3,-1244.7,1.6,,,9195.8,67684,release_7.rst
 rel7_cts,2026-12-28,5f0d41c,rxb_top,"release run 7 top tree repair stage (worst entry_data[2884] to scan_out[10] through the old tail's 14 buffers, then lane_select[63] at -65.3); flat at this stage: hold at SS +7.2 ps, hold at FF -11.1 ps on 29 (estimate); stopped in global route",-166.8,-92806.3,1.6,,,10068.7,77878,release_7.rst
+rel7_place2,2026-12-28,fad408c,rxb_top,"release run 7 top placement on fad408c with the c46e718 partition (worst lane_select[48] into u_host_out.skid_data and host_data)",-32.8,-547.1,1.4,,,9225.0,67922,release_7.rst
+rel7_cts2,2026-12-28,fad408c,rxb_top,"release run 7 top tree repair stage on fad408c (4 buffers of chain 10's old scan-out branch removed; worst write_pick[30] into bank 3's macros)",-68.8,-73943.6,1.0,,,10100.8,78158,release_7.rst
