@@ -220,3 +220,29 @@ none elsewhere. The tree repair stage (03:26) read
 
 with write picks (``u_bank_sched.write_pick[30]_reg``) into bank 3's macros worst, as in run 6 at this stage
 (-51.0 ps); ``scan_out[10]`` is no longer among the worst paths.
+
+Flat timing of the tree stage on fad408c, and the staging credit path
+---------------------------------------------------------------------
+
+``scripts/flat_sta.tcl`` on this tree database (netlist and placement parasitics exported by the metrics rule with
+``METRICS_STAGE=5_cts``) with ``port_final_7``'s netlist and SPEF in the four slots, an estimate:
+
+::
+
+    FAIL setup/func/ss: wns -97.6 ps, tns -61963.1 ps, 2606 failing endpoints, worst u_cell_stage.g_port[3].retire_slot_reg/QN -> u_port3/u_builder.stage_free_q_reg/D
+    PASS hold/func/ss/core_clk: wns 11.6 ps
+    FAIL hold/func/ff: wns -8.9 ps, tns -64.1 ps, 17 failing endpoints, worst u_port0/stat_crc_err_reg/QN -> events[5]_reg/D
+    PASS hold/shift/ss/core_clk: wns 11.6 ps
+    FAIL hold/shift/ff: wns -8.9 ps, tns -64.1 ps, 17 failing endpoints
+
+Hold at SS has 11.6 ps to spare in both modes; hold at FF misses on partition event outputs into the top's
+``events`` registers, before the top's hold repair at global route. The worst setup path is the staging credit
+that ``6ad39be`` made combinational in the top: ``retire_slot`` of port 3, clocked at 579.8 ps (about 60 ps after
+the register mean), through the retire logic (AND4, AND4, OA21, a fanout tree), then four buffers over about
+265 ps of wire to ``u_port3/cell_stage_free``, and inside the partition a hold buffer, the input buffer and an AND2
+(151 ps) into ``stage_free_q``, clocked at 495.1 ps. The top's own analysis of the same database through the
+partition's SS view reads this path at -63.9 ps for port 3, -55.5 ps for port 2, and +13.6 and +10.1 ps for ports 0
+and 1. The view is 34 ps more optimistic than flat timing: its setup arc for ``cell_stage_free`` is a scalar
+18.6 ps, written without an input slew, while the pin sees 94 ps of slew from the top's wire, and flat the
+partition's first buffer then takes 83 ps. The worst of the view-based figures at this stage were the write picks
+(-68.8 ps), so the repair stages see the credit path as one among many, while flat timing sees it worst.
