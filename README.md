@@ -46,8 +46,8 @@ within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
 | lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `top_signoff_6` |
 | partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
-| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at its tree stage on `5f0d41c` -166.8 ps (an old scan-out branch, fixed in `fad408c`) and -65.3 ps on the reader's lane selects, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
-| flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`5f0d41c`, placement parasitics, an estimate): hold at SS +7.2 ps in both modes, hold at FF -11.1 ps on 29 (partition outputs, before the top's hold repair), setup at SS -175.6 ps (`scan_out[10]`, the same old branch); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
+| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at its tree stage on `fad408c` -68.8 ps (write picks into bank 3) / +1.0 ps, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
+| flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`fad408c`, placement parasitics, an estimate): hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17 (partition event outputs, before the top's hold repair), setup at SS -97.6 ps (the staging credit into `u_port3/cell_stage_free`); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` (`fad408c`) and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
 | `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
 | `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 255.9 ps, 22.8 ps | `metrics/clocks` on `top_final_5` |
@@ -146,8 +146,15 @@ Open (the rows of `signoff/pending` are named first):
   `d0f59a2`, and write picks into bank 1 from a leaf about 70 ps late, -23.3 ps).
 - `metrics/flat`: flat timing of release run 5 misses setup on the same paths (-95.6 ps); its flat hold passes,
   where `top_final_5` missed by 7.8 ps on three partition outputs. On the current RTL flat timing has run only at
-  the top's tree stage, on placement parasitics: hold at SS +7.2 ps in both modes, hold at FF -11.1 ps on 29
-  partition outputs into the top before its hold repair.
+  the top's tree stage, on placement parasitics: hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17
+  partition outputs into the top before its hold repair, and setup at SS -97.6 ps, worst on the staging credit.
+- The staging credit, combinational in the top since `6ad39be`, reads -97.6 ps flat at the top's tree stage from
+  `retire_slot` of port 3 into `u_port3`'s `stage_free_q`: the launching flop sits on a leaf about 60 ps after the
+  register mean, about 265 ps of buffered wire lie between the retire logic and ports 2 and 3, and the partition's
+  flop is clocked at 495 ps. Through the partition's view the same path reads -63.9 ps, because the view's setup
+  arc for `cell_stage_free` is a scalar written without an input slew, while the pin sees 94 ps; the views of
+  every input pin share that optimism, which only flat timing shows. Neither the 700 ps budget nor the views were
+  changed yet (`runs/release_7.rst`).
 - Slew on `top_final_5`: 39 pins over 320 ps at SS on the write-bus taps of bank 4 at port 1. Release run 5's
   final top, with round 3's 40% margin (`3e54cf9`), has none at any corner, so the pending row was removed.
 - The clock check and the schedule table of release run 5 fail on banks 4 and 5 (18.1 and 15.9 ps from plan);
@@ -159,11 +166,10 @@ Open (the rows of `signoff/pending` are named first):
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
   min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
-- The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `5f0d41c` placed at -75.3 ps on
-  88 endpoints, where a probe of the same netlist at 3 threads read -22.6 ps on 34: at 12 threads `lane_select[2]`
-  drives an INVx1 at 128.6 ps of slew into the read crossbar towards `u_host_out.skid_data`. The tree stage read
-  -65.3 ps on those paths after its repair. The new path from the staging retire logic to each partition's
-  `cell_stage_free` pin has not been reported on its own on this RTL.
+- The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `fad408c` placed at -32.8 ps on
+  59 endpoints, all from one `lane_select` flop through an INVx1 and a buffer tree into the read crossbar and the
+  host output registers (the first 12-thread placement, on the earlier partition views, read -75.3 ps on the same
+  kind of path, and a 3-thread probe -22.6 ps), and read -68.8 ps after its tree repair on write picks into bank 3.
 - The scan reorder splits one walk over all leaves into equal chains, so a chain may end far from its scan output
   and begin far from its scan input; the top now drops the old branch before the output (`fad408c`), but the input
   side keeps the buffers placed for the old first flop, and that was not examined. The partition leaves the tail
