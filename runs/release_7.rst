@@ -248,6 +248,6 @@ partition's first buffer then takes 83 ps. The worst of the view-based figures a
 (-68.8 ps), so the repair stages see the credit path as one among many, while flat timing sees it worst.
 
 On the same database 1,097 of the partitions' 1,208 data input pins see at most 40 ps of slew at SS, 18 between
-40 and 80 ps and 93 more (``cell_stage_free`` of ports 2 and 3 at 94 ps; ``u_port3/scan_in[1]`` at 760 ps and
+40 and 80 ps and 93 more (``cell_stage_free`` of the four ports at 92 to 113 ps; ``u_port3/scan_in[1]`` at 760 ps and
 ``cfg_max_len`` bits above 400 ps before the repair at global route), so the views' zero-slew input arcs are
 close for most pins and optimistic on the slow ones.
