@@ -251,3 +251,18 @@ On the same database 1,097 of the partitions' 1,208 data input pins see at most 
 40 and 80 ps and 93 more (``cell_stage_free`` of the four ports at 92 to 113 ps; ``u_port3/scan_in[1]`` at 760 ps and
 ``cfg_max_len`` bits above 400 ps before the repair at global route), so the views' zero-slew input arcs are
 close for most pins and optimistic on the slow ones.
+
+Top global route on fad408c
+---------------------------
+
+The branch tuning (03:26 to about 04:05; its global route took 24 min) and the global-route repair stage's fresh
+route (25 min, extra iterations for overflow, ending without overflow) gave, before repair:
+
+::
+
+    core_clk   setup ss  wns -124.7  tns -76013.4  failing 2789
+    core_clk   hold  ff  wns -4.4  tns -7.2  failing 3
+
+against -87.8 ps (TNS -52.6 ns on 2,284) in run 6 at the same point. The worst paths are write picks
+(``u_bank_sched.write_pick[49]_reg``) into bank 6's macros. On that route every scheduled group stands 40.6 to
+58.5 ps ahead of plan (the tuning aims at plan plus 50 ps), register mean 521.6 ps.
