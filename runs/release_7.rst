@@ -255,7 +255,7 @@ close for most pins and optimistic on the slow ones.
 Top global route on fad408c
 ---------------------------
 
-The branch tuning (03:26 to 03:55; its global route took 24 min) and the global-route repair stage's fresh
+The branch tuning (03:26 to 03:55; its global route took 23 min) and the global-route repair stage's fresh
 route (25 min, extra iterations for overflow, ending without overflow) gave, before repair:
 
 ::
