@@ -180,3 +180,4 @@ rel7_place,2026-12-28,5f0d41c,rxb_top,"release run 7 top placement at 12 threads
 rel7_cts,2026-12-28,5f0d41c,rxb_top,"release run 7 top tree repair stage (worst entry_data[2884] to scan_out[10] through the old tail's 14 buffers, then lane_select[63] at -65.3); flat at this stage: hold at SS +7.2 ps, hold at FF -11.1 ps on 29 (estimate); stopped in global route",-166.8,-92806.3,1.6,,,10068.7,77878,release_7.rst
 rel7_place2,2026-12-28,fad408c,rxb_top,"release run 7 top placement on fad408c with the c46e718 partition (worst lane_select[48] into u_host_out.skid_data and host_data)",-32.8,-547.1,1.4,,,9225.0,67922,release_7.rst
 rel7_cts2,2026-12-28,fad408c,rxb_top,"release run 7 top tree repair stage on fad408c (4 buffers of chain 10's old scan-out branch removed; worst write_pick[30] into bank 3's macros)",-68.8,-73943.6,1.0,,,10100.8,78158,release_7.rst
+rel7_grt_before,2026-12-28,fad408c,rxb_top,"release run 7 top global route before repair on fad408c (worst write_pick[49] into bank 6's macros; groups 40.6 to 58.5 ps ahead of plan on the fresh route)",-124.7,-76013.4,-4.4,0,,,,release_7.rst
