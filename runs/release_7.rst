@@ -266,3 +266,16 @@ route (25 min, extra iterations for overflow, ending without overflow) gave, bef
 against -87.8 ps (TNS -52.6 ns on 2,284) in run 6 at the same point. The worst paths are write picks
 (``u_bank_sched.write_pick[49]_reg``) into bank 6's macros. On that route every scheduled group stands 40.6 to
 58.5 ps ahead of plan (the tuning aims at plan plus 50 ps), register mean 521.6 ps.
+
+The repair stage wrote its database at 04:37, and its fresh route (25 min, no overflow) read
+
+::
+
+    core_clk   setup ss  wns -55.1  tns -26037.0  failing 1892
+    core_clk   hold  ff  wns 0.5  tns 0.0  failing 0
+    cells 78154, cell area 10101.0 um2, macro area 49971.6 um2, core 111746.7 um2, utilisation 53.8%
+
+against run 6's -49.4 ps (TNS -14.9 ns on 1,315) and hold -11.4 ps. The worst paths are still write picks into
+bank 6's macros (-55.1 ps); the groups stand 39.8 to 56.9 ps ahead of plan. Detailed route began at 05:08 and was
+stopped at once with the session, so ``5_1_grt.odb`` of ``fad408c`` is the top's latest database; the folder holds
+the partition of ``c46e718`` and its sign-off folder.

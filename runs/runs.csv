@@ -181,3 +181,4 @@ rel7_cts,2026-12-28,5f0d41c,rxb_top,"release run 7 top tree repair stage (worst 
 rel7_place2,2026-12-28,fad408c,rxb_top,"release run 7 top placement on fad408c with the c46e718 partition (worst lane_select[48] into u_host_out.skid_data and host_data)",-32.8,-547.1,1.4,,,9225.0,67922,release_7.rst
 rel7_cts2,2026-12-28,fad408c,rxb_top,"release run 7 top tree repair stage on fad408c (4 buffers of chain 10's old scan-out branch removed; worst write_pick[30] into bank 3's macros)",-68.8,-73943.6,1.0,,,10100.8,78158,release_7.rst
 rel7_grt_before,2026-12-28,fad408c,rxb_top,"release run 7 top global route before repair on fad408c (worst write_pick[49] into bank 6's macros; groups 40.6 to 58.5 ps ahead of plan on the fresh route)",-124.7,-76013.4,-4.4,0,,,,release_7.rst
+rel7_grt,2026-12-28,fad408c,rxb_top,"release run 7 top global route after repair, routed afresh (worst write_pick[49] into bank 6's macros); detailed route not run",-55.1,-26037.0,0.5,0,,10101.0,78154,release_7.rst

@@ -22,8 +22,8 @@ lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL 
 (`runs/release_7.rst`). **The partition of the current RTL is signed off**: `signoff run signoff/rxb_port.toml`
 gives SIGNOFF PASS on `port_final_7` (`port_signoff_7`, flow of `c46e718`, 27 checks passed, the lock passed in the
 project). **The top of the current RTL is not laid out to the route yet**: release run 7's top was restarted from
-synthesis on `fad408c` and was in its global-route stages at the end of this session; its figures below are from
-its placement and tree stages on `5f0d41c` and are estimates. The top's routed figures below are those of the RTL
+synthesis on `fad408c` and stopped after global route (-55.1 ps on write picks into bank 6, hold +0.5 ps), before
+its detailed route; its figures below are from its placement, tree and global-route stages and are estimates. The top's routed figures below are those of the RTL
 before `6ad39be`, named in each row.
 
 On the RTL before `6ad39be` the top's best routed database is the fifth routed pass, `top_final_5`: the third
@@ -46,7 +46,7 @@ within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
 | lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `top_signoff_6` |
 | partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
-| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at its tree stage on `fad408c` -68.8 ps (write picks into bank 3) / +1.0 ps, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
+| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at global route on `fad408c` -55.1 ps (write picks into bank 6) / +0.5 ps, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
 | flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`fad408c`, placement parasitics, an estimate): hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17 (partition event outputs, before the top's hold repair), setup at SS -97.6 ps (the staging credit into `u_port3/cell_stage_free`); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` (`fad408c`) and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
 | `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
@@ -83,7 +83,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top in global route, under way | tree stage -166.8 ps on `5f0d41c` (old scan-out branch), then restarted from synthesis | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top's global route on `fad408c`, stopped before detailed route | -55.1 ps after repair at global route (write picks into bank 6), hold +0.5 ps | `runs/release_7.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -139,7 +139,9 @@ and on the top the skew, the clock slew and the hold misses.
 
 Open (the rows of `signoff/pending` are named first):
 
-- `rxb_top:slack`: setup of the routed top misses. On `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
+- `rxb_top:slack`: the top of the current RTL is not routed; release run 7's top read -55.1 ps at SS on 1,892
+  endpoints after its repair at global route (write picks into bank 6), hold +0.5 ps. Setup of the routed top
+  misses on the RTL before `6ad39be`: on `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
   `host_ready` into the host data registers (eight stages where the input delay leaves room for fewer) and
   `scan_in[6]` into `u_port3`; both paths were changed at their cause in `3e54cf9`. Release run 5, the first
   `make signoff` top to reach sign-off, misses by 121.0 ps on 19 endpoints (the clock-gate enables, fixed in
@@ -169,7 +171,9 @@ Open (the rows of `signoff/pending` are named first):
 - The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `fad408c` placed at -32.8 ps on
   59 endpoints, all from one `lane_select` flop through an INVx1 and a buffer tree into the read crossbar and the
   host output registers (the first 12-thread placement, on the earlier partition views, read -75.3 ps on the same
-  kind of path, and a 3-thread probe -22.6 ps), and read -68.8 ps after its tree repair on write picks into bank 3.
+  kind of path, and a 3-thread probe -22.6 ps), read -68.8 ps after its tree repair on write picks into bank 3,
+  and -124.7 ps before and -55.1 ps after the repair at global route on write picks into bank 6, with every
+  scheduled group 40 to 57 ps ahead of plan on the global route (the tuning aims at plan plus 50 ps).
 - The scan reorder splits one walk over all leaves into equal chains, so a chain may end far from its scan output
   and begin far from its scan input; the top now drops the old branch before the output (`fad408c`), but the input
   side keeps the buffers placed for the old first flop, and that was not examined. The partition leaves the tail
