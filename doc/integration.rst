@@ -223,7 +223,8 @@ from, whether it rests on a typical-only SRAM model and a SHA-256 checksum.
      - outline, pins and the occupied layers as blockage
    * - timing model
      - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - functional mode, one corner a file
+     - functional mode, one corner a file; clock-to-output tables over the output load, and each input's setup
+       and hold constraint as a table over its own transition at 0, 50, 150 and 300 ps
    * - netlist
      - ``<level>.v``
      - the final netlist, with fill, decap and tap instances

@@ -279,3 +279,23 @@ against run 6's -49.4 ps (TNS -14.9 ns on 1,315) and hold -11.4 ps. The worst pa
 bank 6's macros (-55.1 ps); the groups stand 39.8 to 56.9 ps ahead of plan. Detailed route began at 05:08 and was
 stopped at once with the session, so ``5_1_grt.odb`` of ``fad408c`` is the top's latest database; the folder holds
 the partition of ``c46e718`` and its sign-off folder.
+
+Top detailed route on fad408c
+-----------------------------
+
+``make THREADS=10 signoff`` was resumed in the folder at 06:04 UTC on 2026-12-28 and began the top's detailed route
+from ``5_1_grt.odb``. The views were then given transition tables (``c2bc36b``, ``runs/release_8.rst``), which
+makes every later stage of this folder a stage of an older flow, so ``make`` was stopped at once and the route
+left to finish on its own. It took 5 h 29 min at 10 threads (45.7 h of CPU, peak 30.6 GB; release run 6 took
+124 and 141 min at 12 threads, release run 5 70 min), beside release run 8's top stages at 12 threads and
+``nice 5``:
+
+::
+
+    iteration 0: 51466 violations, 1: 15547, 2: 12861, 3: 1297, then 230, 153, 100 ... 1 ... 0 after iteration 25
+    antenna: 0 net and 0 pin violations
+    wire length 1,323,167 um, 1,095,659 vias
+
+``5_2_route.odb`` and its extraction were written at 11:40 and 11:42. The ECO rounds, the final stage and the
+sign-off run were not started on it: with about 1.5 h of stages and sign-off left after the route, they would
+not have ended within the session. It is the only routed top of the current RTL so far.

@@ -65,3 +65,24 @@ repair stage read
 against -68.8 ps on 3,268 (TNS -73.9 ns) in release run 7, worst on ``write_pick[33]`` into bank 4's macros: the
 same class of path as run 7's: the pick launches at 592.6 ps, 54.6 ps after the register mean (538.0 ps), into
 macros clocked at 383.6 ps.
+
+Top global route
+----------------
+
+Before repair the global route read -105.6 ps on 3,822 endpoints (TNS -132.0 ns), hold -4.2 ps on 8 (release run
+7: -124.7 ps on 2,789). The repair stage's fresh route ended without overflow (1,470,277 um) and read
+
+::
+
+    core_clk   setup ss  wns -52.6  tns -43184.7  failing 2269
+    core_clk   hold  ff  wns -0.8  tns -0.8  failing 1
+    cells 78116, cell area 10087.2 um2, macro area 49971.6 um2, core 111746.7 um2, utilisation 53.7%
+
+against release run 7's -55.1 ps on 1,892 (TNS -26.0 ns) and hold +0.5 ps on the old views. The worst paths are
+write picks into the macros of banks 2, 3 and 4 (``write_pick[22]`` -52.6 ps); no staging credit path is among
+the reported ones. Every scheduled group stands 34.7 to 54.9 ps ahead of plan on this route (register mean
+515.2 ps; the tuning aims at plan plus 50 ps). ``5_1_grt.odb`` of 09:45 is the run's latest database. Its
+detailed route was not started in this session: release run 7's took the memory (30.6 GB at peak) until 11:40,
+and a second would not have ended within it. A probe that was to read the credit paths on both global routes
+with the new views (``estimate_parasitics -global_routing`` on the stored route) ended without output and was not
+repeated.

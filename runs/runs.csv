@@ -182,3 +182,8 @@ rel7_place2,2026-12-28,fad408c,rxb_top,"release run 7 top placement on fad408c w
 rel7_cts2,2026-12-28,fad408c,rxb_top,"release run 7 top tree repair stage on fad408c (4 buffers of chain 10's old scan-out branch removed; worst write_pick[30] into bank 3's macros)",-68.8,-73943.6,1.0,,,10100.8,78158,release_7.rst
 rel7_grt_before,2026-12-28,fad408c,rxb_top,"release run 7 top global route before repair on fad408c (worst write_pick[49] into bank 6's macros; groups 40.6 to 58.5 ps ahead of plan on the fresh route)",-124.7,-76013.4,-4.4,0,,,,release_7.rst
 rel7_grt,2026-12-28,fad408c,rxb_top,"release run 7 top global route after repair, routed afresh (worst write_pick[49] into bank 6's macros); detailed route not run",-55.1,-26037.0,0.5,0,,10101.0,78154,release_7.rst
+rel7_route,2026-12-28,fad408c,rxb_top,"release run 7 top detailed route on fad408c (5 h 29 min at 10 threads, peak 30.6 GB; 51466 violations after iteration 0, 0 after iteration 25; 0 antenna violations); no timing read on it before the session ended; later stages not run",,,,,0,,,release_7.rst
+rel8_place,2026-12-28,c2bc36b,rxb_top,"release run 8 top placement on views with transition tables (worst host_ready into the host registers, then u_link.follow_reg[9] into the host read)",-39.7,-271.6,1.6,,,9226.6,68060,release_8.rst
+rel8_cts,2026-12-28,c2bc36b,rxb_top,"release run 8 top tree repair stage (worst write_pick[33] into bank 4's macros)",-87.4,-152202.5,0.6,,,10086.6,78083,release_8.rst
+rel8_grt_before,2026-12-28,c2bc36b,rxb_top,"release run 8 top global route before repair",-105.6,-131951.7,-4.2,,,,,release_8.rst
+rel8_grt,2026-12-28,c2bc36b,rxb_top,"release run 8 top global route after repair, routed afresh (worst write_pick[22] into bank 2's macros; groups 34.7 to 54.9 ps ahead of plan; hold -0.8 ps on 1); detailed route not started",-52.6,-43184.7,-0.8,0,,10087.2,78116,release_8.rst
