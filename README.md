@@ -21,9 +21,13 @@ at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that f
 lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7
 (`runs/release_7.rst`). **The partition of the current RTL is signed off**: `signoff run signoff/rxb_port.toml`
 gives SIGNOFF PASS on `port_final_7` (`port_signoff_7`, flow of `c46e718`, 27 checks passed, the lock passed in the
-project). **The top of the current RTL is not laid out to the route yet**: release run 7's top was restarted from
-synthesis on `fad408c` and stopped after global route (-55.1 ps on write picks into bank 6, hold +0.5 ps), before
-its detailed route; its figures below are from its placement, tree and global-route stages and are estimates. The top's routed figures below are those of the RTL
+project). **The top of the current RTL is not signed off**: release run 7's top on `fad408c` is detailed-routed with 0
+violations (5 h 29 min at 10 threads), but its ECO rounds, final stage and sign-off run have not been run; its
+timing figures below are from its global route (-55.1 ps on write picks into bank 6, hold +0.5 ps) and are
+estimates. Since `c2bc36b` the partition's views give each input's setup and hold as a table over its transition
+(the scalar views read the staging credit about 30 ps better than flat timing); release run 8 lays the top out on
+them and stands at global route (-52.6 ps on write picks into bank 2, hold -0.8 ps, no overflow,
+`runs/release_8.rst`). The top's routed figures below are those of the RTL
 before `6ad39be`, named in each row.
 
 On the RTL before `6ad39be` the top's best routed database is the fifth routed pass, `top_final_5`: the third
@@ -46,7 +50,7 @@ within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
 | lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `top_signoff_6` |
 | partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
-| top setup at SS / hold at FF, routed and extracted | met | current RTL: not routed; at global route on `fad408c` -55.1 ps (write picks into bank 6) / +0.5 ps, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
+| top setup at SS / hold at FF, routed and extracted | met | current RTL: routed, not extracted for timing yet; at global route -55.1 ps / +0.5 ps on `fad408c` and -52.6 ps / -0.8 ps on `c2bc36b`, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
 | flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`fad408c`, placement parasitics, an estimate): hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17 (partition event outputs, before the top's hold repair), setup at SS -97.6 ps (the staging credit into `u_port3/cell_stage_free`); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` (`fad408c`) and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
 | `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
 | `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
@@ -83,7 +87,8 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top's global route on `fad408c`, stopped before detailed route | -55.1 ps after repair at global route (write picks into bank 6), hold +0.5 ps | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top's detailed route on `fad408c` (0 violations), later stages not run | -55.1 ps after repair at global route (write picks into bank 6), hold +0.5 ps | `runs/release_7.rst` |
+| 8 | `c2bc36b` (top; partition of run 7) | top's global route, detailed route not started | -52.6 ps after repair at global route (write picks into bank 2), hold -0.8 ps | `runs/release_8.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -154,9 +159,11 @@ Open (the rows of `signoff/pending` are named first):
   `retire_slot` of port 3 into `u_port3`'s `stage_free_q`: the launching flop sits on a leaf about 60 ps after the
   register mean, about 265 ps of buffered wire lie between the retire logic and ports 2 and 3, and the partition's
   flop is clocked at 495 ps. Through the partition's view the same path reads -63.9 ps, because the view's setup
-  arc for `cell_stage_free` is a scalar written without an input slew, while the pin sees 94 ps; the views of
-  every input pin share that optimism, which only flat timing shows. Neither the 700 ps budget nor the views were
-  changed yet (`runs/release_7.rst`).
+  arc for `cell_stage_free` is a scalar written without an input slew, while the pin sees 94 ps. Since `c2bc36b`
+  the views give each input's constraints as tables over 0 to 300 ps of transition; release run 8 is laid out on
+  them to global route, where no credit path is among the worst reported, but flat timing has not run on it. The
+  700 ps budget is unchanged, and the launching `retire_slot` flops of all four ports sit near the bank schedule,
+  about 290 um of wire from port 3's pin (`runs/release_8.rst`).
 - Slew on `top_final_5`: 39 pins over 320 ps at SS on the write-bus taps of bank 4 at port 1. Release run 5's
   final top, with round 3's 40% margin (`3e54cf9`), has none at any corner, so the pending row was removed.
 - The clock check and the schedule table of release run 5 fail on banks 4 and 5 (18.1 and 15.9 ps from plan);
@@ -167,7 +174,9 @@ Open (the rows of `signoff/pending` are named first):
   the ECO's leaf move finds no tree buffer within its limits. A tree split by side of the band was probed at the
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
-  min against 70 and 66 min in release run 5. The rule was not separated from the host's speed.
+  min against 70 and 66 min in release run 5, and 5 h 29 min at 10 threads in release run 7 (25 iterations, beside
+  another run). The rule was not separated from the host's speed.
+- Flat timing of release run 7's routed top was started at the end of the session and gave no figures.
 - The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `fad408c` placed at -32.8 ps on
   59 endpoints, all from one `lane_select` flop through an INVx1 and a buffer tree into the read crossbar and the
   host output registers (the first 12-thread placement, on the earlier partition views, read -75.3 ps on the same
