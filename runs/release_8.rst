@@ -1,5 +1,5 @@
 Release run 8: the top on views with transition tables
-=====================================================
+======================================================
 
 The top of the lossless RTL (``a34e514``) laid out again on ``c2bc36b``, whose partition views give each input's
 setup and hold constraint as a table over the input's transition. Begun at 06:29 UTC on 2026-12-28 at 12 threads
