@@ -215,8 +215,16 @@ $(TOP)/5_2_3_repair.odb: $(TOP)/5_2_3_repair_edit.odb $(ECO_REROUTE_FILES)
 
 $(TOP)/5_2_3_repair.spef: $(TOP)/5_2_3_repair.odb
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_3_repair.odb $(TOP)/5_2_3_repair.spef flow/eco.tcl flow/report.tcl flow/rxb_top.settings.tcl
-	$(TOP_ENV) ECO_INPUT=5_2_3_repair $(RUN_OPENROAD) -log $(TOP)/logs/5_3_eco.log flow/eco.tcl
+# TOP_ECO_ROUNDS=0 takes the Vt swaps straight from the detailed route, as release run 7's final top was made.
+TOP_ECO_ROUNDS ?= 3
+ifeq ($(TOP_ECO_ROUNDS),0)
+TOP_ECO_INPUT := 5_2_route
+else
+TOP_ECO_INPUT := 5_2_3_repair
+endif
+
+$(TOP)/5_3_eco.odb: $(TOP)/$(TOP_ECO_INPUT).odb $(TOP)/$(TOP_ECO_INPUT).spef flow/eco.tcl flow/report.tcl flow/rxb_top.settings.tcl
+	$(TOP_ENV) ECO_INPUT=$(TOP_ECO_INPUT) $(RUN_OPENROAD) -log $(TOP)/logs/5_3_eco.log flow/eco.tcl
 
 $(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/final.tcl flow/report.tcl flow/rxb_top.settings.tcl
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/6_final.log flow/final.tcl
