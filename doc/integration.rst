@@ -78,10 +78,11 @@ SRAM macros are clocked 110 ps ahead of the top's registers on purpose (the Fili
 trees). The NIC's own tree should balance its registers that talk to the block against the mean arrival at the
 block's registers, because the ``core_clk`` and ``pclk`` budgets below count from that arrival.
 
-The table gives the insertion of the fifth routed top, ``top_final_5``, which is not signed off (see Open items);
-the figures of the released layout replace them.
+The table gives the insertion of the final top of the current RTL, ``rel7_final``, which is not signed off (see
+Open items) and whose scheduled groups stand 41.8 to 58.8 ps ahead of plan; the figures of the released layout
+replace them.
 
-.. list-table:: Clock insertion of the routed top ``top_final_5``, extracted
+.. list-table:: Clock insertion of the final top ``rel7_final``, extracted
    :header-rows: 1
 
    * - figure
@@ -89,28 +90,28 @@ the figures of the released layout replace them.
      - FF
      - produced by
    * - ``core_clk``, mean arrival at the top's registers
-     - 516.0 ps
-     - 329.8 ps
+     - 495.4 ps
+     - 309.2 ps
      - ``make clock-check``, the mean in items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, earliest to latest sink, SRAM and partition pins included
-     - 398.5 to 550.2 ps
-     - 250.0 to 362.2 ps
+     - 327.2 to 560.8 ps
+     - 202.7 to 363.4 ps
      - ``make clock-check``, items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, skew over the top's registers
-     - 65.6 ps
-     - 54.9 ps
+     - 106.3 ps
+     - 74.0 ps
      - ``make clock-check``, items ``skew/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk`` at a partition's clock pin
-     - 416.7 to 426.2 ps
-     - 250.0 to 274.2 ps
+     - 354.2 to 357.5 ps
+     - 212.9 to 228.4 ps
      - ``make clock-check``, items ``insertion/u_portK/core_clk/func/ss`` and ``/ff``
    * - ``rx_clkK``, latest sink inside the partition
-     - 253.2 to 255.9 ps
-     - 148.4 to 149.8 ps
+     - 259.8 to 260.9 ps
+     - 155.0 to 155.4 ps
      - ``make clock-check``, items ``insertion/rx_clkK/func/ss`` and ``/ff`` of the ``rxb_top_flat`` run
    * - ``pclk``, mean arrival at the APB registers
-     - 66.7 ps
-     - 39.6 ps
+     - 65.0 ps
+     - 38.7 ps
      - ``make clock-check``, the mean in items ``insertion/pclk/func/ss`` and ``/ff`` of the ``rxb_top`` run
 
 Port budgets
@@ -260,16 +261,18 @@ it. The macros' interiors are absent from the GDS, so neither DRC nor LVS sees i
 Open items
 ==========
 
-The block is not signed off. The items below are open on the fifth routed top, ``top_final_5``; the README and
-the sign-off's pending list give each with its run.
+The block is not signed off. The items below are open on the final top of the current RTL, ``rel7_final``, which
+took the Vt swaps on its detailed route without the ECO rounds; the README and the sign-off's pending list give
+each with its run.
 
-- Setup misses by 35.2 ps at SS in functional mode on 259 endpoints, nearly all of them ``host_ready`` into the
-  host data registers, so the NIC should expect the ``host_ready`` budget to be short by that much until it closes.
-  Hold passes at FF and SS in both modes.
-- Slew exceeds 320 ps on 39 pins at SS, on the write-bus taps of bank 4 at port 1.
-- Flat timing across the hierarchy (own check) shows ``scan_in[6]`` into ``u_port3`` at -64.5 ps against its
-  functional-mode budget of half a period, and hold at FF -7.8 ps on three partition outputs into the top.
+- Setup misses by 31.9 ps at SS on 393 endpoints, write picks into the bank macros, whose clocks lead the plan by
+  41.8 to 58.8 ps. No port path is among them.
+- Hold misses by 9.3 ps at SS and 1.3 ps at FF on scan links into the staging registers, and flat timing reads
+  -16.1 ps at FF on ``cell_ptr`` outputs of ``u_port1`` into the top, where the partition's view reads -0.7 ps.
+- Slew exceeds 320 ps on 175 pins at SS, and five host port registers are 1.5 ps over the port-register skew.
 
+On the RTL before ``6ad39be`` the fifth routed top, ``top_final_5``, missed setup by 35.2 ps on ``host_ready`` into
+the host data registers.
 Commit ``3e54cf9`` changed both setup paths at their cause: ``host_ready`` now passes one gate before the host data
 flops, and each core chain starts on a top flop by its ``scan_in`` pin, which makes those chains one flop longer
 than on ``top_final_5``. The first top of a whole ``make signoff`` with it, release run 5, misses setup by 121.0 ps

@@ -9,66 +9,61 @@ cell a beat, tagged with the port and closed by the frame's status. It has two l
 
 ![rxb_top after routing](runs/rxb_top_final.png)
 
-*The routed top, `top_final_5`: the four partitions (hatched) in a row on the south edge, the staging band above
-them, the eight bank tiles and the west column of register files (hatched), and the host band at the north edge;
-fill covers the standard cells. Its placement is `runs/rxb_top_place.png` and the route-guide demand of its
-global route `runs/rxb_top_congestion.png` (the same placement and route as `top_grt_14`).*
+*The final top of the current RTL, release run 7 (`rel7_final`): the four partitions (hatched) in a row on the
+south edge, the staging band above them, the eight bank tiles and the west column of register files (hatched), and
+the host band at the north edge; fill covers the standard cells. The placement picture `runs/rxb_top_place.png`
+and the route-guide demand `runs/rxb_top_congestion.png` are of `top_grt_14`, on the RTL before `6ad39be`.*
 
 ## Status
 
 The RTL changed in `6ad39be`, `f1492e3` and `a34e514`: the staging credit loop is two cycles shorter, the start bank
 at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that four ports of back-to-back frames
 lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7
-(`runs/release_7.rst`). **The partition of the current RTL is signed off**: `signoff run signoff/rxb_port.toml`
-gives SIGNOFF PASS on `port_final_7` (`port_signoff_7`, flow of `c46e718`, 27 checks passed, the lock passed in the
-project). **The top of the current RTL is not signed off**: release run 7's top on `fad408c` is detailed-routed with 0
-violations (5 h 29 min at 10 threads), but its ECO rounds, final stage and sign-off run have not been run; its
-timing figures below are from its global route (-55.1 ps on write picks into bank 6, hold +0.5 ps) and are
-estimates. Since `c2bc36b` the partition's views give each input's setup and hold as a table over its transition
-(the scalar views read the staging credit about 30 ps better than flat timing); release run 8 lays the top out on
-them and stands at global route (-52.6 ps on write picks into bank 2, hold -0.8 ps, no overflow,
-`runs/release_8.rst`). The top's routed figures below are those of the RTL
-before `6ad39be`, named in each row.
+(`runs/release_7.rst`). **The partition is signed off**: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on
+`port_final_7` (27 checks passed, again on `ef785ec`). **The top is not signed off**: its routed database took the
+Vt swaps and the final stage on `ef785ec` without the three ECO rounds, whose first round did not finish its route
+within the session, and the sign-off run on it (`rel7_final`) gives SIGNOFF FAIL with 25 checks passed. Setup at
+SS misses by 31.9 ps on 393 endpoints (write picks into the bank macros), hold by 9.3 ps at SS and 1.3 ps at FF
+on two or three scan links, 175 pins are over the slew limit, 5 host port registers over the port-register skew,
+and every scheduled group is 41.8 to 58.8 ps ahead of plan, because the round that moves them did not run. Each
+miss stands in `signoff/pending`. The `record` check failed in that run only because `runs/signoff.csv` still held
+the figures of `top_final_5`; a second whole run wrote this top's figures there.
 
-On the RTL before `6ad39be` the top's best routed database is the fifth routed pass, `top_final_5`: the third
-route of `top_route_3`'s placement and tree after three ECO rounds on the routed database (flow of `f3e11ff`, RTL
-of `33dc088`). The whole sign-off run on it (`top_signoff_6`, with `--record`) gives SIGNOFF OPEN, with every check
-passed but two: functional setup at SS misses by 35.2 ps on 259 endpoints, 256 of them `host_ready` into the host
-data registers, and the slew limit fails on 39 pins. Hold passes at FF and SS in both modes, the clocks check
-passes (clock slew at TT and port-register skew), and the project's own clock checks pass: every scheduled group
-within 8.7 ps of plan, skew 65.6 ps, insertion at most 550.2 ps.
+The figures of this table are those of `ef785ec` (flow of `c2bc36b`) unless a row names another run or commit.
+The best routed top of the RTL before `6ad39be` was `top_final_5` (flow of `f3e11ff`, SIGNOFF OPEN at -35.2 ps on
+259 endpoints, `host_ready` into the host data registers); its figures are kept in the rows that name it.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS on the current RTL (27 checks passed) | `port_signoff_7` on `port_final_7` (RTL `a34e514`, flow `c46e718`), `runs/release_7.rst` |
-| sign-off, `rxb_top`, whole run | SIGNOFF PASS | current RTL: not routed yet; RTL before `6ad39be`: SIGNOFF OPEN: 27 checks pass (DRC, LVS, equivalence, gate simulation, IR, clocks, crossings, mutants and the rest); `slack` and `electrical` open | `top_signoff_6` on `top_final_5` (`f3e11ff`) |
+| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF FAIL on the current RTL: 25 checks pass (DRC, LVS, routing, equivalence, gate simulation, IR, crossings, mutants, coverage and the rest); `slack` open, `clocks` and `electrical` failed and listed in `signoff/pending`, `record` failed on the figures of `top_final_5` | `rel7_final` (`ef785ec`), `runs/release_7.rst` |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.1 Gb/s | bench `workload` on the RTL of `a34e514` |
 | frames lost in that workload | 0 | 0 | bench `workload` (`a34e514`) |
 | frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in all 18 runs of `scripts/lossless.sh` (and on `6ad39be` in seeds up to 12 and 36); the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`a34e514`), `runs/lossless_1.rst` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`a34e514`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
 | lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `top_signoff_6` |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `rel7_final` |
 | partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
-| top setup at SS / hold at FF, routed and extracted | met | current RTL: routed, not extracted for timing yet; at global route -55.1 ps / +0.5 ps on `fad408c` and -52.6 ps / -0.8 ps on `c2bc36b`, estimates; RTL before `6ad39be`: -35.2 ps on 259 endpoints (`host_ready` to the host data registers, and `scan_in[6]` to `u_port3`) / +2.0 ps | `top_signoff_6` on `top_final_5` |
-| flat setup and hold at SS and FF, both modes, every partition inside | met | on the current RTL at the top's tree stage (`fad408c`, placement parasitics, an estimate): hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17 (partition event outputs, before the top's hold repair), setup at SS -97.6 ps (the staging credit into `u_port3/cell_stage_free`); on the routed RTL before `6ad39be`, setup at SS -64.5 ps on 255 (`scan_in[6]` to `u_port3`'s first chain flop) and hold at FF -7.8 ps on 3 (func and shift), hold at SS not measured | `scripts/flat_sta.tcl` on release run 7's `5_cts` (`fad408c`) and `port_final_7`; `metrics/flat` on `top_final_5`, `port_final_3` |
-| `core_clk` insertion, every sink, flat | at most 600 ps | 398.5 to 550.2 ps over 12,384 sinks, mean 515.9 ps | `metrics/clocks` on `top_final_5` |
-| `core_clk` skew apart from the schedule | at most 100 ps | 65.6 ps at the top and flat (100.2 ps on `top_final_3`); partition 8.6 ps | `metrics/clocks` on `top_final_5`, `port_final_3` |
-| `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 255.9 ps, 22.8 ps | `metrics/clocks` on `top_final_5` |
-| scheduled offsets, within 15 ps of plan at SS, routed | 15 ps | 14 of 14 groups, 8.7 ps at worst, see the clock schedule document (19.3 to 55.3 ps short on `top_final_3`) | `metrics/schedule_table` on `top_final_5` |
-| partition flops from the port, flat | 550 ps (the partition's share with 50 ps in hand) | 514.7 to 525.9 ps; pins 416.7 to 426.2 ps | `metrics/clocks` on `top_final_5` |
-| port-register skew of the top | the command's figure | passes | `top_signoff_6` |
-| clock slew at TT | at most 60 ps | passes (74.3 ps on one pin of `top_final_3`) | `top_signoff_6` |
-| data slew at SS | at most 320 ps | 39 pins over, worst 405.4 ps (bank 4's write-bus taps at port 1) | `top_signoff_6` |
+| top setup at SS / hold at FF, routed and extracted | met | -31.9 ps on 393 endpoints (write picks into the bank macros) / -1.3 ps on 3 (scan links and `u_port1/cell_ptr[6]`); hold at SS -9.3 ps on 2 scan links | `rel7_final` |
+| flat setup and hold at SS and FF, both modes, every partition inside | met | setup at SS -31.9 ps on 370 endpoints (func; shift met); hold at SS -9.3 ps on 2 scan links, both modes; hold at FF -16.1 ps on 22, both modes, `u_port1`'s `cell_ptr` outputs into the top's `entry_ptr` (-0.7 ps through the partition's view); setup at FF met | `scripts/flat_sta.tcl` (`metrics/flat`) on `rel7_final` and `port_final_7` |
+| `core_clk` insertion, every sink, flat | at most 600 ps | 327.2 to 560.8 ps over 12,384 sinks, mean 484.7 ps | `metrics/clocks` on `rel7_final` |
+| `core_clk` skew apart from the schedule | at most 100 ps | 106.3 ps at the top and 118.3 ps flat at SS (74.0 and 96.0 ps at FF), because the groups stand ahead of plan; partition 10.5 ps | `metrics/clocks` on `rel7_final` |
+| `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 260.9 ps, 25.7 ps | `metrics/clocks` on `rel7_final` |
+| scheduled offsets, within 15 ps of plan at SS, routed | 15 ps | 0 of 14 groups: 41.8 to 58.8 ps ahead of plan, since the first ECO round did not run (`top_final_5`: 14 of 14, 8.7 ps at worst) | `metrics/schedule_table` on `rel7_final` |
+| partition flops from the port, flat | 550 ps (the partition's share with 50 ps in hand) | 453.1 to 457.6 ps; pins 354.2 to 357.5 ps | `metrics/clocks` on `rel7_final` |
+| port-register skew of the top | the command's figure (44.4 ps) | 45.9 ps at SS on 5 of 553 (`host_data[126]` at 541.9 ps); passes at TT | `rel7_final` |
+| clock slew at TT | at most 60 ps | 35.0 ps | `rel7_final` |
+| data slew at SS | at most 320 ps | 175 pins over, worst 383.4 ps (a `cfg_max_len` buffer; staging load selects of 88 loads at 374 ps); the slew repair of ECO rounds 2 and 3 did not run | `rel7_final` |
 | global route overflow of the top | 0 | 0, with no overflow iterations (1 min 11 s) | `top_grt_14` |
 | staging band, busiest cut, route guides over tracks | about 80% a row | 2,004 of 2,731 (73%); 23 of 91 rows at x = 160 um fill their M4 tracks | `top_grt_14`, `runs/grt_top_4.rst` |
-| top detailed route, DRC and antenna violations | 0 | 0 and 0 after each full reroute (58 min at 12 threads); the command's DRC, LVS and routing checks pass | `top_eco_5`, `top_signoff_6` |
-| hold-buffer area | under 8% partition, 10% top | 2.02% partition; 7.13% top (9,639 buffers, 702.7 um2) | `doc/hold_buffers_table.rst` (`top_final_5`) |
-| SLVT share | at most 28% | 12.7% partition, 13.4% top | `port_final_7`, `top_final_5` |
+| top detailed route, DRC and antenna violations | 0 | 0 and 0 (5 h 29 min at 10 threads); the command's DRC, LVS and routing checks pass | release run 7 (`fad408c`), `rel7_final` |
+| hold-buffer area | under 8% partition, 10% top | 2.33% partition; 6.75% top (9,347 buffers, 681.4 um2) | `doc/hold_buffers_table.rst` (`rel7_final`, `port_final_7`) |
+| SLVT share | at most 28% | 12.7% partition, 14.4% top | `port_final_7`, `rel7_final` |
 | static IR drop, partition | 1% (its share of 3%) | passes | `port_signoff_7` |
-| static IR drop, top | 2% (its share) | 1.02% at worst (7.2 mV) (12.9% and 11.9% on the first routed top) | `top_signoff_6` on `top_final_5` |
+| static IR drop, top | 2% (its share) | 1.02% at worst (7.2 mV) | `rel7_final` |
 | cells at synthesis | the size corrected from the first count | 57,272 at the top (limit 147,000), 18,577 a partition | release run 7 (`a34e514`), `port_signoff_7` |
-| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 (four ending on a retiming flop) on their final netlists | `scan_shift.sh` on `port_final_7`, `top_final_5` |
+| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 on their final netlists | `scan_shift.sh` on `port_final_7`, `rel7_final` |
 | untimed clock pins in shift mode | 0 | 0 at both levels and flat (4,304, 4,096 and 21,312 before) | `metrics/clocks` |
 | control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
@@ -87,7 +82,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 4 | `d1bd410`, resumed up to `21fcdce` | final stage, stopped | -83.8 ps after the Vt swaps, hold -43.2 ps | `runs/release_4.rst` |
 | 5 | `0031c21`, resumed up to `f1dd7c9` | sign-off | -121.0 ps on 19 endpoints, hold +0.7 ps; SIGNOFF FAIL | `runs/release_5.rst` |
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
-| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition) and `fad408c` (top) | partition SIGNOFF PASS; top's detailed route on `fad408c` (0 violations), later stages not run | -55.1 ps after repair at global route (write picks into bank 6), hold +0.5 ps | `runs/release_7.rst` |
+| 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition), `fad408c` (top to its route) and `ef785ec` (Vt swaps, final, sign-off) | partition SIGNOFF PASS; top SIGNOFF FAIL, its first ECO round stopped and rounds 2 and 3 not run | -31.9 ps on 393 endpoints (write picks into the bank macros), hold -1.3 ps at FF and -9.3 ps at SS | `runs/release_7.rst` |
 | 8 | `c2bc36b` (top; partition of run 7) | top's global route, detailed route not started | -52.6 ps after repair at global route (write picks into bank 2), hold -0.8 ps | `runs/release_8.rst` |
 
 What each run led to, with the commits that fixed it:
@@ -131,7 +126,9 @@ What each run led to, with the commits that fixed it:
   1,253 endpoints, because the four-term start-bank sum lay on the chain follow, the order-queue reads and the
   staging load, so the start bank became the XOR of the octal digits (`a34e514`); on that RTL the tree stage read
   -166.8 ps on a scan output that the reorder had left behind the old last flop's buffers, which the top's reorder
-  now removes (`fad408c`).
+  now removes (`fad408c`). On `ef785ec` the first ECO round's route of its changed nets was stopped after
+  2 h 45 min (two stops on pins without access, then about 40 min an iteration), and the Vt swaps ran on the
+  detailed route itself: `make TOP_ECO_ROUNDS=0` builds the top that way, and `rel7_final` was made so.
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -144,51 +141,34 @@ and on the top the skew, the clock slew and the hold misses.
 
 Open (the rows of `signoff/pending` are named first):
 
-- `rxb_top:slack`: the top of the current RTL is not routed; release run 7's top read -55.1 ps at SS on 1,892
-  endpoints after its repair at global route (write picks into bank 6), hold +0.5 ps. Setup of the routed top
-  misses on the RTL before `6ad39be`: on `top_final_5` by 35.2 ps at SS on 259 endpoints, 256 of them
-  `host_ready` into the host data registers (eight stages where the input delay leaves room for fewer) and
-  `scan_in[6]` into `u_port3`; both paths were changed at their cause in `3e54cf9`. Release run 5, the first
-  `make signoff` top to reach sign-off, misses by 121.0 ps on 19 endpoints (the clock-gate enables, fixed in
-  `d0f59a2`, and write picks into bank 1 from a leaf about 70 ps late, -23.3 ps).
-- `metrics/flat`: flat timing of release run 5 misses setup on the same paths (-95.6 ps); its flat hold passes,
-  where `top_final_5` missed by 7.8 ps on three partition outputs. On the current RTL flat timing has run only at
-  the top's tree stage, on placement parasitics: hold at SS +11.6 ps in both modes, hold at FF -8.9 ps on 17
-  partition outputs into the top before its hold repair, and setup at SS -97.6 ps, worst on the staging credit.
-- The staging credit, combinational in the top since `6ad39be`, reads -97.6 ps flat at the top's tree stage from
-  `retire_slot` of port 3 into `u_port3`'s `stage_free_q`: the launching flop sits on a leaf about 60 ps after the
-  register mean, about 265 ps of buffered wire lie between the retire logic and ports 2 and 3, and the partition's
-  flop is clocked at 495 ps. Through the partition's view the same path reads -63.9 ps, because the view's setup
-  arc for `cell_stage_free` is a scalar written without an input slew, while the pin sees 94 ps. Since `c2bc36b`
-  the views give each input's constraints as tables over 0 to 300 ps of transition; release run 8 is laid out on
-  them to global route, where no credit path is among the worst reported, but flat timing has not run on it. The
-  700 ps budget is unchanged, and the launching `retire_slot` flops of all four ports sit near the bank schedule,
-  about 290 um of wire from port 3's pin (`runs/release_8.rst`).
-- Slew on `top_final_5`: 39 pins over 320 ps at SS on the write-bus taps of bank 4 at port 1. Release run 5's
-  final top, with round 3's 40% margin (`3e54cf9`), has none at any corner, so the pending row was removed.
-- The clock check and the schedule table of release run 5 fail on banks 4 and 5 (18.1 and 15.9 ps from plan);
-  these have no pending row, so `make signoff` fails on them until a run shows the spacing rule of `db9ed20`.
-  Release run 6, with the rule, has them at -4.6 and -5.0 ps after its second ECO round.
+- `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
+  top of the current RTL (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
+  misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
+  plan; hold misses by 9.3 ps at SS and 1.3 ps at FF on scan links into the staging registers; 175 pins are over
+  the slew limit; 5 host port registers are 1.5 ps over the port-register skew; the core clock skew is 106.3 ps
+  at the top and 118.3 ps flat. The first ECO round, which moves the groups to plan, added its 63 delay buffers
+  but its route of the 90 changed nets stopped twice on scan-enable pins without access (DRT-1231) and then took
+  about 40 min an iteration over the whole die, so it was stopped; rounds 2 and 3 repair slew, setup and hold.
+  The next step is that round's route, then rounds 2 and 3, from `5_2_route`. Best routed top on the RTL before
+  `6ad39be`: `top_final_5` at -35.2 ps on 259 endpoints, `host_ready` into the host data registers, since changed
+  at the cause in `3e54cf9`.
+- Flat hold at FF misses by 16.1 ps on 22 endpoints where the partition's view reads -0.7 ps: the view is about
+  15 ps optimistic for hold on partition outputs, as on `top_final_5`, so the top's hold repair, which reads the
+  views, leaves these paths short. The staging credit into `cell_stage_free`, which read -97.6 ps flat at the
+  tree stage of release run 7, is not among the worst setup paths of the final top (its views have transition
+  tables since `c2bc36b`).
 - The register leaves of the write picks and bank rows come 10 to 23 ps after the mean on routed wires: some are
   fed from level-5 buffers inside or north of the bank band, others from a loaded level-5 buffer south of it, and
   the ECO's leaf move finds no tree buffer within its limits. A tree split by side of the band was probed at the
   tree stage only (`runs/clock_split_1.rst`).
 - Detailed route of the top has taken about twice as long since the clock spacing rule (`db9ed20`): 124 and 141
   min against 70 and 66 min in release run 5, and 5 h 29 min at 10 threads in release run 7 (25 iterations, beside
-  another run). The rule was not separated from the host's speed.
-- Flat timing of release run 7's routed top was started at the end of the session and gave no figures.
-- The top of the current RTL (`a34e514`) is not routed yet. Release run 7's top on `fad408c` placed at -32.8 ps on
-  59 endpoints, all from one `lane_select` flop through an INVx1 and a buffer tree into the read crossbar and the
-  host output registers (the first 12-thread placement, on the earlier partition views, read -75.3 ps on the same
-  kind of path, and a 3-thread probe -22.6 ps), read -68.8 ps after its tree repair on write picks into bank 3,
-  and -124.7 ps before and -55.1 ps after the repair at global route on write picks into bank 6, with every
-  scheduled group 40 to 57 ps ahead of plan on the global route (the tuning aims at plan plus 50 ps).
+  another run). The rule was not separated from the host's speed. An ECO round's route of 90 changed nets took about 40 min an iteration over the
+  whole die on release run 7 (`ef785ec`).
 - The scan reorder splits one walk over all leaves into equal chains, so a chain may end far from its scan output
   and begin far from its scan input; the top now drops the old branch before the output (`fad408c`), but the input
   side keeps the buffers placed for the old first flop, and that was not examined. The partition leaves the tail
   change off, since its signed-off layout was made without it (its chain 0 would lose one buffer).
-- Flat hold at SS on routed layouts of both levels has not been measured; the tree-stage figure above is an
-  estimate.
 - A CI run on `5f0d41c` failed `formal_selftest` by its 300 s time-out, at `nice 19` beside a partition route and a
   top flow (5 s of CPU in 301 s); alone it passed in 13 s, and the next CI run, on `ff8cdb6` at `nice 10`, passed
   14 of 14. A time-out counts as a failure, and the limit was left as it is.
@@ -245,7 +225,7 @@ The stages write `build/<level>/`: `1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, 
 global route), `5_1_grt.odb` (at the top from `5_1_grt_repaired.odb`, the repair at global route without wires,
 routed afresh), `5_2_route.odb` and its SPEF, at the top the three routed ECO rounds `5_2_1_clock`, `5_2_2_repair` and `5_2_3_repair` with their SPEF
 (the last two each from its edited database without wires, `5_2_2_repair_edit` and `5_2_3_repair_edit`),
-`5_3_eco.odb` (Vt swaps), in the partition `5_4_hold.odb` (hold repair on the extracted wires, with the changed
+`5_3_eco.odb` (Vt swaps, from the detailed route itself with `TOP_ECO_ROUNDS=0`), in the partition `5_4_hold.odb` (hold repair on the extracted wires, with the changed
 nets routed again), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
 `constraints/<level>.func.sdc` and `.shift.sdc`. `make signoff` runs `scripts/signoff.sh`, which runs the signoff
 command on each level and the project's own checks (`scan-sim`, `xcheck`, `level-metrics`, `hold-table`,
