@@ -354,7 +354,9 @@ Sign-off of this top (``scripts/signoff.sh`` with the final stages held as they 
 The hold misses at SS are scan links (``SI`` pins), timed in both modes; the slew misses and the late host register
 leaves are what the second and third ECO rounds repair (release run 5's final top had no slew miss at any corner).
 The record's figures were those of ``top_final_5`` on the RTL before ``6ad39be``; a second whole run with
-``--record`` wrote this run's figures to ``runs/signoff.csv``.
+``--record`` (8 threads, 74 min) wrote this run's figures to ``runs/signoff.csv`` and gave the same verdict
+without the record failure. Both runs read ``signoff/pending`` before the rows for ``clocks`` and ``electrical``
+were written, so both gave FAIL rather than OPEN.
 
 The project's own checks in the same run: the scan shift of both levels (12 chains at the top), the four-state
 check, the lossless runs, the level metrics (hold buffers 6.75% of the top's cell area, SLVT 14.4%), the hold

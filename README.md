@@ -27,7 +27,9 @@ SS misses by 31.9 ps on 393 endpoints (write picks into the bank macros), hold b
 on two or three scan links, 175 pins are over the slew limit, 5 host port registers over the port-register skew,
 and every scheduled group is 41.8 to 58.8 ps ahead of plan, because the round that moves them did not run. Each
 miss stands in `signoff/pending`. The `record` check failed in that run only because `runs/signoff.csv` still held
-the figures of `top_final_5`; a second whole run wrote this top's figures there.
+the figures of `top_final_5`; a second whole run with `--record` wrote this top's figures there. Both runs
+read `signoff/pending` before the rows for `clocks` and `electrical` were written, so both gave FAIL rather than
+OPEN; neither was repeated.
 
 The figures of this table are those of `ef785ec` (flow of `c2bc36b`) unless a row names another run or commit.
 The best routed top of the RTL before `6ad39be` was `top_final_5` (flow of `f3e11ff`, SIGNOFF OPEN at -35.2 ps on
