@@ -267,8 +267,9 @@ each with its run.
 
 - Setup misses by 31.9 ps at SS on 393 endpoints, write picks into the bank macros, whose clocks lead the plan by
   41.8 to 58.8 ps. No port path is among them.
-- Hold misses by 9.3 ps at SS and 1.3 ps at FF on scan links into the staging registers, and flat timing reads
-  -16.1 ps at FF on ``cell_ptr`` outputs of ``u_port1`` into the top, where the partition's view reads -0.7 ps.
+- Hold misses by 9.3 ps at SS on two scan links into the staging registers and by 1.3 ps at FF on three
+  endpoints, and flat timing reads -16.1 ps at FF on ``cell_ptr`` outputs of ``u_port1`` into the top, where
+  the partition's view reads -0.7 ps.
 - Slew exceeds 320 ps on 175 pins at SS, and five host port registers are 1.5 ps over the port-register skew.
 
 On the RTL before ``6ad39be`` the fifth routed top, ``top_final_5``, missed setup by 35.2 ps on ``host_ready`` into

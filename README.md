@@ -23,8 +23,8 @@ lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL 
 `port_final_7` (27 checks passed, again on `ef785ec`). **The top is not signed off**: its routed database took the
 Vt swaps and the final stage on `ef785ec` without the three ECO rounds, whose first round did not finish its route
 within the session, and the sign-off run on it (`rel7_final`) gives SIGNOFF FAIL with 25 checks passed. Setup at
-SS misses by 31.9 ps on 393 endpoints (write picks into the bank macros), hold by 9.3 ps at SS and 1.3 ps at FF
-on two or three scan links, 175 pins are over the slew limit, 5 host port registers over the port-register skew,
+SS misses by 31.9 ps on 393 endpoints (write picks into the bank macros), hold by 9.3 ps at SS on two scan links
+and by 1.3 ps at FF on three endpoints, 175 pins are over the slew limit, 5 host port registers over the port-register skew,
 and every scheduled group is 41.8 to 58.8 ps ahead of plan, because the round that moves them did not run. Each
 miss stands in `signoff/pending`. The `record` check failed in that run only because `runs/signoff.csv` still held
 the figures of `top_final_5`; a second whole run with `--record` wrote this top's figures there. Both runs
@@ -146,7 +146,8 @@ Open (the rows of `signoff/pending` are named first):
 - `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
   top of the current RTL (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
   misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
-  plan; hold misses by 9.3 ps at SS and 1.3 ps at FF on scan links into the staging registers; 175 pins are over
+  plan; hold misses by 9.3 ps at SS on two scan links into the staging registers and by 1.3 ps at FF on three
+  endpoints; 175 pins are over
   the slew limit; 5 host port registers are 1.5 ps over the port-register skew; the core clock skew is 106.3 ps
   at the top and 118.3 ps flat. The first ECO round, which moves the groups to plan, added its 63 delay buffers
   but its route of the 90 changed nets stopped twice on scan-enable pins without access (DRT-1231) and then took
