@@ -174,7 +174,7 @@ Open (the rows of `signoff/pending` are named first):
   change off, since its signed-off layout was made without it (its chain 0 would lose one buffer).
 - A CI run on `5f0d41c` failed `formal_selftest` by its 300 s time-out, at `nice 19` beside a partition route and a
   top flow (5 s of CPU in 301 s); alone it passed in 13 s, and the next CI run, on `ff8cdb6` at `nice 10`, passed
-  14 of 14. A time-out counts as a failure, and the limit was left as it is.
+  14 of 14, as did the run on `a69916b`. A time-out counts as a failure, and the limit was left as it is.
 - The lossless sizes at 9 and 10 banks, and after traffic other than the four bench runs, rest on the cycle model;
   the bench cannot set `NUM_BANKS`, and it changes length only after a quiet host stream. A free list whose order
   is built skewed by hand still loses frames in the model (`runs/cycle_model.rst`).
