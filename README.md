@@ -139,7 +139,7 @@ and the record of the routed ECO `runs/eco_top_1.rst`. The ECO rounds of `top_fi
 
 Closed: the trial netlist, the plan's reviews, the first full pass of both levels, the partition's sign-off, the
 project's own sign-off scripts and `make signoff`, the hand-off views and their read-back check, the RTL freeze,
-and on the top the skew, the clock slew and the hold misses.
+and on the top the clock slew.
 
 Open (the rows of `signoff/pending` are named first):
 
