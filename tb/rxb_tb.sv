@@ -1,7 +1,9 @@
 // Self-checking top-level testbench of rxb_top
 `timescale 1ns/1ps
 
-module rxb_tb;
+module rxb_tb #(
+  parameter int NUM_BANKS = 8
+);
   import rxb_ref_pkg::*;
 
   localparam int READY_ON = 0;
@@ -23,6 +25,13 @@ module rxb_tb;
   localparam int APB_LIMIT = 16;
   localparam int QUIET_CYCLES = 200;
   localparam realtime LOSSLESS_LIMIT = 5000.0;
+
+  // Buffer sizes at this bank count. The idle free count leaves out the four pointer caches, and one busy port
+  // can fill the buffer up to the three idle ports' caches.
+  localparam int CACHE_CELLS = 8;
+  localparam int BUFFER_CELLS = (128 * NUM_BANKS < 1024) ? 128 * NUM_BANKS : 1024;
+  localparam int IDLE_FREE = BUFFER_CELLS - 4 * CACHE_CELLS;
+  localparam int PORT_CELLS = BUFFER_CELLS - 3 * CACHE_CELLS;
 
   // Clocks, resets and test pins
   logic core_clk = 1'b0;
@@ -76,7 +85,9 @@ module rxb_tb;
   wire apb_pready;
   wire apb_pslverr;
 
-  rxb_top dut (
+  rxb_top #(
+    .NUM_BANKS(NUM_BANKS)
+  ) dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rx_clk0(rx_clk[0]),
@@ -249,7 +260,10 @@ module rxb_tb;
     wait (setup_done);
     t = $realtime + pclk_phase;
     forever begin
-      #(t - 0.05 - $realtime);
+      // A phase under 50 ps makes the first wait negative, which stops the clock
+      if (t - 0.05 > $realtime) begin
+        #(t - 0.05 - $realtime);
+      end
       apb_monitor();
       ->pclk_pre;
       #(t - $realtime);
@@ -891,6 +905,15 @@ module rxb_tb;
     frame.may_overflow = overflow;
   endfunction
 
+  // 9,600-byte frames and one shorter frame that together take the given number of cells
+  function automatic rxb_frame send_cells(int port, int cells);
+    while (cells > 150) begin
+      void'(send_new(port, 9600));
+      cells -= 150;
+    end
+    return send_new(port, 64 * cells);
+  endfunction
+
   function automatic bit tx_idle();
     for (int k = 0; k < 4; k++) begin
       if (tx_q[k].size() != 0 || current[k] != null) begin
@@ -975,7 +998,7 @@ module rxb_tb;
   task automatic drain_and_check(input bit [3:0] ports = 4'hF);
     drain();
     check_counters(ports);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
   endtask
 
   // ------------------------------------------------------------------
@@ -1073,7 +1096,7 @@ module rxb_tb;
     core_rst_n = 1'b1;
     core_was_reset = 1'b1;
     #100;
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
   endtask
 
   // ------------------------------------------------------------------
@@ -1148,7 +1171,7 @@ module rxb_tb;
     $display("FIGURE workload_gbps %0.2f", gbps);
     $display("FIGURE workload_lost_frames %0d", lost);
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
     if (lost != 0) begin
       fail($sformatf("%0d frames lost", lost));
     end
@@ -1304,15 +1327,12 @@ module rxb_tb;
     core_reset_recover();
     drain();
 
-    // Each port in turn fills exactly 1,000 cells and its next frame is dropped. The last cell takes
-    // the last pointer of the cache, and the frame holding it is delivered whole, so a pointer handed
-    // out twice shows as wrong data.
+    // Each port in turn fills exactly the cells one port can hold (1,000 at 8 to 10 banks) and its next
+    // frame is dropped. The last cell takes the last pointer of the cache, and the frame holding it is
+    // delivered whole, so a pointer handed out twice shows as wrong data.
     for (int k = 0; k < 4; k++) begin
       ready_mode = READY_OFF;
-      for (int i = 0; i < 6; i++) begin
-        void'(send_new(k, 9600));
-      end
-      void'(send_new(k, 6400));
+      void'(send_cells(k, PORT_CELLS));
       frame = send_new(k, 128);
       frame.predicted = 1'b1;
       frame.fate = FATE_DROP_NOBUF;
@@ -1320,7 +1340,7 @@ module rxb_tb;
       #200;
       read_free_cells(free_cells);
       if (free_cells != 0) begin
-        fail($sformatf("FREE_CELLS reads %0d with port %0d holding 1,000 cells", free_cells, k));
+        fail($sformatf("FREE_CELLS reads %0d with port %0d holding %0d cells", free_cells, k, PORT_CELLS));
       end
       ready_mode = READY_ON;
       drain_and_check(4'b1 << k);
@@ -1328,10 +1348,7 @@ module rxb_tb;
 
     // Port 0 with a frame that does not fit is cut with NOBUF
     ready_mode = READY_OFF;
-    for (int i = 0; i < 6; i++) begin
-      void'(send_new(0, 9600));
-    end
-    frame = send_new(0, 6464);
+    frame = send_cells(0, PORT_CELLS + 1);
     frame.may_nobuf_cut = 1'b1;
     frame = send_new(0, 9600);
     frame.predicted = 1'b1;
@@ -1428,11 +1445,11 @@ module rxb_tb;
     expect_read(12'h000, ID_VALUE);
     expect_read(12'h004, 32'h0000_000F);
     expect_read(12'h008, 32'd1518);
-    expect_read(12'h00C, IDLE_FREE_CELLS);
+    expect_read(12'h00C, IDLE_FREE);
     expect_write(12'h000, 32'h1234_5678, 1'b1);
     expect_read(12'h000, ID_VALUE);
     expect_write(12'h00C, 32'd5, 1'b1);
-    expect_read(12'h00C, IDLE_FREE_CELLS);
+    expect_read(12'h00C, IDLE_FREE);
     expect_write(12'h004, 32'h0000_0005);
     expect_read(12'h004, 32'h0000_0005);
     expect_write(12'h004, 32'hFFFF_FFF0);
@@ -1534,7 +1551,7 @@ module rxb_tb;
     void'(send_new(0, 128));
     drain();
     set_config(4'hF, 1518);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
     check_counters(4'hF);
 
     // A presetn pulse returns the settings and leaves the counters
@@ -1552,7 +1569,7 @@ module rxb_tb;
 
   // One counter or FREE_CELLS read met by a core reset at an offset from its launch edge, the first pclk edge of
   // its access phase. The value before the reset is made known first: runts on port k fill DROP_SHORT, and
-  // FREE_CELLS rests at 992 with the block idle.
+  // FREE_CELLS rests at its idle count.
   task automatic reset_read(input bit free, input int k, input realtime offset, input realtime length);
     logic [11:0] addr;
     logic [31:0] held;
@@ -1562,8 +1579,8 @@ module rxb_tb;
     // Known value
     if (free) begin
       addr = 12'h00C;
-      held = IDLE_FREE_CELLS;
-      expect_free_cells(IDLE_FREE_CELLS);
+      held = IDLE_FREE;
+      expect_free_cells(IDLE_FREE);
     end else begin
       addr = counter_address(k, C_DROP_SHORT);
       for (int i = 0; i < 11; i++) begin
@@ -1602,7 +1619,7 @@ module rxb_tb;
     end
 
     // First access after the release. The counter restarts from 0, and FREE_CELLS reads 0 while the APB side
-    // still sees the reset, then falls from 1,024 as the caches fill.
+    // still sees the reset, then falls from the buffer size as the caches fill.
     fork
       core_reset_recover();
       begin
@@ -1610,7 +1627,7 @@ module rxb_tb;
         if (error) begin
           fail($sformatf("read of %03h right after a core reset completed with pslverr", addr));
         end
-        if (free ? rdata !== 32'd0 && (rdata < IDLE_FREE_CELLS || rdata > 1024) : rdata !== 32'd0) begin
+        if (free ? rdata !== 32'd0 && (rdata < IDLE_FREE || rdata > BUFFER_CELLS) : rdata !== 32'd0) begin
           fail($sformatf("read of %03h right after a core reset returned %08h", addr, rdata));
         end
       end
@@ -1630,7 +1647,7 @@ module rxb_tb;
       length = (step % 4 < 2) ? 12.0 : 12.0 + random_range(1, 40);
       reset_read(step % 2 == 1, (step / 2) % 4, (step - early) * core_period, length);
     end
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
   endtask
 
   task automatic test_reset_alone();
@@ -1716,7 +1733,7 @@ module rxb_tb;
       end
     end
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // A presetn pulse in mid-traffic with an access in flight, then an access in its first cycle after
     random_traffic(4'hF, 4, 2);
@@ -1883,7 +1900,7 @@ module rxb_tb;
       drain();
     end
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // Test mode bypasses the reset synchronizers and opens the clock gates, which is not a
     // functional mode. It is raised only while every reset is held, and traffic follows in
@@ -1969,7 +1986,7 @@ module rxb_tb;
     check_counters(4'hF);
     check_alive();
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // Back-to-back runts on four ports are counted and none reaches the host
     clear_counters(4'hF);
@@ -2011,7 +2028,7 @@ module rxb_tb;
     drain();
     rx_period[0] = RX_PERIOD;
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // Pointer reuse right after a core reset, multi-cell frames in cut-through
     core_reset(20.0);
@@ -2067,7 +2084,7 @@ module rxb_tb;
       check_alive();
     end
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // A 128-byte frame with the host released in half-cycle steps over the 40 core cycles after its
     // last beat, so that the chain follow from its first cell meets the append write as issued, as
@@ -2095,7 +2112,7 @@ module rxb_tb;
       drain();
     end
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
 
     // Start banks skewed by stalls and drains with uneven frames, then 64-byte frames on four ports
     for (int round = 0; round < 2; round++) begin
@@ -2165,20 +2182,45 @@ module rxb_tb;
     end
   endtask
 
-  // Back-to-back frames of one length on all four ports for at least the given time, then every
-  // frame delivered and the host stream quiet
-  task automatic lossless_part(input int length, input realtime duration);
+  function automatic string port_list(bit [3:0] ports);
+    string text;
     int count;
-    count = int'($ceil(duration / (RX_PERIOD * ((length + 31) / 32))));
-    $display("rxb_tb: %0.3f ns: %0d back-to-back %0d-byte frames a port, rx phases%s ns", $realtime, count, length,
-             phase_text());
+    text = "";
+    count = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (ports[k]) begin
+        count++;
+        if (count == $countones(ports)) begin
+          text = {text, count == 1 ? "" : " and ", $sformatf("%0d", k)};
+        end else begin
+          text = {text, count == 1 ? "" : ", ", $sformatf("%0d", k)};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  // Back-to-back frames of one length on the given ports, then every frame delivered and the host
+  // stream quiet
+  task automatic lossless_frames(input int length, input int count, input bit [3:0] ports = 4'hF);
+    realtime duration;
+    duration = count * RX_PERIOD * ((length + 31) / 32);
+    $display("rxb_tb: %0.3f ns: %0d back-to-back %0d-byte frames a port (%0.3f us)%s, rx phases%s ns", $realtime,
+             count, length, duration / 1000.0, ports == 4'hF ? "" : {" on ports ", port_list(ports)}, phase_text());
     for (int i = 0; i < count; i++) begin
       for (int k = 0; k < 4; k++) begin
-        void'(send_new(k, length));
+        if (ports[k]) begin
+          void'(send_new(k, length));
+        end
       end
     end
     wait_tx_idle(2.0 * duration + 1000.0);
     drain(LOSSLESS_LIMIT);
+  endtask
+
+  // The same for at least the given time
+  task automatic lossless_part(input int length, input realtime duration, input bit [3:0] ports = 4'hF);
+    lossless_frames(length, int'($ceil(duration / (RX_PERIOD * ((length + 31) / 32)))), ports);
   endtask
 
   task automatic lossless_check();
@@ -2193,7 +2235,7 @@ module rxb_tb;
       end
     end
     check_counters(4'hF);
-    expect_free_cells(IDLE_FREE_CELLS);
+    expect_free_cells(IDLE_FREE);
   endtask
 
   // A port that stops delivering shows no gap in its order, so a frame overdue under lossless traffic
@@ -2253,6 +2295,51 @@ module rxb_tb;
     lossless_check();
   endtask
 
+  // Jumbo frames on some ports only reorder the free list before the short frames on all four
+  function automatic bit [3:0] port_pair(int pick);
+    bit [3:0] pairs [6] = '{4'b0011, 4'b0101, 4'b1001, 4'b0110, 4'b1010, 4'b1100};
+    return pairs[pick];
+  endfunction
+
+  task automatic test_lossless_e();
+    bit [3:0] ports;
+    int frames;
+    int length;
+    ports = port_pair(random_range(0, 5));
+    frames = random_range(7, 14);
+    length = random_range(81, 96);
+    set_config(4'hF, 9600);
+    delivery_limit = LOSSLESS_LIMIT;
+    lossless_frames(9600, frames, ports);
+    set_config(4'hF, 1518);
+    lossless_part(length, 40000.0);
+    lossless_check();
+  endtask
+
+  task automatic test_lossless_f();
+    set_config(4'hF, 9600);
+    delivery_limit = LOSSLESS_LIMIT;
+    realign_rx(1'b1);
+    lossless_frames(9600, 10, 4'b1001);
+    lossless_part(64, 80000.0);
+    lossless_check();
+  endtask
+
+  task automatic test_lossless_g();
+    bit [3:0] ports;
+    int frames;
+    int length;
+    ports = 4'hF & ~(4'b1 << random_range(0, 3));
+    frames = random_range(5, 6);
+    length = random_range(0, 1) == 1 ? 94 : 85;
+    set_config(4'hF, 9600);
+    delivery_limit = LOSSLESS_LIMIT;
+    lossless_frames(9600, frames, ports);
+    set_config(4'hF, 1518);
+    lossless_part(length, 40000.0);
+    lossless_check();
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2281,6 +2368,9 @@ module rxb_tb;
       "lossless_b": test_lossless_b();
       "lossless_c": test_lossless_c();
       "lossless_d": test_lossless_d();
+      "lossless_e": test_lossless_e();
+      "lossless_f": test_lossless_f();
+      "lossless_g": test_lossless_g();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -2322,7 +2412,7 @@ module rxb_tb;
     for (int k = 0; k < 4; k++) begin
       rx_phase[k] = (test_name == "collide") ? 0.3 : random_range(0, 2559) / 1000.0;
     end
-    $display("rxb_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+    $display("rxb_tb: test %s, seed %0d, core period %0.4f ns, %0d banks", test_name, seed, core_period, NUM_BANKS);
     setup_done = 1'b1;
 
     initial_reset();

@@ -51,17 +51,22 @@ module top_cell_stage #(
 
     localparam int ENTRIES = 8;
 
-    // Start bank s = (p mod N + p div N) mod N, and at N = 8 the XOR of the octal digits of p
-    // At eight banks a free list that long frames have reordered hands each port pointers 16 or 64 apart, whose start
-    // banks the row group alone moves by two or not at all, so every digit goes in. XOR rather than a sum keeps the
-    // start bank off the carry chain on the staging load and the reader's request paths.
+    // Start bank: (p mod N + h(q)) mod N with q = p div N, and at N = 8 p[2:0] ^ h(q) with another h
+    // A free list that long frames have reordered hands a port pointers a few fixed distances apart (4, 16 and 64
+    // after four ports, multiples of 8 after two, multiples of 9 after three), so h scrambles the row group rather
+    // than step with it. Since h depends on q alone, the N cells of a row group still take N different start banks.
+    // At eight banks h(q) = q ^ (q >> 1) ^ (q >> 2) ^ (q >> 3) ^ (q >> 5) is XORed in, which keeps the start bank off
+    // a carry chain on the staging load and the reader's request paths; at other counts h(q) = q ^ (q >> 1) ^ (q >> 3).
     function automatic logic [3:0] start_bank(input logic [9:0] ptr);
-        logic [10:0] sum;
+        logic [7:0] group;
+        logic [8:0] sum;
         if (NUM_BANKS == 8) begin
-            return {1'b0, ptr[2:0] ^ ptr[5:3] ^ ptr[8:6] ^ {2'b00, ptr[9]}};
+            group = {1'b0, ptr[9:3]};
+            return {1'b0, ptr[2:0] ^ 3'(group ^ (group >> 1) ^ (group >> 2) ^ (group >> 3) ^ (group >> 5))};
         end
-        sum = 11'(ptr % 10'(NUM_BANKS)) + 11'(ptr / 10'(NUM_BANKS));
-        return 4'(sum % 11'(NUM_BANKS));
+        group = 8'(ptr / 10'(NUM_BANKS));
+        sum = 9'(ptr % 10'(NUM_BANKS)) + 9'(group ^ (group >> 1) ^ (group >> 3));
+        return 4'(sum % 9'(NUM_BANKS));
     endfunction
 
     logic [ENTRIES-1:0] occupied;
