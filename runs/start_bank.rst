@@ -12,8 +12,9 @@ unless stated, and its rows are in ``runs/cycle_model.csv`` with the placement i
 
 The figures of this record came from the cycle model as first committed (commit e608627). The model has since been
 timed cycle for cycle from the RTL and its runs regenerated, so the table no longer holds these rows. The placement
-chosen here, the hashed start bank, has been replaced at eight banks by the base-8 digit sum of the pointer (run
-record "Cycle model of the bank schedule"). It remains the start bank at 6, 7, 9 and 10 banks.
+chosen here, the hashed start bank, has since been replaced at every bank count. At eight banks the start bank is the
+low three bits of the pointer XORed with a scramble of the row group, and at the other counts it adds a scramble of
+the row group instead of the row group itself (run record "Cycle model of the bank schedule").
 
 Placements
 ==========

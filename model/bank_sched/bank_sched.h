@@ -13,6 +13,10 @@ inline int start_bank(int pointer, int banks, Placement placement)
     int bank = pointer % banks;
     if (placement == Placement::hashed)
         bank = (bank + pointer / banks) % banks;
+    if (placement == Placement::scrambled) {
+        int group = (pointer / banks) & 0xff;
+        bank = (bank + (group ^ (group >> 1) ^ (group >> 3))) % banks;
+    }
     if (placement == Placement::digits || placement == Placement::digits_half) {
         // base-N digit sum; the half variant weighs digit 3 by N / 2, p[9] x 4 at eight banks
         int rest = pointer / banks;
@@ -28,6 +32,11 @@ inline int start_bank(int pointer, int banks, Placement placement)
         int rest = pointer / banks;
         for (; rest > 0; rest /= banks)
             bank ^= rest % banks;
+    }
+    if (placement == Placement::scrambled_xor) {
+        // eight banks only
+        int group = pointer / banks;
+        bank ^= (group ^ (group >> 1) ^ (group >> 2) ^ (group >> 3) ^ (group >> 5)) & 7;
     }
     return bank;
 }

@@ -27,18 +27,27 @@ enum class PointerSet {
     circulating,    // freed pointers go straight back to the caches, from a skewed set of 40
 };
 
-// start bank of a pointer: p mod N, that plus the row group, or plus every base-N digit of it
+// start bank of a pointer: p mod N, plus the row group or a scramble of it, plus or XOR every base-N digit of it,
+// or XOR another scramble of the row group
 enum class Placement {
     rtl,            // what top_cell_stage decodes at the run's bank count
     plain,
     hashed,
+    scrambled,
     digits,
     digits_half,
     digits_xor,
+    scrambled_xor,
 };
 
-// The RTL XORs every octal digit at eight banks and adds the row group at any other count.
+// The RTL XORs a scramble of the row group in at eight banks and adds another at any other count.
 inline Placement rtl_placement(int banks)
+{
+    return banks == 8 ? Placement::scrambled_xor : Placement::scrambled;
+}
+
+// the RTL's start bank before the scrambles
+inline Placement earlier_placement(int banks)
 {
     return banks == 8 ? Placement::digits_xor : Placement::hashed;
 }
@@ -67,7 +76,8 @@ enum class RxPhase {
     quarter,    // lock step, port k a quarter rx cycle behind port k - 1
 };
 
-// traffic of one phase of a run; a run of several phases idles until the host stream is quiet between them
+// traffic of one phase of a run; a run of several phases idles until the host stream is quiet between them.
+// A port of 0 bytes stays silent for the phase.
 struct Phase {
     int port_bytes[kPorts] = {64, 64, 64, 64};
     int max_len = 1518;
@@ -147,6 +157,11 @@ struct RunResult {
     int64_t aged_writes = 0;
     int64_t reads_blocked = 0;
     int64_t cycles_run = 0;
+
+    // consecutive cells of a port in one start bank, in the measured part or the last phase
+    int64_t cell_pairs = 0;
+    int64_t same_start_pairs = 0;
+
     std::string check_failure;
 
     double mean_stage_stay() const { return stage_stays ? double(stage_stay_cycles) / stage_stays : 0.0; }

@@ -67,6 +67,13 @@ std::string stall_name(const RunConfig& config)
 
 std::vector<Phase> phases_of(const std::string& text);
 
+// Cycles of a phase in which each port sends exactly this many 9,600-byte frames (864 core cycles each). The phase
+// stops half a frame after the last one starts, clear of the rx phase offsets.
+int64_t long_frame_stop(int frames)
+{
+    return 864 * frames - 432;
+}
+
 // the RTL's start bank and, where it differs, the earlier hashed one
 std::vector<Placement> placements_at(int banks)
 {
@@ -284,10 +291,11 @@ std::vector<RunConfig> run_list()
                 variants.push_back({loop, placement, kEarlierWait});
         }
         variants.push_back({CreditLoop::four, Placement::rtl, kChosenWait});
-        // the digit sums tried before the XOR, with p[9] weighed 4 and 1
+        // the digit sums with p[9] weighed 4 and 1, then the digit XOR, all tried before the scrambled XOR
         if (banks == 8) {
             variants.push_back({CreditLoop::four, Placement::digits_half, kChosenWait});
             variants.push_back({CreditLoop::four, Placement::digits, kChosenWait});
+            variants.push_back({CreditLoop::four, Placement::digits_xor, kChosenWait});
         }
         for (const Variant& variant : variants) {
             for (int input = 0; input < 4; input++) {
@@ -297,6 +305,48 @@ std::vector<RunConfig> run_list()
                     config.placement = variant.placement;
                     config.wait_limit = variant.wait_limit;
                     config.phases = phases_of(inputs[input]);
+                    config.warmup_cycles = 0;
+                    runs.push_back(config);
+                }
+            }
+        }
+    }
+
+    // 9,600-byte frames on every subset of ports, then four ports of one length. The model sees a length only
+    // through the words of each cell, so one length of each 16-byte class stands for all of 64 to 200 bytes.
+    const int class_lengths[] = {64, 65, 96, 112, 128, 144, 160, 176, 192, 200, 1518};
+    for (int banks = 8; banks <= 10; banks++) {
+        for (Placement placement : {rtl_placement(banks), earlier_placement(banks)}) {
+            for (int ports = 1; ports < 1 << kPorts; ports++) {
+                std::string history;
+                for (int port = 0; port < kPorts; port++)
+                    history += std::string(port ? ":" : "") + (ports >> port & 1 ? "9600" : "0");
+                for (int frames = 5; frames <= 15; frames++) {
+                    for (const char* mode : {"random", "equal"}) {
+                        for (int bytes : class_lengths) {
+                            RunConfig config = base("port_history", banks, 0, 1);
+                            config.placement = placement;
+                            config.phases = phases_of(history + "/9600/" + mode + "/" +
+                                                      std::to_string(long_frame_stop(frames)) + "+" +
+                                                      std::to_string(bytes) + "/1518/" + mode + "/33750");
+                            config.warmup_cycles = 0;
+                            runs.push_back(config);
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    // ports 0 and 3 in lock step for 7.8 us, then four ports for 80 us
+    for (int banks = 8; banks <= 10; banks++) {
+        for (Placement placement : {rtl_placement(banks), earlier_placement(banks)}) {
+            for (int bytes : {64, 96}) {
+                for (uint64_t seed = 1; seed <= 8; seed++) {
+                    RunConfig config = base("port_history_long", banks, 0, seed);
+                    config.placement = placement;
+                    config.phases = phases_of("9600:0:0:9600/9600/equal/8775+" + std::to_string(bytes) +
+                                              "/1518/equal/90000");
                     config.warmup_cycles = 0;
                     runs.push_back(config);
                 }
@@ -363,7 +413,7 @@ void write_header(FILE* out)
                       "host_beats_per_cycle,link_writes_per_cycle,longest_word_wait,longest_read_wait,latency_min_ns,"
                       "latency_max_ns,free_list_pops,skew_max_run,skew_max_run_cycle,skew_max,skew_p999,skew_max_256,last_skewed_cycle,"
                       "latest_loss_after_stall,credit_loop,fill_order,phases,peak_frames_held,mean_stage_stay,"
-                      "aged_writes_per_cycle,reads_blocked_share,check\n");
+                      "aged_writes_per_cycle,reads_blocked_share,same_start_share,check\n");
 }
 
 void write_row(FILE* out, const RunConfig& config, const RunResult& result)
@@ -371,7 +421,7 @@ void write_row(FILE* out, const RunConfig& config, const RunResult& result)
     double cycles = static_cast<double>(result.measured_cycles);
     std::fprintf(out, "%s,%d,%s,%s,%s,%s,%llu,%d,%s,%.2f,%s,%.0f,%s,%d,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,%lld,"
                       "%d,%d,%d,%d,%lld,%.4f,%.4f,%d,%d,%.2f,%.2f,%lld,%.4f,%lld,%.4f,%.4f,%.4f,%lld,%lld,"
-                      "%s,%s,%s,%d,%.3f,%.4f,%.4f,%s\n",
+                      "%s,%s,%s,%d,%.3f,%.4f,%.4f,%.4f,%s\n",
                  config.group.c_str(), config.banks, placement_name(config.start_placement()).c_str(),
                  wait_name(config.wait_limit).c_str(), bytes_name(config).c_str(), port_bytes_name(config).c_str(),
                  static_cast<unsigned long long>(config.seed), config.fifo_depth,
@@ -394,24 +444,31 @@ void write_row(FILE* out, const RunConfig& config, const RunResult& result)
                  credit_loop_name(config.credit_loop).c_str(), fill_order_name(config).c_str(),
                  phases_name(config).c_str(), result.peak_frames_held, result.mean_stage_stay(),
                  result.aged_writes / cycles, result.reads_blocked / cycles,
+                 result.cell_pairs ? double(result.same_start_pairs) / result.cell_pairs : 0.0,
                  result.check_failure.empty() ? "pass" : result.check_failure.c_str());
 }
 
 bool apply_option(RunConfig& config, const std::string& key, const char* value);
 
-// every run of the list, or of the groups named in --groups, with the other options applied to each
+// every run of the list, or of the groups named in --groups and the bank counts in --bank-counts, with the other
+// options applied to each
 int run_table(const char* path, int argc, char** argv)
 {
     std::vector<RunConfig> runs;
     std::string groups;
+    std::string counts;
     for (RunConfig config : run_list()) {
         for (int arg = 3; arg + 1 < argc; arg += 2) {
             if (std::strcmp(argv[arg], "--groups") == 0)
                 groups = std::string(",") + argv[arg + 1] + ",";
+            else if (std::strcmp(argv[arg], "--bank-counts") == 0)
+                counts = std::string(",") + argv[arg + 1] + ",";
             else if (!apply_option(config, argv[arg], argv[arg + 1]))
                 throw std::runtime_error(std::string("unknown option ") + argv[arg]);
         }
-        if (groups.empty() || groups.find("," + config.group + ",") != std::string::npos)
+        bool in_groups = groups.empty() || groups.find("," + config.group + ",") != std::string::npos;
+        bool in_counts = counts.empty() || counts.find("," + std::to_string(config.banks) + ",") != std::string::npos;
+        if (in_groups && in_counts)
             runs.push_back(config);
     }
     std::vector<RunResult> results(runs.size());
@@ -446,8 +503,9 @@ int run_table(const char* path, int argc, char** argv)
 
 Placement placement_of(const char* value)
 {
-    for (Placement placement : {Placement::rtl, Placement::plain, Placement::hashed, Placement::digits,
-                                Placement::digits_half, Placement::digits_xor}) {
+    for (Placement placement : {Placement::rtl, Placement::plain, Placement::hashed, Placement::scrambled,
+                                Placement::digits, Placement::digits_half, Placement::digits_xor,
+                                Placement::scrambled_xor}) {
         if (placement_name(placement) == value)
             return placement;
     }

@@ -70,12 +70,16 @@ std::string placement_name(Placement placement)
         return "plain";
     case Placement::hashed:
         return "hashed";
+    case Placement::scrambled:
+        return "scrambled";
     case Placement::digits:
         return "digits";
     case Placement::digits_half:
         return "digits_half";
     case Placement::digits_xor:
         return "digits_xor";
+    case Placement::scrambled_xor:
+        return "scrambled_xor";
     }
     return "unknown";
 }
@@ -818,6 +822,18 @@ void Model::send_cell(int port, int64_t cycle, bool last, bool cut)
         result_.frames_cut_nobuf++;
         record_loss(cycle);
     }
+    // The phase index moves on when a phase stops, before its cells have drained, so the last phase counts only
+    // once it runs.
+    size_t phases = config_.phases.size();
+    bool last_phase = phase_index_ == phases || (phase_index_ + 1 == phases && phase_running_);
+    bool counted = phased_ ? last_phase : measuring_;
+    int start = schedule_.start_of(pointer);
+    if (counted && last_start_[port] >= 0) {
+        result_.cell_pairs++;
+        result_.same_start_pairs += start == last_start_[port] ? 1 : 0;
+    }
+    last_start_[port] = counted ? start : -1;
+
     frame.cells.push_back(pointer);
     frame.words.push_back(words_of(builder.cell_bytes));
     frame.appended.push_back(0);

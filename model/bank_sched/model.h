@@ -143,6 +143,7 @@ private:
     int64_t phase_end_ = 0;
     int64_t last_cycle_ = 0;
     int current_bytes_[kPorts] = {0, 0, 0, 0};
+    int last_start_[kPorts] = {-1, -1, -1, -1};
 
     SkewMeter short_skew_{kSkewWindow};
     SkewMeter long_skew_{kLongSkewWindow};

@@ -28,11 +28,15 @@ void RxPort::begin_phase(double start_ps, int bytes, double offset_ps)
     phase_ps_ = start_ps + offset_ps;
     edge_ = 0;
     stop_frame_ = INT64_MAX;
-    active_ = true;
+    active_ = bytes > 0;
 }
 
 void RxPort::stop(double stop_ps)
 {
+    if (!active_) {
+        stop_frame_ = 0;
+        return;
+    }
     int64_t span = frame_beats_ + gap_beats_;
     int64_t stop_edge = static_cast<int64_t>(std::ceil((stop_ps - phase_ps_) / period_ps_));
     stop_frame_ = std::max<int64_t>(0, (stop_edge + span - 1) / span);
