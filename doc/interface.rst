@@ -404,8 +404,8 @@ its last beat and the frame is freed.
 **Lossless sizes.** With ``host_ready`` held high and ``MAX_LEN`` at 1,518 or more, four ports of back-to-back
 frames of any one length from 64 bytes up lose no frame at 8 to 10 banks, whatever traffic ran before. The worst
 lengths are 81 to 96 bytes, whose second cell holds two words: they need 0.926 host beats, 0.926 link writes and
-5.56 of the 8 bank accesses a cycle. The cycle model of the bank schedule records 64, 65, 96, 128 and 1,518 bytes
-and every length from 64 to 200 bytes.
+5.56 of the 8 bank accesses a cycle. The cycle model of the bank schedule records every length from 64 to 200 bytes
+and 1,518 bytes, from reset and after 9,600-byte frames on any set of ports.
 
 **Latency.** With no other traffic, the first beat of a frame reaches the host at most 18.35 ns after the MAC's
 launch edge of its first beat, counted to the ``core_clk`` edge at which the host takes it (three rx cycles plus

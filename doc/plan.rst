@@ -218,30 +218,33 @@ project's own in ``rtl/macro/``. The models follow the Liberty views' pins. Read
   edge after it is issued, so both link reads forward the write issued at their edge and the write the macros take at
   it, the newer first.
 
-**Cell placement.** Pointer p (10 bits) has row group q = p div N. At 6, 7, 9 and 10 banks its start bank is s = (p
-mod N + q) mod N, and at eight banks s = p[2:0] ^ p[5:3] ^ p[8:6] ^ p[9], the XOR of the pointer's octal digits.
-Word k (0 to 3) of the cell sits in bank (s + k) mod N at row 4q + k. For a fixed q, both forms take every start
-bank once as p mod N runs through its values, so this is a bijection and no two cells share a bank row. The
+**Cell placement.** Pointer p (10 bits) has row group q = p div N and start bank s = (p mod N + h(q)) mod N, with
+h(q) = q ^ (q >> 1) ^ (q >> 3). At eight banks the sum is an XOR, s = p[2:0] ^ h8(q)[2:0] with q = p[9:3] and
+h8(q) = q ^ (q >> 1) ^ (q >> 2) ^ (q >> 3) ^ (q >> 5), so that bit k of s is the XOR of five or six pointer bits
+(s0 = p0 ^ p3 ^ p4 ^ p5 ^ p6 ^ p8, s1 = p1 ^ p4 ^ p5 ^ p6 ^ p7 ^ p9, s2 = p2 ^ p5 ^ p6 ^ p7 ^ p8). Word k (0 to 3)
+of the cell sits in bank (s + k) mod N at row 4q + k. Because h depends on q alone, s takes every start bank once as
+p mod N runs through its values for a fixed q, so this is a bijection and no two cells share a bank row. The
 capacity is min(1,024, 128N) cells.
 
-The start bank is hashed with the row group, not taken as p mod N alone, because the fresh counter hands out
-pointers round robin over four caches. With s = p mod N each port would get pointers k, k + 4, k + 8 and so on,
-whose cells start in only two banks, and the cycle model shows 64-pop windows in which 97% of the cells use one
-bank in the first passes through the buffer (run record "Start bank placement").
+The row group is scrambled into the start bank because the orders in which pointers come back through the free list
+hand each port pointers a few fixed distances apart, and those cells must not line up on the same banks. The fresh
+counter deals pointers round robin over four caches, so with s = p mod N a port would get pointers 4 apart, whose
+cells start in only two banks. Long frames then reorder the free list: each frame's chain holds a regular subset of
+the pointers that were free while it arrived, and the chains go back onto the list whole. After 9,600-byte frames on
+four ports a port's consecutive pointers are mostly 4, 16 or 64 apart, after two ports multiples of 8, and after three
+ports multiples of 9 (9, 27, 36, 54, 81 and 108). A start bank that steps with the row group puts such pointers on
+one bank, and p mod N + q is congruent to p modulo N - 1, which at nine banks lines up every multiple of 8 and at ten
+every multiple of 9. The XOR of the octal digits used at eight banks before did the same for pointers 9, 36 and 63
+apart (35% of pairs against 12.5% for an even spread).
 
-Long frames reorder the free list in the same way. While four ports take pointers in turn, each frame's chain holds
-about every fourth pointer of the list, and the chains go back onto the list whole, so each round of long frames
-spreads the pointers that one port receives by four times more: 4, 16, 64 apart. With the row group alone, the start
-bank of pointers 16 apart steps by two, so consecutive cells share two banks, and pointers 64 apart all start in one
-bank. After 9,600-byte frames consecutive cells of a port then meet the reads on the same banks, and 64-byte traffic
-keeps that order. With every octal digit in the start bank, pointers 64, 256 or 512 apart never share a start bank,
-and 16 of about a thousand pairs at each of 4 and 16 apart do. The digits are XORed rather than summed, because the
-start bank lies on the staging load from the partition's ``cell_ptr`` and on the reader's request after the chain
-follow, where a four-term sum cost about 60 ps at placement (release run 7). In the cycle model the short staging
-loop alone still loses frames after 9,600-byte frames, the new start bank alone loses 93-byte frames from reset, and
-with both nothing is lost (run record "Cycle model of the bank schedule"). At 9 and 10 banks h(q) = q still maps
-some such distances to one start bank, but the extra bank carries the load, and the cycle model's runs after long
-frames are lossless there.
+Among XOR forms, h8 above has the smallest largest share of pointer pairs with one start bank over distances 1 to
+255 (0.31, against 0.44 for the XOR of octal digits). Forms with three row-group terms keep one XOR level less, but
+their losses in the cycle model after long frames on some ports changed from form to form, so the five-term form was
+taken. XOR rather than a sum keeps the start bank off a carry chain, because it lies on the staging load from the
+partition's ``cell_ptr`` and on the reader's request after the chain follow, where a four-term sum cost about 60 ps at
+placement (release run 7). The cycle model after 9,600-byte frames on every set of ports, and the bench runs after
+long frames on two and three ports, are lossless at 8 to 10 banks with these start banks (run records "Cycle model
+of the bank schedule" and "Lossless sizes after long frames on some ports").
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.

@@ -189,3 +189,5 @@ rel8_grt_before,2026-12-28,c2bc36b,rxb_top,"release run 8 top global route befor
 rel8_grt,2026-12-28,c2bc36b,rxb_top,"release run 8 top global route after repair, routed afresh (worst write_pick[22] into bank 2's macros; groups 34.7 to 54.9 ps ahead of plan; hold -0.8 ps on 1); detailed route not started",-52.6,-43184.7,-0.8,0,,10087.2,78116,release_8.rst
 rel7_eco1,2026-12-28,ef785ec,rxb_top,"release run 7 top's route read through the views with tables before the first ECO round (worst write_pick[49] into bank 6's macros; groups 41.2 to 58.5 ps ahead of plan); the round's route of its 90 changed nets stopped twice on DRT-1231 and was stopped in iteration 1 (735 violations) after 2 h 45 min",-166.2,-140377.4,-1.3,,,10101.0,78154,release_7.rst
 rel7_final,2026-12-28,ef785ec,rxb_top,"release run 7 top after the Vt swaps on its route (3426 cells swapped, ECO rounds not run) and the final stage; sign-off SIGNOFF FAIL: 25 passed, slack open, clocks (port skew 45.9 ps), electrical (175 slew pins) and record failed; hold at SS -9.3 ps on 2 scan links",-31.9,-3188.5,-1.3,,0,10101.0,78154,release_7.rst
+lossless_2,2026-12-29,750e9b9,rxb_top,"bench runs lossless_e to lossless_g at 8, 9 and 10 banks: 2aa56ef RTL loses frames in lossless_g at 8 banks (50 of 100 seeds) and 10 banks (13 of 16), lossless_e and lossless_f at 9 banks (13 and 16 of 16); 750e9b9 RTL passes all 162 runs of scripts/lossless.sh and seeds 17 to 100 of lossless_g at 8 banks",,,,,,,,lossless_2.rst
+rel9_place,2026-12-29,750e9b9,rxb_top,"release run 9 top placement (ideal clocks), new start bank; worst the chain follow into rd_start[0] (release run 8: -39.7 ps on 38)",-75.7,-15299.3,1.4,,,9380.4,69474,release_9.rst

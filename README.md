@@ -16,35 +16,39 @@ and the route-guide demand `runs/rxb_top_congestion.png` are of `top_grt_14`, on
 
 ## Status
 
-The RTL changed in `6ad39be`, `f1492e3` and `a34e514`: the staging credit loop is two cycles shorter, the start bank
-at eight banks is the XOR of the pointer's octal digits, and `W` is 7, so that four ports of back-to-back frames
-lose none after earlier traffic (`runs/lossless_1.rst`). The layout of that RTL is release run 7
-(`runs/release_7.rst`). **The partition is signed off**: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on
-`port_final_7` (27 checks passed, again on `ef785ec`). **The top is not signed off**: its routed database took the
-Vt swaps and the final stage on `ef785ec` without the three ECO rounds, whose first round did not finish its route
-within the session, and the sign-off run on it (`rel7_final`) gives SIGNOFF FAIL with 25 checks passed. Setup at
-SS misses by 31.9 ps on 393 endpoints (write picks into the bank macros), hold by 9.3 ps at SS on two scan links
-and by 1.3 ps at FF on three endpoints, 175 pins are over the slew limit, 5 host port registers over the port-register skew,
-and every scheduled group is 41.8 to 58.8 ps ahead of plan, because the round that moves them did not run. Each
-miss stands in `signoff/pending`. The `record` check failed in that run only because `runs/signoff.csv` still held
-the figures of `top_final_5`; a second whole run with `--record` wrote this top's figures there. Both runs
-read `signoff/pending` before the rows for `clocks` and `electrical` were written, so both gave FAIL rather than
-OPEN; neither was repeated.
+The RTL changed in `750e9b9`: the start bank scrambles the pointer's row group at every bank count, because the
+earlier forms put a port's cells on the same banks after long frames on two or three ports, and the bench runs
+`lossless_e` to `lossless_g` then lost frames at 8, 9 and 10 banks (`runs/lossless_2.rst`). The change reaches the
+eight-bank logic of the top, so **the laid-out top is of the RTL before it**, and its final netlist no longer matches
+the RTL. The new top is being laid out in release run 9, which had not reached detailed routing when these figures
+were taken. The partition's RTL did not change.
 
-The figures of this table are those of `ef785ec` (flow of `c2bc36b`) unless a row names another run or commit.
+**The partition is signed off**: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_7` (27
+checks passed, again on `ef785ec`). **The top is not signed off**: its last layout, release run 7's route with the
+Vt swaps and the final stage on `ef785ec` and without the three ECO rounds (`rel7_final`), gave SIGNOFF FAIL with 25
+checks passed. Setup at SS missed by 31.9 ps on 393 endpoints (write picks into the bank macros), hold by 9.3 ps at
+SS on two scan links and by 1.3 ps at FF on three endpoints, 175 pins were over the slew limit, 5 host port
+registers over the port-register skew, and every scheduled group was 41.8 to 58.8 ps ahead of plan, because the
+round that moves them did not run. Each miss stands in `signoff/pending`. The `record` check failed in that run only
+because `runs/signoff.csv` still held the figures of `top_final_5`; a second whole run with `--record` wrote this
+top's figures there. Both runs read `signoff/pending` before the rows for `clocks` and `electrical` were written, so
+both gave FAIL rather than OPEN; neither was repeated.
+
+The layout figures of this table are those of `ef785ec` (flow of `c2bc36b`, RTL before `750e9b9`) and the bench
+figures those of `750e9b9`, unless a row names another run or commit.
 The best routed top of the RTL before `6ad39be` was `top_final_5` (flow of `f3e11ff`, SIGNOFF OPEN at -35.2 ps on
 259 endpoints, `host_ready` into the host data registers); its figures are kept in the rows that name it.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS on the current RTL (27 checks passed) | `port_signoff_7` on `port_final_7` (RTL `a34e514`, flow `c46e718`), `runs/release_7.rst` |
-| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF FAIL on the current RTL: 25 checks pass (DRC, LVS, routing, equivalence, gate simulation, IR, crossings, mutants, coverage and the rest); `slack` open, `clocks` and `electrical` failed and listed in `signoff/pending`, `record` failed on the figures of `top_final_5` | `rel7_final` (`ef785ec`), `runs/release_7.rst` |
-| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.1 Gb/s | bench `workload` on the RTL of `a34e514` |
-| frames lost in that workload | 0 | 0 | bench `workload` (`a34e514`) |
-| frames lost after earlier traffic, four ports back to back (93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64) | 0 | 0 in all 18 runs of `scripts/lossless.sh` (and on `6ad39be` in seeds up to 12 and 36); the RTL of `8df1c46` lost frames in all four | bench `lossless_a` to `lossless_d` (`a34e514`), `runs/lossless_1.rst` |
-| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency` (`a34e514`) |
+| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF FAIL on the RTL before `750e9b9`: 25 checks pass (DRC, LVS, routing, equivalence, gate simulation, IR, crossings, mutants, coverage and the rest); `slack` open, `clocks` and `electrical` failed and listed in `signoff/pending`, `record` failed on the figures of `top_final_5` | `rel7_final` (`ef785ec`), `runs/release_7.rst` |
+| throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.0 Gb/s | bench `workload`, seed 1, on the RTL of `750e9b9` |
+| frames lost in that workload | 0 | 0 | bench `workload` (`750e9b9`) |
+| frames lost after earlier traffic, four ports back to back: 93 bytes from reset; 64 then 93; 9,600 then 65; 9,600 then 64 (`lossless_a` to `_d`, 8 banks); 9,600-byte frames on two or three ports then 81 to 96 or 64 bytes (`lossless_e` to `_g`, 8, 9 and 10 banks) | 0 | 0 in all 162 runs of `scripts/lossless.sh`, and in seeds 17 to 100 of `lossless_g` at 8 banks; the RTL of `2aa56ef` lost frames in `lossless_g` at 8 and 10 banks and in `lossless_e` and `_f` at 9 | bench (`750e9b9`), `runs/lossless_2.rst`, `runs/lossless_1.rst` |
+| cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency`, seed 1 (`750e9b9`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr), fails on the frozen RTL; bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
-| lossless frame sizes at eight banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless from reset and after 9,600 and 1,518-byte frames, at 8 to 10 banks with `W` = 7 (lossless for `W` of 6 and up at eight banks); rx FIFO peak 10 of 16 | cycle model of `47734a2`, `runs/cycle_model.rst` |
+| lossless frame sizes at 8 to 10 banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 lossless at 8, 9 and 10 banks with `W` = 7, from reset and after 9,600-byte frames on any set of ports (13,924 runs); rx FIFO peak 12 of 16 at eight banks (8 at nine, 7 at ten), at most 8 frames held a port; lossless for `W` of 6 and up at eight banks | cycle model of `99691ed`, `runs/cycle_model.rst` |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `rel7_final` |
 | partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
 | top setup at SS / hold at FF, routed and extracted | met | -31.9 ps on 393 endpoints (write picks into the bank macros) / -1.3 ps on 3 (scan links and `u_port1/cell_ptr[6]`); hold at SS -9.3 ps on 2 scan links | `rel7_final` |
@@ -143,8 +147,14 @@ and on the top the clock slew.
 
 Open (the rows of `signoff/pending` are named first):
 
+- The top of the current RTL (`750e9b9`) is not laid out. Release run 9 started from it on this flow and placed at
+  -75.7 ps on 817 endpoints (release run 8, on the RTL before: -39.7 ps on 38), because the new eight-bank start
+  bank lies on the chain follow into the read request (`runs/release_9.rst`). Carrying the next cell's start bank
+  in the link entry's four spare bits would take it off that path; that changes the plan's link entry and was not
+  done. The run had not reached detailed routing when these figures were taken, and the top must then be signed off
+  again.
 - `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
-  top of the current RTL (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
+  top of the RTL before `750e9b9` (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
   misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
   plan; hold misses by 9.3 ps at SS on two scan links into the staging registers and by 1.3 ps at FF on three
   endpoints; 175 pins are over
@@ -175,10 +185,11 @@ Open (the rows of `signoff/pending` are named first):
 - A CI run on `5f0d41c` failed `formal_selftest` by its 300 s time-out, at `nice 19` beside a partition route and a
   top flow (5 s of CPU in 301 s); alone it passed in 13 s, and the next CI run, on `ff8cdb6` at `nice 10`, passed
   14 of 14, as did the run on `a69916b`. A time-out counts as a failure, and the limit was left as it is.
-- The lossless sizes at 9 and 10 banks, and after traffic other than the four bench runs, rest on the cycle model;
-  the bench cannot set `NUM_BANKS`, and it changes length only after a quiet host stream. A free list whose order
-  is built skewed by hand still loses frames in the model (`runs/cycle_model.rst`).
-- `make lossless` takes about 12 minutes with its bench build, so it runs in `make signoff` and not in CI.
+- The lossless sizes after traffic other than 9,600-byte frames on some ports rest on the cycle model, and the
+  bench changes length only after a quiet host stream. A free list whose order is built skewed by hand still loses
+  frames in the model (`runs/cycle_model.rst`). Even with the new start bank, pointers N - 1 or N + 1 apart share
+  a start bank in up to 27% of pairs at 9 and 10 banks (11% for an even spread), with no loss seen.
+- `make lossless` takes about 20 minutes with its three bench builds, so it runs in `make signoff` and not in CI.
 - Some mutants survive because nothing at the pins shows them (`tb/README.rst`).
 
 ## RTL freeze
@@ -192,7 +203,9 @@ select split so that `host_ready` passes one gate (`3e54cf9`, from the setup rep
 equal to the old module), and, from release run 5's sign-off report, the scan entry flops and an enable cell beside
 each staging register's clock gate. The bench runs `lossless_a` to `lossless_d` (`8df1c46`) then failed, and
 `6ad39be`, `f1492e3` and `a34e514` changed the function for them: the staging credit leaves the top without a flop and is
-spent on arrival, the start bank at eight banks is the XOR of the pointer's octal digits, and `W` is 7.
+spent on arrival, the start bank at eight banks took the pointer's octal digits, and `W` is 7. The bench runs
+`lossless_e` to `lossless_g` then failed at 8, 9 and 10 banks, and `750e9b9` scrambled the row group into the
+start bank at every bank count (design plan, Cell placement).
 
 ## Layout of the repository
 
