@@ -7,7 +7,8 @@ concrete cases through it and reported the faults that they could show. A second
 C1 to C4, and writing the specification added F1 and F2. Each row gives the failing case, its severity, the fix in
 the plan or the reason for none, and the test or run that covers it. The change that made the lossless sizes hold
 after earlier traffic (a staging credit sent without a flop, a start bank over every octal digit of the pointer at
-eight banks, and ``W`` = 7) was reviewed the same way and added L1 to L4. Bench runs are named as in the test plan of
+eight banks, and ``W`` = 7) was reviewed the same way and added L1 to L4, and the scrambled start bank that
+replaced it at every bank count added L5 and L6. Bench runs are named as in the test plan of
 the testbench (``+test=NAME``).
 
 .. list-table::
@@ -170,10 +171,11 @@ the testbench (``+test=NAME``).
    * - L3
      - At 9 and 10 banks the start bank keeps h(q) = q, which gives one start bank to 784 of 1,008 pointer pairs
        16 apart (N = 9) and 576 of 960 pairs 64 apart (N = 10), the orders that long frames leave.
-     - minor
-     - None: the ninth and tenth banks carry the load, and the cycle model's runs after long frames are lossless at
-       9 and 10 banks. The bench cannot set ``NUM_BANKS``, so this rests on the model alone.
-     - cycle model groups ``history`` and ``after_sizes`` at 9 and 10 banks
+     - serious
+     - The row group is scrambled into the start bank at every bank count (design plan, Cell placement). Rated
+       minor at first, because the model's histories on four ports were lossless; long frames on two or three
+       ports then lost frames at 9 and 10 banks, and after three ports also at eight.
+     - bench ``lossless_e`` to ``lossless_g`` at 8, 9 and 10 banks; cycle model group ``port_history``
    * - L4
      - The plan still gave ``W`` = 6 with a window of 4 to 9, and the interface specification uses ``W`` without
        a value.
@@ -181,3 +183,18 @@ the testbench (``+test=NAME``).
      - The plan gives ``W`` = 7 with the windows measured after earlier traffic, and the interface specification
        gives its value.
      - cycle model record
+   * - L5
+     - At 9 and 10 banks the start bank divides the pointer by N and reduces a 9-bit sum modulo N. Mapped alone at
+       SS it takes 1,808 ps at nine banks and 1,481 ps at ten (1,075 and 871 ps in SLVT), against the 888.8 ps cycle
+       in which it follows the chain follow and the staging load. The earlier form took 1,642 and 1,321 ps.
+     - serious at 9 and 10 banks, none at eight
+     - None yet: only eight banks are laid out. Computing the start bank where the pointer is issued and carrying
+       it with the pointer (four bits, the link entry's spare bits) would serve every count.
+     - none; eight banks (167 ps mapped alone)
+   * - L6
+     - At eight banks the five-term XOR has one level more than the octal-digit XOR, on the reader's request path
+       after the chain follow, for which the timing plan gives no budget.
+     - serious
+     - None yet. Release run 9 placed at -75.7 ps on that path (-25.4 ps on the earlier RTL); carrying the start
+       bank in the link entry would take it off the path.
+     - release run 9

@@ -244,7 +244,9 @@ taken. XOR rather than a sum keeps the start bank off a carry chain, because it 
 partition's ``cell_ptr`` and on the reader's request after the chain follow, where a four-term sum cost about 60 ps at
 placement (release run 7). The cycle model after 9,600-byte frames on every set of ports, and the bench runs after
 long frames on two and three ports, are lossless at 8 to 10 banks with these start banks (run records "Cycle model
-of the bank schedule" and "Lossless sizes after long frames on some ports").
+of the bank schedule" and "Lossless sizes after long frames on some ports"). At 9 and 10 banks the division by N and the
+reduction modulo N take well over a cycle when mapped alone (design review L5), so those counts are lossless in
+function only. They would need the start bank computed where the pointer is issued and carried with it.
 
 **Link entry.** Entry p holds 16 bits: the pointer of the cell after p in its frame (10 bits), that next cell's
 ``last`` flag, the frame's ``poison`` flag, and four spare bits written as zero.
