@@ -186,7 +186,7 @@ Open (the rows of `signoff/pending` are named first):
   top flow (5 s of CPU in 301 s); alone it passed in 13 s, and the next CI run, on `ff8cdb6` at `nice 10`, passed
   14 of 14, as did the run on `a69916b`. A time-out counts as a failure, and the limit was left as it is.
 - At 9 and 10 banks the start bank's division and reduction by N take 1.5 to 1.8 ns at SS mapped alone (design
-  review L5, `doc/design_review.rst`), so only eight banks can meet the core clock; the bench and the model cover 9
+  review, L5), so only eight banks can meet the core clock; the bench and the model cover 9
   and 10 banks in function only.
 - The lossless sizes after traffic other than 9,600-byte frames on some ports rest on the cycle model, and the
   bench changes length only after a quiet host stream. A free list whose order is built skewed by hand still loses
