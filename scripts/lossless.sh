@@ -22,12 +22,21 @@ out=$(cd "$out" && pwd)
 # Builds, one a bank count, side by side
 jobs=$((threads / 3))
 [ $jobs -ge 1 ] || jobs=1
+# The bench never overrides a design parameter, so each bank count builds from a copy of rxb_top whose default
+# is that count.
 for n in $banks; do
     mkdir -p "$out/banks$n" || exit 2
     rm -f "$out/banks$n/build.status"
+    sed "s/^    parameter int NUM_BANKS = 8\$/    parameter int NUM_BANKS = $n/" "$root"/rtl/top/rxb_top.sv \
+        > "$out/banks$n/rxb_top.sv" || exit 2
+    if [ "$(grep -c "^    parameter int NUM_BANKS = $n\$" "$out/banks$n/rxb_top.sv")" != 1 ]; then
+        echo "FAIL build at $n banks: rxb_top's NUM_BANKS default not found"
+        exit 1
+    fi
+    top_files=$(ls "$root"/rtl/top/*.sv | grep -v '/rxb_top\.sv$')
     (
         cd "$out/banks$n" && verilator --binary --timing -j $jobs --top-module rxb_tb -Wno-fatal -GNUM_BANKS=$n \
-            "$root"/rtl/lib/*.sv "$root"/rtl/macro/*.sv "$root"/rtl/port/*.sv "$root"/rtl/top/*.sv \
+            "$root"/rtl/lib/*.sv "$root"/rtl/macro/*.sv "$root"/rtl/port/*.sv $top_files rxb_top.sv \
             "$root"/model/ref/rxb_ref_pkg.sv "$root"/tb/rxb_tb.sv > build.log 2>&1
         echo $? > build.status
     ) &

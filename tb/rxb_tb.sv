@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of rxb_top
 `timescale 1ns/1ps
 
+// NUM_BANKS must equal the design's own default, because the bench never overrides a design parameter;
+// scripts/lossless.sh builds other bank counts from a copy of rxb_top with that default changed.
 module rxb_tb #(
   parameter int NUM_BANKS = 8
 );
@@ -85,9 +87,7 @@ module rxb_tb #(
   wire apb_pready;
   wire apb_pslverr;
 
-  rxb_top #(
-    .NUM_BANKS(NUM_BANKS)
-  ) dut (
+  rxb_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rx_clk0(rx_clk[0]),
@@ -2301,6 +2301,15 @@ module rxb_tb #(
     return pairs[pick];
   endfunction
 
+  task automatic jumbo_then_short(input bit [3:0] ports, input int frames, input int length);
+    set_config(4'hF, 9600);
+    delivery_limit = LOSSLESS_LIMIT;
+    lossless_frames(9600, frames, ports);
+    set_config(4'hF, 1518);
+    lossless_part(length, 40000.0);
+    lossless_check();
+  endtask
+
   task automatic test_lossless_e();
     bit [3:0] ports;
     int frames;
@@ -2308,12 +2317,7 @@ module rxb_tb #(
     ports = port_pair(random_range(0, 5));
     frames = random_range(7, 14);
     length = random_range(81, 96);
-    set_config(4'hF, 9600);
-    delivery_limit = LOSSLESS_LIMIT;
-    lossless_frames(9600, frames, ports);
-    set_config(4'hF, 1518);
-    lossless_part(length, 40000.0);
-    lossless_check();
+    jumbo_then_short(ports, frames, length);
   endtask
 
   task automatic test_lossless_f();
@@ -2332,12 +2336,7 @@ module rxb_tb #(
     ports = 4'hF & ~(4'b1 << random_range(0, 3));
     frames = random_range(5, 6);
     length = random_range(0, 1) == 1 ? 94 : 85;
-    set_config(4'hF, 9600);
-    delivery_limit = LOSSLESS_LIMIT;
-    lossless_frames(9600, frames, ports);
-    set_config(4'hF, 1518);
-    lossless_part(length, 40000.0);
-    lossless_check();
+    jumbo_then_short(ports, frames, length);
   endtask
 
   // ------------------------------------------------------------------
