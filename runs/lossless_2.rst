@@ -11,7 +11,8 @@ at eight, the laid-out configuration. This record gives the failures, the cause 
 Runs
 ====
 
-The bench now takes ``NUM_BANKS`` as a parameter, and ``scripts/lossless.sh`` builds it at 8, 9 and 10 banks. Each
+``scripts/lossless.sh`` builds the bench at 8, 9 and 10 banks, the last two from a copy of ``rxb_top`` whose
+default bank count it changes, since the bench overrides no design parameter. Each
 run draws its free choices from its seed, with ``CTRL`` = 0xF and ``host_ready`` high throughout.
 
 .. list-table::
