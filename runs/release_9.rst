@@ -55,4 +55,13 @@ The start bank of the next cell is known when its append is written, because the
 the link entry has four spare bits, enough for a start bank at ten banks. Carrying the start bank in the link entry
 takes the scramble off the chain follow altogether, at the cost of four flops a port in the reader. That changes
 the link entry of the design plan and needs its review, so it was not done in this run. Whether the placement and
-global-route repair close the 75.7 ps was not known when the run was recorded; the run went on to the clock tree.
+global-route repair close the 75.7 ps was not known when the run was recorded.
+
+Clock tree
+==========
+
+With the tree built and the clocks propagated, the top reads -96.0 ps on 3,977 endpoints (TNS -131,714.2 ps),
+against -87.4 ps on 4,832 in release run 8 at the same stage. The worst paths are a scan output behind
+``host_data[254]`` and the write picks into the bank macros (-84.7 ps), as in release run 8, and the chain follow is
+not among the paths that the stage reports. The run went on to the clock tuning and global route, which it had not
+finished when this record was written.

@@ -191,3 +191,4 @@ rel7_eco1,2026-12-28,ef785ec,rxb_top,"release run 7 top's route read through the
 rel7_final,2026-12-28,ef785ec,rxb_top,"release run 7 top after the Vt swaps on its route (3426 cells swapped, ECO rounds not run) and the final stage; sign-off SIGNOFF FAIL: 25 passed, slack open, clocks (port skew 45.9 ps), electrical (175 slew pins) and record failed; hold at SS -9.3 ps on 2 scan links",-31.9,-3188.5,-1.3,,0,10101.0,78154,release_7.rst
 lossless_2,2026-12-29,750e9b9,rxb_top,"bench runs lossless_e to lossless_g at 8, 9 and 10 banks: 2aa56ef RTL loses frames in lossless_g at 8 banks (50 of 100 seeds) and 10 banks (13 of 16), lossless_e and lossless_f at 9 banks (13 and 16 of 16); 750e9b9 RTL passes all 162 runs of scripts/lossless.sh and seeds 17 to 100 of lossless_g at 8 banks",,,,,,,,lossless_2.rst
 rel9_place,2026-12-29,750e9b9,rxb_top,"release run 9 top placement (ideal clocks), new start bank; worst the chain follow into rd_start[0] (release run 8: -39.7 ps on 38)",-75.7,-15299.3,1.4,,,9380.4,69474,release_9.rst
+rel9_cts,2026-12-29,750e9b9,rxb_top,"release run 9 top after the clock tree (propagated); worst a scan output behind host_data[254], then write picks into bank macros (release run 8: -87.4 ps on 4832)",-96.0,-131714.2,1.1,,,,,release_9.rst
