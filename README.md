@@ -147,13 +147,13 @@ and on the top the clock slew.
 
 Open (the rows of `signoff/pending` are named first):
 
-- The top of the current RTL (`750e9b9`) is not laid out. Release run 9 started from it on this flow and placed at
+- `rxb_top:rtl`, `rxb_top:equiv`: the top of the current RTL (`750e9b9`) is not laid out. Release run 9 started from it on this flow and placed at
   -75.7 ps on 817 endpoints (release run 8, on the RTL before: -39.7 ps on 38), because the new eight-bank start
   bank lies on the chain follow into the read request (`runs/release_9.rst`). Carrying the next cell's start bank
   in the link entry's four spare bits would take it off that path; that changes the plan's link entry and was not
   done. After the clock tree it reads -96.0 ps on 3,977 endpoints, the scan output and write picks as in release
-  run 8 (-87.4 ps on 4,832). The run had not reached detailed routing when these figures were taken, and the top must then be signed off
-  again.
+  run 8 (-87.4 ps on 4,832). The run had not reached detailed routing when these figures were taken, and the top must then be
+  signed off again.
 - `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
   top of the RTL before `750e9b9` (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
   misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
