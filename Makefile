@@ -95,7 +95,7 @@ $(PORT)/5_1_tree.odb: $(PORT)/4_place.odb flow/cts.tcl flow/clock_branches.tcl f
 $(PORT)/5_cts.odb: $(PORT)/5_1_tree.odb flow/cts_repair.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_cts.log flow/cts_repair.tcl
 
-$(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
+$(PORT)/5_1_grt.odb: $(PORT)/5_cts.odb flow/global_route.tcl flow/partition_hold.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl flow/rxb_port.settings.tcl
 	$(PORT_ENV) $(RUN_OPENROAD) -log $(PORT)/logs/5_1_grt.log flow/global_route.tcl
 
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/detail_route.tcl flow/rxb_port.settings.tcl
@@ -168,7 +168,7 @@ $(TOP)/5_1_tune.odb: $(TOP)/5_cts.odb flow/clock_tune.tcl flow/route_setup.tcl f
 	$(TOP_ENV) $(RUN_OPENROAD) -log $(TOP)/logs/5_1_tune.log flow/clock_tune.tcl
 
 # The repair at global route is routed afresh in the next session.
-$(TOP)/5_1_grt_repaired.odb: $(TOP)/5_1_tune.odb flow/global_route.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl \
+$(TOP)/5_1_grt_repaired.odb: $(TOP)/5_1_tune.odb flow/global_route.tcl flow/partition_hold.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl \
     flow/rxb_top.settings.tcl
 	$(TOP_ENV) GRT_REROUTE=1 $(RUN_OPENROAD) -log $(TOP)/logs/5_1_grt_repaired.log flow/global_route.tcl
 
@@ -184,7 +184,7 @@ $(TOP)/5_2_route.spef: $(TOP)/5_2_route.odb
 # Three rerouted ECO rounds on extracted wires: the clock alone, then the clock again with slew, setup and hold
 # repair, then the repair alone on the clock as the round before left it, so that the last repair reads every clock
 # net extracted. The Vt swaps then need no new wire.
-ECO_ROUTE_FILES := flow/eco_route.tcl flow/eco_finish.tcl flow/clock_eco.tcl flow/clock_branches.tcl flow/report.tcl \
+ECO_ROUTE_FILES := flow/eco_route.tcl flow/partition_hold.tcl flow/eco_finish.tcl flow/clock_eco.tcl flow/clock_branches.tcl flow/report.tcl \
     flow/rxb_top.settings.tcl
 # The repair rounds route every signal net again, from a fresh global route in a session of their own.
 ECO_REROUTE_FILES := flow/eco_reroute.tcl flow/eco_finish.tcl flow/route_setup.tcl flow/clock_branches.tcl flow/report.tcl \

@@ -75,15 +75,13 @@ proc group_lead {group} {
 }
 
 # Lead aimed at on estimated wires
-# The placement and global-route estimates read the register tree slower than extraction does, and the branches
-# about as fast, so on estimated wires every group seems to lead by more than it will. On release run 3's database
-# a fresh global route put the register mean 49.2 ps after its extracted value while the group pins moved by -17.9
-# to +34.5 ps (run record "The clock estimate against extraction"); release run 1 read the mean 39.7 ps late. The
-# tuning and the leaf sizing on a global route therefore aim at the plan plus clock_estimate_lead_bias, and the
-# ECO rounds on extracted wires at the plan itself. A group left early is cheap to correct, since a delay buffer
-# can always be added, while a late group whose chain is empty cannot be (banks 6 and 7 in run 3). The tree stage
-# keeps the plan: there the far groups set the delay ahead of the register tree, and the bias added to it would
-# raise every register's insertion by up to as much, against the 600 ps limit.
+# The tuning and the leaf sizing on a global route aim at the plan plus clock_estimate_lead_bias, and the ECO
+# rounds on extracted wires at the plan itself. The bias is whatever the global route reads a group's lead beyond
+# extraction; the level's settings give its value and the runs that it rests on (on release run 3's database the
+# fresh route put the register mean 49.2 ps after its extracted value, run record "The clock estimate against
+# extraction"; on release run 7's the route and extraction agreed within a few ps). The tree stage keeps the plan:
+# there the far groups set the delay ahead of the register tree, and a bias added to it would raise every
+# register's insertion by up to as much, against the 600 ps limit.
 proc estimated_lead {group} {
     global clock_estimate_lead_bias
     return [expr {[group_lead $group] + $clock_estimate_lead_bias}]

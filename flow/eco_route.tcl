@@ -9,6 +9,7 @@
 # the clock, and the repair rounds route everything again.
 
 source flow/load.tcl
+source flow/partition_hold.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set tag $::env(ECO_TAG)
@@ -104,18 +105,9 @@ if {$repair} {
     repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 
     # Top flops behind partition outputs
-    set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == rxb_port" *] -filter "direction == output"]
-    set capture_pins {}
-    foreach path [sta::find_timing_paths -from $partition_outputs -path_delay min -group_path_count 1000000 \
-            -endpoint_path_count 1 -slack_max [expr {$partition_hold_uncertainty + $hold_margin}]] {
-        set clock_pin [get_pins -quiet [get_full_name [[$path pin] instance]]/CLK]
-        if {[llength $clock_pin]} { lappend capture_pins $clock_pin }
-    }
-    set capture_pins [lsort -unique $capture_pins]
-    puts "eco: [llength $capture_pins] flops behind partition outputs held to $partition_hold_uncertainty ps of hold uncertainty"
-    if {[llength $capture_pins]} { set_clock_uncertainty -hold $partition_hold_uncertainty $capture_pins }
+    set capture_pins [partition_hold_capture_pins]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-    if {[llength $capture_pins]} { unset_clock_uncertainty -hold $capture_pins }
+    partition_hold_release $capture_pins
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 

@@ -1,6 +1,7 @@
 # Global route, with repair against global-route parasitics
 
 source flow/load.tcl
+source flow/partition_hold.tcl
 # A level with scheduled branches comes from their tuning stage.
 read_db $build/[expr {[info exists scheduled_clock] ? "5_1_tune" : "5_cts"}].odb
 set ::clock_tree_built 1
@@ -25,9 +26,17 @@ source flow/report.tcl
 if {$route_repair} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     global_route -start_incremental
-    repair_design
+    # A level may repair slew and capacitance with a margin here, where its repaired database is routed afresh and
+    # then routed in detail before any later repair (the level's settings say why).
+    if {[info exists grt_slew_margin]} {
+        repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
+    } else {
+        repair_design
+    }
     repair_timing -setup -skip_pin_swap -repair_tns 0
+    set capture_pins [partition_hold_capture_pins]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    partition_hold_release $capture_pins
     detailed_placement
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {[info exists ::env(GRT_REROUTE)]} {

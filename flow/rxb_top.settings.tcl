@@ -70,6 +70,13 @@ set clock_cluster_diameter 25
 set scan_collapse_tails 1
 set hold_margin 2
 set hold_buffer_percent 20
+# Slew and capacitance margin of the repair at global route. That repair reads the first global route, and its
+# nets are then routed afresh, in detail and extracted; release run 7 repaired without a margin and read the
+# staging load selects at 348.7 ps on the fresh route and 401.9 ps extracted (limit 320 ps), 175 pins over the
+# limit at sign-off, since the ECO rounds that repair slew on extracted wires did not run. In release run 5's ECO
+# rounds, nets repaired with 20% of margin came out up to 27% over the limit after their reroute (flow/eco_route.tcl);
+# 30% holds a repaired net to 224 ps on the estimate.
+set grt_slew_margin 30
 
 # Scheduled branches of core_clk
 set scheduled_clock core_clk
@@ -89,9 +96,12 @@ set clock_far_group_margin 25.0
 set clock_delay_buffer_ps 16.0
 # Lead that the tuning and leaf sizing on a global route add to each group's plan (flow/clock_branches.tcl,
 # estimated_lead). On release run 3's global-route database a fresh route read the 14 groups' leads 28.0 to 67.0 ps
-# longer than extraction did, 50 ps at the median (release run 1: the register mean 39.7 ps later). The ECO rounds
-# on extracted wires take out what is left; an early group is the side that they can always correct.
-set clock_estimate_lead_bias 50.0
+# longer than extraction did, and the bias was 50 ps. Since the resistance-aware route and the clock spacing rule
+# the fresh route and extraction agree: in release run 7 the fresh route after the repair read the groups 39.8 to
+# 56.9 ps ahead of plan and the extracted final top 41.8 to 58.8 ps, each group within -2.4 to +4.1 ps of its
+# route figure, so the bias itself left every group about 50 ps early, the write picks' setup miss and the core
+# clock skew of that top (run record of release run 9). The tuning therefore aims at the plan itself.
+set clock_estimate_lead_bias 0.0
 # A register-tree leaf this late after the mean is moved to a nearer tree buffer.
 set clock_leaf_tolerance 30.0
 set clock_retap_radius 150.0
@@ -126,8 +136,9 @@ set clock_eco_leaf_tolerance 40.0
 # at TT, and the one pin over it in top_final_3 read 81.6 ps at SS for 74.3 ps at TT.
 set clock_eco_slew_ps 55.0
 # Flat timing reads hold from a partition output into a top flop about 15.5 ps worse than the partition's timing
-# view does (top_final_5: scan_retime_0 +7.7 ps by the view and -7.8 ps flat), so the repair rounds hold such
-# flops to 26 ps of hold uncertainty, the SDC's 8 ps and 18 ps more.
+# view does (top_final_5: scan_retime_0 +7.7 ps by the view and -7.8 ps flat; rel7_final: u_port1/cell_ptr[6] into
+# entry_ptr[26] -0.7 ps by the view and -16.1 ps flat), so the repair at global route and the repair rounds hold such
+# flops to 26 ps of hold uncertainty, the SDC's 8 ps and 18 ps more (flow/partition_hold.tcl).
 set partition_hold_uncertainty 26.0
 
 # Fill
