@@ -192,3 +192,6 @@ rel7_final,2026-12-28,ef785ec,rxb_top,"release run 7 top after the Vt swaps on i
 lossless_2,2026-12-29,750e9b9,rxb_top,"bench runs lossless_e to lossless_g at 8, 9 and 10 banks: 2aa56ef RTL loses frames in lossless_g at 8 banks (50 of 100 seeds) and 10 banks (13 of 16), lossless_e and lossless_f at 9 banks (13 and 16 of 16); 750e9b9 RTL passes all 162 runs of scripts/lossless.sh and seeds 17 to 100 of lossless_g at 8 banks",,,,,,,,lossless_2.rst
 rel9_place,2026-12-29,750e9b9,rxb_top,"release run 9 top placement (ideal clocks), new start bank; worst the chain follow into rd_start[0] (release run 8: -39.7 ps on 38)",-75.7,-15299.3,1.4,,,9380.4,69474,release_9.rst
 rel9_cts,2026-12-29,750e9b9,rxb_top,"release run 9 top after the clock tree (propagated); worst a scan output behind host_data[254], then write picks into bank macros (release run 8: -87.4 ps on 4832)",-96.0,-131714.2,1.1,,,,,release_9.rst
+rel9_grt_bias50,2026-12-29,750e9b9,rxb_top,"release run 9 top global route before repair, tuning aimed at plan plus 50 ps (groups 41.5 to 61.8 ps ahead of plan; repair ended at -41.4 ps in its own estimate); stopped before detailed route and restarted from the tuning on f042c40",-110.6,-92784.6,-9.0,0,,10229.1,79463,release_9.rst
+rel9_grt_before,2026-12-29,750e9b9,rxb_top,"release run 9 top global route before repair, flow of f042c40 (tuning aimed at plan; groups within -8.8 to +9.8 ps of plan; worst the event counters)",-110.9,-45867.9,-3.1,0,,10240.1,79506,release_9.rst
+rel9_grt,2026-12-29,750e9b9,rxb_top,"release run 9 top global route after repair (30% slew margin, 9 flops held to the partition hold uncertainty), routed afresh on the flow of f042c40; worst write_pick[40] into bank 5's macros, then the chain follow into rd_banks[6]; groups within -7.1 to +8.1 ps of plan; 4 pins over the slew limit",-33.5,-14336.4,0.0,0,,10271.8,79676,release_9.rst

@@ -20,8 +20,9 @@ The RTL changed in `750e9b9`: the start bank scrambles the pointer's row group a
 earlier forms put a port's cells on the same banks after long frames on two or three ports, and the bench runs
 `lossless_e` to `lossless_g` then lost frames at 8, 9 and 10 banks (`runs/lossless_2.rst`). The change reaches the
 eight-bank logic of the top, so **the laid-out top is of the RTL before it**, and its final netlist no longer matches
-the RTL. The new top is being laid out in release run 9, which had not reached detailed routing when these figures
-were taken. The partition's RTL did not change.
+the RTL. The new top is being laid out in release run 9, which was in detailed routing when these figures were
+taken; on the flow of `f042c40` it came out of global route at -33.5 ps with its scheduled groups within 8.1 ps of
+plan (`runs/release_9.rst`). The partition's RTL did not change.
 
 **The partition is signed off**: `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_7` (27
 checks passed, again on `ef785ec`). **The top is not signed off**: its last layout, release run 7's route with the
@@ -90,6 +91,7 @@ than a session, so most were resumed in their folders and some moved across comm
 | 6 | `db9ed20`, resumed up to `317087a` | ECO round 3's reroute, stopped; its folder was lost with the machine | -101.1 ps after round 2 (write picks into bank 1), hold -2.0 ps, every group within 6.6 ps of plan | `runs/release_6.rst` |
 | 7 | `f1492e3`, resumed at `cbc5152`, `01e1894`, `5f0d41c`, `c46e718` (partition), `fad408c` (top to its route) and `ef785ec` (Vt swaps, final, sign-off) | partition SIGNOFF PASS; top SIGNOFF FAIL, its first ECO round stopped and rounds 2 and 3 not run | -31.9 ps on 393 endpoints (write picks into the bank macros), hold -1.3 ps at FF and -9.3 ps at SS | `runs/release_7.rst` |
 | 8 | `c2bc36b` (top; partition of run 7) | top's global route, detailed route not started | -52.6 ps after repair at global route (write picks into bank 2), hold -0.8 ps | `runs/release_8.rst` |
+| 9 | RTL of `750e9b9` on the flow of `2aa56ef` to the clock tree, then `f042c40` (top; partition of run 7) | top's detailed route, running | -33.5 ps after repair at global route (write picks into bank 5), hold met, groups within 8.1 ps of plan | `runs/release_9.rst` |
 
 What each run led to, with the commits that fixed it:
 
@@ -135,6 +137,10 @@ What each run led to, with the commits that fixed it:
   now removes (`fad408c`). On `ef785ec` the first ECO round's route of its changed nets was stopped after
   2 h 45 min (two stops on pins without access, then about 40 min an iteration), and the Vt swaps ran on the
   detailed route itself: `make TOP_ECO_ROUNDS=0` builds the top that way, and `rel7_final` was made so.
+- Run 9 lays out the start bank of `750e9b9`. Its first global route read every scheduled group 41.5 to 61.8 ps
+  ahead of plan, as `rel7_final` read after extraction, so the tuning now aims at the plan itself; the repair at
+  global route keeps a slew margin and holds the flops behind partition outputs to the partition hold uncertainty
+  (`f042c40`).
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv`, the sign-off figures `runs/signoff.csv`, the record of the floorplan `runs/grt_top_4.rst`
@@ -147,13 +153,17 @@ and on the top the clock slew.
 
 Open (the rows of `signoff/pending` are named first):
 
-- `rxb_top:rtl`, `rxb_top:equiv`: the top of the current RTL (`750e9b9`) is not laid out. Release run 9 started from it on this flow and placed at
-  -75.7 ps on 817 endpoints (release run 8, on the RTL before: -39.7 ps on 38), because the new eight-bank start
-  bank lies on the chain follow into the read request (`runs/release_9.rst`). Carrying the next cell's start bank
-  in the link entry's four spare bits would take it off that path; that changes the plan's link entry and was not
-  done. After the clock tree it reads -96.0 ps on 3,977 endpoints, the scan output and write picks as in release
-  run 8 (-87.4 ps on 4,832). The run had not reached detailed routing when these figures were taken, and the top must then be
-  signed off again.
+- `rxb_top:rtl`, `rxb_top:equiv`: the top of the current RTL (`750e9b9`) is not yet laid out to its end. Release
+  run 9 started from it and placed at -75.7 ps on 817 endpoints (release run 8, on the RTL before: -39.7 ps on 38),
+  because the new eight-bank start bank lies on the chain follow into the read request; carrying the next cell's
+  start bank in the link entry's four spare bits would take it off that path, which changes the plan's link entry
+  and was not done. Its first global route showed every scheduled group 41.5 to 61.8 ps ahead of plan, as
+  `rel7_final` was after extraction: the tuning's 50 ps bias no longer matches the route. The run was restarted
+  from the tuning on `f042c40` (bias 0, a 30% slew margin in the repair at global route, flops behind partition
+  outputs held to the partition hold uncertainty there) and came out of global route at -33.5 ps on 1,580
+  endpoints (release run 7: -55.1 ps), hold met, groups within -7.1 to +8.1 ps of plan, 4 pins over the slew
+  limit. Its detailed route began at 05:41 UTC on 2026-12-29 at 12 threads; the Vt swaps, the final stage and
+  sign-off follow it.
 - `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
   top of the RTL before `750e9b9` (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
   misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
