@@ -195,7 +195,7 @@ Open (the rows of `signoff/pending` are named first):
   change off, since its signed-off layout was made without it (its chain 0 would lose one buffer).
 - A CI run on `5f0d41c` failed `formal_selftest` by its 300 s time-out, at `nice 19` beside a partition route and a
   top flow (5 s of CPU in 301 s); alone it passed in 13 s, and the next CI run, on `ff8cdb6` at `nice 10`, passed
-  14 of 14, as did the runs on `a69916b` and `9135795`. The run on `ba74102` failed `signoff_top_function`,
+  14 of 14, as did the runs on `a69916b`, `9135795` and `f042c40`. The run on `ba74102` failed `signoff_top_function`,
   because the bench then overrode the design's `NUM_BANKS`, which `9135795` removed. A time-out counts as a failure, and the limit was left as it is.
 - At 9 and 10 banks the start bank's division and reduction by N take 1.5 to 1.8 ns at SS mapped alone (design
   review, L5), so only eight banks can meet the core clock; the bench and the model cover 9
