@@ -136,3 +136,14 @@ launched at 555.3 ps and captured at 480.9 ps). Every group stands within -7.1 t
 and 4 pins are over the slew limit, at most 354.9 ps (release run 7: 348.7 ps on the staging load selects, which
 are no longer among them). Detailed route began at 05:41 at 12 threads.
 
+Detailed route
+--------------
+
+At 09:40 UTC, about four hours in, the route stood in its fourth iteration (iterations 0 to 2: 51,978, 14,548 and
+12,401 violations; iteration 0 took 58 min and iteration 1 77 min, peak 31.5 GB; release run 7: 51,466, 15,547
+and 12,861). A script in the run's folder then runs the Vt swaps on the route (``make TOP_ECO_ROUNDS=0``), the
+final stage, the GDS and the top's sign-off run, with the partition's sign-off report of ``port_final_7`` copied in
+(its files equal those of release run 7 byte for byte). None of these had run when this record was written. The
+folder's RTL, constraints, flow, bench, scripts and sign-off configuration were brought to the content of
+``28da4a2`` by file content, without touching the files whose content was already the same.
+

@@ -162,8 +162,9 @@ Open (the rows of `signoff/pending` are named first):
   from the tuning on `f042c40` (bias 0, a 30% slew margin in the repair at global route, flops behind partition
   outputs held to the partition hold uncertainty there) and came out of global route at -33.5 ps on 1,580
   endpoints (release run 7: -55.1 ps), hold met, groups within -7.1 to +8.1 ps of plan, 4 pins over the slew
-  limit. Its detailed route began at 05:41 UTC on 2026-12-29 at 12 threads; the Vt swaps, the final stage and
-  sign-off follow it.
+  limit. Its detailed route began at 05:41 UTC on 2026-12-29 at 12 threads and was in its fourth iteration at
+  09:40 (12,401 violations after the third, as in release run 7); the Vt swaps, the final stage and sign-off
+  follow it, and none had run when these figures were taken.
 - `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`: the final
   top of the RTL before `750e9b9` (`rel7_final`) is release run 7's route with the Vt swaps and no ECO round. Setup at SS
   misses by 31.9 ps on 393 endpoints, write picks into bank macros whose clocks stand 41.8 to 58.8 ps ahead of
