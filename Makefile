@@ -215,8 +215,8 @@ $(TOP)/5_2_3_repair.odb: $(TOP)/5_2_3_repair_edit.odb $(ECO_REROUTE_FILES)
 
 $(TOP)/5_2_3_repair.spef: $(TOP)/5_2_3_repair.odb
 
-# TOP_ECO_ROUNDS=0 takes the Vt swaps straight from the detailed route, as release run 7's final top was made.
-TOP_ECO_ROUNDS ?= 3
+# The Vt swaps come straight from the detailed route. TOP_ECO_ROUNDS=3 puts the three rounds above before them.
+TOP_ECO_ROUNDS ?= 0
 ifeq ($(TOP_ECO_ROUNDS),0)
 TOP_ECO_INPUT := 5_2_route
 else

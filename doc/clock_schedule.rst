@@ -57,10 +57,7 @@ only, so the macro pins' own arrival is exact but the paths that the leads serve
 
 .. include:: clock_schedule_table.rst
 
-The table is that of the final top of the current RTL, ``rel7_final`` (release run 7, flow of ``c2bc36b``, RTL of
-``a34e514``), which took its Vt swaps on the detailed route without the ECO rounds. Every group leads its plan by
-41.8 to 58.8 ps, because the register tree comes out about 45 ps faster extracted than on the global-route
-estimate, while the branches gain little, and it is the routed-database ECO that corrects the branches on
-extracted wires (the design plan, section Clock trees). On the fifth routed top, ``top_final_5``, which had that
-correction, every group was within 8.7 ps of its plan. The run record "Top ECO on the routed database: the clock
-schedule on extracted wires, and repair" gives the rounds and their figures.
+The table is that of the last finished top, ``rel7_final`` (release run 7, flow of ``c2bc36b``), which is of the
+RTL of ``a34e514`` and not of the current RTL. Its tuning aimed each group at its plan plus 50 ps, so every group
+leads its plan by 41.8 to 58.8 ps. The tuning now aims at the plan itself, because a fresh global route reads each
+group within about 5 ps of extraction.

@@ -78,9 +78,9 @@ SRAM macros are clocked 110 ps ahead of the top's registers on purpose (the Fili
 trees). The NIC's own tree should balance its registers that talk to the block against the mean arrival at the
 block's registers, because the ``core_clk`` and ``pclk`` budgets below count from that arrival.
 
-The table gives the insertion of the final top of the current RTL, ``rel7_final``, which is not signed off (see
-Open items) and whose scheduled groups stand 41.8 to 58.8 ps ahead of plan; the figures of the released layout
-replace them.
+The table gives the insertion of the last finished top, ``rel7_final``, which is of an earlier RTL and not signed
+off (see Open items). Its scheduled groups stand 41.8 to 58.8 ps ahead of plan. The figures of the released layout
+replace these.
 
 .. list-table:: Clock insertion of the final top ``rel7_final``, extracted
    :header-rows: 1
@@ -261,9 +261,10 @@ it. The macros' interiors are absent from the GDS, so neither DRC nor LVS sees i
 Open items
 ==========
 
-The block is not signed off. The items below are open on the final top of the current RTL, ``rel7_final``, which
-took the Vt swaps on its detailed route without the ECO rounds; the README and the sign-off's pending list give
-each with its run.
+The block is not signed off, and no finished top is of the current RTL. The last finished top, ``rel7_final``, is
+of the RTL of ``a34e514``, which loses frames at eight banks after long frames on some ports (run record "Lossless
+sizes after long frames on some ports"), so it must not be integrated. Its open items, which the README and the
+sign-off's pending list give with their runs, are these:
 
 - Setup misses by 31.9 ps at SS on 393 endpoints, write picks into the bank macros, whose clocks lead the plan by
   41.8 to 58.8 ps. No port path is among them.
@@ -272,12 +273,5 @@ each with its run.
   the partition's view reads -0.7 ps.
 - Slew exceeds 320 ps on 175 pins at SS, and five host port registers are 1.5 ps over the port-register skew.
 
-On the RTL before ``6ad39be`` the fifth routed top, ``top_final_5``, missed setup by 35.2 ps on ``host_ready`` into
-the host data registers.
-Commit ``3e54cf9`` changed both setup paths at their cause: ``host_ready`` now passes one gate before the host data
-flops, and each core chain starts on a top flop by its ``scan_in`` pin, which makes those chains one flop longer
-than on ``top_final_5``. The first top of a whole ``make signoff`` with it, release run 5, misses setup by 121.0 ps
-on 19 endpoints, none of them at a port: the staging clock gates behind ``u_port3/cell_valid`` and write picks
-into bank 1. It has no slew violation, and hold passes at FF, flat as well. The entry flops are in the RTL from
-``d0f59a2``, where ``scan_in`` of chains 0, 2, 4 and 6 drives an inverter and a flop by the pin in functional mode
-too, still held to half a period.
+The scan input of core chains 0, 2, 4 and 6 drives an inverter and a flop by its pin in functional mode too, and is
+held to half a period.

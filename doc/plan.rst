@@ -433,13 +433,10 @@ tunes them again on a global route of the tree, by adding or removing delay buff
 by about 16 ps, so this tuning moves only a group that is more than 8 ps off. The global-route stage then routes
 the edited tree afresh, in a session of its own, and sizes each leaf on that route. An incremental route after
 the edits is not used to measure: it read every clock arrival up to 30 ps away from a fresh route of the same
-database (release runs 1 and 2). Even a fresh global route reads every group's lead about 50 ps longer than
-extraction does (28 to 67 ps over the 14 groups of release run 3, run record "The clock estimate against
-extraction"), most of it on the long nets at the head of the register tree, so the tuning and the leaf sizing
-aim each group at its plan plus 50 ps and leave the rest to the ECO rounds on extracted wires, which aim at the
-plan itself. The tree stage keeps the plan, since there the far groups set the delay ahead of the register tree.
-An ECO round that splits a group's shared leaf (one buffer a macro) does not retime that group in the same
-round.
+database (release runs 1 and 2). A fresh global route reads each group's lead within about 5 ps of extraction
+(release run 7: -2.4 to +4.1 ps a group, run record "Release run 7"), so the tuning and the leaf sizing aim each
+group at its plan itself. The tree stage keeps the plan too, since there the far groups set the delay ahead of the
+register tree.
 
 Every ``core_clk`` net above the register leaves (the trunk, the spurs, the delay chains, the leaves of the
 scheduled groups and the register tree down to its leaf buffers, 266 nets on release run 5) is routed with a
@@ -517,15 +514,15 @@ same round, so the top is timed once a round, and a tree buffer takes at most tw
 The far groups set the pace. Where even they arrive after their plan, the script delays the register tree at its
 root by the shortfall and 25 ps more, because extracted wires put the far banks about that much further behind
 than the estimate does (release run 3: banks 6 and 7 22.0 and 22.7 ps short with empty chains), and only a group
-with delay buffers left in its chain can be moved earlier by the ECO rounds. It then slows each nearer group with delay buffers in front of its leaf until it is within 5 ps
+with delay buffers left in its chain can be moved earlier by the later tuning. It then slows each nearer group with delay buffers in front of its leaf until it is within 5 ps
 of its plan, and sizes each leaf to centre it. The achieved leads are in the
 clock schedule document.
 
-**Corrections on extracted wires.** The global-route estimate does not hold after detailed route. On both routed
-tops so far the register tree came out about 45 ps faster extracted than estimated, while the branches gained
-little, so every group led by 16 to 55 ps less than planned, and the west column's shared leaves put their eight
-pins up to 33 ps apart. The routed database therefore goes through two ECO rounds (``flow/eco_route.tcl``) that
-measure the clock on the extracted parasitics of the round before and edit it by whole buffers:
+**Corrections on extracted wires.** The top takes its Vt swaps on the routed database with no further clock
+edit, since the tuning on the fresh global route already aims at the plan. Three ECO rounds
+(``flow/eco_route.tcl``) can measure the clock on the extracted parasitics of the round before and edit it by whole
+buffers. They are outside the default build (``make TOP_ECO_ROUNDS=3`` runs them), because each round routes the
+whole die again, and on release run 7 that took about 40 minutes an iteration. A round edits the clock as follows:
 
 - a group whose pins spread more than 10 ps gets one buffer a macro beside its clock pins, fed from its leaf;
 - a group off its plan by more than half a delay buffer gains or loses delay buffers in front of its leaf, by the

@@ -4,7 +4,7 @@
 # valid. The global router drops the wires of every net on a swapped cell, though, and a detailed reroute of them
 # stopped on a pin without access (DRT-1231), so the wires are held aside during the swaps and put back after.
 # The parasitics come from the SPEF of the input database, extracted in its own stage, because extraction in this
-# session would drop the router's patches. The top's input is its last rerouted ECO round, named by ECO_INPUT.
+# session would drop the router's patches. ECO_INPUT names the input, the detailed route unless ECO rounds ran.
 
 source flow/load.tcl
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]

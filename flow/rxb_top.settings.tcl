@@ -70,12 +70,9 @@ set clock_cluster_diameter 25
 set scan_collapse_tails 1
 set hold_margin 2
 set hold_buffer_percent 20
-# Slew and capacitance margin of the repair at global route. That repair reads the first global route, and its
-# nets are then routed afresh, in detail and extracted; release run 7 repaired without a margin and read the
-# staging load selects at 348.7 ps on the fresh route and 401.9 ps extracted (limit 320 ps), 175 pins over the
-# limit at sign-off, since the ECO rounds that repair slew on extracted wires did not run. In release run 5's ECO
-# rounds, nets repaired with 20% of margin came out up to 27% over the limit after their reroute (flow/eco_route.tcl);
-# 30% holds a repaired net to 224 ps on the estimate.
+# Slew and capacitance margin of the repair at global route, whose nets are routed afresh and extracted after it.
+# Without a margin the staging load selects came out at 401.9 ps extracted (limit 320 ps, release run 7), and nets
+# repaired with 20% came out up to 27% over after their reroute (release run 5).
 set grt_slew_margin 30
 
 # Scheduled branches of core_clk
@@ -90,17 +87,12 @@ set clock_trunk_step 100.0
 set clock_branch_tolerance 5.0
 # The register tree is delayed until the far groups lead by their plan and this margin. Extracted, banks 6 and 7
 # came out 22.0 and 22.7 ps short of plan with empty chains in release run 3, and only a group with delay buffers
-# in its chain can be moved earlier by the ECO rounds.
+# in its chain can be moved earlier by the tuning.
 set clock_far_group_margin 25.0
 # Delay of one branch delay buffer at SS on global-route parasitics (top_grt_9: 49 ps for 3, 156 ps for 9)
 set clock_delay_buffer_ps 16.0
 # Lead that the tuning and leaf sizing on a global route add to each group's plan (flow/clock_branches.tcl,
-# estimated_lead). On release run 3's global-route database a fresh route read the 14 groups' leads 28.0 to 67.0 ps
-# longer than extraction did, and the bias was 50 ps. Since the resistance-aware route and the clock spacing rule
-# the fresh route and extraction agree: in release run 7 the fresh route after the repair read the groups 39.8 to
-# 56.9 ps ahead of plan and the extracted final top 41.8 to 58.8 ps, each group within -2.4 to +4.1 ps of its
-# route figure, so the bias itself left every group about 50 ps early, the write picks' setup miss and the core
-# clock skew of that top (run record of release run 9). The tuning therefore aims at the plan itself.
+# estimated_lead). A fresh route reads each group within -2.4 to +4.1 ps of its extraction (release run 7).
 set clock_estimate_lead_bias 0.0
 # A register-tree leaf this late after the mean is moved to a nearer tree buffer.
 set clock_leaf_tolerance 30.0
@@ -125,7 +117,7 @@ set route_critical_percent 10
 # top_grt_14 took about 11 min (it had run over an hour on the earlier floorplan without an end).
 set route_repair 1
 
-# Routed ECO
+# Routed ECO rounds (TOP_ECO_ROUNDS=3)
 # The clock is corrected on extracted wires in two rounds (flow/clock_eco.tcl). A group whose pins spread more
 # than this is split into one buffer a macro, since the schedule's window is 15 ps at every pin.
 set clock_group_spread_ps 10.0

@@ -147,3 +147,9 @@ final stage, the GDS and the top's sign-off run, with the partition's sign-off r
 folder's RTL, constraints, flow, bench, scripts and sign-off configuration were brought to the content of
 ``28da4a2`` by file content, without touching the files whose content was already the same.
 
+
+End of the run
+--------------
+
+The session ended during the route, and the run's folder did not survive the move to a new machine, so the run
+ends here with no routed database. Release run 10 lays out the same RTL again from a clean clone.
