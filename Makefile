@@ -215,10 +215,17 @@ $(TOP)/5_2_3_repair.odb: $(TOP)/5_2_3_repair_edit.odb $(ECO_REROUTE_FILES)
 
 $(TOP)/5_2_3_repair.spef: $(TOP)/5_2_3_repair.odb
 
-# The Vt swaps come straight from the detailed route. TOP_ECO_ROUNDS=3 puts the three rounds above before them.
+# Vt trim of the scheduled branches on the extracted route, with every wire kept
+$(TOP)/5_2_4_trim.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/clock_trim.tcl flow/clock_branches.tcl \
+    flow/rxb_top.settings.tcl
+	$(TOP_ENV) ECO_INPUT=5_2_route $(RUN_OPENROAD) -log $(TOP)/logs/5_2_4_trim.log flow/clock_trim.tcl
+
+$(TOP)/5_2_4_trim.spef: $(TOP)/5_2_4_trim.odb
+
+# The Vt swaps come after the trim of the detailed route. TOP_ECO_ROUNDS=3 puts the three rounds above before them.
 TOP_ECO_ROUNDS ?= 0
 ifeq ($(TOP_ECO_ROUNDS),0)
-TOP_ECO_INPUT := 5_2_route
+TOP_ECO_INPUT := 5_2_4_trim
 else
 TOP_ECO_INPUT := 5_2_3_repair
 endif

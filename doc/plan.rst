@@ -518,8 +518,14 @@ with delay buffers left in its chain can be moved earlier by the later tuning. I
 of its plan, and sizes each leaf to centre it. The achieved leads are in the
 clock schedule document.
 
-**Corrections on extracted wires.** The top takes its Vt swaps on the routed database with no further clock
-edit, since the tuning on the fresh global route already aims at the plan. Three ECO rounds
+**Corrections on extracted wires.** Each group's spur leaves the east trunk, one net of about 375 um on M6 and M7
+with six loads, and its wire to the group's first delay buffer is most of the branch delay. A fresh global route
+chooses that wire's layers and detours anew, so two routes of nearly the same database have put a group up to
+30 ps apart (release run 10). The routed top therefore gets a trim before its Vt swaps (``flow/clock_trim.tcl``).
+It reads the extracted parasitics and, for each group more than 3 ps off plan, swaps the group's delay buffers and
+then its leaf one Vt flavour at a time (LVT to SLVT to make the branch faster, LVT to RVT to make it slower),
+keeping each swap only if it brings the group nearer its plan. A swap keeps the footprint and the pins, so every
+wire stays, and one delay buffer moves its group by about 2 to 3 ps at SS (a leaf by 3 to 9 ps). Three ECO rounds
 (``flow/eco_route.tcl``) can measure the clock on the extracted parasitics of the round before and edit it by whole
 buffers. They are outside the default build (``make TOP_ECO_ROUNDS=3`` runs them), because each round routes the
 whole die again, and on release run 7 that took about 40 minutes an iteration. A round edits the clock as follows:

@@ -175,7 +175,8 @@ and for `make model` the Debian package rumur.
 The stages write `build/<level>/`: `1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, `4_1_gplace.odb`, `4_place.odb`,
 `5_1_tree.odb` (trees, scheduled branches, chains reordered), `5_cts.odb`, `5_1_tune.odb` (branches tuned on a
 global route), `5_1_grt.odb` (at the top from `5_1_grt_repaired.odb`, the repair at global route without wires,
-routed afresh), `5_2_route.odb` and its SPEF, `5_3_eco.odb` (Vt swaps on the routed database), in the partition
+routed afresh), `5_2_route.odb` and its SPEF, at the top `5_2_4_trim.odb` (Vt trim of the scheduled clock
+branches on the extracted route), `5_3_eco.odb` (Vt swaps on the routed database), in the partition
 `5_4_hold.odb` (hold repair on the extracted wires, with the changed nets routed again), and `6_final.odb` with its DEF, netlist, SPEF and GDS. The per-mode SDC is
 `constraints/<level>.func.sdc` and `.shift.sdc`. `make signoff` runs `scripts/signoff.sh`, which runs the signoff
 command on each level and the project's own checks (`scan-sim`, `xcheck`, `level-metrics`, `hold-table`,
