@@ -57,7 +57,6 @@ only, so the macro pins' own arrival is exact but the paths that the leads serve
 
 .. include:: clock_schedule_table.rst
 
-The table is that of the last finished top, ``rel7_final`` (release run 7, flow of ``c2bc36b``), which is of the
-RTL of ``a34e514`` and not of the current RTL. Its tuning aimed each group at its plan plus 50 ps, so every group
-leads its plan by 41.8 to 58.8 ps. The tuning now aims at the plan itself, because a fresh global route reads each
-group within about 5 ps of extraction.
+The table is that of the final top of the current RTL, ``rel10_final`` (release run 10). Its fresh global route
+had put the groups 27 ps late to 12 ps early once extracted, and the Vt trim of their delay buffers on the routed
+top brought every pin within 3 ps of its plan (run record "Release run 10").

@@ -195,7 +195,7 @@ the testbench (``+test=NAME``).
      - At eight banks the five-term XOR has one level more than the octal-digit XOR, on the reader's request path
        after the chain follow, for which the timing plan gives no budget.
      - serious
-     - None yet. Release run 9 placed at -75.7 ps on that path (-25.4 ps on the earlier RTL); after the repair at
-       global route it reads -30.7 ps (``u_link.taken_entry[5]`` into ``rd_banks[6]``), behind the write picks at
-       -33.5 ps. Carrying the start bank in the link entry would take it off the path.
-     - release run 9
+     - None yet. Placement read -75.7 ps on that path (-25.4 ps on the earlier RTL). On the final top of release
+       run 10 it reads -21.5 ps into ``rd_banks[6]`` at SS, behind the staging paths at -32.0 ps, and the read
+       request ``rd_start`` meets. Carrying the start bank in the link entry would take it off the path.
+     - release run 10

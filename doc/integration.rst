@@ -78,11 +78,10 @@ SRAM macros are clocked 110 ps ahead of the top's registers on purpose (the Fili
 trees). The NIC's own tree should balance its registers that talk to the block against the mean arrival at the
 block's registers, because the ``core_clk`` and ``pclk`` budgets below count from that arrival.
 
-The table gives the insertion of the last finished top, ``rel7_final``, which is of an earlier RTL and not signed
-off (see Open items). Its scheduled groups stand 41.8 to 58.8 ps ahead of plan. The figures of the released layout
-replace these.
+The table gives the insertion of the final top of the current RTL, ``rel10_final``, which is not signed off (see
+Open items).
 
-.. list-table:: Clock insertion of the final top ``rel7_final``, extracted
+.. list-table:: Clock insertion of the final top ``rel10_final``, extracted
    :header-rows: 1
 
    * - figure
@@ -90,28 +89,28 @@ replace these.
      - FF
      - produced by
    * - ``core_clk``, mean arrival at the top's registers
-     - 495.4 ps
-     - 309.2 ps
+     - 494.0 ps
+     - 308.4 ps
      - ``make clock-check``, the mean in items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, earliest to latest sink, SRAM and partition pins included
-     - 327.2 to 560.8 ps
-     - 202.7 to 363.4 ps
+     - 382.2 to 546.5 ps
+     - 239.2 to 352.5 ps
      - ``make clock-check``, items ``insertion/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk``, skew over the top's registers
-     - 106.3 ps
-     - 74.0 ps
+     - 100.9 ps
+     - 70.4 ps
      - ``make clock-check``, items ``skew/core_clk/func/ss`` and ``/ff`` of the ``rxb_top`` run
    * - ``core_clk`` at a partition's clock pin
-     - 354.2 to 357.5 ps
-     - 212.9 to 228.4 ps
+     - 404.4 to 407.1 ps
+     - 239.2 to 259.8 ps
      - ``make clock-check``, items ``insertion/u_portK/core_clk/func/ss`` and ``/ff``
    * - ``rx_clkK``, latest sink inside the partition
-     - 259.8 to 260.9 ps
-     - 155.0 to 155.4 ps
+     - 259.8 to 260.3 ps
+     - 155.0 to 155.2 ps
      - ``make clock-check``, items ``insertion/rx_clkK/func/ss`` and ``/ff`` of the ``rxb_top_flat`` run
    * - ``pclk``, mean arrival at the APB registers
-     - 65.0 ps
-     - 38.7 ps
+     - 64.6 ps
+     - 38.6 ps
      - ``make clock-check``, the mean in items ``insertion/pclk/func/ss`` and ``/ff`` of the ``rxb_top`` run
 
 Port budgets
@@ -261,17 +260,14 @@ it. The macros' interiors are absent from the GDS, so neither DRC nor LVS sees i
 Open items
 ==========
 
-The block is not signed off, and no finished top is of the current RTL. The last finished top, ``rel7_final``, is
-of the RTL of ``a34e514``, which loses frames at eight banks after long frames on some ports (run record "Lossless
-sizes after long frames on some ports"), so it must not be integrated. Its open items, which the README and the
-sign-off's pending list give with their runs, are these:
+The block is not signed off. The final top of the current RTL, ``rel10_final``, has these open items, which the
+README and the sign-off's pending list give with their runs:
 
-- Setup misses by 31.9 ps at SS on 393 endpoints, write picks into the bank macros, whose clocks lead the plan by
-  41.8 to 58.8 ps. No port path is among them.
-- Hold misses by 9.3 ps at SS on two scan links into the staging registers and by 1.3 ps at FF on three
-  endpoints, and flat timing reads -16.1 ps at FF on ``cell_ptr`` outputs of ``u_port1`` into the top, where
-  the partition's view reads -0.7 ps.
-- Slew exceeds 320 ps on 175 pins at SS, and five host port registers are 1.5 ps over the port-register skew.
+- Setup misses by 32.0 ps at SS on 985 endpoints, ``u_port3``'s cell outputs into the staging registers, and
+  flat timing reads -24.7 ps on ``host_ready`` into the host data registers, against the 445 ps input delay.
+- Hold misses by 14.5 ps at SS on two endpoints and by 11.3 ps at FF on 17, the scan link from
+  ``u_cell_stage.status[2][0]`` into ``entry_data[1007]`` first and the order-queue macro's inputs next.
+- Slew exceeds 320 ps on 12 pins at SS, and the core clock skew over the top's registers is 100.9 ps at SS.
 
 The scan input of core chains 0, 2, 4 and 6 drives an inverter and a flop by its pin in functional mode too, and is
 held to half a period.

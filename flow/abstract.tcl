@@ -44,6 +44,38 @@ if {$count == 0} { error "abstract: no scalar constraint in the model" }
 foreach values $columns {
     if {[llength $values] != $count} { error "abstract: the models at [join $input_slews {, }] ps differ in their constraints" }
 }
+# Delay and transition tables of arcs from data inputs through to outputs (the top's APB paths) are over the load
+# alone, at the session's input transition, so they are joined in the same way into tables over both.
+set delay {(cell_rise|cell_fall|rise_transition|fall_transition)\((template_\d+)\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\);\s*\}}
+set delay_columns {}
+foreach text $texts {
+    lappend delay_columns [lmap {match kind template loads values} [regexp -all -inline $delay $text] { set values }]
+}
+set joined_tables 0
+set joined_texts {}
+foreach text $texts {
+    set index 0
+    set rest $text
+    set joined {}
+    while {[regexp -indices $delay $rest match kind template loads]} {
+        lassign $match from to
+        set tables [lmap values $delay_columns { lindex $values $index }]
+        append joined [string range $rest 0 [expr {$from - 1}]]
+        if {[llength [lsort -unique $tables]] == 1} {
+            append joined [string range $rest $from $to]
+        } else {
+            set rows [join [lmap table $tables { format {"%s"} $table }] {, }]
+            incr joined_tables
+            append joined "[string range $rest {*}$kind](input_and_load) \{\n          index_1(\"[join [lmap slew $input_slews { format %.5f $slew }] {, }]\");\n"
+            append joined "          index_2(\"[string range $rest {*}$loads]\");\n          values($rows);\n        \}"
+        }
+        set rest [string range $rest [expr {$to + 1}] end]
+        incr index
+    }
+    lappend joined_texts $joined$rest
+}
+set texts $joined_texts
+
 set base [lindex $texts 0]
 set outside {}
 foreach text $texts {
@@ -54,6 +86,9 @@ foreach text [lrange $outside 1 end] {
 }
 set index [join [lmap slew $input_slews { format %.5f $slew }] {, }]
 set template "  lu_table_template(input_transition) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$index\");\n  \}\n"
+if {$joined_tables} {
+    append template "  lu_table_template(input_and_load) \{\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n    index_1(\"$index\");\n    index_2(\"1, 2\");\n  \}\n"
+}
 set first [string first "  lu_table_template(" $base]
 if {$first < 0} { error "abstract: no table template in the model" }
 set view [string range $base 0 [expr {$first - 1}]]$template

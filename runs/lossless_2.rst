@@ -131,5 +131,6 @@ Not run
 =======
 
 The bench runs cover 9,600-byte histories only, with the short frames on all four ports after a quiet host
-stream. The new eight-bank logic is not yet laid out. Release run 9 started from it, and the final top of the
-README's table is still that of release run 7, on the RTL before this change.
+stream. The new eight-bank logic was laid out in release run 10 (``rel10_final``), whose final netlist the
+sign-off command proved equal to this RTL; the gate-level bench runs of that sign-off do not include the lossless
+runs.

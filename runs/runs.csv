@@ -195,3 +195,10 @@ rel9_cts,2026-12-29,750e9b9,rxb_top,"release run 9 top after the clock tree (pro
 rel9_grt_bias50,2026-12-29,750e9b9,rxb_top,"release run 9 top global route before repair, tuning aimed at plan plus 50 ps (groups 41.5 to 61.8 ps ahead of plan; repair ended at -41.4 ps in its own estimate); stopped before detailed route and restarted from the tuning on f042c40",-110.6,-92784.6,-9.0,0,,10229.1,79463,release_9.rst
 rel9_grt_before,2026-12-29,750e9b9,rxb_top,"release run 9 top global route before repair, flow of f042c40 (tuning aimed at plan; groups within -8.8 to +9.8 ps of plan; worst the event counters)",-110.9,-45867.9,-3.1,0,,10240.1,79506,release_9.rst
 rel9_grt,2026-12-29,750e9b9,rxb_top,"release run 9 top global route after repair (30% slew margin, 9 flops held to the partition hold uncertainty), routed afresh on the flow of f042c40; worst write_pick[40] into bank 5's macros, then the chain follow into rd_banks[6]; groups within -7.1 to +8.1 ps of plan; 4 pins over the slew limit",-33.5,-14336.4,0.0,0,,10271.8,79676,release_9.rst
+rel10_port,2026-12-30,750e9b9,rxb_port,"release run 10 partition, clean build at 12 threads (route 25 min, 0 violations); sign-off -j 3: SIGNOFF PASS, 28 passed, figures equal to port_signoff_7",16.5,0.0,7.8,,0,3816.5,20742,release_10.rst
+rel10_place,2026-12-30,750e9b9,rxb_top,"release run 10 top placement (ideal clocks), as release run 9; worst the chain follow into rd_start[0]",-75.7,-15299.3,1.4,,,9380.4,69474,release_10.rst
+rel10_cts,2026-12-30,750e9b9,rxb_top,"release run 10 top after the clock tree (propagated)",-96.0,-131711.5,1.1,,,10242.5,79512,release_10.rst
+rel10_grt_before,2026-12-30,750e9b9,rxb_top,"release run 10 top global route before repair (leaf sizing then put every group within -10.9 to +6.2 ps of plan)",-109.7,-51092.3,-2.5,0,,10241.1,79509,release_10.rst
+rel10_grt,2026-12-30,750e9b9,rxb_top,"release run 10 top global route after repair, routed afresh; groups -32.0 to +13.8 ps from plan on this route; worst order-queue reads into rd_banks[0]; hold misses at the order and link macros' inputs",-38.2,-20479.5,-17.8,0,,10273.1,79672,release_10.rst
+rel10_route,2026-12-30,750e9b9,rxb_top,"release run 10 top detailed route (1 h 59 min at 12 threads, 0 violations, 0 antenna); extracted, groups -26.7 to +12.4 ps from plan; before the Vt swaps",-95.2,-134924.0,-11.3,0,0,10273.1,79672,release_10.rst
+rel10_final,2026-12-30,750e9b9,rxb_top,"release run 10 final top after the Vt trim of 41 branch delay buffers (every group within 3 ps of plan) and 3,695 Vt swaps; worst u_port3 cell outputs into entry_data; sign-off: slack and electrical open, every other check passes",-32.0,-8069.1,-11.3,0,0,10273.1,79672,release_10.rst

@@ -9,72 +9,67 @@ cell a beat, tagged with the port and closed by the frame's status. It has two l
 
 ![rxb_top after routing](runs/rxb_top_final.png)
 
-*The last finished top, `rel7_final` (release run 7, commit `ef785ec`), which is of the RTL of `a34e514` and not of
-the current RTL: the four partitions (hatched) in a row on the south edge, the staging band above them, the eight
-bank tiles and the west column of register files (hatched), and the host band at the north edge; fill covers the
-standard cells. The placement picture `runs/rxb_top_place.png` and the route-guide demand
-`runs/rxb_top_congestion.png` are of `top_grt_14`, an earlier RTL.*
+*The final top of the current RTL, release run 10 (`rel10_final`, RTL of `750e9b9`): the four partitions
+(hatched) in a row on the south edge, the staging band above them, the eight bank tiles and the west column of
+register files (hatched), and the host band at the north edge; fill covers the standard cells. The placement
+picture `runs/rxb_top_place.png` and the route-guide demand `runs/rxb_top_congestion.png` are of `top_grt_14`, an
+earlier RTL.*
 
 ## Status
 
-**The partition is signed off.** `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_7` (27
-checks passed). The partition's RTL has not changed since.
+**The partition is signed off.** `signoff run signoff/rxb_port.toml` gives SIGNOFF PASS on `port_final_7` (28
+checks passed), which release run 10 built again from a clean checkout with the same figures.
 
-**The top is not signed off, and the top of the current RTL has no finished layout.** The last finished top,
-`rel7_final` (release run 7, commit `ef785ec`), is of the RTL of `a34e514`, and that RTL loses frames at eight
-banks: after 9,600-byte frames on three ports, four ports of back-to-back 85 or 94-byte frames lost a frame or cut
-one to a single beat in 50 of seeds 1 to 100 of the bench run `lossless_g` (`runs/lossless_2.rst`). The current RTL
-(from `750e9b9`) changes the start bank and passes every lossless run at 8, 9 and 10 banks. On `rel7_final` the
-sign-off command gave SIGNOFF FAIL with 25 checks passed, and its final netlist is not that of the current RTL, so
-`rtl` and `equiv` stand in `signoff/pending` with the other misses.
+**The top is laid out on the current RTL and is not signed off.** Release run 10 built it from a clean checkout
+on the flow of `9334803` (`rel10_final`). Its final netlist matches the RTL (`rtl` and `equiv` pass), DRC, LVS,
+routing, IR, crossings, the bench, mutants and coverage pass, and every scheduled group is within 3 ps of plan.
+The sign-off command leaves `slack` and `electrical` open: setup at SS misses by 32.0 ps on 985 endpoints, hold
+by 14.5 ps at SS on two endpoints (first a scan link), and 12 pins are over the slew limit at SS. Among the project's own checks the core clock skew
+reads 100.9 ps against 100 ps. Each miss stands in `signoff/pending` and in the table below. No ECO round or
+routed hold repair ran on this top.
 
-Release run 10 lays out the current RTL from a clean build on this commit's flow, at 12 threads, with the
-partition built again as `port_final_7` was. It began at 00:23 UTC on 2026-12-30 and was running when these
-figures were taken (`runs/release_10.rst`).
-
-Layout figures in the table are those of `rel7_final` (RTL of `a34e514`, flow of `c2bc36b`) and bench figures those
-of `750e9b9`, unless a row names another run.
+Figures in the table are those of `rel10_final` and `port_final_7` (release run 10, `runs/release_10.rst`) and
+bench figures those of `750e9b9`, unless a row names another run.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
-| sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS (27 checks passed) | `port_signoff_7` on `port_final_7` (RTL `a34e514`, unchanged since; flow `c46e718`), `runs/release_7.rst` |
-| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF FAIL on the RTL of `a34e514`: 25 checks pass (DRC, LVS, routing, equivalence to that RTL, gate simulation, IR, crossings, mutants, coverage and the rest); `slack`, `clocks` and `electrical` miss | `rel7_final` (`ef785ec`), `runs/release_7.rst` |
+| sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | `port_final_7`, again in release run 10 |
+| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: `slack` and `electrical` open, every other check passes (DRC, LVS, routing, RTL and equivalence, gate simulation, IR, crossings, clocks, mutants, coverage and the rest) | `rel10_final` (`9334803`) |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.0 Gb/s | bench `workload`, seed 1 (`750e9b9`) |
 | frames lost in that workload | 0 | 0 | bench `workload` (`750e9b9`) |
-| frames lost after earlier traffic, four ports back to back (`lossless_a` to `_d` at 8 banks; `lossless_e` to `_g` at 8, 9 and 10 banks) | 0 | 0 in all 162 runs of `scripts/lossless.sh` and in seeds 17 to 100 of `lossless_g` at 8 banks; the RTL of `rel7_final` loses frames in `lossless_g` at 8 banks | bench (`750e9b9`), `runs/lossless_2.rst` |
+| frames lost after earlier traffic, four ports back to back (`lossless_a` to `_d` at 8 banks; `lossless_e` to `_g` at 8, 9 and 10 banks) | 0 | 0 in all 162 runs of `scripts/lossless.sh` (release run 10) and in seeds 17 to 100 of `lossless_g` at 8 banks | bench (`750e9b9`), `runs/lossless_2.rst` |
 | cut-through latency, first beat in to first beat out | at most 18.35 ns | 18.197 ns | bench `latency`, seed 1 (`750e9b9`) |
 | counter read against a core reset | 0 or the value served, never a mix | proved on `top_apb` (abc pdr); bench run `apb_reset_read` passes | `make formal` (`96c811c`) |
 | lossless frame sizes at 8 to 10 banks, whatever traffic ran before | every length | 64 to 200 bytes and 1,518 at 8, 9 and 10 banks with `W` = 7, from reset and after 9,600-byte frames on any set of ports (13,924 runs); rx FIFO peak 12 of 16 at eight banks | cycle model (`99691ed`), `runs/cycle_model.rst` |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_signoff_7`, `rel7_final` |
-| partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_signoff_7` |
-| top setup at SS / hold at FF, routed and extracted | met | -31.9 ps on 393 endpoints (write picks into the bank macros) / -1.3 ps on 3 (scan links and `u_port1/cell_ptr[6]`); hold at SS -9.3 ps on 2 scan links | `rel7_final` |
-| flat setup and hold at SS and FF, both modes, every partition inside | met | setup at SS -31.9 ps on 370 endpoints (func; shift met); hold at SS -9.3 ps on 2 scan links; hold at FF -16.1 ps on 22, `u_port1`'s `cell_ptr` outputs into the top's `entry_ptr` (-0.7 ps through the partition's view); setup at FF met | `scripts/flat_sta.tcl` on `rel7_final` and `port_final_7` |
-| `core_clk` insertion, every sink, flat | at most 600 ps | 327.2 to 560.8 ps over 12,384 sinks, mean 484.7 ps | `metrics/clocks` on `rel7_final` |
-| `core_clk` skew apart from the schedule | at most 100 ps | 106.3 ps at the top and 118.3 ps flat at SS (74.0 and 96.0 ps at FF); partition 10.5 ps | `metrics/clocks` on `rel7_final` |
-| `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 260.9 ps, 25.7 ps | `metrics/clocks` on `rel7_final` |
-| scheduled offsets, within 15 ps of plan at SS, routed | 15 ps | 0 of 14 groups: 41.8 to 58.8 ps ahead of plan | `metrics/schedule_table` on `rel7_final` |
-| partition flops from the port, flat | 550 ps (the partition's share with 50 ps in hand) | 453.1 to 457.6 ps; pins 354.2 to 357.5 ps | `metrics/clocks` on `rel7_final` |
-| port-register skew of the top | the command's figure (44.4 ps) | 45.9 ps at SS on 5 of 553 (`host_data[126]` at 541.9 ps); passes at TT | `rel7_final` |
-| clock slew at TT | at most 60 ps | 35.0 ps | `rel7_final` |
-| data slew at SS | at most 320 ps | 175 pins over, worst 383.4 ps (a `cfg_max_len` buffer; staging load selects of 88 loads at 374 ps) | `rel7_final` |
-| global route overflow of the top | 0 | 0 | `top_grt_14`; release run 9 (`f042c40`) |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | `port_final_7`, `rel10_final` |
+| partition setup at SS / hold at FF | met | +16.5 ps / +7.8 ps, both modes | `port_final_7` |
+| top setup at SS / hold, routed and extracted | met | setup -32.0 ps on 985 endpoints (`u_port3`'s cell outputs into the staging `entry_data` registers); hold -14.5 ps at SS on 2 and -11.3 ps at FF on 17 (the scan link from `u_cell_stage.status[2][0]` into `entry_data[1007]`, then the order-queue macro's inputs at -6.0 ps) | `rel10_final` |
+| flat setup and hold at SS and FF, both modes, every partition inside | met | setup at SS -24.7 ps on 668 endpoints (func; `host_ready` into the host data registers; shift met); hold at SS -14.5 ps on 2 and at FF -11.3 ps on 17, both modes, as through the views; setup at FF met | `scripts/flat_sta.tcl` on `rel10_final` and `port_final_7` |
+| `core_clk` insertion, every sink, flat | at most 600 ps | 382.2 to 546.5 ps over 12,384 sinks, mean 495.4 ps | `metrics/clocks` on `rel10_final` |
+| `core_clk` skew apart from the schedule | at most 100 ps | 100.9 ps at SS at the top and flat (`lane_select[23]` to `u_bank_sched.write_pick[54]`), 70.4 ps at FF; partition 10.5 ps | `metrics/clocks` on `rel10_final` |
+| `rx_clk` insertion and skew, flat | 350 ps, 80 ps | 260.3 ps, 25.7 ps | `metrics/clocks` on `rel10_final` |
+| scheduled offsets, within 15 ps of plan at SS, routed | 15 ps | 14 of 14 groups, every pin within 3.0 ps | `metrics/schedule_table` on `rel10_final`, `doc/clock_schedule.rst` |
+| partition flops from the port, flat | 550 ps (the partition's share with 50 ps in hand) | 504.6 to 506.0 ps; pins 404.4 to 407.1 ps | `metrics/clocks` on `rel10_final` |
+| port-register skew of the top | the command's figure | passes | `rel10_final` |
+| data slew at SS | at most 320 ps | 12 pins over, worst 329.8 ps (`_80641_/A1`); 20 at FF, worst 340.8 ps | `rel10_final` |
+| global route overflow of the top | 0 | 0 | release run 10 |
 | staging band, busiest cut, route guides over tracks | about 80% a row | 2,004 of 2,731 (73%) | `top_grt_14`, `runs/grt_top_4.rst` |
-| top detailed route, DRC and antenna violations | 0 | 0 and 0; the command's DRC, LVS and routing checks pass | `rel7_final` |
-| hold-buffer area | under 8% partition, 10% top | 2.33% partition; 6.75% top (9,347 buffers, 681.4 um2) | `doc/hold_buffers_table.rst` (`rel7_final`, `port_final_7`) |
-| SLVT share | at most 28% | 12.7% partition, 14.4% top | `port_final_7`, `rel7_final` |
-| static IR drop, partition | 1% (its share of 3%) | passes | `port_signoff_7` |
-| static IR drop, top | 2% (its share) | 1.02% at worst (7.2 mV) | `rel7_final` |
-| cells at synthesis | the size corrected from the first count | 57,367 at the top (limit 147,000), 18,577 a partition | RTL of `750e9b9`, release run 10 |
-| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 on their final netlists | `scan_shift.sh` on `port_final_7`, `rel7_final` |
+| top detailed route, DRC and antenna violations | 0 | 0 and 0 (1 h 59 min at 12 threads); the command's DRC, LVS and routing checks pass | `rel10_final` |
+| hold-buffer area | under 8% partition, 10% top | 2.33% partition; 6.46% top (9,107 buffers, 663.9 um2) | `doc/hold_buffers_table.rst` (`rel10_final`, `port_final_7`) |
+| SLVT share | at most 28% | 12.7% partition, 15.7% top | `port_final_7`, `rel10_final` |
+| static IR drop, partition | 1% (its share of 3%) | passes | `port_final_7` |
+| static IR drop, top | 2% (its share) | passes | `rel10_final` |
+| cells at synthesis | the size corrected from the first count | 57,367 at the top (limit 147,000), 18,577 a partition | release run 10 |
+| scan chains, shifted through | every chain of both levels | the partition's 2 and the top's 12 on their final netlists | `scan_shift.sh` on `port_final_7`, `rel10_final` |
 | untimed clock pins in shift mode | 0 | 0 at both levels and flat | `metrics/clocks` |
-| control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` |
+| control outputs known after reset, four-state | all | all, on RTL and synthesized netlists | `make xcheck` (release run 10) |
 | link protocol models | pass, and fail without each hazard rule | see `doc/protocol.rst` | `make model` |
 
 ### Release runs
 
-Release 1.0 needs one `make THREADS=12 signoff` from a clean clone. Each run so far found faults of the flow or
-the design that were fixed after it, so none has given the figures of the table above. A whole run takes longer
-than a session, so most were resumed in their folders; each record says at which commits.
+Release 1.0 needs one `make THREADS=12 signoff` from a clean clone that signs off. Each run so far found faults
+of the flow or the design that were fixed after it. Release run 10 built both levels from a clean checkout in one
+session and gave the figures of the table above; each record says at which commits a run was resumed.
 
 | run | commit | reached | top at its last stage | record |
 | --- | --- | --- | --- | --- |
@@ -87,32 +82,40 @@ than a session, so most were resumed in their folders; each record says at which
 | 7 | `f1492e3` to `ef785ec` | partition SIGNOFF PASS; top SIGNOFF FAIL without the ECO rounds (`rel7_final`) | -31.9 ps on 393 endpoints, hold -1.3 ps at FF and -9.3 ps at SS | `runs/release_7.rst` |
 | 8 | `c2bc36b` (top; partition of run 7) | top's global route | -52.6 ps after repair at global route, hold -0.8 ps | `runs/release_8.rst` |
 | 9 | RTL of `750e9b9`, flow of `2aa56ef` to the clock tree, then `f042c40` (top; partition of run 7) | top's detailed route, fourth iteration; folder lost with the machine | -33.5 ps after repair at global route, hold met, groups within 8.1 ps of plan | `runs/release_9.rst` |
-| 10 | this commit | running | | `runs/release_10.rst` |
+| 10 | `16654ac` (partition), `0dfc576` to `9334803` (top), views on the commit of these figures | partition SIGNOFF PASS; top SIGNOFF OPEN (`rel10_final`) | -32.0 ps on 985 endpoints, hold -14.5 ps at SS and -11.3 ps at FF; every group within 3 ps of plan | `runs/release_10.rst` |
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv` and the sign-off figures `runs/signoff.csv`. The top is built without the routed ECO rounds
-(`TOP_ECO_ROUNDS=0`, the default), as `rel7_final` was. The rounds (`flow/eco_route.tcl`, `flow/eco_reroute.tcl`
+(`TOP_ECO_ROUNDS=0`, the default). The rounds (`flow/eco_route.tcl`, `flow/eco_reroute.tcl`
 and `flow/clock_eco.tcl`) stay in the tree outside the default build and CI; `make TOP_ECO_ROUNDS=3` runs them, and
 they last ran to their end in release run 5 at `f1dd7c9` (`runs/eco_top_1.rst`).
 
 Closed: the trial netlist, the plan's reviews, the first full pass of both levels, the partition's sign-off, the
 project's own sign-off scripts and `make signoff`, the hand-off views and their read-back check, the RTL freeze,
-and on the top the clock slew.
+and on the top of the current RTL its layout, its equivalence to the RTL, the clock slew, the port-register skew
+and the clock schedule.
 
 Open (the rows of `signoff/pending` are named first):
 
-- `rxb_top:rtl`, `rxb_top:equiv`: no finished top is of the current RTL (see Status).
-- `rxb_top:slack`, `rxb_top:clocks`, `rxb_top:electrical`, `metrics/clocks`, `metrics/schedule_table`,
-  `metrics/flat`: the misses of `rel7_final` in the table above. Its scheduled groups stand 41.8 to 58.8 ps ahead
-  of plan, which is the write picks' setup miss and the core clock skew, because its tuning aimed at plan plus
-  50 ps. The tuning now aims at the plan itself.
-- Flat hold at FF reads partition outputs about 15 ps worse than the partition's timing view, so the top's
-  repair holds the flops behind partition outputs to the partition hold uncertainty.
-- The chain follow into the read request carries the eight-bank start bank's XOR (design review L6); it read
-  -30.7 ps on release run 9's global route. Carrying the next cell's start bank in the link entry would take it off
+- `rxb_top:slack`, `metrics/flat`: setup at SS misses by 32.0 ps on 985 endpoints, `u_port3`'s cell outputs into
+  the staging registers (flat timing -24.7 ps on 668, `host_ready` into the host data registers), and hold by
+  14.5 ps at SS and 11.3 ps at FF, first on one scan link into `entry_data[1007]`. No repair ran on the
+  extracted wires; the hold repair of the partition's routed stage (`flow/hold_eco.tcl`) has no top stage yet.
+- `rxb_top:electrical`: 12 pins over the 320 ps slew limit at SS, at most 329.8 ps.
+- `metrics/clocks`, `metrics/schedule_table`: the core clock skew over the top's registers reads 100.9 ps at SS
+  against 100 ps (`lane_select[23]` to `u_bank_sched.write_pick[54]`); the schedule itself passes.
+- The scheduled groups' delays rest on one long trunk net, so a fresh global route moved them by up to 30 ps
+  (release run 10); the Vt trim on the routed top brings them back within 3 ps, but only as far as its delay
+  buffers reach (about 2.3 ps a buffer). Shorter trunk segments each behind its own buffer were not tried.
+- The view writer stopped on the top's APB paths, whose combinational arcs change with the input transition; it
+  now joins them into tables over input transition and load (`flow/abstract.tcl`). The top's new views were not
+  read back by `make handoff-check` in release run 10.
+- The chain follow into the read request carries the eight-bank start bank's XOR (design review L6); on
+  `rel10_final` it reads -21.5 ps at SS into `rd_banks[6]` (flow timing with the SS view alone), and the read
+  request `rd_start` meets by 9.3 ps. Carrying the next cell's start bank in the link entry would take the XOR off
   that path, which changes the plan's link entry and needs its review.
-- Detailed route of the top takes 2 to 5 hours at 12 threads, with about 52,000 violations after its first
-  iteration; the cause has not been found.
+- Detailed route of the top takes about 2 hours at 12 threads (31 GB), with about 51,000 violations after its
+  first iteration, mostly end-of-line keep-outs on M2.
 - The register leaves of the write picks and bank rows come 10 to 23 ps after the mean on routed wires, and the
   ECO's leaf move finds no tree buffer within its limits there.
 - The scan reorder splits one walk over all leaves into equal chains, so a chain may begin far from its scan input,
