@@ -139,7 +139,13 @@ Sign-off and own checks
         fail pending/*: nothing fails under the pending row rxb_top:equiv: remove the row
 
 ``equiv``, ``rtl`` and ``clocks`` failed only because their pending rows had nothing left under them, so the rows
-were removed and the run repeated with ``--record``. The open items:
+were removed and the run repeated with ``--record`` (``-j 11``, 34 min), which wrote this top's figures to
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN rxb_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+The open items:
 
 ::
 
@@ -156,5 +162,5 @@ clock skew at SS, 100.9 ps over the top's registers from ``lane_select[23]`` to 
 ``host_data[142]``), and hold as the views do. With the SS view alone the chain follow reads -21.5 ps into
 ``rd_banks[6]`` and the read request meets (``rd_start[1]`` +9.3 ps).
 
-Not run: the routed hold and slew repair (the top has no such stage), the ECO rounds, and ``make handoff`` with
-its read-back check of the new views. The layout picture ``runs/rxb_top_final.png`` is of this top.
+``make handoff`` then gathered both levels' views, the top's new ones included, and its read-back check passed
+(109 items). Not run: a routed hold and slew repair (the top has no such stage) and the ECO rounds. The layout picture ``runs/rxb_top_final.png`` is of this top.

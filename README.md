@@ -23,18 +23,19 @@ checks passed), which release run 10 built again from a clean checkout with the 
 **The top is laid out on the current RTL and is not signed off.** Release run 10 built it from a clean checkout
 on the flow of `9334803` (`rel10_final`). Its final netlist matches the RTL (`rtl` and `equiv` pass), DRC, LVS,
 routing, IR, crossings, the bench, mutants and coverage pass, and every scheduled group is within 3 ps of plan.
-The sign-off command leaves `slack` and `electrical` open: setup at SS misses by 32.0 ps on 985 endpoints, hold
+The sign-off command gives SIGNOFF OPEN with 27 checks passed and `slack` and `electrical` open: setup at SS misses by 32.0 ps on 985 endpoints, hold
 by 14.5 ps at SS on two endpoints (first a scan link), and 12 pins are over the slew limit at SS. Among the project's own checks the core clock skew
 reads 100.9 ps against 100 ps. Each miss stands in `signoff/pending` and in the table below. No ECO round or
 routed hold repair ran on this top.
 
-Figures in the table are those of `rel10_final` and `port_final_7` (release run 10, `runs/release_10.rst`) and
-bench figures those of `750e9b9`, unless a row names another run.
+Figures in the table are those of `rel10_final` and `port_final_7` (release run 10, sign-off on `aed5b18`,
+`runs/release_10.rst`) and bench figures those of `750e9b9`, unless a row names another run. CI passed 14 of 14
+on `0dfc576`, `9334803` and `aed5b18`.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
 | sign-off, `rxb_port` | SIGNOFF PASS | SIGNOFF PASS (28 checks passed) | `port_final_7`, again in release run 10 |
-| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN: `slack` and `electrical` open, every other check passes (DRC, LVS, routing, RTL and equivalence, gate simulation, IR, crossings, clocks, mutants, coverage and the rest) | `rel10_final` (`9334803`) |
+| sign-off, `rxb_top`, whole run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: `slack` and `electrical` open, every other check passes (DRC, LVS, routing, RTL and equivalence, gate simulation, IR, crossings, clocks, mutants, coverage and the rest) | `rel10_final` (`9334803`) |
 | throughput, four ports of back-to-back 64-byte frames | at least 399 Gb/s | 400.0 Gb/s | bench `workload`, seed 1 (`750e9b9`) |
 | frames lost in that workload | 0 | 0 | bench `workload` (`750e9b9`) |
 | frames lost after earlier traffic, four ports back to back (`lossless_a` to `_d` at 8 banks; `lossless_e` to `_g` at 8, 9 and 10 banks) | 0 | 0 in all 162 runs of `scripts/lossless.sh` (release run 10) and in seeds 17 to 100 of `lossless_g` at 8 banks | bench (`750e9b9`), `runs/lossless_2.rst` |
@@ -82,7 +83,7 @@ session and gave the figures of the table above; each record says at which commi
 | 7 | `f1492e3` to `ef785ec` | partition SIGNOFF PASS; top SIGNOFF FAIL without the ECO rounds (`rel7_final`) | -31.9 ps on 393 endpoints, hold -1.3 ps at FF and -9.3 ps at SS | `runs/release_7.rst` |
 | 8 | `c2bc36b` (top; partition of run 7) | top's global route | -52.6 ps after repair at global route, hold -0.8 ps | `runs/release_8.rst` |
 | 9 | RTL of `750e9b9`, flow of `2aa56ef` to the clock tree, then `f042c40` (top; partition of run 7) | top's detailed route, fourth iteration; folder lost with the machine | -33.5 ps after repair at global route, hold met, groups within 8.1 ps of plan | `runs/release_9.rst` |
-| 10 | `16654ac` (partition), `0dfc576` to `9334803` (top), views on the commit of these figures | partition SIGNOFF PASS; top SIGNOFF OPEN (`rel10_final`) | -32.0 ps on 985 endpoints, hold -14.5 ps at SS and -11.3 ps at FF; every group within 3 ps of plan | `runs/release_10.rst` |
+| 10 | `16654ac` (partition), `0dfc576` to `9334803` (top), views and sign-off on `aed5b18` | partition SIGNOFF PASS; top SIGNOFF OPEN (`rel10_final`) | -32.0 ps on 985 endpoints, hold -14.5 ps at SS and -11.3 ps at FF; every group within 3 ps of plan | `runs/release_10.rst` |
 
 Figures marked as estimates rest on placement parasitics or on the typical-only SRAM timing views. The run table
 is `runs/runs.csv` and the sign-off figures `runs/signoff.csv`. The top is built without the routed ECO rounds
@@ -108,8 +109,8 @@ Open (the rows of `signoff/pending` are named first):
   (release run 10); the Vt trim on the routed top brings them back within 3 ps, but only as far as its delay
   buffers reach (about 2.3 ps a buffer). Shorter trunk segments each behind its own buffer were not tried.
 - The view writer stopped on the top's APB paths, whose combinational arcs change with the input transition; it
-  now joins them into tables over input transition and load (`flow/abstract.tcl`). The top's new views were not
-  read back by `make handoff-check` in release run 10.
+  now joins them into tables over input transition and load (`flow/abstract.tcl`). `make handoff` read them back
+  with the rest of the hand-off (109 items passed); no block reads them yet.
 - The chain follow into the read request carries the eight-bank start bank's XOR (design review L6); on
   `rel10_final` it reads -21.5 ps at SS into `rd_banks[6]` (flow timing with the SS view alone), and the read
   request `rd_start` meets by 9.3 ps. Carrying the next cell's start bank in the link entry would take the XOR off
