@@ -30,7 +30,7 @@ routed hold repair ran on this top.
 
 Figures in the table are those of `rel10_final` and `port_final_7` (release run 10, sign-off on `aed5b18`,
 `runs/release_10.rst`) and bench figures those of `750e9b9`, unless a row names another run. CI passed 14 of 14
-on `0dfc576`, `9334803` and `aed5b18`.
+on `0dfc576`, `9334803`, `aed5b18` and `272613d`.
 
 | target | limit | measured | run and commit |
 | --- | --- | --- | --- |
